@@ -1,0 +1,373 @@
+Amarante-TL1 interface
+======================
+
+Amarante-TL1 (``tl1_top``) is the texture L1 cache of one texture processor.
+This page gives every port of the block and the behaviour that can be seen at
+them, so that you can verify the block from here alone. All ports are
+synchronous to ``clk``, sampled on its rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Peer
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - clock root
+     - 1.067 GHz (0.937 ns) in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - 1
+     - in
+     - reset controller
+     - synchronous reset, active low
+   * - ``req0_valid`` .. ``req3_valid``
+     - 1 each
+     - in
+     - address unit
+     - a request is offered
+   * - ``req0_ready`` .. ``req3_ready``
+     - 1 each
+     - out
+     - address unit
+     - the request port can take a request this cycle
+   * - ``req0_data`` .. ``req3_data``
+     - 72 each
+     - in
+     - address unit
+     - request word
+   * - ``rsp0_valid`` .. ``rsp3_valid``
+     - 1 each
+     - out
+     - filter
+     - a response is sent this cycle
+   * - ``rsp0_data`` .. ``rsp3_data``
+     - 136 each
+     - out
+     - filter
+     - response word
+   * - ``rsp0_credit`` .. ``rsp3_credit``
+     - 1 each
+     - in
+     - filter
+     - one response credit is returned this cycle
+   * - ``miss_valid``
+     - 1
+     - out
+     - L2 fabric
+     - a miss-link message is offered
+   * - ``miss_ready``
+     - 1
+     - in
+     - L2 fabric
+     - the fabric takes the message this cycle
+   * - ``miss_data``
+     - 64
+     - out
+     - L2 fabric
+     - miss-link message
+   * - ``fill_valid``
+     - 1
+     - in
+     - L2 fabric
+     - a fill-link message arrives this cycle
+   * - ``fill_data``
+     - 576
+     - in
+     - L2 fabric
+     - fill-link message
+   * - ``scan_en``
+     - 1
+     - in
+     - test controller
+     - scan shift enable, low in function
+   * - ``scan_in``
+     - 28
+     - in
+     - test controller
+     - scan chain inputs
+   * - ``scan_out``
+     - 28
+     - out
+     - test controller
+     - scan chain outputs
+
+Request port
+------------
+
+A request transfers in a cycle in which ``reqN_valid`` and ``reqN_ready`` are
+both high. ``reqN_ready`` comes straight from a register and does not depend on
+``reqN_valid`` in the same cycle. Once offered, a request does not have to be
+held: the address unit may change or drop it in any cycle in which it was not
+taken.
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [71:40]
+     - line address
+     - 64-byte line in the texture address space. Bits [1:0] select the bank.
+   * - [39:24]
+     - texel offsets
+     - four 4-bit offsets. Offset *i* is bits [24+4i+3:24+4i] and names texel
+       0 to 15 of the line.
+   * - [23:12]
+     - texture ID
+     - bits [11:10] are the texture's way class
+   * - [11:8]
+     - mip level
+     - part of the cache tag
+   * - [7:0]
+     - pair ID
+     - bit 7 high marks one quad of a trilinear pair. The whole field is
+       returned with the response.
+
+A trilinear pair is two requests with bit 7 of the pair ID high and equal pair
+IDs, presented in the same cycle on ports 2k (the finer level) and 2k+1 (the
+coarser level). ``req2k_ready`` and ``req2k+1_ready`` are always equal, so the
+two quads of a pair are taken together or not at all. A request with bit 7
+high must always have its partner on the other port of its port pair in the
+same cycle, and no two pairs that are in flight together on one port pair may
+share a pair ID. An unpaired request (bit 7 low) may carry any value in bits
+[6:0], and several requests in flight may share it.
+
+Response port
+-------------
+
+A response is sent in every cycle in which ``rspN_valid`` is high, and the
+filter always takes it. The block sends a response only while it holds a
+credit for that port. It holds ``RSP_CREDITS`` (16) credits for each port after
+reset, uses one for each response, and gets one back in every cycle in which
+``rspN_credit`` is high. The filter must never return more credits than it has
+received responses since reset.
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [135:128]
+     - pair ID
+     - the pair ID field of the request
+   * - [127:0]
+     - texels
+     - texel *i* is bits [32i+31:32i]. It is the 32-bit word at bits
+       [32o+31:32o] of the line, where *o* is texel offset *i* of the request.
+
+Every request that is taken gets exactly one response, on the port that took
+it. Responses on one port may leave in any order, because hits overtake
+misses. The two quads of a pair leave in the same cycle, on ports 2k and 2k+1.
+
+The data of a line depends on its line address and mip level only. Two texture
+IDs that name one line address and one level name the same 64 bytes, and the
+cache holds that line once. The texture ID selects the way class and keys the
+miss table.
+
+Without contention, a request that hits leaves 7 or 8 cycles after it is taken
+(at most 10), and a pair whose last quad waits on a fill leaves at most 8 cycles
+after the fill that completes it arrives. When the four ports each send
+requests that hit in four different banks, and the filter returns a credit in
+every cycle, the block sends four quads in every cycle.
+
+Miss link
+---------
+
+A miss-link message transfers in a cycle in which ``miss_valid`` and
+``miss_ready`` are both high. ``miss_data`` holds steady while ``miss_valid`` is
+high and the message has not been taken, and ``miss_valid`` never falls before
+the transfer.
+
+.. list-table:: Miss-link message
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:62]
+     - kind
+     - 0 line read, 1 resynchronization, 2 configuration answer
+   * - [61:57]
+     - miss tag
+     - line read only: the miss-table entry, 0 to 23
+   * - [56:25]
+     - line address
+     - line read only
+   * - [24:13]
+     - texture ID
+     - line read only
+   * - [12:9]
+     - mip level
+     - line read only
+   * - [9:8]
+     - operation
+     - configuration answer only: the operation that took effect
+   * - [7:0]
+     - packet ID
+     - configuration answer only: the ID of the packet that took effect
+
+Fields that a kind does not use are zero. A line read asks the fabric for the
+64 bytes at {line address, mip level}. No two line reads in flight carry the
+same miss tag: the block sends a tag again only after the fill for it has
+arrived.
+
+Fill link
+---------
+
+The fill link has no back-pressure. The block takes a message in every cycle in
+which ``fill_valid`` is high.
+
+.. list-table:: Fill-link message
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [575:574]
+     - kind
+     - 0 line fill, 1 resynchronization answer, 2 configuration packet
+   * - [573:569]
+     - miss tag
+     - line fill only: the tag of the line read that it answers
+   * - [543:528]
+     - way masks
+     - partition packet only: bits [528+4c+3:528+4c] are the ways that class
+       *c* may allocate
+   * - [521:520]
+     - operation
+     - configuration packet only: 0 partition, 1 invalidate
+   * - [519:512]
+     - packet ID
+     - configuration packet only: returned in the answer
+   * - [511:0]
+     - line
+     - line fill only: byte *k* of the line is bits [8k+7:8k]
+
+The fabric returns exactly one line fill for each line read, with its miss tag.
+Fills may return in any order among themselves, but every fill for a line read
+sent before a resynchronization message arrives before that message's answer.
+
+Configuration
+-------------
+
+The fabric sends a configuration packet on the fill link and sends the next one
+only after the block has answered it on the miss link. The answer is sent once
+the packet has taken effect.
+
+.. list-table:: Configuration state
+   :header-rows: 1
+
+   * - State
+     - Reset value
+     - Set by
+     - Effect
+   * - way mask of class 0 to 3
+     - 1111 each
+     - partition packet
+     - the ways that a fill of that class may take as its victim
+
+A partition packet applies to every fill whose line read is sent after the
+answer. A fill whose line read was sent before it uses the masks in force
+when that read was sent. A class whose mask is 0000 may allocate no way: its
+fills are not installed, and the requests that waited for them are still
+answered from the fill.
+
+An invalidate packet removes every line from the cache. Lines whose reads are
+in flight when it arrives are not installed when their fills arrive, and
+installs that are already writing a bank finish before the lines are removed,
+so that no line from before the answer is left valid. A request taken after
+the answer's transfer returns data that the fabric sent after the packet.
+A request taken before it may return older data.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it must stay low for at least
+1,024 cycles. That length exceeds the fabric's longest round trip (1,000
+cycles from a line read or resynchronization message to its fill or answer),
+so every fill and answer for a message sent before the reset arrives while
+``rst_n`` is low and is ignored. The fabric's bound is a requirement on the
+system.
+
+While ``rst_n`` is low, and for up to four cycles after it rises, every
+``reqN_ready``, ``rspN_valid`` and ``miss_valid`` is low, and fill-link
+messages are ignored. The filter is reset by the same ``rst_n`` and starts with
+an empty buffer. A reset of this block alone has this effect at each
+interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Effect of a reset
+   * - request ports
+     - every request taken before the reset is dropped without a response. The
+       address unit must treat them as lost.
+   * - response ports
+     - responses stop at once. Credits restart at ``RSP_CREDITS``.
+   * - miss link
+     - a message offered but not taken is withdrawn. The first message after
+       reset is a resynchronization message.
+   * - fill link
+     - fills and configuration packets are dropped until the resynchronization
+       answer arrives. A configuration packet that was not answered before the
+       reset is cancelled, and the fabric sends it again after the
+       resynchronization answer.
+   * - configuration state
+     - the way masks return to 1111 and the cache holds no valid line.
+
+Line reads may be sent after the resynchronization message and before its
+answer.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two ports ask for one line in one cycle
+     - both are answered. If the line misses, the second merges into the first
+       one's miss entry, and one line read is sent.
+   * - a request for a line whose fill has arrived but is not yet written to
+       its bank
+     - the request merges and is answered from the staging copy
+   * - a request for a line that a bank is writing
+     - it misses and is answered from the fill, or it is re-issued as a hit
+       once the write has finished. Either way it gets the fill's data.
+   * - both quads of a pair in one bank
+     - they issue in two cycles and still leave in one cycle
+   * - a pair with one quad hitting and one missing
+     - the hit waits in the join until the fill completes the pair
+   * - two texture IDs on one line address and level
+     - two miss entries and two line reads. The second fill rewrites the way
+       that the first installed, so the set holds the line once.
+   * - a partition packet while misses are in flight
+     - those fills use the masks from the time their reads were sent
+   * - an invalidate while fills are arriving or being written
+     - see Configuration
+   * - reset in mid-traffic
+     - see Reset
+   * - several responses ready for one port in a cycle
+     - hits go first, then joined pairs, then replays. A joined pair or a
+       replay that has waited 16 cycles holds back new issue on its ports
+       until it has left, so that it can't wait forever.
+
+Scan
+----
+
+``scan_en`` high selects scan shift. ``scan_in[7:0]`` and ``scan_out[7:0]`` are
+the top's own chains, and ``scan_in[8+5b+4:8+5b]`` and
+``scan_out[8+5b+4:8+5b]`` are the chains of bank *b*. Each chain has at most
+800 flip-flops, and every chain inverts its data, because the scan flip-flop
+has only an inverted output. Shift runs at 100 MHz.
