@@ -186,3 +186,59 @@ Reset
 bank's reset is low, every valid bit, every queue entry and every pipeline
 stage is cleared, the pseudo-LRU bits return to zero, and every clock gate is
 held open. The top keeps ``reqN_ready`` low until the banks are out of reset.
+
+Top units
+---------
+
+The top is split into the front (``tl1_top`` and its request buffers,
+crossbar, join and response ports) and the miss path (``tl1_miss_path``: the
+miss table, the list, staging, the replay, the bank fill sequencer and both L2
+links). The two meet at these signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Function
+   * - ``bank_miss_valid``, ``bank_miss_data``, ``bank_miss_ready``
+     - 4, 4 x 75, 4
+     - banks, miss path
+     - each bank's ``miss_*`` port, wired straight through
+   * - ``bank_fill_valid``, ``bank_fill_beat``, ``bank_fill_line``,
+       ``bank_fill_mip``, ``bank_fill_ways``
+     - 4 each
+     - miss path
+     - each bank's fill beat port
+   * - ``column_fill_data``
+     - 2 x 256
+     - miss path
+     - the beat bus of each bank column (banks 0 and 2, banks 1 and 3)
+   * - ``bank_busy``
+     - 4
+     - miss path
+     - a fill beat goes to that bank in this cycle, so the crossbar issues
+       no request or re-issue to it. Driven from a register.
+   * - ``cfg_invalidate``
+     - 1
+     - miss path
+     - to every bank
+   * - ``replay_valid``, ``replay_data``, ``replay_info``
+     - 1, 128, 13
+     - miss path
+     - a replayed quad, held steady until it is taken
+   * - ``replay_ready``
+     - 1
+     - front
+     - the front takes the replayed quad in this cycle
+   * - ``core_rst_n``
+     - 1
+     - front
+     - the registered reset, to the miss path and the banks
+
+The join slot of a pair and the response port travel with the request through
+the bank, the hit-under-miss queue and the list record, so that a replayed
+quad names its slot and port in ``replay_info``. The front decides whether it
+can take a replayed quad: an unpaired one needs a credit and a free response
+cycle on its port, and one that completes a pair needs both ports of the pair.
