@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same documents.
+Each finding below has its failing case, its severity, the fix, and the test
+or run that covers it. Bench runs are named by their plusargs (see the
+testbench guide in ``tb/README.rst``). The status column says where the cover
+stands on the design as it is committed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A pair on ports 0 and 1 whose two lines are both in one bank never
+       issues when the pair must issue in one cycle. Pairs crossed over two
+       banks can alternate grants forever.
+     - serious
+     - The quads of a pair issue independently. The first to issue takes the
+       join slot and a credit on both ports.
+     - bench run with every pair in one bank and crossed pairs, with a
+       watchdog and a throughput check
+   * - DR-2
+     - A credit held through a miss caps a port at the credit count in
+       flight, so hit-under-miss stops after a few misses, and 8 credits give
+       under one quad per cycle per port.
+     - serious
+     - An unpaired miss returns its credit on entering the queue and its
+       replay takes one again. ``RSP_CREDITS`` is 16.
+     - workload throughput figure, and a bench run that parks more than 8
+       misses per port while hits continue
+   * - DR-3
+     - A fill's only record replays and frees the staging line while the
+       entry stays live until the bank write, so a request that merges in
+       between is never replayed and a new fill can overwrite the line.
+     - serious
+     - The entry and its staging line are released together, after the bank
+       write, every record and the requests in transit.
+     - Murphi message and pipeline models, and a bench case that merges
+       between fill and bank write, with back-to-back fills to one column
+   * - DR-4
+     - A re-issued request and a new request from one port, issued in one
+       cycle to two banks, reach the response port together.
+     - serious
+     - A re-issue goes through the crossbar as its port's request for that
+       cycle.
+     - bench scoreboard (no lost or doubled quad) with a directed case
+   * - DR-5
+     - Two textures on one line address make two entries and two fills, and
+       the second fill takes another way, so a set holds the line twice.
+     - serious
+     - A fill reads the set's tags and rewrites a matching way.
+     - directed bench case with two texture IDs on one line address
+   * - DR-6
+     - A fill queued for its bank sets its line valid after an invalidate
+       was answered. A class mask of 0000 leaves a fill with no victim, so
+       its entry never retires.
+     - serious
+     - An invalidate marks live entries as neither installing nor merging,
+       and a fill with no allowed way takes the same path.
+     - directed bench cases, and the invalidate in the message model
+   * - DR-7
+     - After reset, a fill for a miss sent before reset is taken for a new
+       miss with the same tag, and credits restarting at full overrun a
+       filter that was not reset.
+     - serious
+     - A resynchronization message after reset, fills dropped until its
+       answer, and the filter reset by the same ``rst_n``.
+     - bench reset in mid-traffic with old fills still returning, and an
+       access in the first cycle after reset
+   * - DR-8
+     - The cross of 12 um channels cannot hold the top's macros and
+       registers with boundary registers on the top side.
+     - serious
+     - Bank ports are registered on the bank side only, the banks grow to
+       about 134 um, and the macros are split between the channels.
+     - placement density map of the cross, and the top's register count
+       from synthesis
+   * - DR-9
+     - At 128 um the bank is 53% full after synthesis and 55 to 58% after
+       scan, repair, hold buffers and the tree.
+     - serious
+     - The outline is set for 52% on the routed bank, about 134 um.
+     - utilization script on the placed and the routed bank
+   * - DR-10
+     - The east wall of the vertical channel carries about 1,120 wires
+       against 1,137 tracks with 24 um corridors.
+     - serious
+     - 36 um corridors (1,487 tracks).
+     - track budget in the specification, and a global route of the top
+       with its congestion map
+   * - DR-11
+     - A short path from a bank register to a top register has about 27 ps of
+       hold margin at FF, so 100 ps of skew across the boundary needs
+       thousands of hold buffers in the cross.
+     - serious
+     - Registers on both sides of a bank boundary arrive within 30 ps at
+       every corner.
+     - flat timing hold report at FF, and the hold-buffer area script at each
+       level
+   * - DR-12
+     - A synchronous reset does not reach registers behind a closed clock
+       gate.
+     - minor
+     - Every clock gate is held open during reset.
+     - four-state reset simulation, and gate-level simulation from random
+       starts
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R2-1
+     - A pair whose quads are both in bank 0 issues its second quad in the
+       cycle in which the first quad's port issues an unpaired hit to another
+       bank. The completed pair and the hit need one response port in one
+       cycle, and the slot holds only one quad, so one is lost.
+     - serious
+     - The later quad of a pair uses both ports' issue slots in the cycle in
+       which it issues or re-issues, so both response ports are free when it
+       arrives.
+     - directed bench case
+   * - R2-2
+     - After a second reset, the answer to the first resynchronization is
+       taken for the second one's, and an old fill with a reused tag is
+       installed as another line.
+     - serious
+     - The minimum reset length (1,024 cycles) exceeds the fabric's longest
+       round trip (1,000 cycles), so every old answer and fill arrives during
+       reset and is ignored.
+     - bench case with a second reset before the first resynchronization is
+       answered
+   * - R2-3
+     - An invalidate clears the valid bits between the two beats of an
+       install, and the second beat makes the line valid again with data from
+       before the invalidate.
+     - serious
+     - An invalidate starts no new install, lets installs in progress finish,
+       then clears the valid bits, and is answered after that.
+     - directed bench case with an invalidate during an install
+   * - R2-4
+     - Unpaired hits alternating between the two ports of a pair keep the
+       joined pair from ever leaving, and one hit per cycle keeps a replay
+       waiting forever.
+     - serious
+     - A joined pair or replay that has waited 16 cycles holds back new
+       issue on its ports until it has left.
+     - directed bench case with alternating hits
+   * - R2-5
+     - A pair holds a join slot and two credits while it waits on a miss, so
+       a few waiting pairs slow, and eight stop, trilinear hits on that port
+       pair.
+     - minor
+     - Open. Larger join slots and credit counts cost flip-flops in the cross
+       that the floorplan has not confirmed. The hit-phase throughput goal is
+       not affected.
+     - none yet
+   * - R2-6
+     - A configuration packet lost in reset is never answered, so the fabric
+       waits forever and the way partition can't be set again.
+     - serious
+     - The resynchronization message cancels any unanswered packet, packets
+       that arrive before its answer are dropped, and the fabric sends the
+       cancelled packet again after the answer.
+     - bench case with a configuration packet lost in reset
