@@ -1,0 +1,284 @@
+// Bank hit-under-miss queue
+
+module tl1_bank_queue
+  import tl1_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           bank_rst_n,
+  input  logic                           scan_en,
+
+  // new requests in B0 and B1
+  input  logic                           s0_request,
+  input  logic                           s1_request,
+
+  // re-issue granted, now in B0
+  input  logic                           s0_reissue,
+  input  logic [$clog2(HUM_DEPTH)-1:0]   s0_entry,
+
+  // fill beat 1 in B0
+  input  logic                           s0_install,
+  input  logic [TAG_W+$clog2(SETS)-1:0]  s0_line_mip,
+
+  // lookup result in B2
+  input  logic                           s2_request,
+  input  logic                           s2_reissue,
+  input  logic [$clog2(HUM_DEPTH)-1:0]   s2_entry,
+  input  logic                           s2_hit,
+  input  logic                           s2_late_mark,
+  input  logic [BANK_REQ_W-1:0]          s2_payload,
+
+  output logic                           req_ready,
+
+  // re-issue offer
+  output logic                           reissue_valid,
+  output logic [QUAD_INFO_W-1:0]         reissue_info,
+  input  logic                           req_reissue,
+  output logic [$clog2(HUM_DEPTH)-1:0]   reissue_entry,
+  output logic [BANK_REQ_W-1:0]          reissue_payload,
+
+  // miss offer
+  output logic                           miss_valid,
+  output logic [BANK_REQ_W-1:0]          miss_data,
+  input  logic                           miss_ready
+);
+
+  localparam int ENTRY_W = $clog2(HUM_DEPTH);
+  localparam int COUNT_W = $clog2(HUM_DEPTH + 4);
+  localparam int LINE_W = BANK_REQ_PORT_LSB - BANK_REQ_LINE_LSB;
+  localparam int MIP_W = BANK_REQ_TEX_LSB - BANK_REQ_MIP_LSB;
+
+  // Entry state. A waiting entry is valid with mark and flight low. A marked
+  // entry waits for re-issue, and an entry in flight is running B0 to B2 again.
+  logic [HUM_DEPTH-1:0]                  entry_valid;
+  logic [HUM_DEPTH-1:0]                  entry_mark;
+  logic [HUM_DEPTH-1:0]                  entry_flight;
+  logic [BANK_REQ_W-1:0]                 entry_payload [HUM_DEPTH];
+
+  logic [HUM_DEPTH-1:0]                  miss_offer;
+  logic [HUM_DEPTH-1:0]                  reissue_offer;
+  logic [HUM_DEPTH-1:0]                  taken;
+
+  // pick a free entry for a new miss
+  logic [HUM_DEPTH-1:0] first_free;
+  logic [HUM_DEPTH-1:0] allocate;
+
+  always_comb begin
+    first_free = '0;
+    for (int i = HUM_DEPTH - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        first_free = HUM_DEPTH'(1) << i;
+      end
+    end
+  end
+
+  assign allocate = first_free & {HUM_DEPTH{s2_request && !s2_hit}};
+
+  // store the request of a new miss
+  for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_entry
+    logic                  entry_clk;
+    logic [BANK_REQ_W-1:0] payload;
+
+    tl1_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[i] || !bank_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      payload <= s2_payload;
+    end
+
+    assign entry_payload[i] = payload;
+  end
+
+  // Order the entries by arrival. Bit HUM_DEPTH*i+j of earlier is high when
+  // entry j entered before entry i. One flip-flop serves each pair.
+  logic [HUM_DEPTH*HUM_DEPTH-1:0] earlier;
+
+  for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_age_row
+    assign earlier[HUM_DEPTH*i+i] = 1'b0;
+    for (genvar j = i + 1; j < HUM_DEPTH; j++) begin : g_age
+      logic first_older;
+
+      always_ff @(posedge clk) begin
+        if (allocate[j]) begin
+          first_older <= 1'b1;
+        end else if (allocate[i]) begin
+          first_older <= 1'b0;
+        end
+      end
+
+      assign earlier[HUM_DEPTH*j+i] = first_older;
+      assign earlier[HUM_DEPTH*i+j] = !first_older;
+    end
+  end
+
+  // Decode the entries in B0 and B2. A grant changes its entry one cycle
+  // late, from the B0 register, so the granted entry is kept out of the next
+  // re-issue offer meanwhile.
+  logic [HUM_DEPTH-1:0] granted;
+  logic [HUM_DEPTH-1:0] returned;
+
+  always_comb begin
+    granted = '0;
+    granted[s0_entry] = s0_reissue;
+    returned = '0;
+    returned[s2_entry] = s2_reissue;
+  end
+
+  // match the queue against the line being installed
+  logic [HUM_DEPTH-1:0] install_match;
+
+  for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_install
+    assign install_match[i] = s0_install && entry_valid[i]
+                              && entry_payload[i][BANK_REQ_LINE_LSB +: LINE_W] == s0_line_mip[MIP_W +: LINE_W]
+                              && entry_payload[i][BANK_REQ_MIP_LSB +: MIP_W] == s0_line_mip[MIP_W-1:0];
+  end
+
+  // update the entry state
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HUM_DEPTH; i++) begin
+      if (!bank_rst_n) begin
+        entry_valid[i] <= 1'b0;
+        entry_mark[i] <= 1'b0;
+        entry_flight[i] <= 1'b0;
+      end else if (allocate[i]) begin
+        entry_valid[i] <= 1'b1;
+        entry_mark[i] <= s2_late_mark;
+        entry_flight[i] <= 1'b0;
+      end else if (taken[i]) begin
+        entry_valid[i] <= 1'b0;
+        entry_mark[i] <= 1'b0;
+        entry_flight[i] <= 1'b0;
+      end else if (returned[i]) begin
+        entry_valid[i] <= !s2_hit;
+        entry_mark[i] <= s2_late_mark && !s2_hit;
+        entry_flight[i] <= 1'b0;
+      end else if (granted[i]) begin
+        entry_mark[i] <= 1'b0;
+        entry_flight[i] <= 1'b1;
+      end else if (install_match[i]) begin
+        entry_mark[i] <= 1'b1;
+      end
+    end
+  end
+
+  // find the oldest candidate for each offer
+  logic [HUM_DEPTH-1:0] miss_candidate;
+  logic [HUM_DEPTH-1:0] reissue_candidate;
+  logic [HUM_DEPTH-1:0] miss_pick;
+  logic [HUM_DEPTH-1:0] reissue_pick;
+
+  assign miss_candidate = entry_valid & ~entry_mark & ~entry_flight & ~miss_offer & ~taken;
+  assign reissue_candidate = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~granted & ~miss_offer & ~taken;
+
+  for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_pick
+    assign miss_pick[i] = miss_candidate[i] && !(|(miss_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
+    assign reissue_pick[i] = reissue_candidate[i] && !(|(reissue_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
+  end
+
+  // select the picked requests
+  logic [BANK_REQ_W-1:0]  miss_next;
+  logic [BANK_REQ_W-1:0]  reissue_next;
+  logic [QUAD_INFO_W-1:0] reissue_info_next;
+
+  always_comb begin
+    miss_next = '0;
+    reissue_next = '0;
+    reissue_payload = '0;
+    reissue_entry = '0;
+    for (int i = 0; i < HUM_DEPTH; i++) begin
+      miss_next = miss_next | (entry_payload[i] & {BANK_REQ_W{miss_pick[i]}});
+      reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick[i]}});
+      reissue_payload = reissue_payload | (entry_payload[i] & {BANK_REQ_W{reissue_offer[i]}});
+      reissue_entry = reissue_entry | (ENTRY_W'(i) & {ENTRY_W{reissue_offer[i]}});
+    end
+  end
+
+  assign reissue_info_next = {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]};
+
+  // Hold the miss offer until it is taken. An offer whose line has been
+  // installed meanwhile is withdrawn for a cycle instead, so that the entry
+  // can be re-issued.
+  logic offer_marked;
+  logic miss_hold;
+  logic miss_drop;
+  logic miss_clk;
+
+  assign offer_marked = |(miss_offer & entry_mark);
+  assign miss_hold = miss_valid && !miss_ready && !offer_marked;
+  assign miss_drop = miss_valid && !miss_ready && offer_marked;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      miss_valid <= 1'b0;
+      miss_offer <= '0;
+    end else if (miss_drop) begin
+      miss_valid <= 1'b0;
+      miss_offer <= '0;
+    end else if (!miss_hold) begin
+      miss_valid <= |miss_pick;
+      miss_offer <= miss_pick;
+    end
+  end
+
+  tl1_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (!miss_hold || !bank_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_data <= miss_next;
+  end
+
+  // Free a taken entry in the next cycle. Until then it stays out of both
+  // offers, so that miss_ready only reaches registers through a select.
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= miss_offer & {HUM_DEPTH{miss_valid && miss_ready}};
+    end
+  end
+
+  // hold the re-issue offer until it is granted
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      reissue_valid <= 1'b0;
+      reissue_offer <= '0;
+    end else if (!reissue_valid || req_reissue) begin
+      reissue_valid <= |reissue_pick;
+      reissue_offer <= reissue_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reissue_valid || req_reissue) begin
+      reissue_info <= reissue_info_next;
+    end
+  end
+
+  // Count the entries in use and the new requests in B0 to B2, which may all
+  // miss. Ready stays high only while the requests that the top can still
+  // issue in this and the next cycle find free entries.
+  logic [COUNT_W-1:0] occupied;
+
+  always_comb begin
+    occupied = COUNT_W'(s0_request) + COUNT_W'(s1_request) + COUNT_W'(s2_request && !s2_hit);
+    for (int i = 0; i < HUM_DEPTH; i++) begin
+      occupied = occupied + COUNT_W'(entry_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= occupied <= COUNT_W'(HUM_DEPTH - 2) || (!req_ready && occupied <= COUNT_W'(HUM_DEPTH - 1));
+    end
+  end
+
+endmodule

@@ -1,0 +1,294 @@
+// Request crossbar and issue
+
+module tl1_crossbar
+  import tl1_pkg::*;
+#(
+  parameter int HEAD_W = BANK_REQ_W - 5
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // request heads
+  input  logic [3:0]                    head_valid,
+  input  logic [3:0][HEAD_W-1:0]        head_data,
+  input  logic [3:0][BANKS-1:0]         head_bank,
+  input  logic [3:0]                    head_marked,
+  input  logic [3:0][2:0]               head_slot,
+  output logic [3:0]                    head_issue,
+  output logic [3:0]                    mark_partner,
+
+  // response credits
+  input  logic [3:0]                    credit_one,
+  input  logic [3:0]                    credit_two,
+  output logic [3:0][1:0]               credit_take,
+
+  // join slots and replay holds, one entry per port pair
+  input  logic [1:0]                    slot_free,
+  input  logic [1:0][2:0]               alloc_slot,
+  input  logic [3:0]                    hold,
+
+  // issue record for the join
+  output logic [1:0]                    event_valid,
+  output logic [1:0][1:0]               event_kind,
+  output logic [1:0]                    event_side,
+  output logic [1:0][2:0]               event_slot,
+  output logic [3:0]                    issue_unpaired,
+  output logic [3:0]                    issue_reserve,
+  output logic [3:0][1:0]               issue_bank,
+
+  // banks
+  input  logic [BANKS-1:0]              bank_req_ready,
+  input  logic [BANKS-1:0]              bank_busy,
+  input  logic [BANKS-1:0]              reissue_valid,
+  input  logic [BANKS-1:0][QUAD_INFO_W-1:0] reissue_info,
+  output logic [BANKS-1:0]              bank_req_valid,
+  output logic [BANKS-1:0][BANK_REQ_W-1:0] bank_req_data,
+  output logic [BANKS-1:0]              bank_req_reissue
+);
+
+  localparam logic [1:0] EVENT_FIRST = 2'd0;
+  localparam logic [1:0] EVENT_BOTH = 2'd1;
+  localparam logic [1:0] EVENT_LATER = 2'd2;
+
+  // pick the first request at or after the pointer
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] pointer);
+    logic [3:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = request[i] & (pointer[i]
+              | (pointer[(i + 3) % 4] & !request[(i + 3) % 4])
+              | (pointer[(i + 2) % 4] & !request[(i + 2) % 4] & !request[(i + 3) % 4])
+              | (pointer[(i + 1) % 4] & !request[(i + 1) % 4] & !request[(i + 2) % 4] & !request[(i + 3) % 4]));
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:1] one_hot);
+    return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+  endfunction
+
+  logic [3:0][BANKS-1:0] offer_for;
+  logic [3:0]            any_offer;
+  logic [BANKS-1:0][1:0] offer_port;
+  logic [BANKS-1:0]      offer_pair;
+  logic [BANKS-1:0][2:0] offer_slot;
+  logic [BANKS-1:0]      offer_eligible;
+  logic [BANKS-1:0]      new_open;
+  logic [3:0]            head_pair;
+  logic [3:0]            head_unpaired;
+  logic [3:0]            head_first;
+  logic [3:0]            head_later;
+  logic [3:0]            credit_spend;
+  logic [3:0]            first_credit;
+  logic [3:0]            bank_open;
+  logic [3:0]            head_eligible;
+  logic [3:0]            double_request;
+  logic [3:0]            double_win;
+  logic [3:0]            blocked;
+  logic [3:0][BANKS-1:0] offer_pick;
+  logic [BANKS-1:0]      reissue_grant;
+  logic [BANKS-1:0][3:0] head_pick;
+  logic [BANKS-1:0][3:0] head_grant;
+  logic [3:0][2:0]       slot_field;
+  logic [3:0][BANKS-1:0] issue_bank_one_hot;
+  logic [3:0]            reissue_issue;
+  logic [3:0]            reissue_unpaired;
+  logic [3:0]            reissue_later;
+  logic [3:0][2:0]       reissue_slot;
+  logic [3:0]            first_issue;
+  logic [3:0]            later_issue;
+  logic [BANKS-1:0][3:0] bank_pointer_q;
+  logic [3:0][BANKS-1:0] offer_pointer_q;
+  logic [1:0]            turn_q;
+
+  // sort re-issue offers by port
+  for (genvar b = 0; b < BANKS; b++) begin : g_offer
+    assign offer_port[b] = reissue_info[b][9:8];
+    assign offer_pair[b] = reissue_info[b][7];
+    assign offer_slot[b] = reissue_info[b][12:10];
+    assign new_open[b] = bank_req_ready[b] & !bank_busy[b] & !reissue_valid[b];
+
+    // A paired re-issue needs its partner port, and an unpaired one needs a credit.
+    assign offer_eligible[b] = reissue_valid[b] & !bank_busy[b] & !hold[offer_port[b]]
+                             & (offer_pair[b] ? !hold[offer_port[b] ^ 2'd1] : credit_one[offer_port[b]]);
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_offer
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign offer_for[p][b] = reissue_valid[b] & (offer_port[b] == 2'(p));
+    end
+    assign any_offer[p] = |offer_for[p];
+  end
+
+  // classify each head
+  for (genvar p = 0; p < 4; p++) begin : g_head
+    localparam int Q = p ^ 1;
+    localparam int K = p / 2;
+
+    assign head_pair[p] = head_data[p][7];
+    assign head_unpaired[p] = !head_pair[p];
+    assign head_first[p] = head_pair[p] & !head_marked[p];
+    assign head_later[p] = head_pair[p] & head_marked[p];
+
+    // The first quad of a pair also takes a credit on the partner port, which
+    // may spend one of its own in the same cycle.
+    assign credit_spend[p] = any_offer[p] | (head_valid[p] & head_unpaired[p]);
+    assign first_credit[p] = credit_one[p] & (credit_spend[Q] ? credit_two[Q] : credit_one[Q]);
+    assign bank_open[p] = |(head_bank[p] & new_open);
+
+    // A port with a re-issue offer sends no new request.
+    assign head_eligible[p] = head_valid[p] & !any_offer[p] & !hold[p] & bank_open[p]
+                            & ((head_unpaired[p] & credit_one[p])
+                             | (head_first[p] & slot_free[K] & !hold[Q] & first_credit[p])
+                             | (head_later[p] & !hold[Q]));
+
+    // A later quad or a paired re-issue takes both ports of the pair, so that
+    // the pair can leave on both when it lands.
+    assign double_request[p] = (head_eligible[p] & head_later[p]) | |(offer_for[p] & offer_eligible & offer_pair);
+  end
+
+  // settle doubles within each pair
+  for (genvar p = 0; p < 4; p++) begin : g_double
+    localparam int Q = p ^ 1;
+    localparam int K = p / 2;
+
+    assign double_win[p] = double_request[p] & (!double_request[Q] | (turn_q[K] == 1'(p % 2)));
+    assign blocked[p] = double_win[Q];
+  end
+
+  // choose one re-issue per port
+  for (genvar p = 0; p < 4; p++) begin : g_reissue_pick
+    assign offer_pick[p] = round_robin(offer_for[p] & offer_eligible, offer_pointer_q[p]);
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_reissue_grant
+    always_comb begin
+      reissue_grant[b] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        reissue_grant[b] = reissue_grant[b] | (offer_pick[p][b] & !blocked[p]);
+      end
+    end
+  end
+
+  // choose one new request per bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_pick
+    logic [3:0] request;
+
+    for (genvar p = 0; p < 4; p++) begin : g_request
+      assign request[p] = head_eligible[p] & head_bank[p][b];
+    end
+
+    assign head_pick[b] = round_robin(request, bank_pointer_q[b]);
+    assign head_grant[b] = head_pick[b] & ~blocked;
+  end
+
+  // select the slot carried to the bank
+  for (genvar p = 0; p < 4; p++) begin : g_slot_field
+    assign slot_field[p] = head_marked[p] ? head_slot[p] : alloc_slot[p / 2];
+  end
+
+  // drive the banks
+  for (genvar b = 0; b < BANKS; b++) begin : g_drive
+    // The word follows the pick, not the grant, so that the double check stays
+    // off the data select. The bank ignores it while req_valid is low.
+    always_comb begin
+      bank_req_data[b] = '0;
+      for (int p = 0; p < 4; p++) begin
+        bank_req_data[b] = bank_req_data[b] | ({BANK_REQ_W{head_pick[b][p]}} & {slot_field[p], 2'(p), head_data[p]});
+      end
+    end
+
+    assign bank_req_valid[b] = |head_grant[b];
+    assign bank_req_reissue[b] = reissue_grant[b];
+  end
+
+  // collect what each port sent
+  for (genvar p = 0; p < 4; p++) begin : g_issue
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign issue_bank_one_hot[p][b] = head_grant[b][p] | (reissue_grant[b] & offer_for[p][b]);
+    end
+
+    always_comb begin
+      head_issue[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        head_issue[p] = head_issue[p] | head_grant[b][p];
+      end
+    end
+
+    assign reissue_issue[p] = |(reissue_grant & offer_for[p]);
+    assign reissue_unpaired[p] = |(reissue_grant & offer_for[p] & ~offer_pair);
+    assign reissue_later[p] = |(reissue_grant & offer_for[p] & offer_pair);
+
+    always_comb begin
+      reissue_slot[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        reissue_slot[p] = reissue_slot[p] | ({3{reissue_grant[b] & offer_for[p][b]}} & offer_slot[b]);
+      end
+    end
+
+    assign first_issue[p] = head_issue[p] & head_first[p];
+    assign later_issue[p] = (head_issue[p] & head_later[p]) | reissue_later[p];
+    assign issue_unpaired[p] = (head_issue[p] & head_unpaired[p]) | reissue_unpaired[p];
+    assign issue_bank[p] = encode(issue_bank_one_hot[p][3:1]);
+    assign issue_reserve[p] = |issue_bank_one_hot[p] | later_issue[p ^ 1];
+  end
+
+  // record pair events and mark partners
+  for (genvar k = 0; k < 2; k++) begin : g_pair
+    logic both;
+    logic first_any;
+    logic later_side;
+
+    assign both = first_issue[2*k] & first_issue[2*k+1];
+    assign first_any = first_issue[2*k] | first_issue[2*k+1];
+    assign later_side = later_issue[2*k+1];
+
+    assign event_valid[k] = first_any | later_issue[2*k] | later_issue[2*k+1];
+    assign event_kind[k] = both ? EVENT_BOTH : (first_any ? EVENT_FIRST : EVENT_LATER);
+    assign event_side[k] = first_any ? (first_issue[2*k+1] & !both) : later_side;
+
+    always_comb begin
+      if (first_any)
+        event_slot[k] = alloc_slot[k];
+      else if (later_issue[2*k+1])
+        event_slot[k] = (head_issue[2*k+1] ? head_slot[2*k+1] : reissue_slot[2*k+1]);
+      else
+        event_slot[k] = (head_issue[2*k] ? head_slot[2*k] : reissue_slot[2*k]);
+    end
+
+    assign mark_partner[2*k] = first_issue[2*k] & !both;
+    assign mark_partner[2*k+1] = first_issue[2*k+1] & !both;
+
+    // count the credits that each port gives up
+    assign credit_take[2*k] = 2'(issue_unpaired[2*k]) + 2'(first_any);
+    assign credit_take[2*k+1] = 2'(issue_unpaired[2*k+1]) + 2'(first_any);
+  end
+
+  // advance the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_pointer_q[b] <= 4'b0001;
+      end
+      for (int p = 0; p < 4; p++) begin
+        offer_pointer_q[p] <= 4'b0001;
+      end
+      turn_q <= '0;
+    end else begin
+      // Move past a pick that a double blocked as well, or the bank would
+      // offer the same blocked port again and again.
+      for (int b = 0; b < BANKS; b++) begin
+        if (|head_pick[b])
+          bank_pointer_q[b] <= {head_pick[b][2:0], head_pick[b][3]};
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (reissue_issue[p])
+          offer_pointer_q[p] <= {offer_pick[p][2:0], offer_pick[p][3]};
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (double_request[2*k] & double_request[2*k+1])
+          turn_q[k] <= !turn_q[k];
+      end
+    end
+  end
+
+endmodule

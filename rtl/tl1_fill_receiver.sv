@@ -1,0 +1,133 @@
+// Fill link receiver and configuration control
+
+module tl1_fill_receiver
+  import tl1_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // L2 fabric
+  input  logic                   fill_valid,
+  input  logic [FILL_W-1:0]      fill_data,
+
+  // fill register
+  output logic                   line_fresh,
+  output logic [MISS_TAG_W-1:0]  line_tag,
+  output logic [LINE_BITS-1:0]   line_data,
+
+  // configuration
+  output logic                   invalidate_mark,
+  output logic                   block_installs,
+  input  logic                   install_idle,
+  output logic                   cfg_invalidate,
+  output logic                   answer_request,
+  output logic [1:0]             answer_op,
+  output logic [7:0]             answer_id,
+  output logic [15:0]            answer_masks,
+  input  logic                   answer_loaded
+);
+
+  typedef enum logic [1:0] {
+    CONFIG_IDLE,
+    CONFIG_DRAIN,
+    CONFIG_PULSE,
+    CONFIG_ANSWER
+  } config_state_t;
+
+  logic [1:0]    kind;
+  logic          synced;
+  logic          take_line;
+  logic          take_config;
+  logic          config_fresh;
+  config_state_t state;
+
+  assign kind = fill_data[FILL_W-1 -: 2];
+  assign take_line = rst_n && fill_valid && synced && kind == FILL_KIND_LINE;
+  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG
+                       && state == CONFIG_IDLE && !config_fresh;
+
+  // Drop fills and packets until the resynchronization answer, because anything before
+  // it answers a message sent before the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+    end else if (fill_valid && kind == FILL_KIND_RESYNC_ANSWER) begin
+      synced <= 1'b1;
+    end
+  end
+
+  // fill register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_fresh <= 1'b0;
+    end else begin
+      line_fresh <= take_line;
+    end
+    if (take_line) begin
+      line_tag <= fill_data[573:569];
+    end
+  end
+
+  tl1_gated_register #(.WIDTH(LINE_BITS)) u_line (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (take_line),
+    .d       (fill_data[LINE_BITS-1:0]),
+    .q       (line_data)
+  );
+
+  // configuration packet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_fresh <= 1'b0;
+    end else begin
+      config_fresh <= take_config;
+    end
+    if (take_config) begin
+      answer_masks <= fill_data[543:528];
+      answer_op <= fill_data[521:520];
+      answer_id <= fill_data[519:512];
+    end
+  end
+
+  // An invalidate marks the live entries at once, then waits for the installs that are
+  // writing a bank, clears the banks, and answers only after that.
+  assign invalidate_mark = state == CONFIG_IDLE && config_fresh && answer_op == CONFIG_OP_INVALIDATE;
+  assign block_installs = invalidate_mark || state == CONFIG_DRAIN || state == CONFIG_PULSE;
+  assign answer_request = state == CONFIG_ANSWER;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CONFIG_IDLE;
+      cfg_invalidate <= 1'b0;
+    end else begin
+      cfg_invalidate <= 1'b0;
+      case (state)
+        CONFIG_IDLE: begin
+          if (invalidate_mark) begin
+            state <= CONFIG_DRAIN;
+          end else if (config_fresh) begin
+            state <= CONFIG_ANSWER;
+          end
+        end
+        CONFIG_DRAIN: begin
+          if (install_idle) begin
+            cfg_invalidate <= 1'b1;
+            state <= CONFIG_PULSE;
+          end
+        end
+        CONFIG_PULSE: begin
+          state <= CONFIG_ANSWER;
+        end
+        default: begin
+          if (answer_loaded) begin
+            state <= CONFIG_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,148 @@
+// Bank install sequencer
+
+module tl1_install_sequencer
+  import tl1_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // entries
+  input  logic [MISS_ENTRIES-1:0]            entry_install_pending,
+  input  logic [MISS_ENTRIES-1:0][1:0]       entry_bank,
+  input  logic [MISS_ENTRIES-1:0][33:0]      entry_line,
+  input  logic [MISS_ENTRIES-1:0][3:0]       entry_mask,
+  input  logic                               block_installs,
+  output logic                               install_start,
+  output logic [MISS_TAG_W-1:0]              install_entry,
+  output logic                               install_close,
+  output logic [MISS_TAG_W-1:0]              close_entry,
+  output logic                               install_idle,
+
+  // staging reads
+  output logic                               stage_a_enable,
+  output logic [MISS_TAG_W-1:0]              stage_a_entry,
+  output logic                               stage_b_enable,
+  output logic [MISS_TAG_W-1:0]              stage_b_entry,
+  input  logic [BEAT_W-1:0]                  half_a_data,
+  input  logic [BEAT_W-1:0]                  half_b_data,
+
+  // banks
+  output logic [BANKS-1:0]                   bank_fill_valid,
+  output logic [BANKS-1:0]                   bank_fill_beat,
+  output logic [BANKS-1:0][29:0]             bank_fill_line,
+  output logic [BANKS-1:0][3:0]              bank_fill_mip,
+  output logic [BANKS-1:0][3:0]              bank_fill_ways,
+  output logic [1:0][BEAT_W-1:0]             column_fill_data,
+  output logic [BANKS-1:0]                   bank_busy
+);
+
+  // Stage k holds the install started k cycles ago. Beat 0 is on the bank port in
+  // stage 1 and beat 1 in stage 3.
+  localparam int STAGES = 7;
+
+  logic [STAGES:1]                  stage_valid;
+  logic [STAGES:1][MISS_TAG_W-1:0]  stage_entry;
+  logic [2:1][1:0]                  stage_bank;
+  logic [BANKS-1:0]                 bank_open;
+  logic [MISS_ENTRIES-1:0]          eligible;
+  logic [1:0]                       start_bank;
+  logic [37:0]                      start_header;
+  logic [1:0]                       column_half_b;
+
+  // A bank takes a new install three cycles after the last one started, and a column
+  // takes no beat 0 in the cycle of another bank's beat 1.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_open[b] = !(stage_valid[1] && stage_bank[1] == b[1:0])
+                     && !(stage_valid[2] && stage_bank[2][0] == b[0]);
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      eligible[e] = entry_install_pending[e] && bank_open[entry_bank[e]] && !block_installs;
+    end
+  end
+
+  tl1_round_robin #(.WIDTH(MISS_ENTRIES)) u_install_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (eligible),
+    .advance     (install_start),
+    .grant_index (install_entry),
+    .grant_valid (install_start)
+  );
+
+  assign start_bank = entry_bank[install_entry];
+  assign start_header = {entry_line[install_entry], entry_mask[install_entry]};
+
+  // install pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], install_start};
+    end
+    stage_entry <= {stage_entry[STAGES-1:1], install_entry};
+    stage_bank <= {stage_bank[1], start_bank};
+  end
+
+  assign install_idle = !(|stage_valid[3:1]);
+
+  // Close the entry to merges in stage 7. Beat 1 is in the bank's B0 in stage 4, and
+  // the queue marks its entries for the line at the end of that cycle, so an offer
+  // already registered can still transfer in stage 5. The table decides a merge two
+  // cycles after the transfer.
+  assign install_close = stage_valid[STAGES];
+  assign close_entry = stage_entry[STAGES];
+
+  // staging half reads, one cycle ahead of each beat
+  assign stage_a_enable = install_start;
+  assign stage_a_entry = install_entry;
+  assign stage_b_enable = stage_valid[2];
+  assign stage_b_entry = stage_entry[2];
+
+  // bank beat registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_fill_valid <= '0;
+      bank_fill_beat <= '0;
+      column_half_b <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_fill_valid[b] <= (install_start && start_bank == b[1:0])
+                              || (stage_valid[2] && stage_bank[2] == b[1:0]);
+        bank_fill_beat[b] <= stage_valid[2] && stage_bank[2] == b[1:0];
+      end
+      for (int c = 0; c < 2; c++) begin
+        column_half_b[c] <= stage_valid[2] && stage_bank[2][0] == c[0];
+      end
+    end
+  end
+
+  assign bank_busy = bank_fill_valid;
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic        load;
+    logic [37:0] header;
+
+    assign load = install_start && start_bank == k;
+
+    tl1_gated_register #(.WIDTH(38)) u_fill_header (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (load),
+      .d       (start_header),
+      .q       (header)
+    );
+
+    assign bank_fill_line[k] = header[37:8];
+    assign bank_fill_mip[k] = header[7:4];
+    assign bank_fill_ways[k] = header[3:0];
+  end
+
+  // column beat buses
+  for (genvar k = 0; k < 2; k++) begin : g_column
+    assign column_fill_data[k] = column_half_b[k] ? half_b_data : half_a_data;
+  end
+
+endmodule

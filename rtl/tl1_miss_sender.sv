@@ -1,0 +1,110 @@
+// Miss link sender
+
+module tl1_miss_sender
+  import tl1_pkg::*;
+#(
+  parameter int KEY_W = 48
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // L2 fabric
+  output logic                               miss_valid,
+  input  logic                               miss_ready,
+  output logic [MISS_W-1:0]                  miss_data,
+
+  // configuration answer
+  input  logic                               answer_request,
+  input  logic [1:0]                         answer_op,
+  input  logic [7:0]                         answer_id,
+  input  logic [15:0]                        answer_masks,
+  output logic                               answer_loaded,
+
+  // line reads
+  input  logic [MISS_ENTRIES-1:0]            entry_read_wait,
+  input  logic [MISS_ENTRIES-1:0][KEY_W-1:0] entry_key,
+  output logic                               read_sent,
+  output logic [MISS_TAG_W-1:0]              read_entry,
+  output logic [3:0]                         read_mask
+);
+
+  logic                          resync_due;
+  logic                          offer;
+  logic [3:0][3:0]               class_mask;
+  logic                          slot_free;
+  logic                          load;
+  logic [MISS_W-1:0]             message;
+  logic                          read_available;
+  logic [KEY_W-1:0]              read_key;
+
+  // pick a waiting read
+  tl1_round_robin #(.WIDTH(MISS_ENTRIES)) u_read_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (entry_read_wait),
+    .advance     (read_sent),
+    .grant_index (read_entry),
+    .grant_valid (read_available)
+  );
+
+  assign read_key = entry_key[read_entry];
+  assign read_mask = class_mask[read_key[KEY_W-1 -: 2]];
+
+  // The output register is loaded when it is empty or being taken, so a message stays
+  // steady until it is taken. The resynchronization goes first after reset.
+  assign slot_free = !offer || miss_ready;
+  assign load = rst_n && slot_free && (resync_due || answer_request || read_available);
+  assign answer_loaded = load && !resync_due && answer_request;
+  assign read_sent = load && !resync_due && !answer_request;
+
+  // withdraw the offer in the first reset cycle
+  assign miss_valid = offer && rst_n;
+
+  // build the message
+  always_comb begin
+    if (resync_due) begin
+      message = {MISS_KIND_RESYNC, 62'd0};
+    end else if (answer_request) begin
+      message = {MISS_KIND_CONFIG_ANSWER, 52'd0, answer_op, answer_id};
+    end else begin
+      message = {MISS_KIND_READ, read_entry, read_key[31:0], read_key[47:36], read_key[35:32], 9'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= 1'b0;
+      resync_due <= 1'b1;
+    end else begin
+      if (load) begin
+        offer <= 1'b1;
+      end else if (miss_ready) begin
+        offer <= 1'b0;
+      end
+      if (load) begin
+        resync_due <= 1'b0;
+      end
+    end
+  end
+
+  tl1_gated_register #(.WIDTH(MISS_W)) u_message (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (load),
+    .d       (message),
+    .q       (miss_data)
+  );
+
+  // A partition takes effect in the cycle its answer is loaded. Reads loaded before it
+  // leave before the answer and keep the old masks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_mask <= {4{4'b1111}};
+    end else if (answer_loaded && answer_op == CONFIG_OP_PARTITION) begin
+      class_mask <= answer_masks;
+    end
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+// Round-robin arbiter
+
+module tl1_round_robin #(
+  parameter int WIDTH = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [WIDTH-1:0]         request,
+  input  logic                     advance,
+  output logic [$clog2(WIDTH)-1:0] grant_index,
+  output logic                     grant_valid
+);
+
+  logic [WIDTH-1:0] above;
+  logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] chosen;
+
+  // prefer requests above the last grant
+  assign masked = request & above;
+  assign chosen = (|masked) ? masked : request;
+  assign grant_valid = |request;
+
+  always_comb begin
+    grant_index = '0;
+    for (int i = WIDTH - 1; i >= 0; i--) begin
+      if (chosen[i]) begin
+        grant_index = i[$clog2(WIDTH)-1:0];
+      end
+    end
+  end
+
+  // move the boundary past the granted request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above <= '1;
+    end else if (advance && grant_valid) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        above[i] <= (i > int'(grant_index));
+      end
+    end
+  end
+
+endmodule
