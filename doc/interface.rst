@@ -173,8 +173,8 @@ IDs that name one line address and one level name the same 64 bytes, and the
 cache holds that line once. The texture ID selects the way class and keys the
 miss table.
 
-Without contention, a request that hits leaves 7 or 8 cycles after it is taken
-(at most 10), and a pair whose last quad waits on a fill leaves at most 8 cycles
+Without contention, a request that hits leaves 7 cycles after it is taken (at
+most 10), and a pair whose last quad waits on a fill leaves at most 8 cycles
 after the fill that completes it arrives. When the four ports each send
 requests that hit in four different banks, and the filter returns a credit in
 every cycle, the block sends four quads in every cycle.
@@ -244,7 +244,8 @@ which ``fill_valid`` is high.
        *c* may allocate
    * - [521:520]
      - operation
-     - configuration packet only: 0 partition, 1 invalidate
+     - configuration packet only: 0 partition, 1 invalidate. 2 and 3 have
+       no effect and are answered.
    * - [519:512]
      - packet ID
      - configuration packet only: returned in the answer
@@ -255,13 +256,18 @@ which ``fill_valid`` is high.
 The fabric returns exactly one line fill for each line read, with its miss tag.
 Fills may return in any order among themselves, but every fill for a line read
 sent before a resynchronization message arrives before that message's answer.
+The block drops every fill that arrives before the answer, so the fabric must
+also send the answer ahead of the fill for any line read sent after the
+resynchronization message. A line fill whose miss tag has no line read
+outstanding is ignored.
 
 Configuration
 -------------
 
 The fabric sends a configuration packet on the fill link and sends the next one
 only after the block has answered it on the miss link. The answer is sent once
-the packet has taken effect.
+the packet has taken effect. A packet that arrives before the previous one has
+been answered is dropped and gets no answer.
 
 .. list-table:: Configuration state
    :header-rows: 1
@@ -298,11 +304,31 @@ so every fill and answer for a message sent before the reset arrives while
 ``rst_n`` is low and is ignored. The fabric's bound is a requirement on the
 system.
 
-While ``rst_n`` is low, and for up to four cycles after it rises, every
-``reqN_ready``, ``rspN_valid`` and ``miss_valid`` is low, and fill-link
-messages are ignored. The filter is reset by the same ``rst_n`` and starts with
-an empty buffer. A reset of this block alone has this effect at each
-interface:
+The ports follow ``rst_n`` with this timing, where *c* is the first cycle in
+which ``rst_n`` is low and *r* the first cycle in which it is high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Ports
+   * - *c*
+     - as in the cycle before. A request, a response or a miss-link message
+       can still transfer in this cycle, and it counts as a transfer before
+       the reset.
+   * - *c* + 1 to *r* + 1
+     - every ``reqN_ready``, ``rspN_valid`` and ``miss_valid`` is low, and
+       ``rspN_credit`` is ignored
+   * - *c* to the resynchronization answer
+     - fill-link messages are ignored
+   * - *r* + 2
+     - ``miss_valid`` rises with the resynchronization message, and every
+       ``reqN_ready`` is still low
+   * - *r* + 3
+     - every ``reqN_ready`` rises
+
+The filter is reset by the same ``rst_n`` and starts with an empty buffer. A
+reset of this block alone has this effect at each interface:
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +339,7 @@ interface:
      - every request taken before the reset is dropped without a response. The
        address unit must treat them as lost.
    * - response ports
-     - responses stop at once. Credits restart at ``RSP_CREDITS``.
+     - responses stop from *c* + 1. Credits restart at ``RSP_CREDITS``.
    * - miss link
      - a message offered but not taken is withdrawn. The first message after
        reset is a resynchronization message.
@@ -359,9 +385,10 @@ Requests that meet
    * - reset in mid-traffic
      - see Reset
    * - several responses ready for one port in a cycle
-     - hits go first, then joined pairs, then replays. A joined pair or a
-       replay that has waited 16 cycles holds back new issue on its ports
-       until it has left, so that it can't wait forever.
+     - hits and joined pairs leave at once, because their ports are reserved
+       when they issue, and a replay waits for a free port. A replay that has
+       waited 16 cycles holds back new issue on its ports until it has left,
+       so that it cannot wait forever.
 
 Scan
 ----

@@ -58,8 +58,8 @@ bits. *slot* is the join slot of a pair and *port* the response port.
    * - ``req_ready``
      - 1
      - out
-     - the queue has room for every request that the top can issue while it
-       is high
+     - the queue can take every request that the top issues while it is
+       high (see Hit-under-miss queue)
    * - ``reissue_valid``
      - 1
      - out
@@ -75,7 +75,8 @@ bits. *slot* is the join slot of a pair and *port* the response port.
    * - ``quad_hit``
      - 1
      - out
-     - high: ``quad_data`` holds its texels. Low: it missed and is in the queue.
+     - high: ``quad_data`` holds its texels. Low: it missed, is in the queue,
+       and ``quad_data`` is undefined.
    * - ``quad_data``
      - 128
      - out
@@ -104,11 +105,12 @@ bits. *slot* is the join slot of a pair and *port* the response port.
    * - ``fill_line``, ``fill_mip``
      - 30, 4
      - in
-     - line address [31:2] and mip level of the fill
+     - line address [31:2] and mip level of the fill, driven with both beats
    * - ``fill_ways``
      - 4
      - in
-     - the ways that the fill may take as its victim, never 0000
+     - the ways that the fill may take as its victim, never 0000, read with
+       beat 0 only
    * - ``fill_data``
      - 256
      - in
@@ -116,76 +118,236 @@ bits. *slot* is the join slot of a pair and *port* the response port.
    * - ``cfg_invalidate``
      - 1
      - in
-     - every valid bit is cleared
+     - every valid bit is cleared at the end of the next cycle
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 5, 5
      - in, in, out
      - the bank's scan chains
 
+A few inputs pass a small select before their register:
+``miss_ready`` (the miss offer's hold select, its clock-gate enable and the
+registered take), ``req_reissue`` (the re-issue offer's hold select and the B0
+word select), and ``fill_valid`` and ``fill_beat`` (the clock-gate enables of
+the beat registers).
+
 In any cycle the top drives at most one of ``req_valid``, ``req_reissue`` and
-``fill_valid`` to a bank, so that exactly one operation owns each B0 slot.
+``fill_valid`` to a bank, so that exactly one operation owns each B0 slot. The
+top also asserts ``req_reissue`` only while ``reissue_valid`` is high. The bank
+checks neither rule.
 
 Bank pipeline
 ~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which an operation is on the bank's input
+ports: *p* for a request or a re-issue, *p0* for a fill's beat 0 and *p1* for
+its beat 1. Hits and misses take the same stages, so every request that enters
+in cycle *p* gives its result on ``quad_*`` in cycle *p* + 5.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Cycle
      - Request
      - Fill beat 0
      - Fill beat 1
    * - B0
+     - p + 1
      - input register, set address to the four tag macros
      - set address to the tag macros
-     - tag written to the victim's tag macro, victim made valid
+     - tag written to the victim's tag macro. The victim's valid bit is set
+       and the queue is marked at the end of the cycle.
    * - B1
+     - p + 2
      - tags out, compare, hit way registered, pseudo-LRU update
-     - tags out. A way holding the fill's tag is taken, else an invalid way
-       of ``fill_ways``, else the pseudo-LRU way of ``fill_ways``. The victim
-       is made invalid and most recently used.
+     - tags out, victim chosen, then made invalid and most recently used at
+       the end of the cycle
      -
    * - B2
-     - {way, set} to the four data macros
+     - p + 3
+     - {way, set} to the four data macros. A miss takes a queue entry at the
+       end of the cycle.
      - data macros 0 and 1 written
      - data macros 2 and 3 written
    * - B3
+     - p + 4
      - line out, texel select, quad registered
      -
      -
+   * - out
+     - p + 5
+     - ``quad_*`` valid. ``quad_data`` is undefined for a miss. The earliest
+       ``miss_valid`` for a miss.
+     -
+     -
 
-The top sends a fill's beat 1 exactly two cycles after its beat 0, and starts
+The top sends beat 1 exactly two cycles after beat 0 (p1 = p0 + 2) and starts
 the next fill to the same bank no sooner than three cycles after beat 0. The
-cycle between the two beats is free for a request. A request whose tags are
-read in the cycle of beat 0 or before sees the victim invalid at B1 and
-misses. A request that reads tags after beat 1's B0 sees the new line, whose
-last data macros are written before its own B2.
+cycle p0 + 1 between the beats is free for a request. Each beat's data is held
+in its own 256-bit register from its port cycle until its B2 write, and these
+spacings keep the next beat 0 from overwriting the register early. Each beat
+uses its own ``fill_line`` and ``fill_mip``, so the top drives them with both
+beats, and ``fill_ways`` is read with beat 0 only.
 
-The victim's valid bit rises in beat 1's B0 cycle. From that cycle on, a queued
-request for the fill's line and level is marked for re-issue and is no longer
-offered to the miss table, and so is a request that missed on that line in the
-cycles just before and enters the queue afterwards. A request offered to the
-table in that same cycle may still transfer.
+A request for the fill's line and level sees the fill as follows. The same
+table holds for a re-issued request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request on the ports in
+     - What it sees at B1
+     - Outcome
+   * - p0 - 1 or earlier
+     - the set as it was before the fill. The victim is still valid, and a hit
+       on the victim's old line reads it at B2 before beat 0 writes.
+     - a miss for the fill's line enters the queue and is marked at the end of
+       p1 + 1
+   * - p1 - 1 (between the beats)
+     - the victim already invalid, the new tag not yet written
+     - a miss that enters the queue already marked (late mark), because its
+       line and level equal those of beat 1 in B0
+   * - p1 + 1 or later
+     - the new tag and valid bit
+     - a hit. Its B2 (p1 + 4 or later) follows the write of data macros 2 and
+       3 at p1 + 3.
+
+The late mark relies on the fill spacing. Beat 0 holds B2 while beat 1 is in
+B0, so no request can be in B2 at that point.
+
+Re-issue marking
+~~~~~~~~~~~~~~~~
+
+The victim's valid bit and the queue marks are set at the clock edge that ends
+beat 1's B0 cycle, so the line hits at B1 from cycle p1 + 2 on. Every valid
+queue entry whose line address [31:2] and mip level equal the fill's is marked
+at that edge, whatever its texture ID. A marked entry is no longer offered to
+the miss table and asks to re-issue instead.
+
+The miss offer is registered, so an offer of that entry made before the mark
+can still transfer on ``miss_*`` in cycle p1 + 2, and never after. If it is not
+taken in p1 + 2, ``miss_valid`` falls for one cycle (a withdrawal) and the next
+oldest waiting entry is offered after that. Apart from reset, this is the
+only case in which ``miss_valid`` falls before a transfer.
+
+Victim and pseudo-LRU
+~~~~~~~~~~~~~~~~~~~~~
+
+Beat 0 chooses the victim at B1 from the set's tags and valid bits, taking the
+first of these that exists:
+
+1. a valid way that holds the fill's tag, even if it is outside ``fill_ways``
+2. the lowest-numbered invalid way in ``fill_ways``
+3. the pseudo-LRU way, found by walking the tree and turning away from any
+   half that holds no way of ``fill_ways``
+
+The victim is registered at beat 0 and used by beat 1 for the tag write, the
+valid bit and the data address. Each set has three tree bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Low
+     - High
+   * - 0
+     - victim in ways 0 and 1
+     - victim in ways 2 and 3
+   * - 1
+     - way 0
+     - way 1
+   * - 2
+     - way 2
+     - way 3
+
+A hit (new or re-issued) and a beat 0 make their way most recently used at the
+end of B1, by pointing bit 0 and the bit of that half away from the way.
+Misses and beat 1 leave the tree bits as they are.
 
 Hit-under-miss queue
 ~~~~~~~~~~~~~~~~~~~~
 
-A request that misses enters the queue, which holds ``HUM_DEPTH`` requests. The
-queue offers its oldest waiting request to the miss table on ``miss_*`` and
-frees the entry when the table takes it. A request marked for re-issue asks on
-``reissue_*``. When the top grants it, it runs through B0 to B3 again. If it
-hits, its entry is freed. If its line was replaced meanwhile, it misses again
-and waits for the table once more. ``req_ready`` is registered and counts the
-requests already in B0 to B2, so that every request that the top issues while
-it is high finds an entry.
+The queue holds ``HUM_DEPTH`` = 24 requests, the top of the 8 to 24 range that
+the specification allows, because the bank synthesizes well below its planned
+cell count (see Budgets). Each entry is in one of these states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Offered on
+   * - waiting
+     - the request waits for the miss table
+     - ``miss_*``
+   * - marked
+     - the request's line has been installed since it missed
+     - ``reissue_*``
+   * - in flight
+     - the request has been granted a re-issue and runs B0 to B2 again
+     - neither
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the entry
+   * - a new request misses at B2
+     - takes the lowest-numbered free entry at the end of B2, waiting, or
+       marked if the late mark applies
+   * - beat 1 of a fill for its line and level is in B0
+     - marked at the end of that cycle
+   * - its miss offer transfers in cycle t
+     - freed at the end of t + 1, and kept out of both offers until then
+   * - its re-issue is granted in cycle g
+     - in flight from g + 2, and kept out of the re-issue offer in g + 1
+   * - the re-issue hits at B2
+     - freed at the end of B2
+   * - the re-issue misses at B2
+     - waiting again, or marked if the late mark applies
+
+Both offers are registered and go to the oldest candidate by first arrival. A
+re-issued request that misses again keeps its place in that order, and no
+entry is in both offers at once. The miss offer holds ``miss_data`` steady
+until it is taken, apart from the withdrawal under Re-issue marking. After a
+transfer in cycle t, the next oldest waiting entry can be offered in t + 1. The
+re-issue offer holds ``reissue_valid`` and ``reissue_info`` until the grant,
+and the next offer can appear in the cycle after the grant.
+
+``req_ready`` is a register. In each cycle the bank counts *n*, the sum of the
+valid entries, the new requests in B0 and B1, and a new request in B2 that
+missed. ``req_ready`` is high in the next cycle when *n* is at most
+``HUM_DEPTH`` - 2, or at most ``HUM_DEPTH`` - 1 while ``req_ready`` is low. The
+top can issue in the cycle in which ``req_ready`` is high and in the next one
+before *n* counts those requests, so with this rule every entry is usable and
+no request that misses finds the queue full. Re-issues and fill beats are
+neither counted nor gated by ``req_ready``, because a re-issue keeps its entry.
+
+Invalidate
+~~~~~~~~~~
+
+``cfg_invalidate`` high in cycle *c* clears every valid bit at the end of
+*c* + 1. If beat 1 sets a valid bit at the same edge, the clear wins. Queue
+entries and the tree bits are left as they are, so a marked entry re-issues and
+misses again. The top raises ``cfg_invalidate`` only after every started
+install has sent its beat 1 (see Invalidate sequence).
 
 Reset
 ~~~~~
 
-``rst_n`` is registered at the top and again at the bank's input. While the
-bank's reset is low, every valid bit, every queue entry and every pipeline
-stage is cleared, the pseudo-LRU bits return to zero, and every clock gate is
-held open. The top keeps ``reqN_ready`` low until the banks are out of reset.
+The bank registers ``rst_n`` once, so it is in reset from the cycle after its
+``rst_n`` port is low. ``req_ready`` rises two cycles after that port rises.
+Every clock gate is held open while the bank is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cleared in reset
+     - Not reset
+   * - pipeline valid flags, queue entry states, both offers, the registered
+       take, the registered invalidate, the valid bits and the tree bits
+     - request words, the arrival order, the victim register and the beat
+       registers, none of which decides a valid or a ready
 
 Top units
 ---------
@@ -236,12 +398,384 @@ links). The two meet at these signals.
      - 1
      - front
      - the registered reset, to the miss path and the banks
+   * - ``scan_en``
+     - 1
+     - front
+     - the scan enable, to the miss path's clock gates
 
 The join slot of a pair and the response port travel with the request through
 the bank, the hit-under-miss queue and the list record, so that a replayed
 quad names its slot and port in ``replay_info``. The front decides whether it
-can take a replayed quad: an unpaired one needs a credit and a free response
-cycle on its port, and one that completes a pair needs both ports of the pair.
+can take a replayed quad (see Replay take, priority and aging).
+
+Front
+-----
+
+Reset and request ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The front registers ``rst_n`` once as ``core_rst_n`` and again as its own
+reset, which is then in step with the banks' reset register, so ``reqN_ready``
+rises only after the banks have left reset. The ready and
+``rspN_valid`` registers are also gated by the ``rst_n`` port itself, so they
+fall in the cycle after ``rst_n`` is first sampled low. The timing seen at the
+ports is given under Reset in the interface document.
+
+Each port has a two-entry buffer, a head and a next entry that shift, with
+clock-gated data. One ready register serves each port pair, and it is set when
+both buffers of the pair will have a free entry in the next cycle. A request
+taken in cycle *a* is at the head of its buffer in *a* + 1 and can issue in
+that cycle.
+
+Issue rules
+~~~~~~~~~~~
+
+Each cycle the crossbar issues to each bank at most one operation, and from
+each port at most one. A pair quad is *first* when its partner has not issued
+yet, and *later* otherwise. A later quad and a paired re-issue are *doubles*:
+a double takes the issue of both ports of its pair in that cycle, because when
+it lands it may complete the pair and leave on both ports. Each operation needs
+every condition in its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Conditions
+   * - any new request
+     - the bank's ``req_ready`` high, its ``bank_busy`` low, no re-issue offer
+       at that bank, no re-issue offer for this port at any bank, no hold on
+       this port, and no double won by the partner port
+   * - unpaired request
+     - one credit on its port
+   * - first quad
+     - a free join slot, no hold on the partner port, one credit on its own
+       port and one on the partner port (two if the partner port has a
+       re-issue offer or an unpaired request at its head)
+   * - later quad
+     - no hold on the partner port. It takes no credit.
+   * - unpaired re-issue
+     - the bank's ``bank_busy`` low, no hold on its port, one credit on its
+       port, and no double won by the partner port
+   * - paired re-issue
+     - the bank's ``bank_busy`` low and no hold on either port of the pair. It
+       takes no credit.
+
+Each bank picks one new request among the eligible heads, round robin. Its
+pointer moves past every pick, including a pick that a double blocks, because a
+pointer that stays on a blocked port can livelock the bank. Each port picks one
+of the re-issue offers for it, round robin over the banks, and its pointer moves
+when the pick is granted. When both ports of a pair request a double, a turn
+bit of the pair decides and then toggles.
+
+The first quad takes the lowest free join slot. The slot is written into the
+partner's buffer entry, which is the oldest pair entry on the other port that
+has no slot yet, and the partner carries it to its bank. Pairs enter both
+buffers in one cycle and keep their order, so that entry is always the
+partner.
+
+The front keeps a five-cycle record of each port's issues (bank, unpaired,
+port reserved) and of each pair's events (first, both, later, with side and
+slot). Five cycles after an issue, it uses the record, and not ``quad_info``,
+to select each port's bank result and the slot to update.
+
+Credits
+~~~~~~~
+
+Each port has a counter of the credits free for issue, from 0 to
+``RSP_CREDITS`` (16), which is 16 after reset. ``rspN_credit`` is registered
+before it is counted. The conditions in the issue rules test the counter as it
+stands at the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Change
+   * - ``rspN_credit`` high in cycle *x*
+     - +1 at the end of *x* + 1
+   * - an unpaired request or unpaired re-issue issues
+     - -1 on its port
+   * - a first quad issues (or both quads of a pair in one cycle)
+     - -1 on each port of the pair
+   * - an unpaired request or re-issue lands from its bank as a miss
+     - +1 on its port at the end of the landing cycle, five cycles after the
+       issue
+   * - an unpaired replay is taken
+     - -1 on its port
+
+An unpaired replay is taken only with at least three credits, so that it never
+competes with the issue in the same cycle, which can take up to two.
+
+Join slots
+~~~~~~~~~~
+
+Each port pair has 8 join slots. A slot has a busy bit, and for each side
+(port 2k and port 2k+1) an in-flight bit and a held bit, and at most one side
+is held. A held side has its 128 texel bits in the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Slot change
+   * - first quad issues
+     - busy, that side in flight
+   * - both quads issue in one cycle
+     - busy, both sides in flight
+   * - later quad or paired re-issue issues
+     - that side in flight
+   * - a quad lands from its bank
+     - its side leaves flight. A hit whose partner is held, or two hits that
+       issued together, leave together and free the slot. Any other hit is
+       held. A miss is neither in flight nor held until its replay.
+   * - a paired replay is taken
+     - if the partner is held, the pair leaves and the slot is freed.
+       Otherwise the replayed quad is held.
+
+Replay take, priority and aging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quad from a bank lands on a port that its issue reserved, so a hit or a
+joined pair leaves in its landing cycle and never waits. A replay uses only a
+port on which no issued quad lands, so only replays wait. The front takes the
+replayed quad at the head of the miss path's output under these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replay
+     - Taken when
+   * - unpaired
+     - its port has at least three credits and no issued quad lands on it
+   * - paired, partner held
+     - no issued quad lands on either port of the pair. The pair leaves.
+   * - paired, partner neither held nor in flight
+     - no quad of a pair of that port pair lands in this cycle, because the
+       slots share one write port. The quad is held.
+   * - paired, partner in flight
+     - not taken until the partner has landed
+
+Each port pair counts the consecutive cycles in which its replay waits. Once
+the replay has waited 16 cycles, a registered hold covers its port (unpaired)
+or both ports of the pair (paired) from the next cycle up to the cycle in which
+the replay is taken. A port under hold issues no new request and no re-issue,
+takes part in no double, and blocks first quads on its partner port. The
+response data registers are clock-gated per port and load only with the next
+valid response.
+
+Miss path
+---------
+
+Miss table
+~~~~~~~~~~
+
+The miss table has 24 entries, and an entry's number is the miss tag of its
+line read and the staging line that holds its fill (staging lines 24 to 63 are
+not used). An entry's key is {texture ID, mip level, line address [31:0]}, 48
+bits. The table takes one bank miss per cycle in this pipeline, with *X* the
+transfer cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *X*
+     - a bank's miss offer transfers on ``bank_miss_*``
+   * - *X* + 1 (M1)
+     - the key is compared with the key of every entry
+   * - *X* + 2 (M2)
+     - the request merges into a live entry with a matching key that is not
+       closed, or allocates a free entry. Its entry's tail pointer moves at the
+       end of the cycle.
+   * - *X* + 3
+     - the record is written to the list macro
+
+The entry that M2 allocates is compared against the key in M1 with its new key
+in place of its old one, so that back-to-back misses to one line merge. Which
+free entry an allocation takes is not specified.
+
+``bank_miss_ready`` is a register and is high for one bank at a time, chosen
+round robin among the banks whose ``miss_valid`` is high. It is offered only
+when the free entries and the free records both cover every request already
+taken and not yet decided (in M1, in M2 and in transfer now) plus one more. A
+merge is counted as if it allocated, and a release counts only once it has
+happened, so the check is conservative and a transfer never finds the table
+full.
+
+List records
+~~~~~~~~~~~~
+
+The list macro holds 128 records of 64 bits. Every entry, free or live, owns
+one empty tail record, and at reset entry *e* owns record *e*, so 104 records
+are left for waiting requests. An allocation or a merge writes the request into
+its entry's tail record and takes a free record as the new tail, so each
+request uses one write and one record. A record is freed when it is replayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:39]
+     - zero
+   * - [38:32]
+     - next record
+   * - [31:29]
+     - zero
+   * - [28:26]
+     - join slot
+   * - [25:24]
+     - response port
+   * - [23:16]
+     - pair ID
+   * - [15:0]
+     - texel offsets
+
+Fill and replay
+~~~~~~~~~~~~~~~
+
+A line fill is taken into the fill register only when its entry is live, its
+line read has been sent and the entry is not yet filled. Otherwise it is
+ignored. A fill on the link in cycle *f* goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *f*
+     - line fill on ``fill_*``
+   * - *f* + 1
+     - fill register. The line is written to its staging line at the end of
+       the cycle, and the walk reads the entry's head record from the list.
+   * - *f* + 2
+     - the record is replayed with texels selected from the fill register. The
+       entry's install can start.
+   * - *f* + 3
+     - ``replay_valid`` with the first replayed quad
+
+The walk replays one record per cycle. It reads the list in W0 and, in W1,
+replays the record when the record is not the tail, its data is good and the
+two-entry replay output has room. Otherwise it reads the record again. The
+list read port in W0 goes, in this order, to:
+
+1. a fill in its fill-register cycle
+2. the next record of the walk in progress
+3. a record that was read but not replayed
+4. the head of another filled entry with waiting records, chosen round robin
+
+A record's texels come from the fill register while it holds the entry's line,
+from *f* + 1 until the next line fill arrives. Otherwise the walk reads both
+staging halves in W0 with the list. A bank beat has priority on its half. A
+walk shares the beat's read when the line is the same, and otherwise reads
+again. A staging read in the cycle in which the same line is written is
+discarded and read again. A record appended in the cycle in which the walk
+reads it is forwarded from the list write, because the list macro reads the
+old word on a same-address write.
+
+Install scheduling
+~~~~~~~~~~~~~~~~~~
+
+An entry needs an install when its fill is accepted, unless its class mask is
+0000 or it is closed. One install starts per cycle, chosen round robin among
+the entries that need one and whose bank is open, and none starts while an
+invalidate blocks starts. A bank is not open in the cycle after an install to
+it starts, nor two cycles after an install to either bank of its column starts,
+whose beat 1 would meet the new beat 0 on the column bus. A bank therefore
+takes a new start three cycles after its last one. With *s* the start cycle, an
+install runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *s*
+     - start, staging half A (bytes 0 to 31) read
+   * - *s* + 1
+     - beat 0 on the bank's fill port
+   * - *s* + 2
+     - staging half B (bytes 32 to 63) read
+   * - *s* + 3
+     - beat 1 on the bank's fill port
+   * - *s* + 4
+     - beat 1 in the bank's B0. The bank marks its queue at the end of the
+       cycle.
+   * - *s* + 5
+     - the last cycle in which the bank's queue can transfer a miss for the
+       line
+   * - *s* + 7
+     - the last merge decision for that transfer. The entry is closed to
+       merges at the end of the cycle.
+
+``column_fill_data`` comes from the staging macro outputs through a two-way
+select for each column, with no top register between. ``bank_busy`` is the
+``bank_fill_valid`` register. A request that reaches the table after its entry
+has closed allocates a new entry, which costs a second line read and never
+loses the request.
+
+Release
+~~~~~~~
+
+An entry and its staging line are released together in the first cycle in which
+all of these hold, at most one entry per cycle (the lowest-numbered):
+
+* the entry is live and filled
+* it is closed to merges
+* no install is pending or running for it
+* its head equals its tail, so every record has been replayed
+
+A fill whose class mask is 0000 closes its entry when it is accepted, and an
+invalidate closes every live entry at once.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is taken into the configuration register only when no
+other packet is being handled. Otherwise it is dropped. Operations 2 and 3 are
+answered and have no effect. The miss link sends the resynchronization message
+first after reset, then a configuration answer ahead of any line read, and line
+reads round robin over the entries waiting to send.
+
+A partition packet changes the class masks at the end of the cycle in which its
+answer is loaded into the miss-link register. Each line read captures its
+class's mask when it is loaded, so reads loaded earlier leave ahead of the
+answer with the old masks.
+
+An invalidate on the link in cycle *f* runs this sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *f* + 1
+     - every live entry is closed and loses any pending install. New install
+       starts are blocked.
+   * - *f* + 2 on
+     - wait for the first cycle *d* in which no started install still has its
+       beat 1 to send (no start in the last three cycles)
+   * - *d* + 1
+     - ``cfg_invalidate`` high for one cycle, at least two cycles after the
+       last beat 1. The banks clear their valid bits at the end of *d* + 2.
+   * - *d* + 2
+     - the answer is loaded as soon as the miss-link register is free, and
+       install starts are unblocked
+
+Entries allocated from *f* + 1 on are not closed, and they install after the
+pulse.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+The miss path runs on ``core_rst_n``, one cycle ahead of the banks and the
+front. In the first cycle out of reset it loads the resynchronization message,
+and it drops every fill-link message until a resynchronization answer arrives.
+A fill in the cycle after the answer is taken. ``miss_valid``,
+``bank_miss_ready`` and ``replay_valid`` are gated by ``core_rst_n``, so they
+fall in the first cycle of the miss path's reset.
 
 Memories
 --------
@@ -430,14 +964,19 @@ Budgets
      - 40% of 10 ns
      - the specification's limit
    * - hit latency
-     - 7 or 8 cycles, at most 10
-     - input buffer, crossbar, B0 to B3, response register
+     - 7 cycles, at most 10
+     - input buffer, crossbar, B0 to B3, bank output register, response
+       register
    * - a pair's last fill to its quads
-     - at most 8 cycles
-     - fill register, replay select, join, response register
+     - 4 cycles for the entry's first record, at most 8
+     - fill register and list read, texel select, replay output register,
+       response register
    * - cells
-     - 22,000 per bank, 17,000 at the top
-     - the queue depth ``HUM_DEPTH`` (8 to 24) moves the bank's count most
+     - below 22,000 per bank (about 12,000 at 16 entries in the bank's first
+       synthesis), 17,000 at the top
+     - the queue depth moves the bank's count most and is already at the top
+       of its range, so the estimate is corrected and no logic is added to
+       reach it
    * - hold buffers
      - under 10% of cell area at each level
      - boundary registers arrive within 30 ps of each other

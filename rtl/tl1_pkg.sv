@@ -32,7 +32,7 @@ package tl1_pkg;
   localparam int SETS = 64;
   localparam int TAG_W = 28;
   localparam int BEAT_W = 256;
-  localparam int HUM_DEPTH = 16;
+  localparam int HUM_DEPTH = 24;
 
   // request as carried to a bank: {slot, port, line[31:2], offsets, texture, level, pair}
   localparam int BANK_REQ_W = 3 + 2 + 30 + 16 + 12 + 4 + 8;
