@@ -256,10 +256,9 @@ which ``fill_valid`` is high.
 The fabric returns exactly one line fill for each line read, with its miss tag.
 Fills may return in any order among themselves, but every fill for a line read
 sent before a resynchronization message arrives before that message's answer.
-The block drops every fill that arrives before the answer, so the fabric must
-also send the answer ahead of the fill for any line read sent after the
-resynchronization message. A line fill whose miss tag has no line read
-outstanding is ignored.
+The block sends no line read between a resynchronization message and its
+answer, so no fill can overtake the answer. A line fill whose miss tag has no
+line read outstanding is ignored.
 
 Configuration
 -------------
@@ -345,14 +344,17 @@ reset of this block alone has this effect at each interface:
        reset is a resynchronization message.
    * - fill link
      - fills and configuration packets are dropped until the resynchronization
-       answer arrives. A configuration packet that was not answered before the
-       reset is cancelled, and the fabric sends it again after the
-       resynchronization answer.
+       answer arrives. Every configuration packet that is still unanswered
+       when the fabric sends the resynchronization answer is cancelled, and
+       the fabric sends it again after that answer. This covers a packet lost
+       in the reset and one sent between the resynchronization message and
+       its answer.
    * - configuration state
      - the way masks return to 1111 and the cache holds no valid line.
 
-Line reads may be sent after the resynchronization message and before its
-answer.
+Requests are taken, and hits answered, before the resynchronization answer
+arrives. Line reads for misses wait in the miss table until the answer has
+arrived.
 
 Requests that meet
 ------------------

@@ -773,7 +773,11 @@ Resynchronization
 The miss path runs on ``core_rst_n``, one cycle ahead of the banks and the
 front. In the first cycle out of reset it loads the resynchronization message,
 and it drops every fill-link message until a resynchronization answer arrives.
-A fill in the cycle after the answer is taken. ``miss_valid``,
+A fill in the cycle after the answer is taken. Line reads are held in the
+table until the answer has arrived, because the fabric answers a
+resynchronization message only after the fills for reads sent before it, and a
+fill for a later read that came ahead of the answer would be dropped and its
+entry never filled. The message model found this case. ``miss_valid``,
 ``bank_miss_ready`` and ``replay_valid`` are gated by ``core_rst_n``, so they
 fall in the first cycle of the miss path's reset.
 

@@ -11,6 +11,9 @@ module tl1_fill_receiver
   input  logic                   fill_valid,
   input  logic [FILL_W-1:0]      fill_data,
 
+  // resynchronization answer seen
+  output logic                   synced,
+
   // fill register
   output logic                   line_fresh,
   output logic [MISS_TAG_W-1:0]  line_tag,
@@ -36,7 +39,6 @@ module tl1_fill_receiver
   } config_state_t;
 
   logic [1:0]    kind;
-  logic          synced;
   logic          take_line;
   logic          take_config;
   logic          config_fresh;

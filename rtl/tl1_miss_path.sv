@@ -38,6 +38,9 @@ module tl1_miss_path
 
   localparam int KEY_W = 48;
 
+  // resynchronization state
+  logic                               synced;
+
   // entry state
   logic [MISS_ENTRIES-1:0][KEY_W-1:0] entry_key;
   logic [MISS_ENTRIES-1:0][3:0]       entry_mask;
@@ -139,6 +142,7 @@ module tl1_miss_path
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
+    .synced          (synced),
     .line_fresh      (line_fresh),
     .line_tag        (line_tag),
     .line_data       (line_data),
@@ -165,6 +169,7 @@ module tl1_miss_path
     .answer_id       (answer_id),
     .answer_masks    (answer_masks),
     .answer_loaded   (answer_loaded),
+    .reads_open      (synced),
     .entry_read_wait (entry_read_wait),
     .entry_key       (entry_key),
     .read_sent       (read_sent),

@@ -22,6 +22,7 @@ module tl1_miss_sender
   output logic                               answer_loaded,
 
   // line reads
+  input  logic                               reads_open,
   input  logic [MISS_ENTRIES-1:0]            entry_read_wait,
   input  logic [MISS_ENTRIES-1:0][KEY_W-1:0] entry_key,
   output logic                               read_sent,
@@ -52,9 +53,10 @@ module tl1_miss_sender
   assign read_mask = class_mask[read_key[KEY_W-1 -: 2]];
 
   // The output register is loaded when it is empty or being taken, so a message stays
-  // steady until it is taken. The resynchronization goes first after reset.
+  // steady until it is taken. The resynchronization goes first after reset, and line
+  // reads wait for its answer, because a fill that overtook the answer would be dropped.
   assign slot_free = !offer || miss_ready;
-  assign load = rst_n && slot_free && (resync_due || answer_request || read_available);
+  assign load = rst_n && slot_free && (resync_due || answer_request || (read_available && reads_open));
   assign answer_loaded = load && !resync_due && answer_request;
   assign read_sent = load && !resync_due && !answer_request;
 
