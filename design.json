@@ -43,6 +43,7 @@
   "bench": {
     "top": "tl1_tb",
     "files": [
+      "tb/tl1_ref_model.sv",
       "tb/tl1_tb.sv"
     ],
     "inc": [],
@@ -50,11 +51,20 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=pairs",
+      "+test=misses",
+      "+test=config",
+      "+test=reset"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/tl1_tb.sv",
+  "model": "tb/tl1_ref_model.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x128",

@@ -43,6 +43,7 @@
       "rtl/tl1_sram_stage.sv",
       "rtl/tl1_staging_buffer.sv",
       "rtl/tl1_top.sv",
+      "tb/tl1_ref_model.sv",
       "tb/tl1_tb.sv"
     ],
     "inc": [],
@@ -51,11 +52,20 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=pairs",
+      "+test=misses",
+      "+test=config",
+      "+test=reset"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/tl1_tb.sv",
+  "model": "tb/tl1_ref_model.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x128"

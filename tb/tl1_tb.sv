@@ -1,0 +1,2042 @@
+// Amarante-TL1 top-level testbench
+
+module tl1_tb;
+  import tl1_pkg::*;
+  import tl1_ref_model::*;
+
+  localparam int RESET_CYCLES = 1024;
+  localparam int RESET_GRACE = 4;
+  localparam int RISE_READY = 4;
+  localparam int FABRIC_BOUND = 1000;
+  localparam int HOT_SETS = 32;
+  localparam int AGE_LIMIT = 6000;
+
+  // ports
+  logic                clk;
+  logic                rst_n;
+  logic                req_valid [4];
+  logic                req_ready [4];
+  logic [REQ_W-1:0]    req_data [4];
+  logic                rsp_valid [4];
+  logic [RSP_W-1:0]    rsp_data [4];
+  logic                rsp_credit [4];
+  logic                miss_valid;
+  logic                miss_ready;
+  logic [MISS_W-1:0]   miss_data;
+  logic                fill_valid;
+  logic [FILL_W-1:0]   fill_data;
+  logic                scan_en;
+  logic [SCAN_W-1:0]   scan_in;
+  logic [SCAN_W-1:0]   scan_out;
+
+  tl1_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req0_valid  (req_valid[0]),
+    .req0_ready  (req_ready[0]),
+    .req0_data   (req_data[0]),
+    .req1_valid  (req_valid[1]),
+    .req1_ready  (req_ready[1]),
+    .req1_data   (req_data[1]),
+    .req2_valid  (req_valid[2]),
+    .req2_ready  (req_ready[2]),
+    .req2_data   (req_data[2]),
+    .req3_valid  (req_valid[3]),
+    .req3_ready  (req_ready[3]),
+    .req3_data   (req_data[3]),
+    .rsp0_valid  (rsp_valid[0]),
+    .rsp0_data   (rsp_data[0]),
+    .rsp0_credit (rsp_credit[0]),
+    .rsp1_valid  (rsp_valid[1]),
+    .rsp1_data   (rsp_data[1]),
+    .rsp1_credit (rsp_credit[1]),
+    .rsp2_valid  (rsp_valid[2]),
+    .rsp2_data   (rsp_data[2]),
+    .rsp2_credit (rsp_credit[2]),
+    .rsp3_valid  (rsp_valid[3]),
+    .rsp3_data   (rsp_data[3]),
+    .rsp3_credit (rsp_credit[3]),
+    .miss_valid  (miss_valid),
+    .miss_ready  (miss_ready),
+    .miss_data   (miss_data),
+    .fill_valid  (fill_valid),
+    .fill_data   (fill_data),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+
+  string       test_name;
+  string       inject;
+  bit          verbose;
+  int unsigned seed;
+  real         period_ns;
+  real         high_ns;
+  real         low_ns;
+  longint      cycle;
+  longint      max_cycles;
+  bit          finished;
+
+  tl1_memory     memory;
+  tl1_scoreboard board;
+
+  // random numbers, independent of the simulator's own generator
+  longint unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit roll(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset controller
+
+  bit     reset_level;
+  bit     previous_rst_n;
+  longint reset_start;
+  longint reset_rise;
+  int     reset_total;
+  bit     power_on;
+
+  // ---------------------------------------------------------------------------
+  // Address unit
+
+  request_t offer [4];
+  bit       offer_valid [4];
+  bit       offer_pair [4];
+  bit       offer_directed [4];
+  bit       offer_taken [4];
+
+  request_t directed_single [4][$];
+  request_t directed_pair [2][$];
+
+  bit       generate_on [4];
+  int       generate_bank [4];
+  int       generate_period [4];
+  int       generate_phase [4];
+  int       offer_percent;
+  int       pair_percent;
+  int       hot_percent;
+  int       fresh_percent;
+  int       change_percent;
+  int       pair_same_bank;
+  int       latency_probe;
+
+  bit       pair_busy [2][128];
+  int       fresh_counter;
+  logic [7:0] unpaired_id;
+
+  // texture IDs: classes 0 to 3, then a second ID in classes 0 and 1
+  function automatic logic [11:0] texture_id(int index);
+    case (index)
+      0: return 12'h011;
+      1: return 12'h422;
+      2: return 12'h833;
+      3: return 12'hc44;
+      4: return 12'h055;
+      default: return 12'h466;
+    endcase
+  endfunction
+
+  // warmed line: one tag per bank, sets 0 to 31
+  function automatic logic [31:0] hot_line(int bank, int index);
+    return {24'h00a5a0, 6'(index % HOT_SETS), 2'(bank)};
+  endfunction
+
+  // line that was never read before
+  function automatic logic [31:0] fresh_line(int bank);
+    fresh_counter++;
+    return {24'h400000 + 24'(fresh_counter), 6'(fresh_counter), 2'(bank)};
+  endfunction
+
+  // line from a crowded group of sets, to force replacement
+  function automatic logic [31:0] cold_line(int bank);
+    return {24'h000200 + 24'(random_below(12)), 6'(32 + random_below(8)), 2'(bank)};
+  endfunction
+
+  function automatic request_t new_request(int port, logic [31:0] line, logic [11:0] texture,
+                                           logic [3:0] mip, logic [7:0] pair);
+    request_t request;
+    request.line = line;
+    request.offsets = 16'(random32());
+    request.texture = texture;
+    request.mip = mip;
+    request.pair = pair;
+    request.port = port;
+    request.taken = 0;
+    request.min_version = 0;
+    request.latency_limit = latency_probe;
+    request.fill_limit = 0;
+    request.counted = 0;
+    return request;
+  endfunction
+
+  function automatic logic [7:0] next_unpaired_id();
+    unpaired_id = (unpaired_id + 1) & 8'h7f;
+    return unpaired_id;
+  endfunction
+
+  // pick a line for the random generator
+  function automatic void random_line(int port, int bank_choice, output logic [31:0] line,
+                                      output logic [3:0] mip);
+    int bank;
+    int kind;
+    bank = (bank_choice < 0) ? random_below(4) : bank_choice;
+    kind = random_below(100);
+    if (kind < hot_percent) begin
+      line = hot_line(bank, random_below(HOT_SETS));
+      mip = 4'(random_below(2));
+    end else if (kind < hot_percent + fresh_percent) begin
+      line = fresh_line(bank);
+      mip = 4'(random_below(16));
+    end else begin
+      line = cold_line(bank);
+      mip = 4'(random_below(2));
+    end
+  endfunction
+
+  function automatic int free_pair_id(int port_pair);
+    int start;
+    start = random_below(128);
+    for (int i = 0; i < 128; i++)
+      if (!pair_busy[port_pair][(start + i) % 128])
+        return (start + i) % 128;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Filter
+
+  int  owed [4];
+  int  credit_percent;
+  bit  credit_every_cycle;
+  longint quads_sent [4];
+
+  // ---------------------------------------------------------------------------
+  // L2 fabric
+
+  typedef struct {
+    int          tag;
+    logic [31:0] line;
+    logic [11:0] texture;
+    logic [3:0]  mip;
+    longint      taken;
+    longint      due;
+    int          epoch;
+    bit          release_now;
+  } pending_fill_t;
+
+  typedef struct {
+    logic [1:0]  operation;
+    logic [7:0]  packet_id;
+    logic [15:0] masks;
+  } config_t;
+
+  pending_fill_t pending_fills [$];
+  bit            tag_busy [32];
+  longint unsigned key_in_flight [int];
+  int            tag_epoch [32];
+  int            read_count [longint unsigned];
+  int            line_read_count [longint unsigned];
+  bit            line_seen [longint unsigned];
+  longint        last_fill [longint unsigned];
+  longint        read_total;
+
+  int            miss_ready_percent;
+  int            latency_min;
+  int            latency_max;
+  bit            fabric_hold;
+  int            resync_delay_min;
+  int            resync_delay_max;
+  bit            junk_in_reset;
+
+  bit            expect_resync;
+  int            fabric_epoch;
+  int            answered_epoch;
+  longint        resync_answer_due [$];
+  int            resync_answer_epoch [$];
+  longint        resync_taken_cycle [$];
+
+  config_t       config_queue [$];
+  bit            config_outstanding;
+  bit            config_resend;
+  config_t       config_current;
+  int unsigned   config_version;
+  longint        config_sent_cycle;
+  longint        config_answer_cycle;
+  int            config_answers;
+  int            invalidate_sent;
+  longint        invalidate_cycles [$];
+  logic [7:0]    packet_counter;
+
+  // fill-link message of this cycle
+  int            fill_kind_sent;
+  pending_fill_t fill_entry_sent;
+
+  // miss-link history
+  bit            previous_miss_valid;
+  bit            previous_miss_taken;
+  logic [63:0]   previous_miss_data;
+
+  // end the run on the first fault
+  function automatic void fail(string reason);
+    if (finished)
+      return;
+    finished = 1;
+    $display("[%0d] checks: %0d requests taken, %0d answered, %0d line reads", cycle,
+             board.taken_count[0] + board.taken_count[1] + board.taken_count[2] + board.taken_count[3],
+             board.answered_count[0] + board.answered_count[1] + board.answered_count[2] + board.answered_count[3],
+             read_total);
+    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drive, at the falling edge
+
+  function automatic void drive_requests();
+    for (int k = 0; k < 2; k++) begin
+      int a;
+      int b;
+      a = 2 * k;
+      b = 2 * k + 1;
+
+      // retire taken offers
+      for (int p = a; p <= b; p++)
+        if (offer_taken[p]) begin
+          offer_valid[p] = 0;
+          offer_pair[p] = 0;
+          offer_taken[p] = 0;
+        end
+
+      // change or drop an untaken random offer now and then
+      for (int p = a; p <= b; p++)
+        if (offer_valid[p] && !offer_directed[p] && roll(change_percent)) begin
+          if (offer_pair[p]) begin
+            pair_busy[k][offer[p].pair[6:0]] = 0;
+            offer_valid[a] = 0;
+            offer_valid[b] = 0;
+            offer_pair[a] = 0;
+            offer_pair[b] = 0;
+          end else begin
+            offer_valid[p] = 0;
+          end
+        end
+
+      // directed pair first
+      if (!offer_valid[a] && !offer_valid[b] && directed_pair[k].size() > 0) begin
+        offer[a] = directed_pair[k].pop_front();
+        offer[b] = directed_pair[k].pop_front();
+        offer_valid[a] = 1;
+        offer_valid[b] = 1;
+        offer_pair[a] = 1;
+        offer_pair[b] = 1;
+        offer_directed[a] = 1;
+        offer_directed[b] = 1;
+        pair_busy[k][offer[a].pair[6:0]] = 1;
+      end
+
+      // random pair
+      if (!offer_valid[a] && !offer_valid[b] && directed_single[a].size() == 0 &&
+          directed_single[b].size() == 0 && generate_on[a] && generate_on[b] &&
+          roll(offer_percent) && roll(pair_percent)) begin
+        int id;
+        id = free_pair_id(k);
+        if (id >= 0) begin
+          logic [31:0] line_a;
+          logic [31:0] line_b;
+          logic [3:0]  mip_a;
+          logic [3:0]  mip_b;
+          logic [11:0] texture;
+          random_line(a, generate_bank[a], line_a, mip_a);
+          if (pair_same_bank != 0)
+            random_line(b, int'(line_a[1:0]), line_b, mip_b);
+          else
+            random_line(b, generate_bank[b], line_b, mip_b);
+          texture = texture_id(random_below(6));
+          offer[a] = new_request(a, line_a, texture, mip_a, {1'b1, 7'(id)});
+          offer[b] = new_request(b, line_b, texture, mip_b, {1'b1, 7'(id)});
+          offer_valid[a] = 1;
+          offer_valid[b] = 1;
+          offer_pair[a] = 1;
+          offer_pair[b] = 1;
+          offer_directed[a] = 0;
+          offer_directed[b] = 0;
+          pair_busy[k][id] = 1;
+        end
+      end
+
+      // unpaired offers
+      for (int p = a; p <= b; p++) begin
+        if (!offer_valid[p] && directed_single[p].size() > 0) begin
+          offer[p] = directed_single[p].pop_front();
+          offer_valid[p] = 1;
+          offer_pair[p] = 0;
+          offer_directed[p] = 1;
+        end else if (!offer_valid[p] && generate_on[p] &&
+                     ((cycle + 1) % generate_period[p]) == generate_phase[p] &&
+                     roll(offer_percent)) begin
+          logic [31:0] line;
+          logic [3:0]  mip;
+          random_line(p, generate_bank[p], line, mip);
+          offer[p] = new_request(p, line, texture_id(random_below(6)), mip, next_unpaired_id());
+          offer_valid[p] = 1;
+          offer_pair[p] = 0;
+          offer_directed[p] = 0;
+        end
+      end
+    end
+
+    // pins, with noise on idle data
+    for (int p = 0; p < 4; p++) begin
+      req_valid[p] = offer_valid[p];
+      if (offer_valid[p])
+        req_data[p] = {offer[p].line, offer[p].offsets, offer[p].texture, offer[p].mip, offer[p].pair};
+      else
+        req_data[p] = {random32(), random32(), 8'(random32())};
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    for (int p = 0; p < 4; p++) begin
+      rsp_credit[p] = 0;
+      if (reset_level && owed[p] > 0 && (credit_every_cycle || roll(credit_percent)))
+        rsp_credit[p] = 1;
+    end
+  endfunction
+
+  function automatic logic [FILL_W-1:0] line_fill_word(pending_fill_t entry);
+    logic [FILL_W-1:0] word;
+    word = '0;
+    word[575:574] = FILL_KIND_LINE;
+    word[573:569] = 5'(entry.tag);
+    word[511:0] = line_data(entry.line, entry.mip, memory.version);
+
+    // injected fault: the fabric serves data from before the last invalidate
+    if (inject == "stale" && memory.version > 0)
+      word[511:0] = line_data(entry.line, entry.mip, memory.version - 1);
+    return word;
+  endfunction
+
+  function automatic bit fill_eligible(pending_fill_t entry);
+    if (entry.epoch > answered_epoch)
+      return 0;
+    if (entry.release_now)
+      return 1;
+    if (cycle + 1 - entry.taken >= FABRIC_BOUND - 60)
+      return 1;
+    if (fabric_hold)
+      return 0;
+    return entry.due <= cycle + 1;
+  endfunction
+
+  function automatic void drive_fabric();
+    int chosen;
+    longint now;
+    now = cycle + 1;
+    miss_ready = roll(miss_ready_percent);
+    fill_valid = 0;
+    fill_data = {18{random32()}};
+    fill_kind_sent = 0;
+    chosen = -1;
+
+    // fills close to the round-trip bound go first
+    foreach (pending_fills[i])
+      if (chosen < 0 && pending_fills[i].epoch <= answered_epoch &&
+          now - pending_fills[i].taken >= FABRIC_BOUND - 60)
+        chosen = i;
+
+    // resynchronization answer, behind every older fill
+    if (chosen < 0 && resync_answer_epoch.size() > 0 && now >= resync_answer_due[0]) begin
+      bit older;
+      older = 0;
+      foreach (pending_fills[i])
+        if (pending_fills[i].epoch < resync_answer_epoch[0])
+          older = 1;
+      if (!older) begin
+        fill_valid = 1;
+        fill_data = '0;
+        fill_data[575:574] = FILL_KIND_RESYNC_ANSWER;
+        fill_kind_sent = 2;
+        return;
+      end
+    end
+
+    // configuration packet, one at a time
+    if (chosen < 0 && !config_outstanding && config_queue.size() > 0 &&
+        resync_answer_epoch.size() == 0 && now >= config_answer_cycle + 2) begin
+      config_current = config_queue.pop_front();
+      send_config();
+      return;
+    end
+    if (chosen < 0 && config_resend && config_outstanding && resync_answer_epoch.size() == 0) begin
+      config_resend = 0;
+      send_config();
+      return;
+    end
+
+    // line fill, in any order
+    if (chosen < 0) begin
+      int count;
+      count = 0;
+      foreach (pending_fills[i])
+        if (fill_eligible(pending_fills[i])) begin
+          count++;
+          if (pending_fills[i].release_now || random_below(count) == 0)
+            chosen = i;
+          if (pending_fills[i].release_now)
+            break;
+        end
+    end
+    if (chosen >= 0) begin
+      fill_entry_sent = pending_fills[chosen];
+      if (verbose)
+        $display("[%0d] fabric: fill tag %0d line %08h level %0d", now, fill_entry_sent.tag,
+                 fill_entry_sent.line, fill_entry_sent.mip);
+      pending_fills.delete(chosen);
+      fill_valid = 1;
+      fill_data = line_fill_word(fill_entry_sent);
+      fill_kind_sent = 1;
+      return;
+    end
+
+    // noise on the fill link while the block is in reset
+    if (junk_in_reset && !reset_level && cycle >= reset_start + RESET_GRACE && roll(20)) begin
+      fill_valid = 1;
+      fill_data[575:574] = 2'(random_below(3));
+      fill_kind_sent = 4;
+    end
+  endfunction
+
+  function automatic void send_config();
+    fill_valid = 1;
+    fill_data = '0;
+    fill_data[575:574] = FILL_KIND_CONFIG;
+    fill_data[543:528] = config_current.masks;
+    fill_data[521:520] = config_current.operation;
+    fill_data[519:512] = config_current.packet_id;
+    fill_kind_sent = 3;
+    config_outstanding = 1;
+    config_sent_cycle = cycle + 1;
+    if (config_current.operation == CONFIG_OP_INVALIDATE) begin
+      config_version = memory.bump();
+      invalidate_sent++;
+      invalidate_cycles.push_back(cycle + 1);
+    end
+    $display("[%0d] fabric: %spacket %0d sent", cycle + 1,
+             config_current.operation == CONFIG_OP_INVALIDATE ? "invalidate " : "partition ",
+             config_current.packet_id);
+  endfunction
+
+  function automatic void drive_all();
+    rst_n = reset_level;
+    scan_en = 0;
+    scan_in = '0;
+    drive_requests();
+    drive_credits();
+    drive_fabric();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sample, just before the rising edge
+
+  function automatic void reset_started();
+    reset_start = cycle;
+    reset_total++;
+    board.clear();
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 128; i++)
+        pair_busy[k][i] = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (offer_valid[p] && offer_pair[p])
+        pair_busy[p / 2][offer[p].pair[6:0]] = 1;
+      owed[p] = 0;
+    end
+    for (int t = 0; t < 32; t++)
+      tag_busy[t] = 0;
+    key_in_flight.delete();
+    memory.reset_all();
+    expect_resync = 1;
+    if (!power_on)
+      $display("[%0d] reset: asserted in mid-traffic (%0d fills in flight at the fabric)", cycle,
+               pending_fills.size());
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (rst_n)
+      return;
+    if (cycle < reset_start + RESET_GRACE)
+      return;
+    for (int p = 0; p < 4; p++) begin
+      if (req_ready[p] !== 1'b0)
+        fail($sformatf("req%0d_ready not low during reset", p));
+      if (rsp_valid[p] !== 1'b0)
+        fail($sformatf("rsp%0d_valid not low during reset", p));
+    end
+    if (miss_valid !== 1'b0)
+      fail("miss_valid not low during reset");
+  endfunction
+
+  function automatic void check_responses();
+    if (!rst_n)
+      return;
+    for (int p = 0; p < 4; p++) begin
+      logic [7:0]   pair;
+      logic [127:0] texels;
+      int           index;
+      int unsigned  version;
+      request_t     request;
+      if (rsp_valid[p] !== 1'b1) begin
+        if (rsp_valid[p] !== 1'b0)
+          fail($sformatf("rsp%0d_valid unknown", p));
+        continue;
+      end
+      pair = rsp_data[p][135:128];
+      texels = rsp_data[p][127:0];
+
+      // credits
+      // injected fault: the filter believes its buffer one entry short
+      if (owed[p] >= RSP_CREDITS - (inject == "credit" ? 1 : 0))
+        fail($sformatf("port %0d sent a response without a credit (%0d unreturned)", p, owed[p]));
+      owed[p]++;
+      quads_sent[p]++;
+
+      // trilinear pairs leave together
+      if (pair[7]) begin
+        int q;
+        q = p ^ 1;
+        if (rsp_valid[q] !== 1'b1 || rsp_data[q][135:128] !== pair)
+          fail($sformatf("pair %02h left on port %0d without its partner on port %0d", pair, p, q));
+      end
+
+      // match against the accepted requests
+      index = board.find(p, pair, texels, memory.version, version);
+      if (index < 0) begin
+        int candidates;
+        candidates = board.with_pair(p, pair);
+        $display("[%0d] port %0d response pair %02h texels %032h: %0d requests with that pair ID outstanding",
+                 cycle, p, pair, texels, candidates);
+        foreach (board.pending[p][i])
+          if (board.pending[p][i].pair == pair)
+            $display("    taken %0d line %08h level %0d offsets %04h texture %03h versions %0d..%0d expect %032h",
+                     board.pending[p][i].taken, board.pending[p][i].line, board.pending[p][i].mip,
+                     board.pending[p][i].offsets, board.pending[p][i].texture,
+                     board.pending[p][i].min_version, memory.version,
+                     quad_texels(board.pending[p][i].line, board.pending[p][i].mip, memory.version,
+                                 board.pending[p][i].offsets));
+        if (candidates == 0)
+          fail($sformatf("port %0d response with pair ID %02h matches no request taken on the port", p, pair));
+        else
+          fail($sformatf("port %0d response with pair ID %02h carries wrong texels", p, pair));
+      end
+      request = board.take(p, index);
+      if (verbose)
+        $display("[%0d] port %0d answered pair %02h line %08h, taken %0d", cycle, p, pair, request.line,
+                 request.taken);
+
+      // injected fault: the first response is seen twice
+      if (inject == "doubled" && board.answered_count[p] == 1 &&
+          board.find(p, pair, texels, memory.version, version) < 0)
+        fail($sformatf("port %0d response with pair ID %02h matches no request taken on the port", p, pair));
+
+      // latency bounds of directed probes
+      if (request.latency_limit > 0 && cycle - request.taken > request.latency_limit)
+        fail($sformatf("port %0d hit left %0d cycles after it was taken (limit %0d)", p,
+                       cycle - request.taken, request.latency_limit));
+      if (request.fill_limit > 0) begin
+        longint unsigned key;
+        key = miss_key(request.line, request.texture, request.mip);
+        if (!last_fill.exists(key))
+          fail($sformatf("port %0d answered line %08h before any fill for it", p, request.line));
+        else if (cycle - last_fill[key] > request.fill_limit)
+          fail($sformatf("port %0d quad left %0d cycles after its fill (limit %0d)", p,
+                         cycle - last_fill[key], request.fill_limit));
+      end
+      if (pair[7] && (p % 2) == 0)
+        pair_busy[p / 2][pair[6:0]] = 0;
+    end
+  endfunction
+
+  function automatic void check_requests();
+    if (power_on && !rst_n)
+      return;
+    for (int p = 0; p < 4; p += 2)
+      if (req_ready[p] !== req_ready[p + 1] && !(power_on && cycle < reset_start + RESET_GRACE))
+        fail($sformatf("req%0d_ready and req%0d_ready differ", p, p + 1));
+    for (int p = 0; p < 4; p++) begin
+      if (req_ready[p] === 1'bx)
+        fail($sformatf("req%0d_ready unknown", p));
+      if (req_valid[p] && req_ready[p] === 1'b1) begin
+        offer_taken[p] = 1;
+        if (!rst_n)
+          continue;
+        offer[p].taken = cycle;
+        offer[p].min_version = memory.settled_version;
+        board.add(offer[p]);
+        if (verbose)
+          $display("[%0d] port %0d took pair %02h line %08h level %0d texture %03h", cycle, p, offer[p].pair,
+                   offer[p].line, offer[p].mip, offer[p].texture);
+        line_seen[{28'h0, offer[p].mip, offer[p].line}] = 1;
+        if (inject == "lost" && board.taken_count[p] == 1)
+          board.add(offer[p]);
+      end
+    end
+
+    // ready must return within four cycles of the rise
+    if (rst_n && cycle == reset_rise + RISE_READY)
+      for (int p = 0; p < 4; p++)
+        if (req_ready[p] !== 1'b1)
+          fail($sformatf("req%0d_ready still low %0d cycles after reset", p, RISE_READY + 1));
+  endfunction
+
+  // oldest outstanding request for one miss-table key
+  function automatic longint oldest_waiting(logic [31:0] line, logic [11:0] texture, logic [3:0] mip);
+    longint oldest;
+    oldest = cycle;
+    for (int p = 0; p < 4; p++)
+      foreach (board.pending[p][i])
+        if (board.pending[p][i].line == line && board.pending[p][i].texture == texture &&
+            board.pending[p][i].mip == mip && board.pending[p][i].taken < oldest)
+          oldest = board.pending[p][i].taken;
+    return oldest;
+  endfunction
+
+  // invalidate packets sent before a cycle
+  function automatic int invalidates_before(longint when);
+    int count;
+    count = 0;
+    foreach (invalidate_cycles[i])
+      if (invalidate_cycles[i] < when)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void take_line_read(logic [63:0] message);
+    int              tag;
+    logic [31:0]     line;
+    logic [11:0]     texture;
+    logic [3:0]      mip;
+    longint unsigned key;
+    longint unsigned line_key;
+    pending_fill_t   entry;
+    tag = int'(message[61:57]);
+    line = message[56:25];
+    texture = message[24:13];
+    mip = message[12:9];
+    key = miss_key(line, texture, mip);
+    line_key = {28'h0, mip, line};
+    if (message[8:0] != 0)
+      fail($sformatf("line read %016h has unused bits set", message));
+    if (tag >= MISS_ENTRIES)
+      fail($sformatf("line read with miss tag %0d", tag));
+    if (tag_busy[tag])
+      fail($sformatf("miss tag %0d reused while its read is in flight", tag));
+    if (!line_seen.exists(line_key))
+      fail($sformatf("line read for line %08h level %0d that no request asked for", line, mip));
+    // an entry can predate its read, so an invalidate since its oldest request excuses a second read
+    foreach (key_in_flight[t])
+      if (key_in_flight[t] == key && tag_epoch[t] == invalidate_sent)
+        fail($sformatf("second line read for line %08h level %0d texture %03h while the first is in flight",
+                       line, mip, texture));
+    if (verbose)
+      $display("[%0d] fabric: line read tag %0d line %08h level %0d texture %03h", cycle, tag, line, mip, texture);
+    tag_busy[tag] = 1;
+    key_in_flight[tag] = key;
+    tag_epoch[tag] = invalidates_before(oldest_waiting(line, texture, mip));
+    if (read_count.exists(key))
+      read_count[key]++;
+    else
+      read_count[key] = 1;
+    if (line_read_count.exists(line_key))
+      line_read_count[line_key]++;
+    else
+      line_read_count[line_key] = 1;
+    read_total++;
+    entry.tag = tag;
+    entry.line = line;
+    entry.texture = texture;
+    entry.mip = mip;
+    entry.taken = cycle;
+    entry.due = cycle + random_range(latency_min, latency_max);
+    entry.epoch = fabric_epoch;
+    entry.release_now = 0;
+    pending_fills.push_back(entry);
+  endfunction
+
+  function automatic void take_message(logic [63:0] message);
+    logic [1:0] kind;
+    kind = message[63:62];
+
+    // taken as the reset began: part of the old traffic
+    if (!rst_n) begin
+      if (kind == MISS_KIND_READ) begin
+        pending_fill_t entry;
+        entry.tag = int'(message[61:57]);
+        entry.line = message[56:25];
+        entry.texture = message[24:13];
+        entry.mip = message[12:9];
+        entry.taken = cycle;
+        entry.due = cycle + random_range(latency_min, latency_max);
+        entry.epoch = fabric_epoch;
+        entry.release_now = 0;
+        pending_fills.push_back(entry);
+      end else if (kind == MISS_KIND_CONFIG_ANSWER && config_outstanding) begin
+        config_outstanding = 0;
+        config_resend = 0;
+        config_answer_cycle = cycle;
+        config_answers++;
+      end
+      return;
+    end
+
+    if (kind == 2'd3)
+      fail($sformatf("miss-link message %016h of unknown kind", message));
+    if (expect_resync && kind != MISS_KIND_RESYNC)
+      fail($sformatf("first miss-link message after reset is of kind %0d, not a resynchronization", kind));
+
+    case (kind)
+      MISS_KIND_RESYNC: begin
+        if (message[61:0] != 0)
+          fail($sformatf("resynchronization message %016h has unused bits set", message));
+        if (!expect_resync)
+          fail("resynchronization message outside reset recovery");
+        expect_resync = 0;
+        fabric_epoch++;
+        resync_answer_epoch.push_back(fabric_epoch);
+        resync_answer_due.push_back(cycle + random_range(resync_delay_min, resync_delay_max));
+        resync_taken_cycle.push_back(cycle);
+        if (config_outstanding) begin
+          config_resend = 1;
+          $display("[%0d] fabric: packet %0d was lost in the reset, sending it again after the answer",
+                   cycle, config_current.packet_id);
+        end
+        $display("[%0d] fabric: resynchronization message taken, %0d cycles after reset", cycle,
+                 cycle - reset_rise);
+      end
+      MISS_KIND_READ:
+        take_line_read(message);
+      default: begin
+        if (message[61:10] != 0)
+          fail($sformatf("configuration answer %016h has unused bits set", message));
+        if (!config_outstanding || config_resend)
+          fail("configuration answer without a packet in flight");
+        if (message[9:8] != config_current.operation || message[7:0] != config_current.packet_id)
+          fail($sformatf("configuration answer for operation %0d packet %0d, expected %0d packet %0d",
+                         message[9:8], message[7:0], config_current.operation, config_current.packet_id));
+        config_outstanding = 0;
+        config_answer_cycle = cycle;
+        config_answers++;
+        if (config_current.operation == CONFIG_OP_INVALIDATE)
+          memory.settle(config_version);
+        $display("[%0d] fabric: packet %0d answered after %0d cycles", cycle, config_current.packet_id,
+                 cycle - config_sent_cycle);
+      end
+    endcase
+  endfunction
+
+  function automatic void check_miss_link();
+    bit taken;
+    if (miss_valid === 1'bx)
+      fail("miss_valid unknown");
+    taken = miss_valid && miss_ready;
+
+    // message held until taken
+    if (previous_miss_valid && !previous_miss_taken && previous_rst_n && rst_n) begin
+      if (!miss_valid)
+        fail("miss_valid fell before its message was taken");
+      else if (miss_data !== previous_miss_data)
+        fail("miss_data changed while its message waited");
+    end
+
+    if (taken)
+      take_message(miss_data);
+
+    previous_miss_valid = miss_valid;
+    previous_miss_taken = taken;
+    previous_miss_data = miss_data;
+  endfunction
+
+  function automatic void account_fill();
+    case (fill_kind_sent)
+      1: begin
+        longint unsigned key;
+        key = miss_key(fill_entry_sent.line, fill_entry_sent.texture, fill_entry_sent.mip);
+        if (cycle - fill_entry_sent.taken >= FABRIC_BOUND)
+          fail("fabric model broke its own round-trip bound");
+        if (rst_n && fill_entry_sent.epoch == fabric_epoch && fabric_epoch == answered_epoch) begin
+          tag_busy[fill_entry_sent.tag] = 0;
+          key_in_flight.delete(fill_entry_sent.tag);
+          last_fill[key] = cycle;
+        end
+      end
+      2: begin
+        answered_epoch = resync_answer_epoch.pop_front();
+        void'(resync_answer_due.pop_front());
+        $display("[%0d] fabric: resynchronization answered, %0d cycles after the message", cycle,
+                 cycle - resync_taken_cycle.pop_front());
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // list what is still waiting, for a failure report
+  function automatic void show_outstanding();
+    int shown;
+    shown = 0;
+    for (int p = 0; p < 4; p++)
+      foreach (board.pending[p][i]) begin
+        longint unsigned key;
+        key = miss_key(board.pending[p][i].line, board.pending[p][i].texture, board.pending[p][i].mip);
+        if (shown < 12)
+          $display("    port %0d taken %0d pair %02h line %08h level %0d texture %03h: %0d reads, last fill %0d",
+                   p, board.pending[p][i].taken, board.pending[p][i].pair, board.pending[p][i].line,
+                   board.pending[p][i].mip, board.pending[p][i].texture,
+                   read_count.exists(key) ? read_count[key] : 0,
+                   last_fill.exists(key) ? last_fill[key] : -1);
+        shown++;
+      end
+    $display("    %0d requests outstanding, %0d fills held at the fabric, credits owed %0d %0d %0d %0d",
+             shown, pending_fills.size(), owed[0], owed[1], owed[2], owed[3]);
+  endfunction
+
+  function automatic void sample_all();
+    cycle++;
+
+    // reset edges
+    if (!rst_n && (previous_rst_n || power_on && cycle == 1))
+      reset_started();
+    if (rst_n && !previous_rst_n) begin
+      reset_rise = cycle;
+      power_on = 0;
+    end
+
+    check_reset_outputs();
+    check_responses();
+    check_requests();
+    check_miss_link();
+    account_fill();
+
+    // credits come back after this cycle's responses
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n)
+        owed[p] = 0;
+      else if (rsp_credit[p])
+        owed[p]--;
+    end
+
+    // watchdogs
+    if (cycle >= max_cycles)
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+    if ((cycle % 64) == 0) begin
+      longint oldest;
+      oldest = board.oldest_taken();
+      if (oldest >= 0 && cycle - oldest > AGE_LIMIT) begin
+        show_outstanding();
+        fail($sformatf("watchdog: a request taken at cycle %0d is still unanswered", oldest));
+      end
+    end
+
+    previous_rst_n = rst_n;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequence helpers
+
+  task automatic step(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hold_reset();
+    longint start;
+    reset_level = 0;
+    start = cycle + 1;
+    while (cycle < start + RESET_CYCLES - 1)
+      step(1);
+    reset_level = 1;
+    step(1);
+    $display("[%0d] reset: released after %0d cycles low (%0d resets so far)", cycle, RESET_CYCLES,
+             reset_total);
+  endtask
+
+  function automatic void traffic_off();
+    for (int p = 0; p < 4; p++)
+      generate_on[p] = 0;
+  endfunction
+
+  function automatic void traffic_on(int bank_mode);
+    for (int p = 0; p < 4; p++) begin
+      generate_on[p] = 1;
+      generate_bank[p] = (bank_mode == 1) ? p : -1;
+      generate_period[p] = 1;
+      generate_phase[p] = 0;
+    end
+  endfunction
+
+  function automatic void send(int port, logic [31:0] line, int texture, logic [3:0] mip);
+    request_t request;
+    request = new_request(port, line, texture_id(texture), mip, next_unpaired_id());
+    directed_single[port].push_back(request);
+  endfunction
+
+  function automatic void send_probe(int port, logic [31:0] line, int texture, logic [3:0] mip,
+                                     int latency_limit, int fill_limit);
+    request_t request;
+    request = new_request(port, line, texture_id(texture), mip, next_unpaired_id());
+    request.latency_limit = latency_limit;
+    request.fill_limit = fill_limit;
+    directed_single[port].push_back(request);
+  endfunction
+
+  function automatic void send_pair(int port_pair, logic [31:0] line_fine, logic [31:0] line_coarse,
+                                    int texture, logic [3:0] mip, int fill_limit_fine,
+                                    int fill_limit_coarse);
+    request_t fine;
+    request_t coarse;
+    logic [7:0] pair;
+    int id;
+    id = free_pair_id(port_pair);
+    if (id < 0)
+      fail("bench ran out of pair IDs");
+    pair = {1'b1, 7'(id)};
+    pair_busy[port_pair][id] = 1;
+    fine = new_request(2 * port_pair, line_fine, texture_id(texture), mip, pair);
+    coarse = new_request(2 * port_pair + 1, line_coarse, texture_id(texture), mip + 4'd1, pair);
+    fine.fill_limit = fill_limit_fine;
+    coarse.fill_limit = fill_limit_coarse;
+    directed_pair[port_pair].push_back(fine);
+    directed_pair[port_pair].push_back(coarse);
+  endfunction
+
+  function automatic bit offers_idle();
+    for (int p = 0; p < 4; p++)
+      if (offer_valid[p] || directed_single[p].size() > 0)
+        return 0;
+    return directed_pair[0].size() == 0 && directed_pair[1].size() == 0;
+  endfunction
+
+  // wait until every directed request is taken
+  task automatic wait_taken(int limit);
+    longint start;
+    start = cycle;
+    while (!offers_idle()) begin
+      if (cycle - start > limit)
+        fail("directed requests not taken in time");
+      step(1);
+    end
+  endtask
+
+  // wait until every request and packet is answered
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    start = cycle;
+    traffic_off();
+    while (!offers_idle() || board.total_outstanding() > 0 || config_outstanding ||
+           config_queue.size() > 0 || resync_answer_epoch.size() > 0) begin
+      if (cycle - start > limit) begin
+        show_outstanding();
+        fail($sformatf("%s: not drained after %0d cycles, %0d requests outstanding", what, limit,
+                       board.total_outstanding()));
+      end
+      step(1);
+    end
+  endtask
+
+  function automatic void push_config(logic [1:0] operation, logic [15:0] masks);
+    config_t packet;
+    packet_counter++;
+    packet.operation = operation;
+    packet.packet_id = packet_counter;
+    packet.masks = (operation == CONFIG_OP_PARTITION) ? masks : 16'h0;
+    config_queue.push_back(packet);
+  endfunction
+
+  task automatic configure(logic [1:0] operation, logic [15:0] masks);
+    longint start;
+    start = cycle;
+    push_config(operation, masks);
+    while (config_queue.size() > 0 || config_outstanding) begin
+      if (cycle - start > 3000)
+        fail("configuration packet not answered");
+      step(1);
+    end
+  endtask
+
+  function automatic int reads_of(logic [31:0] line, logic [3:0] mip);
+    longint unsigned line_key;
+    line_key = {28'h0, mip, line};
+    return line_read_count.exists(line_key) ? line_read_count[line_key] : 0;
+  endfunction
+
+  function automatic void release_fill(logic [31:0] line, logic [3:0] mip);
+    foreach (pending_fills[i])
+      if (pending_fills[i].line == line && pending_fills[i].mip == mip)
+        pending_fills[i].release_now = 1;
+  endfunction
+
+  function automatic void release_all();
+    foreach (pending_fills[i])
+      pending_fills[i].release_now = 1;
+  endfunction
+
+  function automatic bit read_pending(logic [31:0] line, logic [3:0] mip);
+    foreach (pending_fills[i])
+      if (pending_fills[i].line == line && pending_fills[i].mip == mip)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_reads(longint count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (read_total < count) begin
+      if (cycle - start > limit)
+        fail($sformatf("%s: %0d line reads expected, %0d seen", what, count, read_total));
+      step(1);
+    end
+  endtask
+
+  function automatic void fabric_defaults();
+    miss_ready_percent = 100;
+    latency_min = 20;
+    latency_max = 80;
+    fabric_hold = 0;
+    resync_delay_min = 5;
+    resync_delay_max = 60;
+  endfunction
+
+  function automatic void traffic_defaults();
+    offer_percent = 60;
+    pair_percent = 20;
+    hot_percent = 60;
+    fresh_percent = 10;
+    change_percent = 5;
+    pair_same_bank = 0;
+    latency_probe = 0;
+    credit_percent = 70;
+    credit_every_cycle = 0;
+  endfunction
+
+  // count quads over a window
+  function automatic longint quads_total();
+    return quads_sent[0] + quads_sent[1] + quads_sent[2] + quads_sent[3];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Warm-up
+
+  task automatic warm_hot_lines();
+    longint reads_before;
+    reads_before = read_total;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < HOT_SETS; i++)
+        for (int m = 0; m < 2; m++)
+          send(b, hot_line(b, i), 0, 4'(m));
+    wait_quiet(20000, "warm-up");
+    $display("[%0d] warm-up: %0d lines read, %0d per bank", cycle, read_total - reads_before, 2 * HOT_SETS);
+  endtask
+
+  // requests to warmed lines must hit
+  task automatic check_hot_hits(string what);
+    longint reads_before;
+    reads_before = read_total;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < HOT_SETS; i += 4)
+        send_probe(b, hot_line(b, i), random_below(6), 4'(random_below(2)), 10, 0);
+    wait_quiet(5000, what);
+    if (read_total != reads_before)
+      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload: sustained hits, then mixed misses for power activity
+
+  task automatic run_workload();
+    longint start_quads;
+    longint start_cycle;
+    longint window;
+    longint quads;
+    longint reads_before;
+    int     figure;
+
+    $display("[%0d] phase warm-up", cycle);
+    latency_min = 10;
+    latency_max = 40;
+    warm_hot_lines();
+
+    $display("[%0d] phase hit: four ports, each on its own bank", cycle);
+    credit_every_cycle = 1;
+    offer_percent = 100;
+    pair_percent = 0;
+    hot_percent = 100;
+    fresh_percent = 0;
+    change_percent = 0;
+    reads_before = read_total;
+    traffic_on(1);
+    step(200);
+    start_quads = quads_total();
+    start_cycle = cycle;
+    step(4096);
+    window = cycle - start_cycle;
+    quads = quads_total() - start_quads;
+    traffic_off();
+    figure = int'((quads * 1000) / window);
+    $display("[%0d] phase hit: %0d quads in %0d cycles, %0d line reads", cycle, quads, window,
+             read_total - reads_before);
+    $display("FIGURE hit_quads_per_kcycle %0d", figure);
+    if (figure < 3980)
+      $display("[%0d] phase hit: below the specification's 3980 quads per 1,000 cycles", cycle);
+    if (read_total != reads_before)
+      fail("hit phase: warmed lines missed");
+    wait_quiet(2000, "hit phase");
+
+    $display("[%0d] phase miss: mixed traffic with misses and pairs", cycle);
+    traffic_defaults();
+    offer_percent = 80;
+    hot_percent = 50;
+    fresh_percent = 25;
+    pair_percent = 25;
+    miss_ready_percent = 90;
+    latency_min = 20;
+    latency_max = 200;
+    traffic_on(0);
+    step(2500);
+    push_config(CONFIG_OP_INVALIDATE, 16'h0);
+    step(1000);
+    wait_quiet(10000, "miss phase");
+    $display("[%0d] phase miss: done, %0d line reads in all", cycle, read_total);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic with configuration packets and resets
+
+  task automatic run_random();
+    int segments;
+    int reset_segment;
+    int second_reset;
+    int stall_segment;
+    segments = 14;
+    reset_segment = random_range(3, segments - 2);
+    second_reset = random_below(2) ? random_range(1, segments - 2) : -1;
+    stall_segment = random_range(1, segments - 2);
+
+    $display("[%0d] phase warm-up", cycle);
+    warm_hot_lines();
+
+    for (int s = 0; s < segments; s++) begin
+      traffic_defaults();
+      offer_percent = random_range(20, 100);
+      pair_percent = random_range(0, 50);
+      hot_percent = random_range(20, 90);
+      fresh_percent = random_range(0, 100 - hot_percent);
+      change_percent = random_range(0, 20);
+      pair_same_bank = random_below(3) == 0;
+      credit_percent = random_range(3, 100);
+      credit_every_cycle = random_below(4) == 0;
+
+      // filter returns nothing for a while, so every port runs out of credits
+      if (s == stall_segment) begin
+        credit_percent = 0;
+        credit_every_cycle = 0;
+      end
+      miss_ready_percent = random_range(30, 100);
+      latency_min = random_range(5, 100);
+      latency_max = latency_min + random_range(0, 700);
+      traffic_on(random_below(3) == 0);
+      $display("[%0d] phase random %0d: offer %0d%% pair %0d%% hot %0d%% fresh %0d%% credit %0d%% fill latency %0d..%0d",
+               cycle, s, offer_percent, pair_percent, hot_percent, fresh_percent,
+               credit_every_cycle ? 100 : credit_percent, latency_min, latency_max);
+
+      // configuration now and then
+      if (random_below(3) == 0)
+        push_config(CONFIG_OP_PARTITION, 16'(random32()) | (random_below(3) != 0 ? 16'h8421 : 16'h0));
+      if (random_below(3) == 0)
+        push_config(CONFIG_OP_INVALIDATE, 16'h0);
+      if (random_below(4) == 0)
+        push_config(CONFIG_OP_PARTITION, 16'hffff);
+
+      step(random_range(300, 1200));
+      if (s == reset_segment || s == second_reset) begin
+        $display("[%0d] phase random %0d: reset in mid-traffic", cycle, s);
+        hold_reset();
+        step(random_range(50, 300));
+      end
+    end
+    traffic_defaults();
+    wait_quiet(20000, "random traffic");
+    push_config(CONFIG_OP_PARTITION, 16'hffff);
+    wait_quiet(3000, "random traffic");
+    warm_hot_lines();
+    check_hot_hits("random traffic, final hits");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Trilinear pairs: one bank, crossed banks, busy partners, starved joins
+
+  task automatic measure_pairs(string what, int bank_fine [2], int bank_coarse [2], int bound);
+    longint start_quads;
+    longint start_cycle;
+    int     rate;
+    for (int k = 0; k < 2; k++) begin
+      generate_bank[2 * k] = bank_fine[k];
+      generate_bank[2 * k + 1] = bank_coarse[k];
+    end
+    step(100);
+    start_quads = quads_total();
+    start_cycle = cycle;
+    step(1000);
+    rate = int'(((quads_total() - start_quads) * 1000) / (cycle - start_cycle));
+    traffic_off();
+    wait_quiet(4000, what);
+    $display("[%0d] %s: %0d quads per 1,000 cycles (bank limit %0d)", cycle, what, rate, bound);
+    if (rate < bound / 2)
+      fail($sformatf("%s: %0d quads per 1,000 cycles, under half the bank limit of %0d", what, rate, bound));
+  endtask
+
+  task automatic run_pairs();
+    int fine [2];
+    int coarse [2];
+
+    $display("[%0d] phase warm-up", cycle);
+    warm_hot_lines();
+
+    // both quads of every pair in one bank
+    $display("[%0d] phase DR-1: every pair in one bank", cycle);
+    traffic_defaults();
+    offer_percent = 100;
+    pair_percent = 100;
+    hot_percent = 100;
+    fresh_percent = 0;
+    change_percent = 0;
+    credit_every_cycle = 1;
+    traffic_on(0);
+    fine = '{0, 1};
+    coarse = '{0, 1};
+    measure_pairs("DR-1 own bank per port pair", fine, coarse, 2000);
+    traffic_on(0);
+    fine = '{2, 2};
+    coarse = '{2, 2};
+    measure_pairs("DR-1 one bank for both port pairs", fine, coarse, 1000);
+
+    // crossed pairs
+    $display("[%0d] phase DR-1: crossed pairs", cycle);
+    traffic_on(0);
+    fine = '{0, 1};
+    coarse = '{1, 0};
+    measure_pairs("DR-1 crossed pairs", fine, coarse, 2000);
+
+    // pairs while the filter holds its credits
+    $display("[%0d] phase pairs with credits held by the filter", cycle);
+    traffic_on(0);
+    credit_every_cycle = 0;
+    credit_percent = 0;
+    step(300);
+    credit_percent = 10;
+    step(300);
+    credit_every_cycle = 1;
+    wait_quiet(4000, "pairs with credits held");
+
+    // pairs with misses, random banks
+    $display("[%0d] phase pairs with misses", cycle);
+    traffic_defaults();
+    pair_percent = 60;
+    offer_percent = 70;
+    hot_percent = 60;
+    fresh_percent = 20;
+    latency_min = 10;
+    latency_max = 300;
+    traffic_on(0);
+    step(2000);
+    wait_quiet(8000, "pairs with misses");
+
+    // second quad's port busy with other hits
+    $display("[%0d] phase partner busy: port 1 and port 3 stream hits, pairs arrive behind them", cycle);
+    traffic_defaults();
+    hot_percent = 100;
+    fresh_percent = 0;
+    offer_percent = 100;
+    pair_percent = 0;
+    change_percent = 0;
+    credit_every_cycle = 1;
+    for (int round = 0; round < 40; round++) begin
+      generate_on[1] = 1;
+      generate_bank[1] = round % 4;
+      generate_period[1] = 1;
+      generate_phase[1] = 0;
+      generate_on[3] = 1;
+      generate_bank[3] = (round + 1) % 4;
+      generate_period[3] = 1;
+      generate_phase[3] = 0;
+      step(random_range(1, 6));
+      generate_on[1] = 0;
+      generate_on[3] = 0;
+      send_pair(0, hot_line(round % 4, round), hot_line(round % 4, round + 1), 0, 0, 0, 0);
+      send_pair(1, hot_line((round + 2) % 4, round), hot_line((round + 1) % 4, round + 3), 1, 0, 0, 0);
+      step(1);
+    end
+    wait_quiet(4000, "partner busy");
+
+    // pair completed by a fill, quiet: at most 8 cycles after the fill
+    $display("[%0d] phase pair latency: one quad hits, one waits on a fill", cycle);
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] line;
+      line = fresh_line(round % 4);
+      if (round % 2 == 0)
+        send_pair(round / 4, hot_line((round + 1) % 4, round), line, 0, 0, 0, 8);
+      else
+        send_pair(round / 4, line, hot_line((round + 1) % 4, round), 0, 0, 8, 0);
+      wait_quiet(2000, "pair latency");
+    end
+
+    // joined pair starved by alternating hits on its two ports
+    $display("[%0d] phase starved join: alternating hits on ports 2 and 3", cycle);
+    traffic_defaults();
+    hot_percent = 100;
+    fresh_percent = 0;
+    pair_percent = 0;
+    change_percent = 0;
+    credit_every_cycle = 1;
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] line;
+      line = fresh_line(3);
+      fabric_hold = 1;
+      send_pair(1, hot_line(2, round), line, 2, 0, 0, 200);
+      wait_taken(100);
+      for (int p = 2; p < 4; p++) begin
+        generate_on[p] = 1;
+        generate_bank[p] = p - 2;
+        generate_period[p] = (round < 3) ? 2 : 1;
+        generate_phase[p] = (round < 3) ? p - 2 : 0;
+      end
+      offer_percent = 100;
+      step(60);
+      release_fill(line, 1);
+      fabric_hold = 0;
+      step(300);
+      traffic_off();
+      wait_quiet(4000, "starved join");
+    end
+    $display("[%0d] phase starved join: every pair left", cycle);
+
+    warm_hot_lines();
+    check_hot_hits("pairs, final hits");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Misses: DR-2 parking, DR-3 merge at the fill, DR-4 re-issue, DR-5 aliasing
+
+  task automatic run_misses();
+    logic [31:0] lines [$];
+    longint      reads_before;
+    int          under [4];
+
+    $display("[%0d] phase warm-up", cycle);
+    warm_hot_lines();
+    traffic_defaults();
+    credit_every_cycle = 1;
+
+    // DR-2: more than 8 misses parked per port while hits go on
+    $display("[%0d] phase DR-2: 12 misses parked on every port, then hits", cycle);
+    fabric_hold = 1;
+    reads_before = read_total;
+    lines.delete();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++)
+        lines.push_back(fresh_line(p));
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 4; i++)
+          send(p, lines[4 * p + i], 0, 0);
+    wait_taken(500);
+    wait_reads(reads_before + 16, 500, "DR-2");
+    step(40);
+    for (int p = 0; p < 4; p++)
+      under[p] = 0;
+    latency_probe = 10;
+    hot_percent = 100;
+    fresh_percent = 0;
+    offer_percent = 100;
+    pair_percent = 0;
+    change_percent = 0;
+    traffic_on(1);
+    for (int c = 0; c < 400; c++) begin
+      step(1);
+      for (int p = 0; p < 4; p++)
+        if (board.outstanding(p) > 8 + 2)
+          under[p]++;
+    end
+    traffic_off();
+    latency_probe = 0;
+    step(20);
+    for (int p = 0; p < 4; p++) begin
+      if (board.outstanding(p) != 12)
+        fail($sformatf("DR-2: port %0d has %0d requests outstanding, expected its 12 parked misses only",
+                       p, board.outstanding(p)));
+      $display("[%0d] DR-2: port %0d kept %0d misses parked while it hit for %0d cycles, answered %0d",
+               cycle, p, board.outstanding(p), under[p], board.answered_count[p]);
+    end
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(4000, "DR-2");
+    if (read_total != reads_before + 16)
+      fail($sformatf("DR-2: %0d line reads for 16 lines", read_total - reads_before));
+
+    // DR-3: requests around the fill and the bank write
+    $display("[%0d] phase DR-3: requests merge between a fill and its bank write", cycle);
+    for (int lead = 0; lead < 8; lead++) begin
+      logic [31:0] line;
+      line = fresh_line(lead % 4);
+      fabric_hold = 1;
+      reads_before = read_total;
+      send(0, line, 0, 2);
+      wait_reads(reads_before + 1, 300, "DR-3");
+      step(20 + lead);
+      for (int c = 0; c < 24; c++) begin
+        if (c == lead)
+          release_fill(line, 2);
+        for (int p = 1; p < 4; p++)
+          if (!offer_valid[p] && directed_single[p].size() == 0)
+            send(p, line, 0, 2);
+        step(1);
+      end
+      fabric_hold = 0;
+      wait_quiet(2000, "DR-3");
+      if (read_total != reads_before + 1)
+        fail($sformatf("DR-3: %0d line reads for one line", read_total - reads_before));
+    end
+
+    // DR-3: back-to-back fills to one column and one bank
+    $display("[%0d] phase DR-3: back-to-back fills to one column", cycle);
+    for (int round = 0; round < 4; round++) begin
+      fabric_hold = 1;
+      reads_before = read_total;
+      lines.delete();
+      for (int i = 0; i < 8; i++)
+        lines.push_back(fresh_line((i % 2) * 2 + (round % 2)));
+      for (int i = 0; i < 8; i++)
+        send(i % 4, lines[i], 0, 0);
+      wait_reads(reads_before + 8, 500, "DR-3 column");
+      release_all();
+      for (int c = 0; c < 20; c++) begin
+        for (int p = 0; p < 4; p++)
+          if (!offer_valid[p] && directed_single[p].size() == 0)
+            send(p, lines[random_below(8)], random_below(6), 0);
+        step(1);
+      end
+      fabric_hold = 0;
+      wait_quiet(2000, "DR-3 column");
+      reads_before = read_total;
+      for (int i = 0; i < 8; i++)
+        send(i % 4, lines[i], 3, 0);
+      wait_quiet(2000, "DR-3 column");
+      if (read_total != reads_before)
+        fail("DR-3: lines written by back-to-back fills missed afterwards");
+    end
+    $display("[%0d] phase DR-3: done", cycle);
+
+    // DR-4: re-issued hits meet new hits on one port
+    $display("[%0d] phase DR-4: re-issued hit and new hit on port 0", cycle);
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] target;
+      logic [31:0] blocker;
+      longint      answered;
+      fabric_hold = 1;
+      reads_before = read_total;
+      target = fresh_line(1);
+      send(1, target, 0, 0);
+      wait_reads(reads_before + 1, 300, "DR-4");
+
+      // fill the miss table
+      for (int i = 0; i < MISS_ENTRIES - 1; i++)
+        send(2 + (i % 2), fresh_line((i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3), 0, 0);
+      wait_taken(500);
+      wait_reads(reads_before + MISS_ENTRIES, 500, "DR-4");
+
+      // park requests for the target behind a miss that finds no entry
+      blocker = fresh_line(1);
+      send(1, blocker, 0, 0);
+      wait_taken(100);
+      for (int i = 0; i < 4; i++)
+        if (round < 2)
+          send(0, target, 1, 0);
+        else
+          send_pair(0, target, hot_line(3, i), 1, 0, 0, 0);
+      wait_taken(200);
+      step(30);
+      answered = board.answered_count[0];
+
+      // stream hits on port 0 and let the target fill
+      generate_on[0] = 1;
+      generate_bank[0] = 2;
+      generate_period[0] = 1;
+      generate_phase[0] = 0;
+      hot_percent = 100;
+      fresh_percent = 0;
+      offer_percent = 100;
+      pair_percent = 0;
+      change_percent = 0;
+
+      // later rounds: paired re-issues meet streaming pairs
+      if (round >= 2) begin
+        traffic_on(0);
+        generate_bank[0] = 2;
+        generate_bank[1] = 3;
+        pair_percent = 100;
+      end
+      step(5 + round);
+      release_fill(target, 0);
+      step(150);
+      traffic_off();
+      release_all();
+      fabric_hold = 0;
+      wait_quiet(4000, "DR-4");
+      $display("[%0d] DR-4: round %0d, port 0 answered %0d quads", cycle, round,
+               board.answered_count[0] - answered);
+    end
+
+    // DR-5: two texture IDs on one line address and level
+    $display("[%0d] phase DR-5: two texture IDs on one line", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] line;
+      logic [31:0] others [3];
+      line = fresh_line(3);
+      for (int i = 0; i < 3; i++)
+        others[i] = {24'h600000 + 24'(fresh_counter * 4 + i), line[7:0]};
+      fresh_counter++;
+      reads_before = read_total;
+      fabric_hold = (round == 1);
+      send(0, line, 0, 0);
+      send(1, line, 4, 0);
+      send(2, line, 1, 0);
+      wait_taken(100);
+      wait_reads(reads_before + 3, 300, "DR-5");
+      if (round == 1) begin
+        step(10);
+        release_all();
+        fabric_hold = 0;
+      end
+      wait_quiet(2000, "DR-5");
+      if (reads_of(line, 0) != 3)
+        fail($sformatf("DR-5: %0d line reads for three texture IDs on one line", reads_of(line, 0)));
+
+      // three more lines in the same set fit only if the line is held once
+      for (int i = 0; i < 3; i++) begin
+        send(i, others[i], 0, 0);
+        wait_quiet(2000, "DR-5");
+      end
+      reads_before = read_total;
+      send(0, line, 0, 0);
+      send(1, line, 4, 0);
+      send(2, line, 1, 0);
+      for (int i = 0; i < 3; i++)
+        send(3, others[i], 2, 0);
+      wait_quiet(2000, "DR-5");
+      if (read_total != reads_before)
+        fail("DR-5: the set did not hold the aliased line and three others at once");
+    end
+    $display("[%0d] phase DR-5: done", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration: DR-6 invalidate and partition
+
+  task automatic run_config();
+    longint reads_before;
+
+    $display("[%0d] phase warm-up", cycle);
+    warm_hot_lines();
+
+    // invalidate while fills are in flight
+    $display("[%0d] phase DR-6: invalidate while fills are in flight", cycle);
+    for (int round = 0; round < 4; round++) begin
+      traffic_defaults();
+      offer_percent = 70;
+      hot_percent = 40;
+      fresh_percent = 30;
+      latency_min = 30;
+      latency_max = 400;
+      traffic_on(0);
+      step(random_range(100, 400));
+      $display("[%0d] DR-6: invalidate with %0d fills in flight", cycle, pending_fills.size());
+      configure(CONFIG_OP_INVALIDATE, 16'h0);
+      step(random_range(100, 400));
+    end
+    wait_quiet(6000, "DR-6 in flight");
+
+    // invalidate while a line is being installed
+    $display("[%0d] phase DR-6: invalidate while a line is installed", cycle);
+    fabric_defaults();
+    for (int lead = 0; lead < 10; lead++) begin
+      logic [31:0] line;
+      line = fresh_line(lead % 4);
+      fabric_hold = 1;
+      reads_before = read_total;
+      send(lead % 4, line, 0, 0);
+      wait_reads(reads_before + 1, 300, "DR-6 install");
+      release_fill(line, 0);
+      fabric_hold = 0;
+      step(lead);
+      configure(CONFIG_OP_INVALIDATE, 16'h0);
+      wait_quiet(2000, "DR-6 install");
+      reads_before = read_total;
+      send((lead + 1) % 4, line, 1, 0);
+      wait_quiet(2000, "DR-6 install");
+      if (read_total != reads_before + 1)
+        fail("DR-6: a line installed around an invalidate was still valid after its answer");
+    end
+
+    // warmed lines are gone after an invalidate
+    reads_before = read_total;
+    send(0, hot_line(0, 5), 0, 0);
+    wait_quiet(2000, "DR-6 hot");
+    if (read_total != reads_before + 1)
+      fail("DR-6: a line from before the invalidate hit after its answer");
+
+    // empty way mask: class 1 allocates nothing
+    $display("[%0d] phase DR-6: empty way mask for class 1", cycle);
+    configure(CONFIG_OP_PARTITION, 16'hff0f);
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] line;
+      line = fresh_line(round);
+      reads_before = read_total;
+      for (int i = 0; i < 3; i++) begin
+        send(round, line, 1, 0);
+        wait_quiet(2000, "DR-6 empty mask");
+      end
+      if (read_total != reads_before + 3)
+        fail($sformatf("DR-6: class with way mask 0000 hit (%0d reads for 3 requests)",
+                       read_total - reads_before));
+      send(round, line, 0, 0);
+      wait_quiet(2000, "DR-6 empty mask");
+      reads_before = read_total;
+      send(round, line, 1, 0);
+      send((round + 1) % 4, line, 5, 0);
+      wait_quiet(2000, "DR-6 empty mask");
+      if (read_total != reads_before)
+        fail("DR-6: class 1 missed on a line installed by class 0");
+    end
+
+    // many misses of the empty class at once
+    traffic_defaults();
+    offer_percent = 80;
+    hot_percent = 0;
+    fresh_percent = 50;
+    traffic_on(0);
+    step(800);
+    wait_quiet(6000, "DR-6 empty mask traffic");
+
+    // partition: class 2 only in way 0, class 0 never in way 0
+    $display("[%0d] phase partition: class 2 in way 0 only", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    configure(CONFIG_OP_PARTITION, 16'hf1ee);
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] others [3];
+      first = fresh_line(2);
+      second = {24'h700000 + 24'(fresh_counter), first[7:0]};
+      for (int i = 0; i < 3; i++)
+        others[i] = {24'h710000 + 24'(fresh_counter * 4 + i), first[7:0]};
+      send(0, first, 2, 0);
+      wait_quiet(2000, "partition");
+      send(1, second, 2, 0);
+      wait_quiet(2000, "partition");
+      reads_before = read_total;
+      send(2, first, 2, 0);
+      wait_quiet(2000, "partition");
+      if (read_total != reads_before + 1)
+        fail("partition: a class 2 line survived another class 2 fill with a one-way mask");
+      for (int i = 0; i < 3; i++) begin
+        send(3, others[i], 0, 0);
+        wait_quiet(2000, "partition");
+      end
+      reads_before = read_total;
+      send(0, first, 2, 0);
+      for (int i = 0; i < 3; i++)
+        send(1, others[i], 4, 0);
+      wait_quiet(2000, "partition");
+      if (read_total != reads_before)
+        fail("partition: class 0 fills replaced the class 2 way");
+    end
+
+    // masks in force when the read was sent
+    $display("[%0d] phase partition: packets while reads are in flight", cycle);
+    configure(CONFIG_OP_PARTITION, 16'h0fff);
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] line;
+      line = fresh_line(round);
+      fabric_hold = 1;
+      reads_before = read_total;
+      send(round, line, 3, 0);
+      wait_reads(reads_before + 1, 300, "partition in flight");
+      configure(CONFIG_OP_PARTITION, (round == 0) ? 16'hffff : 16'h0fff);
+      release_all();
+      fabric_hold = 0;
+      wait_quiet(2000, "partition in flight");
+      reads_before = read_total;
+      send(round, line, 3, 0);
+      wait_quiet(2000, "partition in flight");
+      if (round == 0 && read_total != reads_before + 1)
+        fail("partition: a fill read under an empty mask was installed");
+      if (round == 1 && read_total != reads_before)
+        fail("partition: a fill read under a full mask was not installed");
+    end
+    configure(CONFIG_OP_PARTITION, 16'hffff);
+    $display("[%0d] phase partition: done", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets: DR-7, lost packets, a reset before the resynchronization answer
+
+  task automatic run_reset();
+    $display("[%0d] phase warm-up", cycle);
+    warm_hot_lines();
+    junk_in_reset = 1;
+
+    // reset in mid-traffic with old fills still coming back
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] phase DR-7 round %0d: reset with fills in flight", cycle, round);
+      traffic_defaults();
+      offer_percent = 80;
+      pair_percent = 30;
+      hot_percent = 50;
+      fresh_percent = 30;
+      latency_min = 300;
+      latency_max = 940;
+      miss_ready_percent = random_range(50, 100);
+      traffic_on(0);
+      step(random_range(200, 900));
+      hold_reset();
+      latency_min = 10;
+      latency_max = 100;
+      step(random_range(200, 600));
+    end
+    wait_quiet(6000, "DR-7");
+
+    // configuration packet lost in reset
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0d] phase lost packet round %0d", cycle, round);
+      traffic_defaults();
+      offer_percent = 50;
+      traffic_on(0);
+      step(100);
+      push_config(round % 2 ? CONFIG_OP_PARTITION : CONFIG_OP_INVALIDATE, 16'hf0f0);
+      while (config_queue.size() > 0)
+        step(1);
+      step(round);
+      if (!config_outstanding)
+        $display("[%0d] lost packet round %0d: answered before the reset", cycle, round);
+      hold_reset();
+      step(200);
+      wait_quiet(6000, "lost packet");
+    end
+    configure(CONFIG_OP_PARTITION, 16'hffff);
+
+    // packet sent in the first cycles after the reset, before the resynchronization
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] phase packet right after reset, round %0d", cycle, round);
+      traffic_on(0);
+      step(100);
+      reset_level = 0;
+      step(RESET_CYCLES);
+      reset_level = 1;
+      step(2 * round);
+      push_config(CONFIG_OP_INVALIDATE, 16'h0);
+      $display("[%0d] reset: released, packet offered %0d cycles after the rise", cycle, 2 * round);
+      step(300);
+      wait_quiet(6000, "packet after reset");
+    end
+
+    // second reset before the first resynchronization answer
+    $display("[%0d] phase second reset before the resynchronization answer", cycle);
+    traffic_defaults();
+    offer_percent = 80;
+    hot_percent = 30;
+    fresh_percent = 40;
+    resync_delay_min = 300;
+    resync_delay_max = 400;
+    traffic_on(0);
+    step(300);
+    hold_reset();
+    step(random_range(60, 200));
+    if (!expect_resync && answered_epoch == fabric_epoch)
+      fail("bench: resynchronization already answered before the second reset");
+    fabric_defaults();
+    hold_reset();
+    step(400);
+    wait_quiet(6000, "second reset");
+    check_hot_hits_after_reset();
+  endtask
+
+  // after a reset every line misses once, then hits
+  task automatic check_hot_hits_after_reset();
+    longint reads_before;
+    $display("[%0d] phase no line survives a reset", cycle);
+    warm_hot_lines();
+    check_hot_hits("before reset");
+
+    // keep other lines in flight across the reset
+    traffic_defaults();
+    offer_percent = 80;
+    hot_percent = 0;
+    fresh_percent = 100;
+    traffic_on(0);
+    step(200);
+    hold_reset();
+    step(200);
+    wait_quiet(6000, "reset with fresh lines");
+    reads_before = read_total;
+    warm_hot_lines();
+    if (read_total - reads_before != 8 * HOT_SETS)
+      fail($sformatf("%0d of %0d lines held before a reset hit after it",
+                     8 * HOT_SETS - (read_total - reads_before), 8 * HOT_SETS));
+    check_hot_hits("after reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock and main loop
+
+  initial begin
+    clk = 0;
+    rst_n = 0;
+    cycle = 0;
+    finished = 0;
+    power_on = 1;
+    reset_level = 0;
+    previous_rst_n = 0;
+    reset_start = 0;
+    reset_rise = -100;
+    reset_total = 0;
+    random_state = 64'h243f6a8885a308d3;
+    fresh_counter = 0;
+    unpaired_id = 0;
+    read_total = 0;
+    fabric_epoch = 0;
+    answered_epoch = 0;
+    expect_resync = 1;
+    config_outstanding = 0;
+    config_resend = 0;
+    config_version = 0;
+    config_sent_cycle = 0;
+    config_answer_cycle = -10;
+    config_answers = 0;
+    invalidate_sent = 0;
+    packet_counter = 0;
+    fill_kind_sent = 0;
+    previous_miss_valid = 0;
+    previous_miss_taken = 0;
+    previous_miss_data = '0;
+    junk_in_reset = 1;
+    miss_ready = 0;
+    fill_valid = 0;
+    fill_data = '0;
+    scan_en = 0;
+    scan_in = '0;
+    for (int p = 0; p < 4; p++) begin
+      offer_valid[p] = 0;
+      offer_pair[p] = 0;
+      offer_directed[p] = 0;
+      offer_taken[p] = 0;
+      generate_on[p] = 0;
+      generate_bank[p] = -1;
+      generate_period[p] = 1;
+      generate_phase[p] = 0;
+      owed[p] = 0;
+      quads_sent[p] = 0;
+      req_valid[p] = 0;
+      req_data[p] = '0;
+      rsp_credit[p] = 0;
+    end
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 128; i++)
+        pair_busy[k][i] = 0;
+    for (int t = 0; t < 32; t++)
+      tag_busy[t] = 0;
+    memory = new();
+    board = new();
+    traffic_defaults();
+    fabric_defaults();
+
+    // options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    random_state = random_state ^ (64'(seed) * 64'h9e3779b97f4a7c15);
+    void'(random32());
+    high_ns = real'(longint'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    max_cycles = 200000;
+    $display("tl1_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    if (inject != "")
+      $display("tl1_tb: fault injected into the checks: %s", inject);
+
+    fork
+      forever begin
+        clk = 1;
+        #(high_ns);
+        clk = 0;
+        drive_all();
+        #(low_ns - 0.004);
+        sample_all();
+        #(0.004);
+      end
+    join_none
+
+    // power-on reset, with noise on every input
+    for (int p = 0; p < 4; p++)
+      generate_on[p] = 1;
+    offer_percent = 50;
+    hold_reset();
+    traffic_defaults();
+
+    case (test_name)
+      "workload": run_workload();
+      "random":   run_random();
+      "pairs":    run_pairs();
+      "misses":   run_misses();
+      "config":   run_config();
+      "reset":    run_reset();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // drain
+    wait_quiet(20000, "final drain");
+    step(50);
+    if (board.total_outstanding() != 0)
+      fail("requests left unanswered at the end");
+    $display("[%0d] done: %0d requests, %0d quads, %0d line reads, %0d packets answered, %0d resets",
+             cycle,
+             board.taken_count[0] + board.taken_count[1] + board.taken_count[2] + board.taken_count[3],
+             quads_total(), read_total, config_answers, reset_total);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    finished = 1;
+    $finish;
+  end
+
+endmodule
