@@ -1,0 +1,83 @@
+# Bank flow: synthesis in ORFS, then the bank's own OpenROAD stages
+
+FLOW_HOME ?= /opt/orfs/flow
+BANK_BUILD ?= build/bank
+BANK_SYNTH = $(BANK_BUILD)/results/asap7/tl1_bank/base
+BANK_LOGS = $(BANK_BUILD)/logs/stages
+BANK_CORNERS = SS TT FF
+BANK_ABSTRACT_SOURCE ?= 3_3_place
+BANK_RTL ?= rtl/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(sort $(wildcard rtl/tl1_bank*.sv))) \
+            rtl/tl1_sram_tag.sv rtl/tl1_sram_data.sv rtl/tl1_clock_gate.sv
+BANK_SDC = constraints/tl1_bank_common.sdc constraints/tl1_bank_func.sdc
+BANK_TCL = flow/bank/bank.tcl $(wildcard flow/common/*.tcl)
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# cell flavours, for synthesis and the OpenROAD stages alike
+export ASAP7_USE_VT ?= RVT
+
+# Run one OpenROAD stage with its log, and show the log's end when it fails.
+define bank_stage
+	@mkdir -p $(BANK_LOGS)
+	@echo "bank: $(1)"
+	@BANK_BUILD=$(BANK_BUILD) $(2) openroad -threads 4 -exit flow/bank/$(1).tcl > $(BANK_LOGS)/$(1)$(3).log 2>&1 \
+	  || { tail -20 $(BANK_LOGS)/$(1)$(3).log; exit 1; }
+endef
+
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-reports
+
+# synthesis, started afresh because ORFS does not see a changed setting
+BANK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_BUILD) \
+  NUM_CORES=4 BANK_RTL="$(BANK_RTL)" DONT_USE_CELLS="$(BANK_DONT_USE)"
+
+bank-synth: $(BANK_BUILD)/synth/1_synth.v
+
+$(BANK_SYNTH)/1_synth.odb: $(BANK_RTL) $(BANK_SDC) flow/bank/config.mk
+	$(BANK_ORFS) clean_synth
+	$(BANK_ORFS) synth
+
+# the netlist that sign-off reads
+$(BANK_BUILD)/synth/1_synth.v: $(BANK_SYNTH)/1_synth.odb
+	@mkdir -p $(dir $@)
+	cp $(BANK_SYNTH)/1_2_yosys.v $@
+
+# floorplan, macros, grid and pins
+bank-floorplan: $(BANK_BUILD)/2_4_pins.odb
+
+$(BANK_BUILD)/2_1_floorplan.odb: $(BANK_BUILD)/synth/1_synth.v flow/bank/floorplan.tcl $(BANK_TCL)
+	$(call bank_stage,floorplan)
+
+$(BANK_BUILD)/2_2_macros.odb: $(BANK_BUILD)/2_1_floorplan.odb flow/bank/macros.tcl
+	$(call bank_stage,macros)
+
+$(BANK_BUILD)/2_3_power.odb: $(BANK_BUILD)/2_2_macros.odb flow/bank/power.tcl
+	$(call bank_stage,power)
+
+$(BANK_BUILD)/2_4_pins.odb: $(BANK_BUILD)/2_3_power.odb flow/bank/pins.tcl
+	$(call bank_stage,pins)
+
+# placement, scan chains and repair
+bank-place: $(BANK_BUILD)/3_3_place.odb bank-reports
+
+$(BANK_BUILD)/3_1_global_place.odb: $(BANK_BUILD)/2_4_pins.odb flow/bank/global_place.tcl $(BANK_SDC)
+	$(call bank_stage,global_place)
+
+$(BANK_BUILD)/3_2_resize.odb: $(BANK_BUILD)/3_1_global_place.odb flow/bank/resize.tcl
+	$(call bank_stage,resize)
+
+$(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_resize.odb flow/bank/detail_place.tcl
+	$(call bank_stage,detail_place)
+
+bank-reports: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_shift.sdc flow/bank/report.tcl
+	$(call bank_stage,report,BANK_MODE=func BANK_CORNER=SS,_func_SS)
+	$(call bank_stage,report,BANK_MODE=func BANK_CORNER=FF,_func_FF)
+	$(call bank_stage,report,BANK_MODE=shift BANK_CORNER=SS,_shift_SS)
+	@grep -h "^report:\|^wns\|^tns\|^worst slack" $(BANK_LOGS)/report_*.log
+
+# abstract and one timing view a corner, each view in a session of its own
+bank-abstract: $(BANK_BUILD)/tl1_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/tl1_bank_$(corner).lib)
+
+$(BANK_BUILD)/tl1_bank.lef: $(BANK_BUILD)/$(BANK_ABSTRACT_SOURCE).odb flow/bank/abstract.tcl
+	$(call bank_stage,abstract,BANK_ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE))
+
+$(BANK_BUILD)/tl1_bank_%.lib: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_view.sdc flow/bank/timing_model.tcl
+	$(call bank_stage,timing_model,BANK_CORNER=$*,_$*)
