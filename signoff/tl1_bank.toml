@@ -27,3 +27,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# Bank ports are registered on the bank side, so the top's logic and wire take
+# 60% of the period outside each port, and scan ports get 40% in shift.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5

@@ -34,7 +34,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "tl1_bank"
 lef = "build/bank/tl1_bank.lef"
 gds = "build/bank/final.gds"
-lib = { slow = "build/bank/tl1_bank_slow.lib", typical = "build/bank/tl1_bank_typical.lib", fast = "build/bank/tl1_bank_fast.lib" }
+lib = { slow = "build/bank/tl1_bank_SS.lib", typical = "build/bank/tl1_bank_TT.lib", fast = "build/bank/tl1_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
