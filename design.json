@@ -60,7 +60,8 @@
       "+test=pairs",
       "+test=misses",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

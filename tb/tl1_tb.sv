@@ -114,6 +114,7 @@ module tl1_tb;
   bit     previous_rst_n;
   longint reset_start;
   longint reset_rise;
+  longint ready_rise;
   int     reset_total;
   bit     power_on;
 
@@ -267,6 +268,7 @@ module tl1_tb;
   bit            fabric_hold;
   int            resync_delay_min;
   int            resync_delay_max;
+  bit            resync_hold;
   bit            junk_in_reset;
 
   bit            expect_resync;
@@ -275,10 +277,15 @@ module tl1_tb;
   longint        resync_answer_due [$];
   int            resync_answer_epoch [$];
   longint        resync_taken_cycle [$];
+  longint        resync_answer_cycle;
+  bit            fill_link_open;
+  bit            open_at_reset;
 
   config_t       config_queue [$];
   bit            config_outstanding;
   bit            config_resend;
+  bit            config_dropped;
+  int            config_sends;
   config_t       config_current;
   int unsigned   config_version;
   longint        config_sent_cycle;
@@ -466,7 +473,7 @@ module tl1_tb;
         chosen = i;
 
     // resynchronization answer, behind every older fill
-    if (chosen < 0 && resync_answer_epoch.size() > 0 && now >= resync_answer_due[0]) begin
+    if (chosen < 0 && resync_answer_epoch.size() > 0 && now >= resync_answer_due[0] && !resync_hold) begin
       bit older;
       older = 0;
       foreach (pending_fills[i])
@@ -482,13 +489,13 @@ module tl1_tb;
     end
 
     // configuration packet, one at a time
-    if (chosen < 0 && !config_outstanding && config_queue.size() > 0 &&
-        resync_answer_epoch.size() == 0 && now >= config_answer_cycle + 2) begin
+    if (chosen < 0 && !config_outstanding && config_queue.size() > 0 && now >= config_answer_cycle + 2) begin
       config_current = config_queue.pop_front();
+      config_sends = 0;
       send_config();
       return;
     end
-    if (chosen < 0 && config_resend && config_outstanding && resync_answer_epoch.size() == 0) begin
+    if (chosen < 0 && config_resend && config_outstanding && (fill_link_open || inject != "resend")) begin
       config_resend = 0;
       send_config();
       return;
@@ -537,14 +544,28 @@ module tl1_tb;
     fill_kind_sent = 3;
     config_outstanding = 1;
     config_sent_cycle = cycle + 1;
+    config_sends++;
+
+    // the block drops fill-link messages from reset until the resynchronization answer
+    config_dropped = !reset_level || !fill_link_open;
+
+    // injected fault: the first packet after a resynchronization answer counts as dropped
+    if (inject == "dropped" && fill_link_open && config_answer_cycle < resync_answer_cycle)
+      config_dropped = 1;
     if (config_current.operation == CONFIG_OP_INVALIDATE) begin
       config_version = memory.bump();
       invalidate_sent++;
       invalidate_cycles.push_back(cycle + 1);
     end
-    $display("[%0d] fabric: %spacket %0d sent", cycle + 1,
-             config_current.operation == CONFIG_OP_INVALIDATE ? "invalidate " : "partition ",
-             config_current.packet_id);
+    if (config_dropped)
+      $display("[%0d] fabric: packet %0d sent while the block drops fill-link messages", cycle + 1,
+               config_current.packet_id);
+    else if (config_sends > 1)
+      $display("[%0d] fabric: packet %0d sent again", cycle + 1, config_current.packet_id);
+    else if (config_current.operation == CONFIG_OP_INVALIDATE)
+      $display("[%0d] fabric: invalidate packet %0d sent", cycle + 1, config_current.packet_id);
+    else
+      $display("[%0d] fabric: partition packet %0d sent", cycle + 1, config_current.packet_id);
   endfunction
 
   function automatic void drive_all();
@@ -576,6 +597,10 @@ module tl1_tb;
     key_in_flight.delete();
     memory.reset_all();
     expect_resync = 1;
+    open_at_reset = fill_link_open;
+    fill_link_open = 0;
+    if (config_outstanding)
+      config_dropped = 1;
     if (!power_on)
       $display("[%0d] reset: asserted in mid-traffic (%0d fills in flight at the fabric)", cycle,
                pending_fills.size());
@@ -701,6 +726,10 @@ module tl1_tb;
       end
     end
 
+    // first ready cycle after each reset
+    if (rst_n && req_ready[0] === 1'b1 && ready_rise < reset_rise)
+      ready_rise = cycle;
+
     // ready must return within four cycles of the rise
     if (rst_n && cycle == reset_rise + RISE_READY)
       for (int p = 0; p < 4; p++)
@@ -748,6 +777,10 @@ module tl1_tb;
       fail($sformatf("line read %016h has unused bits set", message));
     if (tag >= MISS_ENTRIES)
       fail($sformatf("line read with miss tag %0d", tag));
+
+    // injected fault: the check misses every resynchronization answer
+    if (!fill_link_open || inject == "resync")
+      fail($sformatf("line read for line %08h sent before the resynchronization answer", line));
     if (tag_busy[tag])
       fail($sformatf("miss tag %0d reused while its read is in flight", tag));
     if (!line_seen.exists(line_key))
@@ -788,6 +821,8 @@ module tl1_tb;
 
     // taken as the reset began: part of the old traffic
     if (!rst_n) begin
+      if (kind == MISS_KIND_READ && !open_at_reset)
+        fail("line read sent before the resynchronization answer");
       if (kind == MISS_KIND_READ) begin
         pending_fill_t entry;
         entry.tag = int'(message[61:57]);
@@ -802,6 +837,7 @@ module tl1_tb;
       end else if (kind == MISS_KIND_CONFIG_ANSWER && config_outstanding) begin
         config_outstanding = 0;
         config_resend = 0;
+        config_dropped = 0;
         config_answer_cycle = cycle;
         config_answers++;
       end
@@ -824,7 +860,9 @@ module tl1_tb;
         resync_answer_epoch.push_back(fabric_epoch);
         resync_answer_due.push_back(cycle + random_range(resync_delay_min, resync_delay_max));
         resync_taken_cycle.push_back(cycle);
-        if (config_outstanding) begin
+
+        // injected fault: only a packet unanswered now is sent again
+        if (inject == "resend" && config_outstanding) begin
           config_resend = 1;
           $display("[%0d] fabric: packet %0d was lost in the reset, sending it again after the answer",
                    cycle, config_current.packet_id);
@@ -837,6 +875,9 @@ module tl1_tb;
       default: begin
         if (message[61:10] != 0)
           fail($sformatf("configuration answer %016h has unused bits set", message));
+        if (config_outstanding && config_dropped)
+          fail($sformatf("configuration answer for packet %0d, which was sent while the block dropped fill-link messages",
+                         config_current.packet_id));
         if (!config_outstanding || config_resend)
           fail("configuration answer without a packet in flight");
         if (message[9:8] != config_current.operation || message[7:0] != config_current.packet_id)
@@ -893,6 +934,17 @@ module tl1_tb;
         void'(resync_answer_due.pop_front());
         $display("[%0d] fabric: resynchronization answered, %0d cycles after the message", cycle,
                  cycle - resync_taken_cycle.pop_front());
+
+        // open the fill link and send again every packet still unanswered
+        if (rst_n && !expect_resync && answered_epoch == fabric_epoch) begin
+          fill_link_open = 1;
+          resync_answer_cycle = cycle;
+          if (config_outstanding && inject != "resend") begin
+            config_resend = 1;
+            $display("[%0d] fabric: packet %0d is unanswered, sending it again after the answer", cycle,
+                     config_current.packet_id);
+          end
+        end
       end
       default: ;
     endcase
@@ -1913,6 +1965,218 @@ module tl1_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Model counterexamples: closed entry, reads before the answer, packet before the answer
+
+  function automatic int waiting_on(int port, logic [31:0] line);
+    int count;
+    count = 0;
+    foreach (board.pending[port][i])
+      if (board.pending[port][i].line == line)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint answered_total();
+    return board.answered_count[0] + board.answered_count[1] + board.answered_count[2] +
+           board.answered_count[3];
+  endfunction
+
+  // send a held resynchronization answer in the next cycle
+  function automatic void release_resync();
+    resync_hold = 0;
+    if (resync_answer_due.size() > 0 && resync_answer_due[0] > cycle + 1)
+      resync_answer_due[0] = cycle + 1;
+  endfunction
+
+  task automatic run_model();
+    logic [31:0]     target;
+    longint          reads_before;
+    longint          answered_before;
+    longint          fill_cycle;
+    longint          taken;
+    longint          released;
+    longint          start;
+    longint unsigned key;
+    int              held;
+    int              answers_before;
+    longint          window_packet;
+    logic [7:0]      packet_id;
+
+    // let the power-on traffic drain
+    wait_quiet(6000, "power-on traffic");
+
+    // closed entry: 23 entries wait on held fills, the 24th is closed by an invalidate
+    $display("[%0d] phase closed entry: 23 misses with their fills held", cycle);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+    answered_before = answered_total();
+    for (int i = 0; i < MISS_ENTRIES - 1; i++)
+      send(i % 4, fresh_line(i % 4), 0, 0);
+    wait_taken(500);
+    wait_reads(reads_before + MISS_ENTRIES - 1, 500, "closed entry");
+    target = fresh_line(1);
+    key = miss_key(target, texture_id(0), 4'd0);
+    send(1, target, 0, 0);
+    wait_reads(reads_before + MISS_ENTRIES, 300, "closed entry");
+    $display("[%0d] closed entry: every entry in use, invalidating", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+
+    // return the closed entry's fill, then ask for its line again in the next cycle
+    // injected fault: the fill stays held, so the closed entry cannot be released
+    if (inject != "closed")
+      release_fill(target, 0);
+    start = cycle;
+    while (!last_fill.exists(key) && cycle - start < 10)
+      step(1);
+    fill_cycle = last_fill.exists(key) ? last_fill[key] : cycle;
+    send(2, target, 0, 0);
+    $display("[%0d] closed entry: fill for %08h returned, asking for it again on port 2", cycle, target);
+    while (reads_of(target, 0) < 2) begin
+      if (cycle - fill_cycle > 20)
+        fail($sformatf("closed entry: no second line read for %08h within 20 cycles of its fill", target));
+      step(1);
+    end
+    held = 0;
+    foreach (pending_fills[i])
+      if (pending_fills[i].line != target)
+        held++;
+    if (held != MISS_ENTRIES - 1)
+      fail($sformatf("bench: %0d fills held at the second read, expected %0d", held, MISS_ENTRIES - 1));
+    $display("[%0d] closed entry: second line read %0d cycles after the fill, %0d fills still held", cycle,
+             cycle - fill_cycle, held);
+    while (waiting_on(1, target) > 0 && cycle - fill_cycle <= 8)
+      step(1);
+    if (waiting_on(1, target) > 0)
+      fail($sformatf("closed entry: first request for %08h not answered within 8 cycles of its fill", target));
+
+    // return every held fill
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(4000, "closed entry");
+    if (answered_total() - answered_before != MISS_ENTRIES + 1)
+      fail($sformatf("closed entry: %0d responses, expected %0d", answered_total() - answered_before,
+                     MISS_ENTRIES + 1));
+    $display("[%0d] phase closed entry: %0d responses, %0d line reads", cycle,
+             answered_total() - answered_before, read_total - reads_before);
+
+    // reads held: a miss taken in the first ready cycle waits for the resynchronization answer
+    $display("[%0d] phase reads held: resynchronization answer held 50 cycles after reset", cycle);
+    target = fresh_line(0);
+    resync_hold = 1;
+    reads_before = read_total;
+
+    // offer the miss from inside the reset, so that it waits for the first ready cycle
+    reset_level = 0;
+    step(RESET_GRACE + 4);
+    send_probe(0, target, 0, 0, 0, (inject == "fill_limit") ? 3 : 8);
+    while (cycle < reset_start + RESET_CYCLES - 1)
+      step(1);
+    reset_level = 1;
+    step(1);
+    $display("[%0d] reset: released after %0d cycles low, miss offered on port 0", cycle, RESET_CYCLES);
+    wait_taken(20);
+    if (board.outstanding(0) != 1)
+      fail($sformatf("bench: %0d requests outstanding on port 0, expected the probe only", board.outstanding(0)));
+    taken = board.pending[0][0].taken;
+    if (taken != ready_rise)
+      fail($sformatf("bench: probe taken in cycle %0d, not in the first ready cycle %0d", taken, ready_rise));
+    $display("[%0d] reads held: miss for %08h taken in the first ready cycle (%0d)", cycle, target, taken);
+    while (cycle < taken + 50)
+      step(1);
+    if (expect_resync)
+      fail("bench: resynchronization message not taken");
+
+    // send the answer, then the read must follow
+    // injected fault: the fabric refuses the read for longer than the check allows
+    if (inject == "late_read")
+      miss_ready_percent = 0;
+    fabric_hold = 1;
+    released = cycle;
+    release_resync();
+    start = cycle;
+    while (resync_answer_cycle <= released) begin
+      if (cycle - start > 10)
+        fail("bench: resynchronization answer not sent");
+      step(1);
+    end
+    $display("[%0d] reads held: answer sent, %0d line reads before it", cycle, read_total - reads_before);
+    wait_reads(reads_before + 1, 20, "reads held, within 20 cycles of the resynchronization answer");
+    miss_ready_percent = 100;
+    $display("[%0d] reads held: line read %0d cycles after the answer", cycle, cycle - resync_answer_cycle);
+    release_fill(target, 0);
+    fabric_hold = 0;
+    wait_quiet(2000, "reads held");
+    $display("[%0d] phase reads held: the miss was answered within 8 cycles of its fill", cycle);
+
+    // packet between the resynchronization message and its answer
+    $display("[%0d] phase packet before the answer: partition packet sent while the answer is held", cycle);
+    resync_hold = 1;
+    hold_reset();
+    start = cycle;
+    while (expect_resync) begin
+      if (cycle - start > 20)
+        fail("bench: resynchronization message not taken");
+      step(1);
+    end
+    answers_before = config_answers;
+
+    // injected fault: the packet leaves every way to class 0
+    push_config(CONFIG_OP_PARTITION, (inject == "mask") ? 16'hffff : 16'hfff1);
+    while (config_queue.size() > 0)
+      step(1);
+    window_packet = config_sent_cycle;
+    packet_id = config_current.packet_id;
+    if (fill_link_open)
+      fail("bench: the packet left after the resynchronization answer");
+    while (cycle < window_packet + 1)
+      step(1);
+    release_resync();
+    start = cycle;
+    while (resync_answer_cycle < window_packet) begin
+      if (cycle - start > 10)
+        fail("bench: resynchronization answer not sent");
+      step(1);
+    end
+    $display("[%0d] packet before the answer: packet %0d sent in cycle %0d, answer in cycle %0d", cycle,
+             packet_id, window_packet, resync_answer_cycle);
+
+    // expect one answer, after the resend
+    start = cycle;
+    while (config_outstanding) begin
+      if (cycle - start > 300)
+        fail($sformatf("packet %0d not answered within 300 cycles of the resynchronization answer", packet_id));
+      step(1);
+    end
+    if (config_sends != 2 || config_answers != answers_before + 1)
+      fail($sformatf("packet %0d: %0d answers after %0d sends, expected 1 after 2", packet_id,
+                     config_answers - answers_before, config_sends));
+    $display("[%0d] packet before the answer: packet %0d answered after its resend in cycle %0d", cycle,
+             packet_id, config_sent_cycle);
+
+    // class 0 now owns way 0 only, so a second class 0 line evicts the first
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first = fresh_line(2);
+      second = {24'h720000 + 24'(fresh_counter), first[7:0]};
+      send(0, first, 0, 0);
+      wait_quiet(2000, "packet before the answer");
+      send(1, second, 0, 0);
+      wait_quiet(2000, "packet before the answer");
+      reads_before = read_total;
+      send(2, first, 0, 0);
+      wait_quiet(2000, "packet before the answer");
+      if (read_total != reads_before + 1)
+        fail($sformatf("packet before the answer: line %08h hit after a second class 0 line in its set, so the one-way mask did not take effect",
+                       first));
+    end
+    configure(CONFIG_OP_PARTITION, 16'hffff);
+    $display("[%0d] phase packet before the answer: mask took effect", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clock and main loop
 
   initial begin
@@ -1925,6 +2189,7 @@ module tl1_tb;
     previous_rst_n = 0;
     reset_start = 0;
     reset_rise = -100;
+    ready_rise = -100;
     reset_total = 0;
     random_state = 64'h243f6a8885a308d3;
     fresh_counter = 0;
@@ -1935,6 +2200,12 @@ module tl1_tb;
     expect_resync = 1;
     config_outstanding = 0;
     config_resend = 0;
+    config_dropped = 0;
+    config_sends = 0;
+    resync_hold = 0;
+    resync_answer_cycle = -1;
+    fill_link_open = 0;
+    open_at_reset = 0;
     config_version = 0;
     config_sent_cycle = 0;
     config_answer_cycle = -10;
@@ -2021,6 +2292,7 @@ module tl1_tb;
       "misses":   run_misses();
       "config":   run_config();
       "reset":    run_reset();
+      "model":    run_model();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
