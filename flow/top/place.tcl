@@ -1,0 +1,135 @@
+# Top global placement
+
+source flow/top/load.tcl
+read_db $top_build/2_3_pins.odb
+set block [ord::get_db_block]
+proc um {value} { return [ord::dbu_to_microns $value] }
+set_asap7_rc
+set_asap7_dont_use
+
+# Stop on a dead constraint, a bad macro or a loose supply
+if {[catch {
+  read_sdc_strict constraints/tl1_top_func.sdc
+  check_macros {R0}
+  check_supplies
+} message]} { stop_stage $message }
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+global_connect
+
+# Place
+# The target density sits 4 points above the cross's utilisation, so that the placer spreads cells evenly over the arms.
+set row_total 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_total [expr {$row_total + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_total 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  set cell_total [expr {$cell_total + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilisation [expr {$cell_total / $row_total}]
+set target [expr {min(1.0, max(0.70, $utilisation + 0.04))}]
+puts [format "Place: %.0f um2 of cells in %.0f um2 of rows, %.1f%%, target density %.2f" $cell_total $row_total [expr {100 * $utilisation}] $target]
+global_placement -density $target
+estimate_parasitics -placement
+
+# Stitch the top's own scan chains
+scan_stitch 8 800 scan_in scan_out BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R $top_build/3_scan_chains.tsv
+global_connect
+
+# Legalise
+# Buffers of the corridor pins start over the banks, up to 90 um from the nearest row, so the legaliser may move cells that far.
+detailed_placement -max_displacement {2000 400}
+if {[catch {check_placement} message]} { stop_stage "placement: $message" }
+
+# Stop on a loose supply or an unconstrained endpoint once the chains are in
+# Scan inputs of the flip-flops are unconstrained until the chains are stitched, so this check waits for them.
+if {[catch {
+  check_supplies
+  check_constrained
+} message]} { stop_stage $message }
+
+# Map the placement density of the cross
+# Each 4 um bin holds the area of the cells in it over the area of its rows.
+set bin 4.0
+set die_width [um [[$block getDieArea] dx]]
+set columns [expr {int(ceil($die_width / $bin))}]
+array set row_area {}
+array set cell_area {}
+proc add_area {name box} {
+  upvar #0 $name area
+  global bin
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {int($x0 / $bin)}]} {$i <= int(($x1 - 1e-6) / $bin)} {incr i} {
+    for {set j [expr {int($y0 / $bin)}]} {$j <= int(($y1 - 1e-6) / $bin)} {incr j} {
+      set dx [expr {min($x1, ($i + 1) * $bin) - max($x0, $i * $bin)}]
+      set dy [expr {min($y1, ($j + 1) * $bin) - max($y0, $j * $bin)}]
+      if {$dx > 0 && $dy > 0} {
+        if {![info exists area($i,$j)]} { set area($i,$j) 0.0 }
+        set area($i,$j) [expr {$area($i,$j) + $dx * $dy}]
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  add_area row_area [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  add_area cell_area [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set map [open $top_build/3_place_density.tsv w]
+puts $map "x_um\ty_um\trow_um2\tcell_um2\tdensity"
+set over 0
+set bins 0
+set peak 0.0
+foreach key [lsort -dictionary [array names row_area]] {
+  lassign [split $key ,] i j
+  set rows $row_area($key)
+  if {$rows < 1.0} continue
+  set cells [expr {[info exists cell_area($key)] ? $cell_area($key) : 0.0}]
+  set density [expr {$cells / $rows}]
+  puts $map [format "%.1f\t%.1f\t%.2f\t%.2f\t%.3f" [expr {$i * $bin}] [expr {$j * $bin}] $rows $cells $density]
+  incr bins
+  if {$density > 0.9} { incr over }
+  set peak [expr {max($peak, $density)}]
+}
+close $map
+
+# Report the density by arm
+set bank_width [um [[[ord::get_db] findMaster tl1_bank] getWidth]]
+set low $bank_width
+set high [expr {$die_width - $bank_width}]
+foreach arm {west east south north centre} {
+  set rows 0.0
+  set cells 0.0
+  foreach key [array names row_area] {
+    lassign [split $key ,] i j
+    set x [expr {($i + 0.5) * $bin}]
+    set y [expr {($j + 0.5) * $bin}]
+    set in_x [expr {$x > $low && $x < $high}]
+    set in_y [expr {$y > $low && $y < $high}]
+    switch $arm {
+      west   { set inside [expr {$in_y && $x <= $low}] }
+      east   { set inside [expr {$in_y && $x >= $high}] }
+      south  { set inside [expr {$in_x && $y <= $low}] }
+      north  { set inside [expr {$in_x && $y >= $high}] }
+      centre { set inside [expr {$in_x && $in_y}] }
+    }
+    if {!$inside} continue
+    set rows [expr {$rows + $row_area($key)}]
+    if {[info exists cell_area($key)]} { set cells [expr {$cells + $cell_area($key)}] }
+  }
+  puts [format "Density: %-6s arm %6.0f um2 of rows, %6.0f um2 of cells, %5.1f%%" $arm $rows $cells [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+}
+puts [format "Density: %d bins of %.0f um, peak %.2f, %d above 0.90" $bins $bin $peak $over]
+report_design_area
+report_worst_slack -max
+
+write_db $top_build/3_place.odb
