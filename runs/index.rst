@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS in function mode
+with placement parasitics and an ideal clock, unless the record says
+otherwise. Overflow and DRC columns stay empty until a run reaches global and
+detailed routing. Areas are standard cells only, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`bank-place-1`
+     - bank
+     - 2bd061c
+     - detailed placement
+     - -290.0
+     - -53.2
+     - -6.8 (FF)
+     -
+     -
+     - 3,117
+   * - :doc:`top-synth-1`
+     - top
+     - 563bc63
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,190
+   * - :doc:`top-place-1`
+     - top
+     - 563bc63
+     - global placement (stopped, GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     - 6,436
