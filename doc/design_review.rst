@@ -5,21 +5,21 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same documents.
 Each finding below has its failing case, its severity, the fix, and the test
 or run that covers it. Bench runs are named by their plusargs (see the
-testbench guide in ``tb/README.rst``). The status column says where the cover
-stands on the design as it is committed.
+testbench guide), and flow runs by their record under Runs. The last column
+says where the cover stands on the design as it is committed.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 30 8 28 28
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Cover and status
    * - DR-1
      - A pair on ports 0 and 1 whose two lines are both in one bank never
        issues when the pair must issue in one cycle. Pairs crossed over two
@@ -27,8 +27,8 @@ First review
      - serious
      - The quads of a pair issue independently. The first to issue takes the
        join slot and a credit on both ports.
-     - bench run with every pair in one bank and crossed pairs, with a
-       watchdog and a throughput check
+     - ``+test=pairs`` (every pair in one bank, crossed pairs, throughput
+       against the bank limit). Passes.
    * - DR-2
      - A credit held through a miss caps a port at the credit count in
        flight, so hit-under-miss stops after a few misses, and 8 credits give
@@ -36,8 +36,8 @@ First review
      - serious
      - An unpaired miss returns its credit on entering the queue and its
        replay takes one again. ``RSP_CREDITS`` is 16.
-     - workload throughput figure, and a bench run that parks more than 8
-       misses per port while hits continue
+     - ``+test=workload`` (4,000 quads per 1,000 cycles) and
+       ``+test=misses`` (12 misses parked per port while hits go on). Pass.
    * - DR-3
      - A fill's only record replays and frees the staging line while the
        entry stays live until the bank write, so a request that merges in
@@ -45,21 +45,23 @@ First review
      - serious
      - The entry and its staging line are released together, after the bank
        write, every record and the requests in transit.
-     - Murphi message and pipeline models, and a bench case that merges
-       between fill and bank write, with back-to-back fills to one column
+     - both Murphi models, and ``+test=misses`` (a request in each cycle
+       around a fill and its bank write, back-to-back fills to one column).
+       Pass.
    * - DR-4
      - A re-issued request and a new request from one port, issued in one
        cycle to two banks, reach the response port together.
      - serious
      - A re-issue goes through the crossbar as its port's request for that
        cycle.
-     - bench scoreboard (no lost or doubled quad) with a directed case
+     - ``+test=misses`` (re-issued and new hits meeting at port 0) under the
+       scoreboard, which fails on a lost or doubled quad. Passes.
    * - DR-5
      - Two textures on one line address make two entries and two fills, and
        the second fill takes another way, so a set holds the line twice.
      - serious
      - A fill reads the set's tags and rewrites a matching way.
-     - directed bench case with two texture IDs on one line address
+     - ``+test=misses`` (three texture IDs on one line). Passes.
    * - DR-6
      - A fill queued for its bank sets its line valid after an invalidate
        was answered. A class mask of 0000 leaves a fill with no victim, so
@@ -67,7 +69,7 @@ First review
      - serious
      - An invalidate marks live entries as neither installing nor merging,
        and a fill with no allowed way takes the same path.
-     - directed bench cases, and the invalidate in the message model
+     - ``+test=config`` and the message model's invalidate run. Pass.
    * - DR-7
      - After reset, a fill for a miss sent before reset is taken for a new
        miss with the same tag, and credits restarting at full overrun a
@@ -75,29 +77,29 @@ First review
      - serious
      - A resynchronization message after reset, fills dropped until its
        answer, and the filter reset by the same ``rst_n``.
-     - bench reset in mid-traffic with old fills still returning, and an
-       access in the first cycle after reset
+     - ``+test=reset`` and the resets in every random run. Pass.
    * - DR-8
      - The cross of 12 um channels cannot hold the top's macros and
        registers with boundary registers on the top side.
      - serious
      - Bank ports are registered on the bank side only, the banks grow to
        about 134 um, and the macros are split between the channels.
-     - placement density map of the cross, and the top's register count
-       from synthesis
+     - top-synth-1 and top-place-1. Fails: the real top needs 169% of the
+       cross, and the fix is open.
    * - DR-9
      - At 128 um the bank is 53% full after synthesis and 55 to 58% after
        scan, repair, hold buffers and the tree.
      - serious
      - The outline is set for 52% on the routed bank, about 134 um.
-     - utilization script on the placed and the routed bank
+     - ``make check-floorplan-bank`` on the placed bank (bank-place-2). The
+       routed bank is not measured yet.
    * - DR-10
      - The east wall of the vertical channel carries about 1,120 wires
        against 1,137 tracks with 24 um corridors.
      - serious
      - 36 um corridors (1,487 tracks).
-     - track budget in the specification, and a global route of the top
-       with its congestion map
+     - track budget in the specification. The top's global route has not
+       run on this design, because its placement stops (DR-8).
    * - DR-11
      - A short path from a bank register to a top register has about 27 ps of
        hold margin at FF, so 100 ps of skew across the boundary needs
@@ -105,28 +107,27 @@ First review
      - serious
      - Registers on both sides of a bank boundary arrive within 30 ps at
        every corner.
-     - flat timing hold report at FF, and the hold-buffer area script at each
-       level
+     - flat timing and the hold-buffer script are not written yet.
    * - DR-12
      - A synchronous reset does not reach registers behind a closed clock
        gate.
      - minor
      - Every clock gate is held open during reset.
-     - four-state reset simulation, and gate-level simulation from random
-       starts
+     - the clock-gate enables are ORed with reset in the RTL. The four-state
+       reset simulation and gate-level simulation have not run yet.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 30 8 28 28
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Cover and status
    * - R2-1
      - A pair whose quads are both in bank 0 issues its second quad in the
        cycle in which the first quad's port issues an unpaired hit to another
@@ -136,7 +137,8 @@ Second review
      - The later quad of a pair uses both ports' issue slots in the cycle in
        which it issues or re-issues, so both response ports are free when it
        arrives.
-     - directed bench case
+     - ``+test=pairs`` (the second quad of a pair whose port is busy with
+       other hits). Passes.
    * - R2-2
      - After a second reset, the answer to the first resynchronization is
        taken for the second one's, and an old fill with a reused tag is
@@ -145,8 +147,7 @@ Second review
      - The minimum reset length (1,024 cycles) exceeds the fabric's longest
        round trip (1,000 cycles), so every old answer and fill arrives during
        reset and is ignored.
-     - bench case with a second reset before the first resynchronization is
-       answered
+     - ``+test=reset`` (a second reset before the first answer). Passes.
    * - R2-3
      - An invalidate clears the valid bits between the two beats of an
        install, and the second beat makes the line valid again with data from
@@ -154,15 +155,18 @@ Second review
      - serious
      - An invalidate starts no new install, lets installs in progress finish,
        then clears the valid bits, and is answered after that.
-     - directed bench case with an invalidate during an install
+     - ``+test=config`` (an invalidate while a line is being installed).
+       Passes.
    * - R2-4
      - Unpaired hits alternating between the two ports of a pair keep the
        joined pair from ever leaving, and one hit per cycle keeps a replay
        waiting forever.
      - serious
-     - A joined pair or replay that has waited 16 cycles holds back new
-       issue on its ports until it has left.
-     - directed bench case with alternating hits
+     - A replay that has waited 16 cycles holds back new issue on its ports
+       until it has left. A joined pair never waits, because the quad that
+       completes it is issued with both response ports reserved.
+     - ``+test=pairs`` (a joined pair under alternating hits must leave
+       within 200 cycles of its fill). Passes.
    * - R2-5
      - A pair holds a join slot and two credits while it waits on a miss, so
        a few waiting pairs slow, and eight stop, trilinear hits on that port
@@ -171,7 +175,7 @@ Second review
      - Open. Larger join slots and credit counts cost flip-flops in the cross
        that the floorplan has not confirmed. The hit-phase throughput goal is
        not affected.
-     - none yet
+     - none yet. Listed in the pending list as review_r2_5.
    * - R2-6
      - A configuration packet lost in reset is never answered, so the fabric
        waits forever and the way partition can't be set again.
@@ -179,4 +183,6 @@ Second review
      - The resynchronization message cancels any unanswered packet, packets
        that arrive before its answer are dropped, and the fabric sends the
        cancelled packet again after the answer.
-     - bench case with a configuration packet lost in reset
+     - ``+test=reset`` and ``+test=model``, where the message model widened
+       the rule: the fabric resends every packet still unanswered when it
+       sends the resynchronization answer. Pass.
