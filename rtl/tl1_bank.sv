@@ -56,46 +56,54 @@ module tl1_bank
     bank_rst_n <= rst_n;
   end
 
-  // B0 input register
+  // B0 input register, every input as it arrives
   logic                  s0_request;
   logic                  s0_reissue;
-  logic                  s0_fill0;
-  logic                  s0_fill1;
-  logic [ENTRY_W-1:0]    s0_entry;
+  logic                  s0_fill;
+  logic                  s0_beat;
+  logic [BANK_REQ_W-1:0] s0_data;
+  logic [LINE_W-1:0]     s0_fill_line;
+  logic [MIP_W-1:0]      s0_fill_mip;
   logic [WAYS-1:0]       s0_ways;
-  logic [BANK_REQ_W-1:0] s0_payload;
-  logic [BANK_REQ_W-1:0] request_word;
-  logic [ENTRY_W-1:0]    reissue_entry;
-  logic [BANK_REQ_W-1:0] reissue_payload;
-
-  // A fill beat takes the line and level fields, so that it shares the tag
-  // path with requests.
-  always_comb begin
-    request_word = req_reissue ? reissue_payload : req_data;
-    if (fill_valid) begin
-      request_word[BANK_REQ_LINE_LSB +: LINE_W] = fill_line;
-      request_word[BANK_REQ_MIP_LSB +: MIP_W] = fill_mip;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
       s0_request <= 1'b0;
       s0_reissue <= 1'b0;
-      s0_fill0 <= 1'b0;
-      s0_fill1 <= 1'b0;
+      s0_fill <= 1'b0;
     end else begin
       s0_request <= req_valid;
       s0_reissue <= req_reissue;
-      s0_fill0 <= fill_valid && !fill_beat;
-      s0_fill1 <= fill_valid && fill_beat;
+      s0_fill <= fill_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s0_payload <= request_word;
-    s0_entry <= reissue_entry;
+    s0_beat <= fill_beat;
+    s0_data <= req_data;
+    s0_fill_line <= fill_line;
+    s0_fill_mip <= fill_mip;
     s0_ways <= fill_ways;
+  end
+
+  // Select the operation that owns the B0 slot. Only the tag address is used in B0,
+  // and the rest of the word goes on to the B1 register. A fill beat takes the line
+  // and level fields, so that it shares the tag path with requests.
+  logic                  s0_fill0;
+  logic                  s0_fill1;
+  logic [ENTRY_W-1:0]    s0_entry;
+  logic [BANK_REQ_W-1:0] s0_payload;
+  logic [BANK_REQ_W-1:0] reissue_payload;
+
+  assign s0_fill0 = s0_fill && !s0_beat;
+  assign s0_fill1 = s0_fill && s0_beat;
+
+  always_comb begin
+    s0_payload = s0_reissue ? reissue_payload : s0_data;
+    if (s0_fill) begin
+      s0_payload[BANK_REQ_LINE_LSB +: LINE_W] = s0_fill_line;
+      s0_payload[BANK_REQ_MIP_LSB +: MIP_W] = s0_fill_mip;
+    end
   end
 
   // capture the fill beats
@@ -135,7 +143,7 @@ module tl1_bank
 
   assign s0_lookup = s0_request || s0_reissue || s0_fill0;
   assign s0_set = s0_payload[BANK_REQ_LINE_LSB +: SET_W];
-  assign s0_tag = {s0_payload[BANK_REQ_LINE_LSB + SET_W +: LINE_W - SET_W], s0_payload[BANK_REQ_MIP_LSB +: MIP_W]};
+  assign s0_tag = {s0_fill_line[LINE_W-1:SET_W], s0_fill_mip};
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag
     logic tag_write;
@@ -192,6 +200,17 @@ module tl1_bank
     end
   end
 
+  // B2 register
+  logic                  s2_request;
+  logic                  s2_reissue;
+  logic                  s2_fill0;
+  logic                  s2_fill1;
+  logic                  s2_hit;
+  logic                  s2_late_mark;
+  logic [WAY_W-1:0]      s2_way;
+  logic [ENTRY_W-1:0]    s2_entry;
+  logic [BANK_REQ_W-1:0] s2_payload;
+
   // compare the tags and choose the victim
   logic             s1_lookup_request;
   logic             hit;
@@ -210,7 +229,9 @@ module tl1_bank
     .lookup_ways    (s1_ways),
     .stored_tag     (stored_tag),
     .install        (s0_fill1),
-    .install_set    (s0_set),
+    .install_set    (s0_fill_line[SET_W-1:0]),
+    .clear          (s2_fill0),
+    .clear_set      (s2_payload[BANK_REQ_LINE_LSB +: SET_W]),
     .invalidate     (cfg_invalidate_q),
     .hit            (hit),
     .hit_way        (hit_way),
@@ -224,20 +245,10 @@ module tl1_bank
   logic late_mark;
 
   assign late_mark = s0_fill1
-                     && s1_payload[BANK_REQ_LINE_LSB +: LINE_W] == s0_payload[BANK_REQ_LINE_LSB +: LINE_W]
-                     && s1_payload[BANK_REQ_MIP_LSB +: MIP_W] == s0_payload[BANK_REQ_MIP_LSB +: MIP_W];
+                     && s1_payload[BANK_REQ_LINE_LSB +: LINE_W] == s0_fill_line
+                     && s1_payload[BANK_REQ_MIP_LSB +: MIP_W] == s0_fill_mip;
 
-  // B2 register
-  logic                  s2_request;
-  logic                  s2_reissue;
-  logic                  s2_fill0;
-  logic                  s2_fill1;
-  logic                  s2_hit;
-  logic                  s2_late_mark;
-  logic [WAY_W-1:0]      s2_way;
-  logic [ENTRY_W-1:0]    s2_entry;
-  logic [BANK_REQ_W-1:0] s2_payload;
-
+  // load B2
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
       s2_request <= 1'b0;
@@ -351,8 +362,9 @@ module tl1_bank
     .s1_request      (s1_request),
     .s0_reissue      (s0_reissue),
     .s0_entry        (s0_entry),
+    .s0_payload      (reissue_payload),
     .s0_install      (s0_fill1),
-    .s0_line_mip     ({s0_payload[BANK_REQ_LINE_LSB +: LINE_W], s0_payload[BANK_REQ_MIP_LSB +: MIP_W]}),
+    .s0_line_mip     ({s0_fill_line, s0_fill_mip}),
     .s2_request      (s2_request),
     .s2_reissue      (s2_reissue),
     .s2_entry        (s2_entry),
@@ -363,8 +375,6 @@ module tl1_bank
     .reissue_valid   (reissue_valid),
     .reissue_info    (reissue_info),
     .req_reissue     (req_reissue),
-    .reissue_entry   (reissue_entry),
-    .reissue_payload (reissue_payload),
     .miss_valid      (miss_valid),
     .miss_data       (miss_data),
     .miss_ready      (miss_ready)

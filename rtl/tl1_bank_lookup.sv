@@ -18,6 +18,10 @@ module tl1_bank_lookup
   input  logic                           install,
   input  logic [$clog2(SETS)-1:0]        install_set,
 
+  // B2 of fill beat 0
+  input  logic                           clear,
+  input  logic [$clog2(SETS)-1:0]        clear_set,
+
   input  logic                           invalidate,
 
   output logic                           hit,
@@ -36,9 +40,31 @@ module tl1_bank_lookup
   logic [WAYS-1:0] valid_row;
   logic [WAYS-2:0] lru_row;
 
+  // Beat 0 invalidates its victim and a lookup updates the tree a cycle after B1, so
+  // that neither waits for the tag compare. A lookup of the same set in that cycle
+  // sees both changes forwarded.
+  logic [WAYS-1:0]  victim_way_select;
+  logic             lru_write;
+  logic [SET_W-1:0] lru_write_set;
+  logic [WAY_W-1:0] lru_write_way;
+  logic [WAYS-2:0]  lru_stored;
+  logic [WAYS-2:0]  lru_forward;
+
   // read the set's state
-  assign valid_row = line_valid[lookup_set];
-  assign lru_row = lru[lookup_set];
+  assign valid_row = line_valid[lookup_set] & ~(victim_way_select & {WAYS{clear && clear_set == lookup_set}});
+  assign lru_stored = lru[lookup_set];
+
+  always_comb begin
+    lru_forward = lru_stored;
+    lru_forward[0] = !lru_write_way[1];
+    if (lru_write_way[1]) begin
+      lru_forward[2] = !lru_write_way[0];
+    end else begin
+      lru_forward[1] = !lru_write_way[0];
+    end
+  end
+
+  assign lru_row = (lru_write && lru_write_set == lookup_set) ? lru_forward : lru_stored;
 
   // compare the ways
   logic [WAYS-1:0] way_match;
@@ -108,38 +134,41 @@ module tl1_bank_lookup
   // make the touched way most recently used
   logic             touch;
   logic [WAY_W-1:0] touched_way;
-  logic [WAYS-2:0]  lru_touched;
 
   assign touch = lookup_fill || (lookup_request && hit);
   assign touched_way = lookup_fill ? victim_next : hit_way;
 
-  always_comb begin
-    lru_touched = lru_row;
-    lru_touched[0] = !touched_way[1];
-    if (touched_way[1]) begin
-      lru_touched[2] = !touched_way[0];
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      lru_write <= 1'b0;
     end else begin
-      lru_touched[1] = !touched_way[0];
+      lru_write <= touch;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lru_write_set <= lookup_set;
+    lru_write_way <= touched_way;
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
       if (!bank_rst_n) begin
         lru[s] <= '0;
-      end else if (touch && lookup_set == SET_W'(s)) begin
-        lru[s] <= lru_touched;
+      end else if (lru_write && lru_write_set == SET_W'(s)) begin
+        lru[s][0] <= !lru_write_way[1];
+        if (lru_write_way[1]) begin
+          lru[s][2] <= !lru_write_way[0];
+        end else begin
+          lru[s][1] <= !lru_write_way[0];
+        end
       end
     end
   end
 
-  // invalidate the victim at beat 0, validate it at beat 1
-  logic [WAYS-1:0] victim_next_select;
-  logic [WAYS-1:0] victim_way_select;
-
+  // Validate the victim at beat 1 and invalidate it at beat 0's B2, which is the same
+  // cycle, so the set wins. An invalidate wins over both.
   always_comb begin
-    victim_next_select = '0;
-    victim_next_select[victim_next] = 1'b1;
     victim_way_select = '0;
     victim_way_select[victim_way] = 1'b1;
   end
@@ -150,8 +179,8 @@ module tl1_bank_lookup
         line_valid[s] <= '0;
       end else if (install && install_set == SET_W'(s)) begin
         line_valid[s] <= line_valid[s] | victim_way_select;
-      end else if (lookup_fill && lookup_set == SET_W'(s)) begin
-        line_valid[s] <= line_valid[s] & ~victim_next_select;
+      end else if (clear && clear_set == SET_W'(s)) begin
+        line_valid[s] <= line_valid[s] & ~victim_way_select;
       end
     end
   end

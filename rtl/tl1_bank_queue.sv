@@ -13,7 +13,8 @@ module tl1_bank_queue
 
   // re-issue granted, now in B0
   input  logic                           s0_reissue,
-  input  logic [$clog2(HUM_DEPTH)-1:0]   s0_entry,
+  output logic [$clog2(HUM_DEPTH)-1:0]   s0_entry,
+  output logic [BANK_REQ_W-1:0]          s0_payload,
 
   // fill beat 1 in B0
   input  logic                           s0_install,
@@ -33,8 +34,6 @@ module tl1_bank_queue
   output logic                           reissue_valid,
   output logic [QUAD_INFO_W-1:0]         reissue_info,
   input  logic                           req_reissue,
-  output logic [$clog2(HUM_DEPTH)-1:0]   reissue_entry,
-  output logic [BANK_REQ_W-1:0]          reissue_payload,
 
   // miss offer
   output logic                           miss_valid,
@@ -114,15 +113,25 @@ module tl1_bank_queue
     end
   end
 
-  // Decode the entries in B0 and B2. A grant changes its entry one cycle
-  // late, from the B0 register, so the granted entry is kept out of the next
-  // re-issue offer meanwhile.
+  // Keep last cycle's re-issue offer. A grant changes its entry one cycle late,
+  // from the B0 register, and the B0 slot reads the granted request from here.
+  logic [HUM_DEPTH-1:0] offer_last;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      offer_last <= '0;
+    end else begin
+      offer_last <= reissue_offer;
+    end
+  end
+
+  // decode the entries in B0 and B2
   logic [HUM_DEPTH-1:0] granted;
   logic [HUM_DEPTH-1:0] returned;
 
+  assign granted = offer_last & {HUM_DEPTH{s0_reissue}};
+
   always_comb begin
-    granted = '0;
-    granted[s0_entry] = s0_reissue;
     returned = '0;
     returned[s2_entry] = s2_reissue;
   end
@@ -171,7 +180,10 @@ module tl1_bank_queue
   logic [HUM_DEPTH-1:0] reissue_pick;
 
   assign miss_candidate = entry_valid & ~entry_mark & ~entry_flight & ~miss_offer & ~taken;
-  assign reissue_candidate = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~granted & ~miss_offer & ~taken;
+  // Last cycle's offer stands in for the granted entry, which it equals after a grant.
+  // Without a grant it is the offer still held or no offer at all, so either way the
+  // re-issue candidates do not wait for the B0 register.
+  assign reissue_candidate = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~offer_last & ~miss_offer & ~taken;
 
   for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_pick
     assign miss_pick[i] = miss_candidate[i] && !(|(miss_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
@@ -186,13 +198,13 @@ module tl1_bank_queue
   always_comb begin
     miss_next = '0;
     reissue_next = '0;
-    reissue_payload = '0;
-    reissue_entry = '0;
+    s0_payload = '0;
+    s0_entry = '0;
     for (int i = 0; i < HUM_DEPTH; i++) begin
       miss_next = miss_next | (entry_payload[i] & {BANK_REQ_W{miss_pick[i]}});
       reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick[i]}});
-      reissue_payload = reissue_payload | (entry_payload[i] & {BANK_REQ_W{reissue_offer[i]}});
-      reissue_entry = reissue_entry | (ENTRY_W'(i) & {ENTRY_W{reissue_offer[i]}});
+      s0_payload = s0_payload | (entry_payload[i] & {BANK_REQ_W{offer_last[i]}});
+      s0_entry = s0_entry | (ENTRY_W'(i) & {ENTRY_W{offer_last[i]}});
     end
   end
 

@@ -45,3 +45,12 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 5
+
+# the bank is tested where it stands in the top's bench, which needs the top's macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]

@@ -12,8 +12,9 @@ BANK_SDC = constraints/tl1_bank_common.sdc constraints/tl1_bank_func.sdc
 BANK_TCL = flow/bank/bank.tcl $(wildcard flow/common/*.tcl)
 BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# cell flavours, for synthesis and the OpenROAD stages alike
-export ASAP7_USE_VT ?= RVT
+# Cell flavours: synthesis maps to RVT alone, and setup repair may swap a cell to LVT.
+BANK_SYNTH_VT = RVT
+export ASAP7_USE_VT ?= RVT LVT
 
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage
@@ -27,7 +28,7 @@ endef
 
 # synthesis, started afresh because ORFS does not see a changed setting
 BANK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_BUILD) \
-  NUM_CORES=4 BANK_RTL="$(BANK_RTL)" DONT_USE_CELLS="$(BANK_DONT_USE)"
+  NUM_CORES=4 BANK_RTL="$(BANK_RTL)" DONT_USE_CELLS="$(BANK_DONT_USE)" ASAP7_USE_VT="$(BANK_SYNTH_VT)"
 
 bank-synth: $(BANK_BUILD)/synth/1_synth.v
 
@@ -55,7 +56,7 @@ $(BANK_BUILD)/2_3_power.odb: $(BANK_BUILD)/2_2_macros.odb flow/bank/power.tcl
 $(BANK_BUILD)/2_4_pins.odb: $(BANK_BUILD)/2_3_power.odb flow/bank/pins.tcl
 	$(call bank_stage,pins)
 
-# placement, scan chains and repair
+# placement, scan chains, electrical and setup repair
 bank-place: $(BANK_BUILD)/3_3_place.odb bank-reports
 
 $(BANK_BUILD)/3_1_global_place.odb: $(BANK_BUILD)/2_4_pins.odb flow/bank/global_place.tcl $(BANK_SDC)
@@ -64,7 +65,10 @@ $(BANK_BUILD)/3_1_global_place.odb: $(BANK_BUILD)/2_4_pins.odb flow/bank/global_
 $(BANK_BUILD)/3_2_resize.odb: $(BANK_BUILD)/3_1_global_place.odb flow/bank/resize.tcl
 	$(call bank_stage,resize)
 
-$(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_resize.odb flow/bank/detail_place.tcl
+$(BANK_BUILD)/3_2_repair.odb: $(BANK_BUILD)/3_2_resize.odb flow/bank/repair_timing.tcl
+	$(call bank_stage,repair_timing)
+
+$(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_repair.odb flow/bank/detail_place.tcl
 	$(call bank_stage,detail_place)
 
 bank-reports: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_shift.sdc flow/bank/report.tcl

@@ -7,6 +7,13 @@ source flow/common/asap7.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 
+# Estimate wires on the layers that the router will use, so that placement parasitics
+# and the routing limit agree: signals on M2 to M6 and the clock on M4 to M6.
+proc set_bank_rc {} {
+  set_asap7_rc
+  set_routing_layers -signal M2-M6 -clock M4-M6
+}
+
 # Run a step and stop the session with its message, so that make sees the failure.
 proc stage_step {body} {
   if {[catch {uplevel 1 $body} message]} {

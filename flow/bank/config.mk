@@ -10,7 +10,7 @@ export VERILOG_FILES = $(BANK_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/tl1_bank_func.sdc
 
-# slow corner, and the flavours that the placement stages read too
+# slow corner, RVT cells
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT
 

@@ -2,7 +2,7 @@
 
 source flow/bank/bank.tcl
 read_asap7_libs SS $macros
-read_db $build/3_2_resize.odb
+read_db $build/3_2_repair.odb
 
 detailed_placement
 optimize_mirroring

@@ -3,7 +3,7 @@
 source flow/bank/bank.tcl
 read_asap7_libs SS $macros
 read_db $build/2_4_pins.odb
-set_asap7_rc
+set_bank_rc
 set_asap7_dont_use
 
 # constraints, macros and supplies

@@ -58,10 +58,10 @@ foreach inst $data x $data_x orient {MY R0 MY R0} {
 }
 
 # The tag macros stack at the west edge, two below and two above the corridor beside the
-# request pins, mirrored so that their pins face the request and compare logic.
-set tag_y {34.56 41.04 86.40 92.88}
-foreach inst $tags y $tag_y {
-  place_at $inst 0.0 $y MY
+# request pins, mirrored so that their pins face the request and compare logic. They keep
+# their offsets from the bank's centre, on the same 2.16 um grid as the data row.
+foreach inst $tags offset {-32.40 -25.92 19.44 25.92} {
+  place_at $inst 0.0 [expr {2.16 * round(($middle + $offset) / 2.16)}] MY
 }
 
 stage_step {check_macros {R0 MY}}

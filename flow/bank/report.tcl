@@ -6,7 +6,7 @@ set mode [expr {[info exists ::env(BANK_MODE)] ? $::env(BANK_MODE) : "func"}]
 set corner [expr {[info exists ::env(BANK_CORNER)] ? $::env(BANK_CORNER) : "SS"}]
 read_asap7_libs $corner $macros
 read_db $build/$stage.odb
-set_asap7_rc
+set_bank_rc
 stage_step {read_sdc_strict constraints/tl1_bank_$mode.sdc}
 estimate_parasitics -placement
 
@@ -30,10 +30,14 @@ foreach kind $kinds {
   dict set counts $kind 0
   dict set areas $kind 0.0
 }
+set flavours [dict create R 0 L 0 SL 0]
 set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {![string match TAPCELL* $name] && [regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+    dict incr flavours $flavour
+  }
   if {[$master isBlock]} {
     set kind macros
   } elseif {[string match TAPCELL* $name]} {
@@ -58,3 +62,9 @@ foreach kind $kinds {
   set total [expr {$total + [dict get $areas $kind]}]
 }
 puts [format "report: utilization %.1f%% of a %.1f um2 core" [expr {100.0 * $total / $core_area}] $core_area]
+
+# Count cells other than taps by flavour, against the specification's SLVT share.
+set standard [expr {[dict get $flavours R] + [dict get $flavours L] + [dict get $flavours SL]}]
+puts [format "report: flavours RVT %d LVT %d SLVT %d, SLVT %.1f%% of %d cells" \
+  [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] \
+  [expr {100.0 * [dict get $flavours SL] / $standard}] $standard]

@@ -3,7 +3,7 @@
 source flow/bank/bank.tcl
 read_asap7_libs SS $macros
 read_db $build/3_1_global_place.odb
-set_asap7_rc
+set_bank_rc
 set_asap7_dont_use
 stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
 

@@ -4,7 +4,7 @@ source flow/bank/bank.tcl
 set corner $::env(BANK_CORNER)
 read_asap7_libs $corner $macros
 read_db $build/3_3_place.odb
-set_asap7_rc
+set_bank_rc
 stage_step {read_sdc_strict constraints/tl1_bank_view.sdc}
 estimate_parasitics -placement
 
