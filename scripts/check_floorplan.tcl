@@ -193,26 +193,36 @@ if {$level eq "top"} {
 }
 
 # scan chains: follow each scan_in through SI pins to its scan_out
-proc chain_next {net} {
+# A net may fan out through buffers to other loads, so every buffer branch is searched
+# for the one that reaches a scan input or a scan output.
+proc chain_next {net {depth 0}} {
+  if {$depth > 8} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop $inst [[$inst findITerm QN] getNet]]
-    }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} {
-          return [list buffer $inst [$out getNet]]
-        }
-      }
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
       return [list port $bterm ""]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [chain_next [$out getNet] [expr {$depth + 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
     }
   }
   return {}
