@@ -126,9 +126,11 @@ bits. *slot* is the join slot of a pair and *port* the response port.
 
 A few inputs pass a small select before their register:
 ``miss_ready`` (the miss offer's hold select, its clock-gate enable and the
-registered take), ``req_reissue`` (the re-issue offer's hold select and the B0
-word select), and ``fill_valid`` and ``fill_beat`` (the clock-gate enables of
-the beat registers).
+registered take), ``req_reissue`` (the re-issue offer's hold select), and
+``fill_valid`` and ``fill_beat`` (the clock-gate enables of the beat
+registers). Every other input goes straight into its B0 register, and the
+select between request, re-issue and fill runs after those registers inside
+B0, where only the tag address needs it.
 
 In any cycle the top drives at most one of ``req_valid``, ``req_reissue`` and
 ``fill_valid`` to a bank, so that exactly one operation owns each B0 slot. The
@@ -260,9 +262,12 @@ valid bit and the data address. Each set has three tree bits.
      - way 2
      - way 3
 
-A hit (new or re-issued) and a beat 0 make their way most recently used at the
-end of B1, by pointing bit 0 and the bit of that half away from the way.
-Misses and beat 1 leave the tree bits as they are.
+A hit (new or re-issued) and a beat 0 make their way most recently used, by
+pointing bit 0 and the bit of that half away from the way. The tree bits and
+beat 0's clear of the victim's valid bit are stored one cycle after B1, and a
+lookup of the same set in B1 sees them forwarded, so every lookup sees them
+as if they were written at the end of B1. Misses and beat 1 leave the tree
+bits as they are.
 
 Hit-under-miss queue
 ~~~~~~~~~~~~~~~~~~~~
@@ -887,10 +892,13 @@ R0, and a central cross of two channels, each 12 um wide. ``u_bank0`` is
 placed south-west, ``u_bank1`` south-east, ``u_bank2`` north-west and
 ``u_bank3`` north-east. The banks route M1 to M6, and the top routes M1 to M7.
 
-A bank holds 5,969 um2 of macros and about 3,400 um2 of cells after scan,
-repair, hold buffers and the tree. At 52% utilization (cells, taps and macros
-over the core, measured on the routed bank) the outline is about 134 um
-square, so the die is about 280 um square.
+A bank holds 5,969 um2 of macros and 3,130 um2 of cells and taps after
+placement and setup repair (run bank-place-2). Allowing about 15% for the
+clock tree, hold buffers and routing repair, 52% utilization (cells, taps and
+macros over the core, measured on the routed bank) needs a core of about
+18,600 um2, so the outline is 137.16 um square (508 rows, one row kept free at
+the south and north edges) and the die is 2 x 137.16 + 12 = 286.32 um
+square.
 
 Because every bank is R0, no bank edge faces the cross in all four places.
 The bank's signal pins are therefore placed inside the bank, on M6, along a
@@ -908,6 +916,18 @@ Request pins are on the west edge and response pins on the east edge (M4 and M6
 at the mouths of the horizontal channel and the corridors). Miss, fill, reset,
 scan and clock pins are on the south edge (M7 along the edge and M5 at the
 mouth of the vertical channel).
+
+Capacity of the cross
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan's cross does not hold the top as synthesized. The top came out at
+40,896 cells and 5,190 um2 (run top-synth-1) against the plan's 17,000 cells
+and 2,850 um2, and its placement stopped at 169% of the free rows (run
+top-place-1). With 15% growth for scan, buffering and the tree, and rows
+filled to 65%, the cross needs about 11,700 um2, which channels of about
+22 um would give. The 12 um channel is one of the specification's targets, so
+the change is left to the owners of the specification. Until it is made, the
+top's stages run to the floorplan and stop at placement.
 
 Track budget
 ~~~~~~~~~~~~
@@ -934,9 +954,9 @@ ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
      - M5, M7
      - 250 + 187 = 437
      - the fill path north and south
-   * - M7 over one bank, 134 um
+   * - M7 over one bank, 137 um
      - M7
-     - 2,090
+     - 2,140
      - fill and request pins landing on the bank
    * - east wall of the vertical channel
      - M4 and M6 in the channel, M6 in two corridors
@@ -976,8 +996,8 @@ Budgets
      - fill register and list read, texel select, replay output register,
        response register
    * - cells
-     - below 22,000 per bank (about 12,000 at 16 entries in the bank's first
-       synthesis), 17,000 at the top
+     - below 22,000 per bank (18,358 after synthesis at 24 entries), 17,000
+       at the top (40,896 after synthesis, see the floorplan's open item)
      - the queue depth moves the bank's count most and is already at the top
        of its range, so the estimate is corrected and no logic is added to
        reach it

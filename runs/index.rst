@@ -29,6 +29,16 @@ detailed routing. Areas are standard cells only, without macros.
      -
      -
      - 3,117
+   * - :doc:`bank-place-2`
+     - bank
+     - a87b086
+     - detailed placement
+     - +12.7
+     - 0
+     - -6.7 (FF)
+     -
+     -
+     - 3,130
    * - :doc:`top-synth-1`
      - top
      - 563bc63
