@@ -922,8 +922,8 @@ Capacity of the cross
 
 The plan's cross does not hold the top as synthesized. The top came out at
 40,896 cells and 5,190 um2 (run top-synth-1) against the plan's 17,000 cells
-and 2,850 um2, and its placement stopped at 169% of the free rows (run
-top-place-1). With 15% growth for scan, buffering and the tree, and rows
+and 2,850 um2, and its placement stopped at 163% of the free rows with the 137.16 um bank
+(run top-place-2, recorded with top-place-1). With 15% growth for scan, buffering and the tree, and rows
 filled to 65%, the cross needs about 11,700 um2, which channels of about
 22 um would give. The 12 um channel is one of the specification's targets, so
 the change is left to the owners of the specification. Until it is made, the

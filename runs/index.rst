@@ -59,3 +59,13 @@ detailed routing. Areas are standard cells only, without macros.
      -
      -
      - 6,436
+   * - top-place-2 (in :doc:`top-place-1`)
+     - top
+     - a87b086
+     - global placement (stopped, GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     - 6,436

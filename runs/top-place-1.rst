@@ -26,6 +26,10 @@ files and their keep-outs. The plan's cross holds 59% of the top as
 synthesized. This confirms DR-8 with the real netlist (see top-synth-1 for
 the cause and the size of cross that would hold it).
 
+The same run with the 137.16 um bank of bank-place-2 (top-place-2, commit
+a87b086) gave a die of 286.362 x 286.470 um, 3,943 um2 of free rows and 163.2%
+utilization, so the cross holds 61% of the top.
+
 Follow-up
 ---------
 

@@ -16,6 +16,27 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 BANK_SYNTH_VT = RVT
 export ASAP7_USE_VT ?= RVT LVT
 
+# Content stamps of each stage's source inputs. A stamp is rewritten only when the
+# content changes, so a fresh checkout with new dates redoes nothing.
+BANK_STAMPS = $(BANK_BUILD)/stamps
+BANK_INPUTS_synth = $(BANK_RTL) $(BANK_SDC) flow/bank/config.mk
+BANK_INPUTS_floorplan = flow/bank/floorplan.tcl $(BANK_TCL)
+BANK_INPUTS_macros = flow/bank/macros.tcl $(BANK_TCL)
+BANK_INPUTS_power = flow/bank/power.tcl $(BANK_TCL)
+BANK_INPUTS_pins = flow/bank/pins.tcl $(BANK_TCL)
+BANK_INPUTS_global_place = flow/bank/global_place.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_resize = flow/bank/resize.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_repair_timing = flow/bank/repair_timing.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_detail_place = flow/bank/detail_place.tcl $(BANK_TCL)
+BANK_INPUTS_abstract = flow/bank/abstract.tcl $(BANK_TCL)
+BANK_INPUTS_timing_model = flow/bank/timing_model.tcl $(BANK_TCL) constraints/tl1_bank_view.sdc
+
+$(BANK_STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ $(BANK_INPUTS_$*)
+
+.PHONY: FORCE
+FORCE:
+
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage
 	@mkdir -p $(BANK_LOGS)
@@ -32,7 +53,7 @@ BANK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk W
 
 bank-synth: $(BANK_BUILD)/synth/1_synth.v
 
-$(BANK_SYNTH)/1_synth.odb: $(BANK_RTL) $(BANK_SDC) flow/bank/config.mk
+$(BANK_SYNTH)/1_synth.odb: $(BANK_STAMPS)/synth.sha
 	$(BANK_ORFS) clean_synth
 	$(BANK_ORFS) synth
 
@@ -44,31 +65,31 @@ $(BANK_BUILD)/synth/1_synth.v: $(BANK_SYNTH)/1_synth.odb
 # floorplan, macros, grid and pins
 bank-floorplan: $(BANK_BUILD)/2_4_pins.odb
 
-$(BANK_BUILD)/2_1_floorplan.odb: $(BANK_BUILD)/synth/1_synth.v flow/bank/floorplan.tcl $(BANK_TCL)
+$(BANK_BUILD)/2_1_floorplan.odb: $(BANK_BUILD)/synth/1_synth.v $(BANK_STAMPS)/floorplan.sha
 	$(call bank_stage,floorplan)
 
-$(BANK_BUILD)/2_2_macros.odb: $(BANK_BUILD)/2_1_floorplan.odb flow/bank/macros.tcl
+$(BANK_BUILD)/2_2_macros.odb: $(BANK_BUILD)/2_1_floorplan.odb $(BANK_STAMPS)/macros.sha
 	$(call bank_stage,macros)
 
-$(BANK_BUILD)/2_3_power.odb: $(BANK_BUILD)/2_2_macros.odb flow/bank/power.tcl
+$(BANK_BUILD)/2_3_power.odb: $(BANK_BUILD)/2_2_macros.odb $(BANK_STAMPS)/power.sha
 	$(call bank_stage,power)
 
-$(BANK_BUILD)/2_4_pins.odb: $(BANK_BUILD)/2_3_power.odb flow/bank/pins.tcl
+$(BANK_BUILD)/2_4_pins.odb: $(BANK_BUILD)/2_3_power.odb $(BANK_STAMPS)/pins.sha
 	$(call bank_stage,pins)
 
 # placement, scan chains, electrical and setup repair
 bank-place: $(BANK_BUILD)/3_3_place.odb bank-reports
 
-$(BANK_BUILD)/3_1_global_place.odb: $(BANK_BUILD)/2_4_pins.odb flow/bank/global_place.tcl $(BANK_SDC)
+$(BANK_BUILD)/3_1_global_place.odb: $(BANK_BUILD)/2_4_pins.odb $(BANK_STAMPS)/global_place.sha
 	$(call bank_stage,global_place)
 
-$(BANK_BUILD)/3_2_resize.odb: $(BANK_BUILD)/3_1_global_place.odb flow/bank/resize.tcl
+$(BANK_BUILD)/3_2_resize.odb: $(BANK_BUILD)/3_1_global_place.odb $(BANK_STAMPS)/resize.sha
 	$(call bank_stage,resize)
 
-$(BANK_BUILD)/3_2_repair.odb: $(BANK_BUILD)/3_2_resize.odb flow/bank/repair_timing.tcl
+$(BANK_BUILD)/3_2_repair.odb: $(BANK_BUILD)/3_2_resize.odb $(BANK_STAMPS)/repair_timing.sha
 	$(call bank_stage,repair_timing)
 
-$(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_repair.odb flow/bank/detail_place.tcl
+$(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_repair.odb $(BANK_STAMPS)/detail_place.sha
 	$(call bank_stage,detail_place)
 
 bank-reports: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_shift.sdc flow/bank/report.tcl
@@ -80,8 +101,8 @@ bank-reports: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_shift.sdc flow/ba
 # abstract and one timing view a corner, each view in a session of its own
 bank-abstract: $(BANK_BUILD)/tl1_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/tl1_bank_$(corner).lib)
 
-$(BANK_BUILD)/tl1_bank.lef: $(BANK_BUILD)/$(BANK_ABSTRACT_SOURCE).odb flow/bank/abstract.tcl
+$(BANK_BUILD)/tl1_bank.lef: $(BANK_BUILD)/$(BANK_ABSTRACT_SOURCE).odb $(BANK_STAMPS)/abstract.sha
 	$(call bank_stage,abstract,BANK_ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE))
 
-$(BANK_BUILD)/tl1_bank_%.lib: $(BANK_BUILD)/3_3_place.odb constraints/tl1_bank_view.sdc flow/bank/timing_model.tcl
+$(BANK_BUILD)/tl1_bank_%.lib: $(BANK_BUILD)/3_3_place.odb $(BANK_STAMPS)/timing_model.sha
 	$(call bank_stage,timing_model,BANK_CORNER=$*,_$*)
