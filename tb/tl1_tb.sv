@@ -261,6 +261,7 @@ module tl1_tb;
   bit            line_seen [longint unsigned];
   longint        last_fill [longint unsigned];
   longint        read_total;
+  int            read_tags [$];
 
   int            miss_ready_percent;
   int            latency_min;
@@ -793,6 +794,7 @@ module tl1_tb;
     if (verbose)
       $display("[%0d] fabric: line read tag %0d line %08h level %0d texture %03h", cycle, tag, line, mip, texture);
     tag_busy[tag] = 1;
+    read_tags.push_back(tag);
     key_in_flight[tag] = key;
     tag_epoch[tag] = invalidates_before(oldest_waiting(line, texture, mip));
     if (read_count.exists(key))
@@ -1363,6 +1365,55 @@ module tl1_tb;
       fail($sformatf("%s: %0d quads per 1,000 cycles, under half the bank limit of %0d", what, rate, bound));
   endtask
 
+  // A hit lands on the port in every cycle, so the replay cannot leave until its hold stops
+  // new issue. The replay is offered no earlier than the cycle after its fill, so hits taken
+  // up to 13 cycles after the fill issue before the hold and keep the 10-cycle limit.
+  task automatic replay_aging(int port);
+    logic [31:0]     line;
+    longint unsigned key;
+    longint          reads_before;
+    longint          start;
+    longint          fill_cycle;
+    line = fresh_line((port + 1) % 4);
+    key = miss_key(line, texture_id(0), 4'd0);
+    traffic_defaults();
+    hot_percent = 100;
+    fresh_percent = 0;
+    offer_percent = 100;
+    pair_percent = 0;
+    change_percent = 0;
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+    send(port, line, 0, 0);
+    wait_reads(reads_before + 1, 300, "replay aging");
+    $display("[%0d] phase replay aging: port %0d streams hits to bank %0d, its replay waits", cycle, port,
+             (port + 2) % 4);
+
+    // stream hits, then return the fill
+    latency_probe = 10;
+    generate_on[port] = 1;
+    generate_bank[port] = (port + 2) % 4;
+    generate_period[port] = 1;
+    generate_phase[port] = 0;
+    step(30);
+    release_fill(line, 0);
+    start = cycle;
+    while (!(last_fill.exists(key) && last_fill[key] > start)) begin
+      if (cycle - start > 10)
+        fail("bench: replay aging fill not sent");
+      step(1);
+    end
+    fill_cycle = last_fill[key];
+    while (cycle < fill_cycle + 13)
+      step(1);
+    latency_probe = 0;
+    step(60);
+    traffic_off();
+    fabric_hold = 0;
+    wait_quiet(2000, "replay aging");
+  endtask
+
   task automatic run_pairs();
     int fine [2];
     int coarse [2];
@@ -1488,6 +1539,11 @@ module tl1_tb;
     end
     $display("[%0d] phase starved join: every pair left", cycle);
 
+    // hold an unpaired replay behind a hit stream on each port
+    warm_hot_lines();
+    for (int port = 0; port < 4; port++)
+      replay_aging(port);
+
     warm_hot_lines();
     check_hot_hits("pairs, final hits");
   endtask
@@ -1550,6 +1606,52 @@ module tl1_tb;
     wait_quiet(4000, "DR-2");
     if (read_total != reads_before + 16)
       fail($sformatf("DR-2: %0d line reads for 16 lines", read_total - reads_before));
+
+    // park 104 requests on four lines, so that every list record is used
+    $display("[%0d] phase list capacity: 104 requests wait on four held fills", cycle);
+    fabric_hold = 1;
+    reads_before = read_total;
+    lines.delete();
+    for (int p = 0; p < 4; p++)
+      lines.push_back(fresh_line(p));
+    for (int i = 0; i < (LIST_RECORDS - MISS_ENTRIES) / 4; i++)
+      for (int p = 0; p < 4; p++)
+        send(p, lines[p], 0, 0);
+    wait_taken(2000);
+    wait_reads(reads_before + 4, 500, "list capacity");
+    step(100);
+    $display("[%0d] list capacity: %0d requests waiting", cycle, board.total_outstanding());
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(4000, "list capacity");
+    if (read_total != reads_before + 4)
+      fail($sformatf("list capacity: %0d line reads for four lines", read_total - reads_before));
+
+    // send line reads with every entry waiting
+    for (int round = 0; round < 3; round++) begin
+      int first;
+      $display("[%0d] phase read order, round %0d: every entry waits to send its line read", cycle, round);
+      fabric_hold = 1;
+      miss_ready_percent = 0;
+      reads_before = read_total;
+      for (int i = 0; i < MISS_ENTRIES; i++)
+        send(i % 4, fresh_line(i % 4), 0, 0);
+      wait_taken(500);
+      step(100);
+      read_tags.delete();
+      miss_ready_percent = 100;
+      wait_reads(reads_before + MISS_ENTRIES, 100, "read order");
+      first = read_tags[0];
+      for (int i = 1; i < MISS_ENTRIES; i++)
+        if (read_tags[i] != (read_tags[i - 1] + 1) % MISS_ENTRIES)
+          fail($sformatf("read order: line read %0d has miss tag %0d after tag %0d, not round robin from tag %0d",
+                         i, read_tags[i], read_tags[i - 1], first));
+      $display("[%0d] read order: %0d line reads round robin from miss tag %0d", cycle, MISS_ENTRIES, first);
+      release_all();
+      fabric_hold = 0;
+      wait_quiet(4000, "read order");
+    end
+    fabric_defaults();
 
     // DR-3: requests around the fill and the bank write
     $display("[%0d] phase DR-3: requests merge between a fill and its bank write", cycle);
@@ -1854,6 +1956,111 @@ module tl1_tb;
     end
     configure(CONFIG_OP_PARTITION, 16'hffff);
     $display("[%0d] phase partition: done", cycle);
+    run_replacement();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replacement in every set of every bank
+
+  // line w of a set, never asked for elsewhere
+  function automatic logic [31:0] way_line(int bank, int set, int w);
+    return {20'h9a000, 4'(w), 6'(set), 2'(bank)};
+  endfunction
+
+  // request with texels in all four data columns
+  function automatic void send_columns(int port, logic [31:0] line);
+    request_t request;
+    request = new_request(port, line, texture_id(0), 4'd0, next_unpaired_id());
+    request.offsets = 16'hc840;
+    directed_single[port].push_back(request);
+  endfunction
+
+  // count the reads of one way's lines
+  function automatic void check_way_reads(string what, int w, int set_first, int set_last, int expected);
+    for (int b = 0; b < 4; b++)
+      for (int s = set_first; s <= set_last; s++)
+        if (reads_of(way_line(b, s, w), 0) != expected)
+          fail($sformatf("replacement: %s, line %08h (set %0d of bank %0d, filled as way %0d) read %0d times, expected %0d",
+                         what, way_line(b, s, w), s, b, w, reads_of(way_line(b, s, w), 0), expected));
+  endfunction
+
+  // Filled and then hit in way order, a set's pseudo-LRU way is way 0, so the fifth line
+  // replaces the first. After hits on ways 1 and 3, way 0 is the victim again, and its line
+  // is asked for around the beats of the sixth fill, which must never return a half-written
+  // line.
+  task automatic run_replacement();
+    $display("[%0d] phase replacement: four lines in every set, in way order", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_defaults();
+    latency_min = 2;
+    latency_max = 6;
+
+    // fill each set in way order
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < SETS; s++)
+        for (int b = 0; b < 4; b++)
+          send(b, way_line(b, s, w), 0, 0);
+      wait_quiet(4000, "replacement fill");
+      check_way_reads("fill", w, 0, SETS - 1, 1);
+    end
+
+    // hit every way, in way order
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < SETS; s++)
+        for (int b = 0; b < 4; b++)
+          send(b, way_line(b, s, w), 0, 0);
+      wait_quiet(4000, "replacement hits");
+      check_way_reads("hit", w, 0, SETS - 1, 1);
+    end
+    $display("[%0d] replacement: every set of every bank holds four lines", cycle);
+
+    for (int s = 0; s < SETS; s++) begin
+      // replace way 0 with a fifth line, then ask for the line it held
+      for (int b = 0; b < 4; b++)
+        send(b, way_line(b, s, 4), 0, 0);
+      wait_quiet(2000, "replacement");
+      for (int b = 0; b < 4; b++)
+        send(b, way_line(b, s, 0), 0, 0);
+      wait_quiet(2000, "replacement");
+      check_way_reads("least recently used way not replaced", 0, s, s, 2);
+
+      // hit ways 1 and 3, which leaves way 0 least recently used
+      for (int b = 0; b < 4; b++) begin
+        send(b, way_line(b, s, 1), 0, 0);
+        send(b, way_line(b, s, 3), 0, 0);
+      end
+      wait_quiet(2000, "replacement");
+      check_way_reads("hit after replacement", 1, s, s, 1);
+      check_way_reads("hit after replacement", 3, s, s, 1);
+
+      // ask for the line of way 0 while the sixth line is written over it
+      for (int b = 0; b < 4; b++) begin
+        longint unsigned key;
+        longint          reads_before;
+        longint          start;
+        key = miss_key(way_line(b, s, 5), texture_id(0), 4'd0);
+        fabric_hold = 1;
+        reads_before = read_total;
+        send(b, way_line(b, s, 5), 0, 0);
+        wait_reads(reads_before + 1, 200, "replacement");
+        release_fill(way_line(b, s, 5), 0);
+        start = cycle;
+        while (!last_fill.exists(key)) begin
+          if (cycle - start > 10)
+            fail("bench: replacement fill not sent");
+          step(1);
+        end
+        step(1);
+        send_columns(b, way_line(b, s, 4));
+        step(1);
+        send_columns((b + 1) % 4, way_line(b, s, 4));
+        fabric_hold = 0;
+        wait_quiet(2000, "replacement");
+      end
+    end
+    $display("[%0d] phase replacement: done", cycle);
   endtask
 
   // ---------------------------------------------------------------------------
