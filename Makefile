@@ -18,7 +18,7 @@ function:
 	signoff run signoff/tl1_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/tl1_bank.function
 
 # Constraints and taps on the placed bank and the synthesized top
-early: bank-place top-synth
+early: bank-place bank-abstract top-synth
 	signoff run signoff/tl1_bank.toml --early $(BANK_BUILD)/3_3_place.odb -j $(SIGNOFF_JOBS)
 	signoff run signoff/tl1_top.toml --early $(TOP_SYNTH_DIR)/1_synth.v -j $(SIGNOFF_JOBS)
 
