@@ -7,7 +7,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include model/model.mk
 
-.PHONY: ci function bench early checks signoff clean
+.PHONY: ci function bench early checks signoff clean picture check-floorplan-bank
 
 # Function checks on the RTL, each level in a folder of its own
 bench:
@@ -41,3 +41,9 @@ check-floorplan-bank: $(BANK_BUILD)/3_3_place.odb
 	  grep -q "is MX, not one of" build/check/bank_damaged.log && grep -q "is not on M6 in the corridor" build/check/bank_damaged.log \
 	  || { echo "check: the damaged floorplan failed for another reason"; exit 1; }
 	@echo "check: the damaged floorplan failed as expected"
+
+# The README's layout picture, made from the placed bank
+picture: $(BANK_BUILD)/3_3_place.odb
+	@mkdir -p build/picture
+	PICTURE_ODB=$< PICTURE_BOXES=build/picture/tl1_bank_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > build/picture/boxes.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/tl1_bank_boxes.txt doc/images/tl1_bank_place.png
