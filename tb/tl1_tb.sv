@@ -1984,6 +1984,75 @@ module tl1_tb;
                          what, way_line(b, s, w), s, b, w, reads_of(way_line(b, s, w), 0), expected));
   endfunction
 
+  // bench model of every set: the line index held by each way (-1 for none) and the tree
+  int         model_line [4][SETS][WAYS];
+  logic [2:0] model_tree [4][SETS];
+
+  function automatic void model_touch(int bank, int set, int w);
+    model_tree[bank][set][0] = (w < 2);
+    if (w >= 2)
+      model_tree[bank][set][2] = (w == 2);
+    else
+      model_tree[bank][set][1] = (w == 0);
+  endfunction
+
+  function automatic int model_victim(int bank, int set);
+    for (int w = 0; w < WAYS; w++)
+      if (model_line[bank][set][w] < 0)
+        return w;
+    if (model_tree[bank][set][0])
+      return model_tree[bank][set][2] ? 3 : 2;
+    return model_tree[bank][set][1] ? 1 : 0;
+  endfunction
+
+  // apply one access to the model, and return 1 for a hit
+  function automatic bit model_access(int bank, int set, int index);
+    int victim;
+    for (int w = 0; w < WAYS; w++)
+      if (model_line[bank][set][w] == index) begin
+        model_touch(bank, set, w);
+        return 1;
+      end
+    victim = model_victim(bank, set);
+    model_line[bank][set][victim] = index;
+    model_touch(bank, set, victim);
+    return 0;
+  endfunction
+
+  // Send one order of line indices to every set of every bank and compare each line's reads
+  // with the model. Only the last access of a set may miss, because its fill would otherwise
+  // overtake the later hits of the set.
+  task automatic replace_round(string what, int order [$]);
+    int reads_before [4][SETS][$];
+    bit hit [4][SETS][$];
+
+    // predict and send
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < 4; b++)
+        foreach (order[i]) begin
+          reads_before[b][s].push_back(reads_of(way_line(b, s, order[i]), 0));
+          hit[b][s].push_back(model_access(b, s, order[i]));
+          if (!hit[b][s][i] && i != order.size() - 1)
+            fail($sformatf("bench: replacement order for %s misses before its last access", what));
+          send(b, way_line(b, s, order[i]), 0, 0);
+        end
+    wait_quiet(6000, what);
+
+    // compare
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < 4; b++)
+        foreach (order[i]) begin
+          int    expected;
+          string outcome;
+          expected = reads_before[b][s][i] + (hit[b][s][i] ? 0 : 1);
+          outcome = hit[b][s][i] ? "hit" : "miss";
+          if (reads_of(way_line(b, s, order[i]), 0) != expected)
+            fail($sformatf("replacement: %s, line %08h (set %0d of bank %0d) predicted to %s, read %0d times, expected %0d",
+                           what, way_line(b, s, order[i]), s, b, outcome,
+                           reads_of(way_line(b, s, order[i]), 0), expected));
+        end
+  endtask
+
   // Filled and then hit in way order, a set's pseudo-LRU way is way 0, so the fifth line
   // replaces the first. After hits on ways 1 and 3, way 0 is the victim again, and its line
   // is asked for around the beats of the sixth fill, which must never return a half-written
@@ -2060,6 +2129,30 @@ module tl1_tb;
         wait_quiet(2000, "replacement");
       end
     end
+
+    // Make ways 2, 3, 1 and 0 the victim in turn. Each order hits the four lines held, in an
+    // order that leaves the tree on the next victim, and then asks for a line that is not held
+    // (a new line first, then the one that the previous order evicted), which must be read
+    // and takes the victim's place.
+    $display("[%0d] phase replacement: victims 2, 3, 1 and 0 by touch order", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < SETS; s++) begin
+        model_tree[b][s] = '0;
+        for (int w = 0; w < WAYS; w++)
+          model_line[b][s][w] = -1;
+      end
+
+    // fill lines 6 to 9 into ways 0 to 3, which sets every tree bit
+    for (int w = 0; w < 4; w++)
+      replace_round("victim fill", '{6 + w});
+
+    // touch orders, each with its victim
+    replace_round("victim way 2", '{8, 9, 6, 7, 10});
+    replace_round("victim way 3", '{9, 10, 6, 7, 8});
+    replace_round("victim way 1", '{7, 6, 10, 8, 9});
+    replace_round("victim way 0", '{6, 9, 10, 8, 7});
+    replace_round("line of way 0 evicted", '{7, 9, 10, 8, 6});
     $display("[%0d] phase replacement: done", cycle);
   endtask
 
