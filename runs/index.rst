@@ -69,3 +69,13 @@ detailed routing. Areas are standard cells only, without macros.
      -
      -
      - 6,436
+   * - :doc:`bank-route-1`
+     - bank
+     - (this commit)
+     - clock tree; global route stopped with overflow
+     - -15.6
+     - 0.02
+     - +1.0 (FF)
+     - 19,208
+     -
+     - 3,421

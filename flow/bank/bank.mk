@@ -30,6 +30,9 @@ BANK_INPUTS_repair_timing = flow/bank/repair_timing.tcl $(BANK_TCL) $(BANK_SDC)
 BANK_INPUTS_detail_place = flow/bank/detail_place.tcl $(BANK_TCL)
 BANK_INPUTS_abstract = flow/bank/abstract.tcl $(BANK_TCL)
 BANK_INPUTS_timing_model = flow/bank/timing_model.tcl $(BANK_TCL) constraints/tl1_bank_view.sdc
+BANK_INPUTS_clock_tree = flow/bank/clock_tree.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_global_route = flow/bank/global_route.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_detail_route = flow/bank/detail_route.tcl flow/bank/corners.tcl $(BANK_TCL)
 
 $(BANK_STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(BANK_INPUTS_$*)
@@ -45,7 +48,7 @@ define bank_stage
 	  || { tail -20 $(BANK_LOGS)/$(1)$(3).log; exit 1; }
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-reports
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-reports bank-cts bank-route bank-gds
 
 # synthesis, started afresh because ORFS does not see a changed setting
 BANK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_BUILD) \
@@ -106,3 +109,39 @@ $(BANK_BUILD)/tl1_bank.lef: $(BANK_BUILD)/$(BANK_ABSTRACT_SOURCE).odb $(BANK_STA
 
 $(BANK_BUILD)/tl1_bank_%.lib: $(BANK_BUILD)/3_3_place.odb $(BANK_STAMPS)/timing_model.sha
 	$(call bank_stage,timing_model,BANK_CORNER=$*,_$*)
+
+# clock tree with hold repair, then routing and fill
+bank-cts: $(BANK_BUILD)/4_1_cts.odb
+
+$(BANK_BUILD)/4_1_cts.odb: $(BANK_BUILD)/3_3_place.odb $(BANK_STAMPS)/clock_tree.sha
+	$(call bank_stage,clock_tree)
+
+bank-route: $(BANK_BUILD)/final.odb
+
+$(BANK_BUILD)/5_1_groute.odb: $(BANK_BUILD)/4_1_cts.odb $(BANK_STAMPS)/global_route.sha
+	$(call bank_stage,global_route)
+
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_1_groute.odb $(BANK_STAMPS)/detail_route.sha
+	$(call bank_stage,detail_route)
+
+# Stream the routed DEF with the kit's cell layouts. The fakeram macros have no layout
+# in the kit, so their cells stay empty in the GDS.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+BANK_FLAVOURS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+BANK_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(BANK_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram7_64x28.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
+BANK_CELL_GDS = $(foreach flavour,$(BANK_FLAVOURS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+bank-gds: $(BANK_BUILD)/final.gds
+
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb
+	@mkdir -p $(BANK_BUILD)/objects $(BANK_LOGS)
+	@echo "bank: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(BANK_BUILD)/objects/klayout.lyt --lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tl1_bank -rd in_def=$(BANK_BUILD)/final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BANK_BUILD)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BANK_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(BANK_LOGS)/gds.log; rm -f $@; exit 1; }

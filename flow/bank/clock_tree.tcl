@@ -1,0 +1,262 @@
+# Bank clock tree and hold repair
+
+source flow/bank/bank.tcl
+source flow/bank/corners.tcl
+read_bank_corners
+read_db $build/3_3_place.odb
+set_bank_rc
+set_asap7_dont_use
+stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+
+# Estimate clock wires on M5, where the tree's long branches run. The platform's clock
+# default of 51 ohm/um is two and a half times M5's.
+set_wire_rc -clock -layer M5
+
+# Build the tree from the clock pin at the corridor's centre.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion built
+
+# The builder puts the clock gates and the macros on a tree of their own and pads the
+# register tree with delay buffers to match it. That gave 420 ps of insertion and 160 ps
+# of skew at SS, the queue entries' flip-flops last. Remove the padding, then hang each
+# gate and macro on the register tree where it reaches the mean register arrival.
+set padding [lmap cell [get_cells -quiet delaybuf_*] {get_full_name $cell}]
+if {[llength $padding]} {
+  remove_buffers {*}$padding
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Trace a clock pin up through the tree's buffers to a clock gate, or to the clock port
+# for the free tree. Return the gate, or nothing, and the nets on the way.
+proc trace_clock {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $nets]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list $inst $nets]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Sort the flip-flops' arrivals by gate, and collect the free tree's nets.
+set free_times {}
+set gate_times [dict create]
+set free_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [trace_clock $iterm] gate nets
+  set time [clock_arrival $pin SS]
+  if {$gate eq ""} {
+    lappend free_times $time
+    foreach net $nets {
+      dict set free_nets [$net getName] $net
+    }
+  } else {
+    dict lappend gate_times [$gate getName] $time
+  }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+puts [format "balance: %d free flip-flops, mean arrival %.1f ps at SS" [llength $free_times] $free_mean]
+
+# Find the arrival and place of every free-tree net's driver.
+set candidates {}
+dict for {name net} $free_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set time [clock_arrival [get_pins [$inst getName]/Y] SS]
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net $time [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# Aim each gate at the free mean less the depth of its own subtree, and each macro at the mean.
+set moves {}
+dict for {name times} $gate_times {
+  set inst [$block findInst $name]
+  set clock_pin [get_pins [sta::get_full_name [sta::find_instance $name]]/CLK]
+  set depth [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival $clock_pin SS]}]
+  lappend moves [list $inst [$inst findITerm CLK] [expr {$free_mean - $depth}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend moves [list $inst [$inst findITerm clk] $free_mean]
+  }
+}
+
+# Give each group of moved pins a buffer of its own on the net that reaches it closest to
+# its target less the buffer's delay, weighing 1 ps for each um between them. A macro's
+# clock pin loads 25 fF, so every macro gets its own buffer.
+set buffer_delay 70.0
+set groups [dict create]
+foreach move $moves {
+  lassign $move inst iterm target
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time cx cy
+    set miss [expr {abs($time + $buffer_delay - $target)}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    set cost [expr {$miss + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $time]
+    }
+  }
+  lassign $best cost net time
+  set key [$net getName]
+  if {[[$inst getMaster] isBlock]} {
+    append key /[$inst getName]
+  }
+  dict lappend groups $key [list $inst $iterm $x $y]
+  set pin [get_pins [sta::get_full_name [sta::find_instance [$inst getName]]]/[[$iterm getMTerm] getName]]
+  disconnect_pin [get_full_name [$pin net]] $pin
+  connect_pin [$net getName] $pin
+  puts [format "balance: %s on %s, target %.1f ps, net %.1f ps" [$inst getName] [$net getName] $target $time]
+}
+estimate_parasitics -placement
+set index 0
+dict for {key members} $groups {
+  set net_name [lindex [split $key /] 0]
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member inst iterm x y
+    lappend pins [get_pins [sta::get_full_name [sta::find_instance [$inst getName]]]/[[$iterm getMTerm] getName]]
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [get_nets $net_name] -load_pins $pins \
+    -location [list $x $y] -buffer_name clkbalance_$index -net_name clkbalance_$index
+  incr index
+}
+puts "balance: $index buffers for [llength $moves] gates and macros"
+
+# Remove the buffers that the moves left without loads.
+set removed 1
+set count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr count
+    set removed 1
+  }
+}
+puts "balance: $count unloaded clock buffers removed"
+estimate_parasitics -placement
+report_insertion balanced
+
+# Budget the ports from the tree's mean arrival.
+set ::clock_tree_built 1
+stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_bank_slack tree
+
+# Return 1 when a port drives the pin through at most depth cells.
+proc port_driven {iterm depth} {
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return 0
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [port_driven $input [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock each gate whose enable misses setup later, on a buffer of its own.
+proc lag_gates {ports_only} {
+  global gate_times candidates buffer_delay block micron index
+  set lagged 0
+  dict for {name times} $gate_times {
+    set gate [sta::get_full_name [sta::find_instance $name]]
+    set slack [get_property [get_pins $gate/ENA] slack_max]
+    if {$slack >= 0 || ($ports_only && ![port_driven [[$block findInst $name] findITerm ENA] 3])} continue
+    set clock_pin [get_pins $gate/CLK]
+    set target [expr {[clock_arrival $clock_pin SS] - $slack + 15.0}]
+    set box [[[$block findInst $name] findITerm CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net time cx cy
+      set cost [expr {abs($time + $buffer_delay - $target) + abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $time]
+      }
+    }
+    lassign $best cost net time
+    disconnect_pin [get_full_name [$clock_pin net]] $clock_pin
+    connect_pin [$net getName] $clock_pin
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $clock_pin -location [list $x $y] \
+      -buffer_name clkbalance_$index -net_name clkbalance_$index
+    incr index
+    incr lagged
+    puts [format "balance: %s enable slack %.1f ps, clock moved to %s, target %.1f ps" $name $slack [$net getName] $target]
+  }
+  estimate_parasitics -placement
+  puts "balance: $lagged gates clocked later for their enables"
+}
+
+# A gate whose enable comes through a port's select (miss_ready, fill_valid) has only the
+# port's inside budget, and clocked a subtree ahead of the registers it misses setup by
+# more than repair can recover. Clock such a gate later by its miss and 15 ps.
+lag_gates 1
+report_bank_slack lagged
+
+# Repair setup at SS, then hold at both corners. The hold margin leaves 6 ps for the
+# flat timing of the top, which reads hold inside the bank 4 to 6 ps worse.
+repair_timing -setup -setup_margin 10 -verbose
+
+# Clock the gates whose long enables repair left short later too, as above.
+lag_gates 0
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 6 -verbose
+report_bank_slack repaired
+
+# legalize
+detailed_placement
+optimize_mirroring
+stage_step {check_placement -verbose}
+global_connect
+stage_step {check_supplies}
+
+estimate_parasitics -placement
+report_bank_slack legalized
+report_insertion legalized
+report_design_area
+
+write_db $build/4_1_cts.odb

@@ -1,0 +1,26 @@
+# Bank global routing
+
+source flow/bank/bank.tcl
+source flow/bank/corners.tcl
+read_bank_corners
+read_db $build/4_1_cts.odb
+set_bank_rc
+set_asap7_dont_use
+set ::clock_tree_built 1
+stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+set_propagated_clock [all_clocks]
+
+# Route with the platform's 25% track reserve. Without -allow_congestion the router
+# stops the stage on any overflow that it cannot resolve.
+file mkdir $build/reports
+set_global_routing_layer_adjustment M2-M6 0.25
+stage_step {global_route -congestion_iterations 30 \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose}
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_bank_slack groute
+report_insertion groute
+report_design_area
+
+write_db $build/5_1_groute.odb
