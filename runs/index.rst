@@ -71,7 +71,7 @@ detailed routing. Areas are standard cells only, without macros.
      - 6,436
    * - :doc:`bank-route-1`
      - bank
-     - (this commit)
+     - ab842ea
      - clock tree; global route stopped with overflow
      - -15.6
      - 0.02
