@@ -74,7 +74,7 @@ detailed routing. Areas are standard cells only, without macros.
      - ab842ea
      - clock tree; global route stopped with overflow
      - -15.6
-     - 0.02
+     - -0.02
      - +1.0 (FF)
      - 19,208
      -

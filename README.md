@@ -21,8 +21,10 @@ levels' constraints and the bank's flow through placement are in place, and
 the placed bank meets setup at SS. The top synthesizes to 2.4 times the
 plan's cell count and does not fit the plan's cross of 12 um channels (runs
 top-synth-1 and top-place-1), so the top stops at placement until the
-floorplan is changed. Neither level is routed yet, and no whole `signoff run`
-has been made. The misses stand in `signoff/pending`.
+floorplan is changed. The bank's clock tree is built, but its global route
+does not converge, because the data macros stand across the pin corridor
+(run bank-route-1), so neither level is routed and no whole `signoff run` has
+been made. The misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,8 +42,11 @@ has been made. The misses stand in `signoff/pending`.
 | Bank utilization | 52% routed | 48.6% placed | bank-place-2 |
 | Bank SLVT share | at most 32% | 0% (420 LVT cells) | bank-place-2 |
 | Top channels | at most 12 um, holding the top | 12 um, holding 61% of the top | top-place-1 (top-place-2) |
-| Tap spread, insertion delay, skew | 10 ps, 595 ps, 100 ps | not measured on this design yet | |
-| Hold buffers, SLVT share | under 10%, at most 32% | not measured yet | |
+| Bank insertion delay (SS, flow report) | at most 595 ps | 274 to 431 ps | bank-route-1 |
+| Bank skew (SS, flow report) | at most 100 ps | 157 ps spread over the flip-flops | bank-route-1 |
+| Bank hold buffers (flow report) | under 10% of cell area | 6.5% | bank-route-1 |
+| Bank global route | no overflow | 19,208, not converging | bank-route-1 |
+| Tap spread | 10 ps | not measured on this design | |
 | Static IR drop | 3% per rail (2% top, 1% bank) | not measured yet | |
 
 Figures name their run. F1 is `signoff run signoff/tl1_top.toml --only
