@@ -23,7 +23,7 @@ early: bank-place bank-abstract top-synth
 	signoff run signoff/tl1_top.toml --early $(TOP_SYNTH_DIR)/1_synth.v -j $(SIGNOFF_JOBS)
 
 # The test command of continuous integration
-ci: function bank-place early
+ci: function bank-place early check-floorplan-bank
 
 clean:
 	rm -rf build/*
