@@ -71,8 +71,9 @@ It runs, in this order:
 - `make check-floorplan-bank`, which holds the placed bank to the floorplan
   and scan targets and is then run on a damaged copy, where it must fail.
 
-`.ci/run` checks for the tools and calls `make ci`. It took about 35 minutes
-on this machine, with other jobs running.
+`.ci/run` checks for the tools and calls `make ci`. From a clean clone with an
+empty build folder it took 25 minutes on this machine, with other jobs
+running.
 
 ## Tools
 
