@@ -29,11 +29,12 @@ set top [expr {round($corridor_top * $micron)}]
 odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [$die yMin] [$die xMax] $bottom
 
 # Leave a window round the clock pin at the centre, which the top reaches from M7.
+# The window keeps the 0.072 um that M6 wants from a wide shape beside the top's via.
 set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set left [expr {[$clock_box xMin] - round(0.2 * $micron)}]
 set right [expr {[$clock_box xMax] + round(0.2 * $micron)}]
-set low [expr {[$clock_box yMin] - round(0.05 * $micron)}]
-set high [expr {[$clock_box yMax] + round(0.05 * $micron)}]
+set low [expr {[$clock_box yMin] - round(0.096 * $micron)}]
+set high [expr {[$clock_box yMax] + round(0.096 * $micron)}]
 set m6 [$tech findLayer M6]
 odb::dbObstruction_create $block $m6 [$die xMin] $top [$die xMax] $low
 odb::dbObstruction_create $block $m6 [$die xMin] $high [$die xMax] [$die yMax]

@@ -62,9 +62,22 @@ foreach {track skipped} $tracks {
   lappend rows $track
 }
 
-# Pins run along M6, 0.256 um long, in columns on the M7 track grid.
+# Order the pin rows from the corridor's edges inwards, bottom and top in turn.
+set edge_rows {}
+set low 0
+set high [expr {[llength $rows] - 1}]
+while {$low <= $high} {
+  lappend edge_rows [lindex $rows $low]
+  if {$high != $low} {
+    lappend edge_rows [lindex $rows $high]
+  }
+  incr low
+  incr high -1
+}
+
+# Pins run along M6, 0.256 um long, on the M7 track grid, at least 0.448 um apart in a row.
 set pin_length 0.256
-set column_pitch 0.384
+set column_pitch 0.448
 
 # Group the ports in data-flow order: requests at the west end, quads at the east end,
 # misses and fills between. The clock pin stands apart at the bank's centre, where the
@@ -140,23 +153,23 @@ foreach group $groups span $spans {
     set count [llength $ports]
   }
 
-  # Spread the rest evenly over the stretch, column by column from west to east.
+  # Put the rest in rows along the corridor's edges, bottom and top in turn, and spread
+  # each row evenly over the stretch. The corridor's middle then stays free of pins, so
+  # the top's wires pass along it on M6. Pins spread down the corridor's height in
+  # columns had blocked half its tracks wherever they stood, and the top's global route
+  # overflowed along the corridors where they meet the vertical channel (run top-route-3).
   set usable [expr {$right - $left - $pin_length}]
-  set most_columns [expr {int($usable / $column_pitch) + 1}]
-  set columns [expr {min($most_columns, max(1, int(ceil(sqrt($count * $usable / ($corridor_top - $corridor_bottom) * 3.0)))))}]
-  set per_column [expr {int(ceil(double($count) / $columns))}]
-  if {$per_column > [llength $rows] - 2} {
-    set per_column [expr {[llength $rows] - 2}]
-    set columns [expr {int(ceil(double($count) / $per_column))}]
-  }
-  if {$columns > $most_columns} {
+  set per_row [expr {int($usable / $column_pitch) + 1}]
+  set rows_needed [expr {int(ceil(double($count) / $per_row))}]
+  if {$rows_needed > [llength $edge_rows]} {
     error "pins: $count pins do not fit between $left and $right um"
   }
+  set columns [expr {int(ceil(double($count) / $rows_needed))}]
   set index 0
-  for {set column 0} {$column < $columns && $index < $count} {incr column} {
-    set x [on_m7 [expr {$left + $pin_length / 2 + ($columns > 1 ? $usable * $column / ($columns - 1) : $usable / 2)}]]
-    for {set row 0} {$row < $per_column && $index < $count} {incr row} {
-      set y [lindex $rows [expr {int(($row + 0.5) * [llength $rows] / $per_column)}]]
+  for {set row 0} {$row < $rows_needed} {incr row} {
+    set y [lindex $edge_rows $row]
+    for {set column 0} {$column < $columns && $index < $count} {incr column} {
+      set x [on_m7 [expr {$left + $pin_length / 2 + ($columns > 1 ? $usable * $column / ($columns - 1) : $usable / 2)}]]
       set name [lindex $ports $index]
       place_port $name $x $y $pin_length
       lappend placed [list $name $x $y $pin_length]
@@ -178,8 +191,22 @@ puts [format "pins: %d pins in the corridor from %.2f to %.2f um" $pin_count $co
 
 # Keep the bank's signals off M6 in the corridor, except in a window round each pin.
 # The blockage spares supply nets, so the straps run on through it.
-set rows_used [lsort -real -unique [lmap pin $placed {lindex $pin 2}]]
-set bottom $corridor_bottom
+# A blockage counts as a wide shape, so M6 wants 0.072 um from it. Each window therefore
+# reaches 0.096 um beside the pin's edges and 0.2 um past its ends. Windows of nearby rows
+# overlap, so the blockage is cut strip by strip between the windows' edges.
+set window_side 0.096
+set window_end 0.2
+set windows {}
+foreach pin $placed {
+  lassign $pin name centre y length
+  lappend windows [list [expr {$centre - $length / 2 - $window_end}] [expr {$y - 0.016 - $window_side}] \
+    [expr {$centre + $length / 2 + $window_end}] [expr {$y + 0.016 + $window_side}]]
+}
+set edges [list $corridor_bottom $corridor_top]
+foreach window $windows {
+  lappend edges [lindex $window 1] [lindex $window 3]
+}
+set edges [lsort -real -unique $edges]
 set obstructions 0
 proc obstruct {x0 y0 x1 y1} {
   global block m6 micron obstructions
@@ -190,20 +217,29 @@ proc obstruct {x0 y0 x1 y1} {
   $shape setExceptPGNetsObstruction
   incr obstructions
 }
-foreach row $rows_used {
-  set low [expr {$row - 0.08}]
-  set high [expr {$row + 0.08}]
-  obstruct 0 $bottom $width $low
+foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  if {$low < $corridor_bottom || $high > $corridor_top} continue
+
+  # Collect the windows open over this strip, west to east
+  set open {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$y0 <= $low + 1e-6 && $y1 >= $high - 1e-6} {
+      lappend open [list $x0 $x1]
+    }
+  }
+
+  # Block the strip between them
   set x 0
-  foreach pin [lsort -real -index 1 [lsearch -all -inline -real -index 2 $placed $row]] {
-    lassign $pin name centre y length
-    obstruct $x $low [expr {$centre - $length / 2 - 0.2}] $high
-    set x [expr {$centre + $length / 2 + 0.2}]
+  foreach span [lsort -real -index 0 $open] {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+      obstruct $x $low $x0 $high
+    }
+    set x [expr {max($x, $x1)}]
   }
   obstruct $x $low $width $high
-  set bottom $high
 }
-obstruct 0 $bottom $width $corridor_top
 puts "pins: $obstructions signal blockages on M6 in the corridor"
 
 write_db $build/2_4_pins.odb
