@@ -30,10 +30,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply pins to the M5 straps that cross them.
+# Join the macros' M4 supply pins to M5 straps every 1.08 um over them.
+# The macros' M4 rails are only 0.096 um wide, so with the core straps alone (5.4 um) the
+# middle of a tag macro dropped 10 mV (1.6%) along its rails (run bank-route-2).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
   -orient {R0 MY} -halo {1.512 1.08 1.512 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 global_connect
