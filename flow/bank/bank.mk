@@ -41,11 +41,14 @@ $(BANK_STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
+# Threads for every OpenROAD stage. Results repeat only at one count, so keep it fixed for a run.
+BANK_THREADS ?= 4
+
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage
 	@mkdir -p $(BANK_LOGS)
 	@echo "bank: $(1)"
-	@BANK_BUILD=$(BANK_BUILD) $(2) openroad -threads 4 -exit flow/bank/$(1).tcl > $(BANK_LOGS)/$(1)$(3).log 2>&1 \
+	@BANK_BUILD=$(BANK_BUILD) $(2) openroad -threads $(BANK_THREADS) -exit flow/bank/$(1).tcl > $(BANK_LOGS)/$(1)$(3).log 2>&1 \
 	  || { tail -20 $(BANK_LOGS)/$(1)$(3).log; exit 1; }
 endef
 

@@ -24,7 +24,7 @@ puts "route: [count_markers $build/reports/5_2_route_drc.rpt] DRC markers after 
 # Repair the antennas that the detailed wires show, and route again around the diodes.
 if {[check_antennas -report_file $build/reports/5_2_antenna.rpt]} {
   repair_antennas -ratio_margin 10 -iterations 5
-  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1 {*}$end_iter
   puts "route: [count_markers $build/reports/5_2_route_drc.rpt] DRC markers after antenna repair"
   check_antennas -report_file $build/reports/5_2_antenna.rpt
 }

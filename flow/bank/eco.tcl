@@ -30,8 +30,15 @@ if {$repair} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 
-  # Repair hold at FF and setup at SS on the extracted wires, then legalize the new cells.
+  # Repair slew and load on the extracted wires. scan_en is freed for it, because under its
+  # case analysis no slew reaches the scan flip-flops, whose long scan_en wires missed the
+  # 0.32 ns limit at sign-off (run bank-route-2).
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Repair hold at FF and setup at SS on the extracted wires, then legalize the new cells.
   repair_timing -setup -setup_margin 0 -verbose
   repair_timing -hold -hold_margin 3 -verbose
   detailed_placement
