@@ -436,6 +436,12 @@ rises only after the banks have left reset. The ready and
 fall in the cycle after ``rst_n`` is first sampled low. The timing seen at the
 ports is given under Reset in the interface document.
 
+The RTL's own assertions in the front, the join and the replay walk are held
+off by the same gated enable (``port_enable``), not by the registered reset
+alone. From a random start the registered reset is undefined in the first two
+cycles, and the banks' outputs are still random there, so a check enabled by it
+alone failed every gate-level run of the bank's netlist (run bank-route-2).
+
 Each port has a two-entry buffer, a head and a next entry that shift, with
 clock-gated data. One ready register serves each port pair, and it is set when
 both buffers of the pair will have a free entry in the next cycle. A request
@@ -932,7 +938,7 @@ Floorplan
 ---------
 
 The die is a rectangle with the four banks in a 2x2 grid, all in orientation
-R0, and a central cross of two channels, each 21.816 um wide against the
+R0, and a central cross of two channels, each 39.096 um wide against the
 specification's 12 um (see Capacity of the cross). ``u_bank0`` is
 placed south-west, ``u_bank1`` south-east, ``u_bank2`` north-west and
 ``u_bank3`` north-east. The banks route M1 to M6, and the top routes M1 to M7.
@@ -942,17 +948,19 @@ placement and setup repair (run bank-place-2). Allowing about 15% for the
 clock tree, hold buffers and routing repair, 52% utilization (cells, taps and
 macros over the core, measured on the routed bank) needs a core of about
 18,600 um2, so the outline is 137.16 um square (508 rows, one row kept free at
-the south and north edges) and the die is 2 x 137.16 + 21.816 = 296.136 um
-wide. The east and north banks start at 158.976 um, a whole number of sites
-and of M4 to M7 pitches.
+the south and north edges) and the die is 2 x 137.16 + 39.096 = 313.416 um
+wide. The east and north banks start at 176.256 um, a whole number of sites
+and of M4 to M7 pitches (102 times 1.728 um).
 
 Because every bank is R0, no bank edge faces the cross in all four places.
 The bank's signal pins are therefore placed inside the bank, on M6, along a
 routing corridor 36 um tall across its full width, from 8.64 um to 44.64 um
 above the bank's south edge. In the corridor the bank routes no signals on M6
-(its M6 straps continue), so the top can route across the banks there. Request
-pins are at the corridor's west end, quad pins at its east end, and miss, fill
-and configuration pins between. The bank's clock pin is on M6 at the bank's
+(its M6 straps continue), so the top can route across the banks there. The pins
+stand in rows along the corridor's two edges, two rows at each edge, so that
+the corridor's middle stays free for the top's wires. Request pins are at the
+corridor's west end, quad pins at its east end, and miss, fill and
+configuration pins between. The bank's clock pin is on M6 at the bank's
 centre, where the top reaches it from M7.
 
 The four data macros (16.72 x 84 um) stand in one row along the bank's north
@@ -983,7 +991,10 @@ and 2,850 um2, and its placement stopped at 163% of the free rows with 12 um
 channels (run top-place-2, recorded with top-place-1). With 15% growth for
 scan, buffering and the tree, and rows filled to 65%, the cross needs about
 11,700 um2. Channels of 21.816 um give a cross of about 12,400 um2, in which
-the top places at 66.9% of the free rows (run top-route-1). The 12 um channel
+the top places at 66.9% of the free rows (run top-route-1), but the global
+route then overflows inside the cross (251,156 after three passes, run
+top-route-3). Channels of 39.096 um give a cross of 23,000 um2, in which the
+cells fill 29.7% of the rows and the same probe left 17,058. The 12 um channel
 stays the specification's target and is listed as missed.
 
 Track budget
@@ -998,18 +1009,18 @@ ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
      - Layers
      - Tracks
      - Wires that cross it
-   * - horizontal channel, 21.816 um
+   * - horizontal channel, 39.096 um
      - M4, M6
-     - 454 + 340 = 794
+     - 814 + 610 = 1,424
      - requests to the east banks and quads from the west banks, split with
        the corridors
    * - one corridor, 36 um of M6
      - M6
-     - 562, about 525 between the straps
+     - 562, about 510 between the straps and the pin rows
      - a bank row's share of the requests and responses
-   * - vertical channel, 21.816 um
+   * - vertical channel, 39.096 um
      - M5, M7
-     - 454 + 340 = 794
+     - 814 + 610 = 1,424
      - the fill path north and south
    * - M7 over one bank, 137 um
      - M7
@@ -1017,15 +1028,17 @@ ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
      - fill and request pins landing on the bank
    * - east wall of the vertical channel
      - M4 and M6 in the channel, M6 in two corridors
-     - 794 + 2 x 525 = 1,844
+     - 1,424 + 2 x 510 = 2,444
      - about 1,120: the east beat bus (256), quads from the west banks
        (2 x 143), the replay quad (141), requests to and misses from the east
        banks (2 x 75 and 2 x 77), and fill control (about 80)
 
-The top's first global route (run top-route-1) found between 2,014 and 2,811
-nets crossing each channel wall, about twice this estimate, and most of its
-overflow over the banks outside the corridors, where the bank leaves the top
-no horizontal layer. The floorplan is therefore open (see the pending list).
+The top's global routes found between 1,585 and 2,285 nets crossing each
+channel wall (run top-route-3), more than this estimate, because the placer
+spreads the top's own logic over the arms. Over the banks the global router
+closes M7 wherever the bank blocks M6, although the bank leaves M7 free, so
+the top's global route stage gives the router M8 as its top layer at no
+capacity (run top-route-3). The detailed router routes M2 to M7 only.
 
 Budgets
 -------

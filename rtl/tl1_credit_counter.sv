@@ -5,6 +5,7 @@ module tl1_credit_counter
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       check_enable,
   input  logic       credit_return,
   input  logic       issue_unpaired,
   input  logic       issue_first,
@@ -92,8 +93,10 @@ module tl1_credit_counter
   end
 
   // check the credit bounds
+  // The checks are held off by check_enable, which also takes the rst_n port,
+  // because the registered reset is undefined in the first cycles after power-on.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (count_q >= COUNT_W'(last_take));
       assert (count_q - COUNT_W'(last_take) <= COUNT_W'(RSP_CREDITS));
     end

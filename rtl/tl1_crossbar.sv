@@ -7,6 +7,7 @@ module tl1_crossbar
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_enable,
 
   // request heads
   input  logic [3:0]                    head_valid,
@@ -284,8 +285,10 @@ module tl1_crossbar
   end
 
   // check that every re-issue grant meets a live offer
+  // The check is held off by check_enable, which also takes the rst_n port,
+  // because the registered reset is undefined in the first cycles after power-on.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert ((bank_req_reissue & ~reissue_valid) == '0);
     end
   end

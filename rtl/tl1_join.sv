@@ -320,10 +320,12 @@ module tl1_join
   end
 
   // check that every bank result lands on its issue record
+  // The check is held off by port_enable, which also takes the rst_n port,
+  // because the registered reset is undefined in the first cycles after power-on.
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     for (genvar side = 0; side < 2; side++) begin : g_side
       always_ff @(posedge clk) begin
-        if (rst_n && quad_valid[b] && quad_info[b][9:8] == 2'(2 * PAIR + side)) begin
+        if (port_enable && quad_valid[b] && quad_info[b][9:8] == 2'(2 * PAIR + side)) begin
           assert (arrival_reserve[side] && arrival_bank[side] == 2'(b));
         end
       end

@@ -5,6 +5,7 @@ module tl1_miss_path
 (
   input  logic                              clk,
   input  logic                              core_rst_n,
+  input  logic                              check_enable,
   input  logic                              scan_en,
 
   // bank hit-under-miss queues
@@ -195,6 +196,7 @@ module tl1_miss_path
   tl1_replay_walker u_walker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .check_enable      (check_enable),
     .scan_en           (scan_en),
     .list_write_enable (list_write_enable),
     .list_write_addr   (list_write_addr),

@@ -5,6 +5,7 @@ module tl1_replay_walker
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_enable,
   input  logic                          scan_en,
 
   // list appends
@@ -283,8 +284,10 @@ module tl1_replay_walker
 
   // check that the walk never reads a staging line in its write cycle, and that an
   // install reads half A only for the line that the walk reads
+  // The checks are held off by check_enable, which also takes the rst_n port,
+  // because the registered reset is undefined in the first cycles after power-on.
   always_ff @(posedge clk) begin
-    if (rst_n && w1_record_ok) begin
+    if (check_enable && w1_record_ok) begin
       assert (!(line_accept && line_tag == w1_entry));
       assert (!stage_a_enable || stage_a_entry == w1_entry);
     end

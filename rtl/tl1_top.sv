@@ -169,6 +169,7 @@ module tl1_top
     tl1_credit_counter u_counter (
       .clk            (clk),
       .rst_n          (front_rst_n),
+      .check_enable   (port_enable),
       .credit_return  (rsp_credit[p]),
       .issue_unpaired (issue_unpaired[p]),
       .issue_first    (pair_first[p / 2]),
@@ -184,6 +185,7 @@ module tl1_top
   tl1_crossbar u_crossbar (
     .clk              (clk),
     .rst_n            (front_rst_n),
+    .check_enable     (port_enable),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_bank        (head_bank),
@@ -254,6 +256,7 @@ module tl1_top
   tl1_miss_path u_miss_path (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .check_enable     (port_enable),
     .scan_en          (scan_en),
     .miss_valid       (miss_valid),
     .miss_ready       (miss_ready),
