@@ -109,3 +109,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 156,291
      -
      - 7,169
+   * - :doc:`top-route-3`
+     - top
+     - 2a62840
+     - placement; global route probes (three passes)
+     -
+     -
+     -
+     - 17,058 (39.096 um, M8 closed)
+     -
+     - 5,968

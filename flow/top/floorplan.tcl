@@ -16,7 +16,8 @@ proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
 # Derive the die from the bank outline and the channels
-# The channel width comes from TOP_CHANNEL. Its default of 21.816 um is the width nearest the 22 um that the cross needs for the synthesized top at which the east and north banks start on the M4 to M7 track grids and the site grid (158.976 um out).
+# The channel width comes from TOP_CHANNEL, and the east and north banks must start on the M4 to M7 track grids and the site grid (whole multiples of 1.728 um).
+# Its default of 39.096 um puts them at 176.256 um. At 21.816 um the top placed, but its global route overflowed in the cross itself (run top-route-3).
 set bank_master [$db findMaster tl1_bank]
 if {$bank_master eq "NULL"} { stop_stage "no tl1_bank abstract" }
 set bank_width [um [$bank_master getWidth]]

@@ -12,12 +12,30 @@ stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 set_propagated_clock [all_clocks]
 find_cross
 
-# Route M2 to M7 with the platform's 25% track reserve
+# Route M2 to M7, keeping 25% of the tracks on M2 to M5 and 10% on M6 and M7
+# The upper layers carry only long straight wires between the cross and the corridors, so they need a smaller reserve.
 # The router may end with congestion here, so that the report can be read, and the stage then stops on any overflow.
 set report $top_build/5_1_congestion.rpt
 file delete $report
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# Give the router M8 as well, closed
+# When a macro's highest obstruction lies one layer below the top routing layer, the global router copies that
+# obstruction onto the top layer. The bank's M6 blockage then closed M7 over the banks outside their corridors,
+# although the bank leaves M7 free, and the top's global route overflowed by 159,000 at 39 um channels (run
+# top-route-3). With M8 as the top layer at no capacity, M7 keeps its tracks and M8 takes no wire.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M8 1.0
 stage_step {global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report}
+set_top_rc
+set on_m8 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M8"} { incr on_m8 }
+  }
+}
+if {$on_m8} { stop_stage "$on_m8 route guides on M8, above the top's routing layers" }
 
 # Count the nets that cross each wall of the cross
 # A net crosses a wall when its route guides reach both sides of it.

@@ -7,7 +7,7 @@ TOP_BANK_VIEWS ?= $(BANK_BUILD)
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 
 # Channel width between the banks, in um
-TOP_CHANNEL ?= 21.816
+TOP_CHANNEL ?= 39.096
 
 # DFFHQx4 has no scan twin, and the platform sets its own list, so the list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
