@@ -2157,6 +2157,8 @@ module tl1_tb;
     configure(CONFIG_OP_PARTITION, 16'hffff);
     $display("[%0d] phase partition: done", cycle);
     run_replacement();
+    run_stale_tags();
+    run_tree_forward();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2354,6 +2356,138 @@ module tl1_tb;
     replace_round("victim way 0", '{6, 9, 10, 8, 7});
     replace_round("line of way 0 evicted", '{7, 9, 10, 8, 6});
     $display("[%0d] phase replacement: done", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stale tags after an invalidate, and the tree forwarded to a fill
+
+  // line of the stale-tag rounds, never asked for elsewhere
+  function automatic logic [31:0] stale_line(int bank, int set, int round);
+    return {20'h9c000, 4'(round), 6'(set), 2'(bank)};
+  endfunction
+
+  // An invalidate clears the valid bits and leaves the tags in the tag macros, so a fill that
+  // also validated a way of another set would bring back a line from before the invalidate.
+  // After each invalidate one line is filled into every set, one set at a time, so that it
+  // takes way 0. The sets go downwards in the first round and upwards in the second, so that
+  // of any two sets each is filled first once. Then the line that way 0 held before the
+  // invalidate is asked for in every set, and it must be read again.
+  task automatic run_stale_tags();
+    logic [31:0] held [4][SETS];
+    int          reads_before [4][SETS];
+
+    // way 0 as the victim rounds left it
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < SETS; s++) begin
+        if (model_line[b][s][0] < 0)
+          fail("bench: stale tags need way 0 of every set filled");
+        held[b][s] = way_line(b, s, model_line[b][s][0]);
+      end
+
+    for (int round = 0; round < 2; round++) begin
+      string direction;
+      direction = "downwards";
+      if (round == 1)
+        direction = "upwards";
+      $display("[%0d] phase stale tags, round %0d: invalidate, then one line per set, sets %s", cycle,
+               round, direction);
+      configure(CONFIG_OP_INVALIDATE, 16'h0);
+      for (int i = 0; i < SETS; i++) begin
+        int s;
+        s = (round == 0) ? SETS - 1 - i : i;
+        for (int b = 0; b < 4; b++)
+          send(b, stale_line(b, s, round), 0, 0);
+        wait_quiet(2000, "stale tags fill");
+      end
+
+      // every line of way 0 from before the invalidate misses
+      for (int s = 0; s < SETS; s++)
+        for (int b = 0; b < 4; b++) begin
+          reads_before[b][s] = reads_of(held[b][s], 0);
+          send(b, held[b][s], 0, 0);
+        end
+      wait_quiet(6000, "stale tags");
+      for (int s = 0; s < SETS; s++)
+        for (int b = 0; b < 4; b++)
+          if (reads_of(held[b][s], 0) != reads_before[b][s] + 1)
+            fail($sformatf("stale tags: line %08h (set %0d of bank %0d, way 0 before the invalidate) read %0d times after it, expected once",
+                           held[b][s], s, b, reads_of(held[b][s], 0) - reads_before[b][s]));
+
+      // the line just filled is in way 0 for the next round
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < SETS; s++)
+          held[b][s] = stale_line(b, s, round);
+    end
+    $display("[%0d] phase stale tags: done", cycle);
+  endtask
+
+  localparam int FORWARD_SET = 44;
+
+  // line of the forwarding sets, never asked for elsewhere
+  function automatic logic [31:0] forward_line(int bank, int set, int index);
+    return {20'h9d000, 4'(index), 6'(set), 2'(bank)};
+  endfunction
+
+  // A hit updates the tree one cycle after its lookup, and a fill whose lookup comes in that
+  // cycle sees the update forwarded. A fill held to one half of a full set turns on the tree
+  // bit of that half alone, so while one way of the half hits in every cycle, the fill must
+  // replace the other way of the half. Set FORWARD_SET takes class 1 in ways 0 and 1 with way
+  // 0 hitting, and the next set class 2 in ways 2 and 3 with way 2 hitting.
+  task automatic run_tree_forward();
+    $display("[%0d] phase tree forward: fills held to one half of a set while a way of that half hits", cycle);
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_defaults();
+    latency_min = 2;
+    latency_max = 6;
+
+    // fill lines 0 to 3 into ways 0 to 3
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 4; b++)
+        for (int half = 0; half < 2; half++)
+          send(b, forward_line(b, FORWARD_SET + half, w), 0, 0);
+      wait_quiet(2000, "tree forward fill");
+    end
+
+    // class 1 in ways 0 and 1, class 2 in ways 2 and 3
+    configure(CONFIG_OP_PARTITION, 16'hfc3f);
+    for (int b = 0; b < 4; b++)
+      for (int half = 0; half < 2; half++) begin
+        int          set_number;
+        logic [31:0] touched;
+        logic [31:0] other;
+        logic [31:0] line;
+        longint      reads_before;
+        set_number = FORWARD_SET + half;
+        touched = forward_line(b, set_number, 2 * half);
+        other = forward_line(b, set_number, 2 * half + 1);
+        line = forward_line(b, set_number, 4);
+        fabric_hold = 1;
+        reads_before = read_total;
+        send((b + 1) % 4, line, 1 + half, 0);
+        wait_reads(reads_before + 1, 300, "tree forward");
+
+        // hit the touched way in every cycle while the fill is installed
+        for (int i = 0; i < 48; i++)
+          send(b, touched, 0, 0);
+        step(12);
+        release_fill(line, 0);
+        fabric_hold = 0;
+        wait_quiet(2000, "tree forward");
+        if (reads_of(touched, 0) != 1)
+          fail($sformatf("tree forward: line %08h (way %0d of set %0d in bank %0d) hit in every cycle and was still replaced by a fill held to ways %0d and %0d",
+                         touched, 2 * half, set_number, b, 2 * half, 2 * half + 1));
+
+        // the other way of the half was the victim
+        send(b, other, 0, 0);
+        wait_quiet(2000, "tree forward");
+        if (reads_of(other, 0) != 2)
+          fail($sformatf("tree forward: line %08h (way %0d of set %0d in bank %0d) kept, so the fill did not replace it",
+                         other, 2 * half + 1, set_number, b));
+      end
+    configure(CONFIG_OP_PARTITION, 16'hffff);
+    $display("[%0d] phase tree forward: done", cycle);
   endtask
 
   // ---------------------------------------------------------------------------
