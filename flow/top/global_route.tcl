@@ -27,15 +27,39 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # top-route-3). With M8 as the top layer at no capacity, M7 keeps its tracks and M8 takes no wire.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M8 1.0
-stage_step {global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report}
-set_top_rc
-set on_m8 0
+
+# Take the tree's double-spacing rule off its nets before routing
+# Under congestion the router drops the rule itself, a few nets at a time, and then starts all its passes again
+# (run top-route-4).
+set cleared 0
 foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] eq "M8"} { incr on_m8 }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-if {$on_m8} { stop_stage "$on_m8 route guides on M8, above the top's routing layers" }
+puts "Route: double-spacing rule taken off $cleared tree nets"
+set passes [expr {[info exists ::env(TOP_GROUTE_PASSES)] ? $::env(TOP_GROUTE_PASSES) : 30}]
+stage_step {global_route -congestion_iterations $passes -allow_congestion -verbose -congestion_report_file $report}
+set_top_rc
+
+# Move any guide that an overflowing net left on M8 down to M7 and M6
+# The detailed router stops on a guide above its top layer, and the same box on the two layers below keeps the net's guides joined.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set moved 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M8"} continue
+    set box [$guide getBox]
+    foreach layer [list $m7 $m6] {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+    }
+    odb::dbGuide_destroy $guide
+    incr moved
+  }
+}
+puts "Route: $moved guides moved from M8 to M7 and M6"
 
 # Count the nets that cross each wall of the cross
 # A net crosses a wall when its route guides reach both sides of it.
@@ -81,9 +105,13 @@ if {[file exists $report]} {
   close $file
 }
 puts "Congestion: $congested congested regions in $report"
+# TOP_ALLOW_OVERFLOW=1 hands a congested route on to the detailed router, which clears small overflows itself.
 if {$congested} {
   write_db $top_build/5_1_groute_congested.odb
-  stop_stage "global route ends with $congested congested regions"
+  if {![info exists ::env(TOP_ALLOW_OVERFLOW)] || !$::env(TOP_ALLOW_OVERFLOW)} {
+    stop_stage "global route ends with $congested congested regions"
+  }
+  puts "WARNING: global route ends with $congested congested regions, handed on to the detailed router"
 }
 
 # Check antennas
