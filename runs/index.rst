@@ -119,3 +119,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 17,058 (39.096 um, M8 closed)
      -
      - 5,968
+   * - :doc:`top-route-4`
+     - top
+     - c51e035
+     - clock tree; global route with overflow, handed to detailed route
+     - -648.1 (global route)
+     - -685
+     - -139.3 (SS), -128.5 (FF)
+     - 20,902
+     -
+     - 
+   * - :doc:`bank-route-3`
+     - bank
+     - 12b6acb
+     - detailed route, pass 12 and on
+     - -56.0 (global route)
+     - -2.27
+     - -37.8 (FF)
+     - 0
+     - 20
+     - 

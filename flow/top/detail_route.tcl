@@ -5,10 +5,10 @@ read_top_slow
 read_db $top_build/5_1_groute.odb
 set_top_rc
 
-# Route M2 to M7
+# Route M2 to M7, the layers that set_top_rc gives
 # The router stops after 20 passes, so that a run that does not converge ends with its markers in the report.
 set report $top_build/5_2_route_drc.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -output_drc $report -verbose 1
+detailed_route -droute_end_iter 20 -output_drc $report -verbose 1
 set file [open $report]
 set markers [regexp -all -line {^violation type} [read $file]]
 close $file

@@ -1,0 +1,92 @@
+top-route-4: the top with 39.096 um channels, through the tree to detailed route
+==============================================================================
+
+The top of run top-route-3's probe 6 (39.096 um channels, the bank's pins in
+rows, RTL of 69bb132) was taken on from its placement through repair, the
+H-tree, repair after the tree and global route, at four threads. The bank views
+were the abstract written from the bank's pin stage of this change (the pins and
+blockages that the routed bank keeps) and the Liberty views of bank-route-2's
+placed bank. The stages were run one by one from the flow's own scripts, in a
+build folder of their own.
+
+Repair and tree
+---------------
+
+Repair after placement left setup at -458.5 ps (SS, placement parasitics),
+against -819.6 ps in the 21.816 um cross of top-route-2. From
+``4_1_cts.log``::
+
+   Tap: spread 1.7 ps between the four taps
+   Own registers: 7136 clock pins, 423.8 to 787.4 ps, mean 535.3 ps, aimed at 528.0 ps, banks' registers at 528.0 ps, 1 delay buffers
+
+Hold repair after the tree stopped again at its cap (``RSZ-0060`` after 5,126
+buffers). From ``4_2_cts_repair.log``::
+
+   Timing: legalized SS setup WNS -588.5 ps TNS -653166.0 ps, hold WNS -134.7 ps TNS -12658.7 ps
+   Timing: legalized FF setup WNS -87.6 ps TNS -6219.4 ps, hold WNS -146.1 ps TNS -48413.2 ps
+
+The worst setup path starts at ``u_bank1/req_ready``, whose view gives 636.7 ps
+from the clock pin (the bank's 375 ps budget taken in full), and runs through
+about 20 cells and repeaters of the crossbar's grant into the clock-gate enable
+of ``g_request[1].u_buffer``, 841 ps of top logic and wire against the 562 ps
+budget. Repair cannot reach that, so the path needs a pipeline register or a
+shorter grant, which is an RTL change. 4,710 endpoints miss setup at SS.
+
+Global route
+------------
+
+The stage as first written (30 congestion passes, the tree's double-spacing
+rule kept) had reached its 22nd pass after 77 minutes and was stopped by hand.
+A copy with 8 passes showed why the passes slow down: under congestion the
+router drops the spacing rule from a few tree nets and starts all its passes
+again. The stage now takes the rule off the 140 tree nets first. A run with 10
+passes then ended in 17 minutes with an overflow of 18,193, and stopped on 10
+guides that overflowing nets had left on the closed M8. Those guides are now
+moved to M7 and M6. The run that was kept used 6 passes
+(``TOP_GROUTE_PASSES=6``) and handed its congested route on to the detailed
+router (``TOP_ALLOW_OVERFLOW=1``)::
+
+   M5              554988        191371           34.48%             1 /  4 / 4243
+   M6              655955        233925           35.66%             6 /  2 / 9003
+   M7             1293940        359575           27.79%             1 /  5 / 4517
+   Total          4309676       1550188           35.97%            23 / 20 / 20902
+   Cut: vertical channel, west wall      at x = 137.160 um, 1877 nets cross
+   Cut: horizontal channel, south wall   at y = 137.160 um, 2339 nets cross
+   Route: 10 guides moved from M8 to M7 and M6
+   Timing: groute SS setup WNS -648.1 ps TNS -685432.7 ps, hold WNS -139.3 ps TNS -41984.3 ps
+   Timing: groute FF setup WNS -7.0 ps TNS -20.8 ps, hold WNS -128.5 ps TNS -60123.3 ps
+
+The congestion map shows four places: the south corridors where they meet the
+vertical channel (the east beat bus, fill and quads of ``u_bank0`` and
+``u_bank1`` share about 460 usable M6 tracks there), the centre beside the list
+macro, the south arm beside the staging macros, and the strip between the
+horizontal channel and the north banks' lower pin rows, where only M7 is open.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2 (21.816 um)
+     - top-route-4 (39.096 um)
+   * - setup WNS at SS after placement repair
+     - -819.6 ps
+     - -458.5 ps
+   * - own registers' clock arrival
+     - 357.9 to 946.4 ps
+     - 423.8 to 787.4 ps
+   * - hold WNS at FF after repair
+     - -324.0 ps
+     - -146.1 ps
+   * - global route overflow
+     - 156,291 (3 passes, M6 open over the banks)
+     - 20,902 (6 passes, corridor abstract)
+
+Not run or open
+---------------
+
+The detailed route follows in the same build folder; its result, the fill,
+extraction and GDS are recorded in the README and the pending list. The
+insertion limit (787.4 ps against 595 ps), setup and hold are still missed.

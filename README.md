@@ -16,19 +16,25 @@ the join.
 one row along the north edge, in two facing pairs, the tag macros at the west
 end, and the signal pins (red) lie on M6 in the corridor below the macros.*
 
-**Status: not signed off.** The RTL is frozen at commit 69bb132 (see RTL
-freeze below). The bank routes globally without overflow and has been
-detailed-routed once, as a first and unclean pass (run bank-route-2). The top
-places with 21.816 um channels (against the specification's 12 um), gets its
-H-tree and repair, and does not route: its global route overflows because the
-wires that cross the banks find too few horizontal tracks (runs top-route-1
-and top-route-2). The top therefore has no routed database and no GDS. The
-misses stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 69bb132, with one
+later change that holds the RTL's own checks off until `port_enable` (see RTL
+freeze below). The bank's pins now stand in rows along the corridor's edges,
+and its second detailed route came down to 20 markers after 24 passes (run
+bank-route-3, in progress). The top uses 39.096 um channels (against the
+specification's 12 um), and its global route, which had overflowed by
+156,291 and more, now ends at 20,902 after six passes, because the global
+router no longer closes M7 over the banks (runs top-route-3 and top-route-4).
+Its detailed route has started, so the top still has no routed database and
+no GDS. The misses stand in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 69bb132. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 3b26395 | the front's, join's and replay walk's assertions wait for `port_enable` | the bank's gate-level sign-off check failed every run from a random start (bank-route-2) |
 
 ## Targets and results
 
@@ -37,7 +43,7 @@ from a report, a review or a failing test, named in its commit message.
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
 | Bench | every run passes | 11 of 11 pass | F2 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (survivors listed in the testbench guide) | F2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 28 of 30, and 19 of 20 (F2); bank: 24 of 30 in sign-off (bank-route-2), new tests catch two more on mutated copies | F2, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,301 routed with taps and hold buffers | bank-route-2 |
 | Cells at the top | about 17,000 (limit 34,000) | 40,910 after synthesis, 52,386 after the tree | top-route-2 |
 | Bank setup at SS, routed and extracted | WNS 0 | -64.8 ps, TNS -1.93 ns (before the timing ECO) | bank-route-2 |
@@ -50,11 +56,11 @@ from a report, a review or a failing test, named in its commit message.
 | Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 66 ps | bank-route-2, `make targets` |
 | Bank scan shift | every chain shifts | 6 chains of at most 672, all pass | bank-route-2, `make scan-shift` |
 | Bank four-state reset | no control output unknown | passes on the routed netlist and on the RTL | bank-route-2, `make reset-x` |
-| Top channels | at most 12 um | 21.816 um | top-route-1 |
-| Tap spread | 10 ps | 1.7 ps (after the top's tree, placement parasitics) | top-route-2 |
-| Top insertion delay | at most 595 ps | 946 ps to the top's own registers | top-route-2 |
-| Top global route | no overflow | 156,291 | top-route-2 |
-| Top setup and hold (after the tree) | WNS 0 | -934.6 ps at SS, -324.0 ps at FF | top-route-2 |
+| Top channels | at most 12 um | 39.096 um | top-route-3 |
+| Tap spread | 10 ps | 1.7 ps (after the top's tree, placement parasitics) | top-route-4 |
+| Top insertion delay | at most 595 ps | 787 ps to the top's own registers | top-route-4 |
+| Top global route | no overflow | 20,902 after six passes | top-route-4 |
+| Top setup and hold (global route) | WNS 0 | -648.1 ps at SS, -139.3 ps hold at SS, -128.5 ps at FF | top-route-4 |
 | Flat timing | closes | not run on routed data (no routed top) | |
 | Static IR drop | 3% per rail (2% top, 1% bank) | 1.61% on VDD and 1.65% on VSS in the bank; top not measured | bank-route-2, `signoff run` |
 | Bank power (SS, workload) | | 45.8 mW (estimate: macro powers from the specification) | bank-route-2, `signoff run` |
