@@ -84,9 +84,10 @@ First review
      - serious
      - Bank ports are registered on the bank side only, the banks grow to
        about 134 um, and the macros are split between the channels.
-     - top-synth-1, top-place-1, top-route-1 and top-route-2. Fails: the real
+     - top-synth-1, top-place-1, top-route-1 to top-route-4. Fails: the real
        top needs 169% of the 12 um cross; with 21.816 um channels it places,
-       and its global route overflows. Open.
+       but its global route overflows in the cross. With 39.096 um channels
+       the global route ends at 20,902 after six passes (top-route-4). Open.
    * - DR-9
      - At 128 um the bank is 53% full after synthesis and 55 to 58% after
        scan, repair, hold buffers and the tree.
@@ -100,8 +101,9 @@ First review
      - serious
      - 36 um corridors (1,487 tracks).
      - track budget in the specification, and the top's global routes
-       (top-route-1 and top-route-2): 2,014 to 2,826 nets cross each channel
-       wall, about twice the estimate. Fails, open.
+       (top-route-1 to top-route-4): 1,618 to 2,344 nets cross each channel
+       wall at 39.096 um, more than the estimate, and the south corridors are
+       still congested where they meet the vertical channel. Open.
    * - DR-11
      - A short path from a bank register to a top register has about 27 ps of
        hold margin at FF, so 100 ps of skew across the boundary needs
