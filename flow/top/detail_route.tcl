@@ -7,8 +7,10 @@ set_top_rc
 
 # Route M2 to M7, the layers that set_top_rc gives
 # The router stops after 20 passes, so that a run that does not converge ends with its markers in the report.
+# TOP_ROUTE_END_ITER stops it sooner, for a first routed database when one pass takes an hour.
 set report $top_build/5_2_route_drc.rpt
-detailed_route -droute_end_iter 20 -output_drc $report -verbose 1
+set end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 20}]
+detailed_route -droute_end_iter $end_iter -output_drc $report -verbose 1
 set file [open $report]
 set markers [regexp -all -line {^violation type} [read $file]]
 close $file
