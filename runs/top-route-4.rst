@@ -84,9 +84,26 @@ Before and after
      - 156,291 (3 passes, M6 open over the banks)
      - 20,902 (6 passes, corridor abstract)
 
+Detailed route
+--------------
+
+The detailed route first stopped at once on ``DRT-0509`` (``-bottom_routing_layer``
+is deprecated), and now takes its layers from ``set_routing_layers``. Its first
+pass, at seven threads, took 58 minutes and left 60,950 markers, most of them
+shorts and end-of-line keep-outs on M2 and M6::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   3764    314   2598     99   1995    125   1760    138   5675    389   2194
+   eolKeepOut           0   8522      0   2909      0   3441      0   2102      0   2830      0   2404
+
+The run of 20 passes was stopped in its second pass, because it could not end
+within the session. A run of the first pass alone (``TOP_ROUTE_END_ITER=0``)
+was started to give a first routed database for the final stage, the GDS and
+flat timing.
+
 Not run or open
 ---------------
 
-The detailed route follows in the same build folder; its result, the fill,
-extraction and GDS are recorded in the README and the pending list. The
-insertion limit (787.4 ps against 595 ps), setup and hold are still missed.
+A routed top with a clean detailed route, its fill, extraction, GDS and
+sign-off. The insertion limit (787.4 ps against 595 ps), setup and hold are
+still missed.
