@@ -59,10 +59,26 @@ only 2 of the markers were M6 spacing (1,266 in bank-route-2), since the
 blockage now keeps its distance from the pins. Bank-route-2 stopped after pass
 0 with 14,288 markers.
 
-Not yet run
------------
+After 24 passes the router ended with 12 markers, all end-of-line keep-outs
+(``route: 12 DRC markers after detailed routing``), and the antenna check found
+nothing to repair.
 
-When this record was written the router was still in its later passes. The
-antenna repair, the timing ECO, fill, GDS, the views from the routed bank and
-the bank's ``signoff run`` follow from the same database, and their figures go
-into the README and the pending list when they have run.
+Timing ECO
+----------
+
+The ECO stage extracted the routed bank::
+
+   timing: routed SS setup wns -53.9 tns -2923.9 hold wns -0.2 tns -0.2
+   timing: routed FF setup wns 107.2 tns 0.0 hold wns -27.5 tns -1915.4
+
+Slew repair with scan_en free found 10 slew misses and inserted 8 buffers, and
+setup and hold repair followed. After legalization the stage dropped the wires
+of 958 touched nets, but the detailed router then failed its connectivity check
+on 1,275 nets, with 5,225 reports of a pin that its guides never reach,
+many of them on clock leaf nets that the stage did not touch
+(``Error: checkConnectivity break``). Legalization had moved cells whose nets
+kept their old wires and guides. The repaired database was not written. The
+stage was run again with ``BANK_ECO_REPAIR=0``, which only fills the routed
+database, so the final bank keeps the routed timing above. The ECO must drop
+the wires of every net on a cell that legalization moved, or keep the other
+cells fixed during legalization, before it can run.
