@@ -82,3 +82,43 @@ stage was run again with ``BANK_ECO_REPAIR=0``, which only fills the routed
 database, so the final bank keeps the routed timing above. The ECO must drop
 the wires of every net on a cell that legalization moved, or keep the other
 cells fixed during legalization, before it can run.
+
+Sign-off checks on the final bank
+---------------------------------
+
+``signoff run signoff/tl1_bank.toml --only lock,slack,electrical,clocks,ir,routing,gatesim,lvs,drc``
+on the filled bank gave, among the checks that had ended when this was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-route-2
+     - bank-route-3
+   * - setup at SS
+     - -64.8 ps, 118 endpoints
+     - -47.3 ps, 94 endpoints
+   * - hold at FF
+     - -27.1 ps, 101 endpoints
+     - -27.5 ps, 185 endpoints (scan inputs between queue entries)
+   * - LVS shorts
+     - 657
+     - 6
+   * - wires missing from the GDS
+     - 5
+     - 4 (on M2)
+   * - port skew at SS
+     - 54.6 ps
+     - 55.5 ps (limit 46.9 ps)
+   * - slew at SS
+     - up to 0.362 ns, scan_en
+     - up to 0.591 ns on 22 pins
+
+The six shorts join pins of neighbouring stretches (for example
+``fill_data[213]`` to ``quad_data[33]``): the end pins of two stretches stood
+edge to edge, because each stretch used its whole width. The pin stage now
+keeps half a pitch clear at each end of a stretch. On the pin stage alone the
+smallest gap between two pins in a row went from 0 to 192 nm, but the bank has
+not been routed again with it. The slew misses remain because the ECO's repair
+did not land.

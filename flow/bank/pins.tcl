@@ -158,7 +158,9 @@ foreach group $groups span $spans {
   # the top's wires pass along it on M6. Pins spread down the corridor's height in
   # columns had blocked half its tracks wherever they stood, and the top's global route
   # overflowed along the corridors where they meet the vertical channel (run top-route-3).
-  set usable [expr {$right - $left - $pin_length}]
+  # Keep half a pitch clear at each end of the stretch, so that the end pins of two
+  # neighbouring stretches do not touch (six shorts in run bank-route-3).
+  set usable [expr {$right - $left - $column_pitch}]
   set per_row [expr {int($usable / $column_pitch) + 1}]
   set rows_needed [expr {int(ceil(double($count) / $per_row))}]
   if {$rows_needed > [llength $edge_rows]} {
@@ -169,7 +171,7 @@ foreach group $groups span $spans {
   for {set row 0} {$row < $rows_needed} {incr row} {
     set y [lindex $edge_rows $row]
     for {set column 0} {$column < $columns && $index < $count} {incr column} {
-      set x [on_m7 [expr {$left + $pin_length / 2 + ($columns > 1 ? $usable * $column / ($columns - 1) : $usable / 2)}]]
+      set x [on_m7 [expr {$left + $column_pitch / 2 + ($columns > 1 ? $usable * $column / ($columns - 1) : $usable / 2)}]]
       set name [lindex $ports $index]
       place_port $name $x $y $pin_length
       lappend placed [list $name $x $y $pin_length]
