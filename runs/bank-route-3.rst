@@ -122,3 +122,12 @@ keeps half a pitch clear at each end of a stretch. On the pin stage alone the
 smallest gap between two pins in a row went from 0 to 192 nm, but the bank has
 not been routed again with it. The slew misses remain because the ECO's repair
 did not land.
+
+The run then ended (``SIGNOFF FAIL``, only the listed checks run). The
+gate-level check passed every run of the bank's netlists, now that the RTL's
+checks wait for ``port_enable``, and static IR drop read 0.87% on VDD and 0.94%
+on VSS against the bank's 1% share (1.61% and 1.65% in bank-route-2), after the
+M5 straps over the macros. Both checks failed only because their pending rows
+no longer held a miss, so the rows are removed. DRC fails 7 of 9 items (M3
+corner spacing 1,159, V1 enclosure by M2 8,754, M2 corner spacing 280) and the
+routing check 17 of 20 (corner spacing on M2 to M6).

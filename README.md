@@ -62,7 +62,7 @@ from a report, a review or a failing test, named in its commit message.
 | Top global route | no overflow | 20,902 after six passes | top-route-4 |
 | Top setup and hold (global route) | WNS 0 | -648.1 ps at SS, -139.3 ps hold at SS, -128.5 ps at FF | top-route-4 |
 | Flat timing | closes | not run on routed data (no routed top) | |
-| Static IR drop | 3% per rail (2% top, 1% bank) | 1.61% on VDD and 1.65% on VSS in the bank; top not measured | bank-route-2, `signoff run` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | 0.87% on VDD and 0.94% on VSS in the bank; top not measured | bank-route-3, `signoff run` |
 | Bank power (SS, workload) | | 45.8 mW (estimate: macro powers from the specification) | bank-route-2, `signoff run` |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; mutants, gate simulation, routing, IR, DRC, LVS, slack, clocks, electrical and the record fail (all listed) | bank-route-2 |
 
