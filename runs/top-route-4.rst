@@ -99,7 +99,8 @@ shorts and end-of-line keep-outs on M2 and M6::
 The run of 20 passes was stopped in its second pass, because it could not end
 within the session. A run of the first pass alone (``TOP_ROUTE_END_ITER=0``)
 was started to give a first routed database for the final stage, the GDS and
-flat timing.
+flat timing. It wrote ``5_2_route.odb`` after an hour with 40,756 markers
+(``Route: 40756 DRC markers after detailed routing``).
 
 Not run or open
 ---------------

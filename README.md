@@ -18,14 +18,15 @@ end, and the signal pins (red) lie on M6 in the corridor below the macros.*
 
 **Status: not signed off.** The RTL is frozen at commit 69bb132, with one
 later change that holds the RTL's own checks off until `port_enable` (see RTL
-freeze below). The bank's pins now stand in rows along the corridor's edges,
-and its second detailed route came down to 20 markers after 24 passes (run
-bank-route-3, in progress). The top uses 39.096 um channels (against the
-specification's 12 um), and its global route, which had overflowed by
+freeze below). The bank's pins now stand in rows along the corridor's edges.
+Its detailed route ends with 12 markers after 24 passes, and its gate-level
+and IR checks now pass, but its timing ECO failed and DRC, LVS, slack, slew
+and port skew still miss (run bank-route-3). The top uses 39.096 um channels
+(against the specification's 12 um). Its global route, which had overflowed by
 156,291 and more, now ends at 20,902 after six passes, because the global
 router no longer closes M7 over the banks (runs top-route-3 and top-route-4).
-Its detailed route has started, so the top still has no routed database and
-no GDS. The misses stand in `signoff/pending`.
+A first detailed-route pass leaves 40,756 markers, and the top has no GDS or
+sign-off run yet. The misses stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,9 +47,9 @@ from a report, a review or a failing test, named in its commit message.
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with 2 survivors (F3); bank: 24 of 30 in sign-off (bank-route-2), new tests catch two more on mutated copies | F3, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,301 routed with taps and hold buffers | bank-route-2 |
 | Cells at the top | about 17,000 (limit 34,000) | 40,910 after synthesis, 52,386 after the tree | top-route-2 |
-| Bank setup at SS, routed and extracted | WNS 0 | -64.8 ps, TNS -1.93 ns (before the timing ECO) | bank-route-2 |
-| Bank hold at FF, routed and extracted | WNS 0 | -23.8 ps on scan inputs (before the timing ECO) | bank-route-2 |
-| Bank detailed route | no marker | 14,288 markers after one pass | bank-route-2 |
+| Bank setup at SS, routed and extracted | WNS 0 | -47.3 ps on 94 endpoints (the timing ECO failed) | bank-route-3, `signoff run` |
+| Bank hold at FF, routed and extracted | WNS 0 | -27.5 ps on 185 scan inputs | bank-route-3, `signoff run` |
+| Bank detailed route | no marker | 12 markers after 24 passes | bank-route-3 |
 | Bank global route | no overflow | 0 | bank-route-2 |
 | Bank utilization | 52% | 51.8% routed | bank-route-2, `make targets` |
 | Bank hold buffers | under 10% of cell area | 7.4% | bank-route-2, `make targets` |
