@@ -102,6 +102,23 @@ was started to give a first routed database for the final stage, the GDS and
 flat timing. It wrote ``5_2_route.odb`` after an hour with 40,756 markers
 (``Route: 40756 DRC markers after detailed routing``).
 
+Final stage
+-----------
+
+The final stage filled, extracted and timed the routed top (one extraction
+for both corners). From ``final.log``::
+
+   Timing: final SS setup WNS -640.8 ps TNS -772517.2 ps, hold WNS -107.2 ps TNS -24238.4 ps
+   Timing: final FF setup WNS -53.5 ps TNS -1001.1 ps, hold WNS -114.5 ps TNS -43139.2 ps
+   Tap: final SS spread 50.1 ps between the four taps
+   Insertion: final SS own registers and register files 7136 pins, 451.2 to 807.4 ps, mean 581.6 ps, banks' registers 542.5 to 592.5 ps
+   Cells: 52440 cells, 7353.6 um2 without taps and fill, hold buffers 5.1% of that area
+
+On extracted wires the taps spread by 50.1 ps at SS, against 1.7 ps on the
+tree's estimate: the taps of ``u_bank1`` and ``u_bank3`` arrive 35 to 50 ps
+after those of the west banks. The trunk's wires were routed with 40,756
+markers around them, so this figure is only a first one.
+
 Not run or open
 ---------------
 
