@@ -25,8 +25,8 @@ and port skew still miss (run bank-route-3). The top uses 39.096 um channels
 (against the specification's 12 um). Its global route, which had overflowed by
 156,291 and more, now ends at 20,902 after six passes, because the global
 router no longer closes M7 over the banks (runs top-route-3 and top-route-4).
-A first detailed-route pass leaves 40,756 markers, and the top has no GDS or
-sign-off run yet. The misses stand in `signoff/pending`.
+A first detailed-route pass leaves 40,756 markers. That routed top has been
+filled, extracted and timed flat with the banks, but not signed off. The misses stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -58,11 +58,11 @@ from a report, a review or a failing test, named in its commit message.
 | Bank scan shift | every chain shifts | 6 chains of at most 672, all pass | bank-route-2, `make scan-shift` |
 | Bank four-state reset | no control output unknown | passes on the routed netlist and on the RTL | bank-route-2, `make reset-x` |
 | Top channels | at most 12 um | 39.096 um | top-route-3 |
-| Tap spread | 10 ps | 1.7 ps (after the top's tree, placement parasitics) | top-route-4 |
-| Top insertion delay | at most 595 ps | 787 ps to the top's own registers | top-route-4 |
+| Tap spread | 10 ps | 50.1 ps on the first routed top (1.7 ps on the tree's estimate) | top-route-4 |
+| Top insertion delay | at most 595 ps | 807.4 ps (flat, routed) | top-route-4 |
 | Top global route | no overflow | 20,902 after six passes | top-route-4 |
 | Top setup and hold (global route) | WNS 0 | -648.1 ps at SS, -139.3 ps hold at SS, -128.5 ps at FF | top-route-4 |
-| Flat timing | closes | not run on routed data (no routed top) | |
+| Flat timing | closes | setup -620.1 ps at SS, hold -114.5 ps at FF, skew 249.7 ps (first routed top, function mode) | top-route-4, `scripts/flat_timing.tcl` |
 | Static IR drop | 3% per rail (2% top, 1% bank) | 0.87% on VDD and 0.94% on VSS in the bank; top not measured | bank-route-3, `signoff run` |
 | Bank power (SS, workload) | | 45.8 mW (estimate: macro powers from the specification) | bank-route-2, `signoff run` |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; mutants, gate simulation, routing, IR, DRC, LVS, slack, clocks, electrical and the record fail (all listed) | bank-route-2 |
