@@ -119,9 +119,15 @@ tree's estimate: the taps of ``u_bank1`` and ``u_bank3`` arrive 35 to 50 ps
 after those of the west banks. The trunk's wires were routed with 40,756
 markers around them, so this figure is only a first one.
 
+The GDS was streamed from the final DEF with the bank's GDS of run
+bank-route-3 (``final.gds``, 180 MB). Flat timing (``scripts/flat_timing.tcl``,
+function mode) on this top and the routed bank read setup -620.1 ps at SS,
+hold -114.5 ps at FF, insertion 807.4 ps and skew 249.7 ps over the
+flip-flops.
+
 Not run or open
 ---------------
 
-A routed top with a clean detailed route, its fill, extraction, GDS and
+``signoff run`` on the top, flat timing in shift mode, and a routed top with a clean detailed route, its fill, extraction, GDS and
 sign-off. The insertion limit (787.4 ps against 595 ps), setup and hold are
 still missed.
