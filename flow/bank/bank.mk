@@ -33,6 +33,7 @@ BANK_INPUTS_timing_model = flow/bank/timing_model.tcl $(BANK_TCL) constraints/tl
 BANK_INPUTS_clock_tree = flow/bank/clock_tree.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
 BANK_INPUTS_global_route = flow/bank/global_route.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
 BANK_INPUTS_detail_route = flow/bank/detail_route.tcl flow/bank/corners.tcl $(BANK_TCL)
+BANK_INPUTS_extract = flow/bank/extract.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
 BANK_INPUTS_eco = flow/bank/eco.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
 
 $(BANK_STAMPS)/%.sha: FORCE
@@ -40,6 +41,10 @@ $(BANK_STAMPS)/%.sha: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# The detailed route stops after this many search-and-repair passes. Run bank-route-3 took
+# five hours to reach 12 markers after 24 passes; it had 51 after pass 11 and 20 after 13.
+export BANK_ROUTE_END_ITER ?= 16
 
 # Threads for every OpenROAD stage. Results repeat only at one count, so keep it fixed for a run.
 BANK_THREADS ?= 4
@@ -128,8 +133,12 @@ $(BANK_BUILD)/5_1_groute.odb: $(BANK_BUILD)/4_1_cts.odb $(BANK_STAMPS)/global_ro
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_groute.odb $(BANK_STAMPS)/detail_route.sha
 	$(call bank_stage,detail_route)
 
+# extraction in a session of its own, since it drops the router's patches from the database
+$(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/extract.sha
+	$(call bank_stage,extract)
+
 # timing repair on the extracted wires, the touched nets routed again, then fill
-$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/eco.sha
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route.spef $(BANK_STAMPS)/eco.sha
 	$(call bank_stage,eco)
 
 # Stream the routed DEF with the kit's cell layouts. The fakeram macros have no layout

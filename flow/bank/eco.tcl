@@ -10,11 +10,10 @@ set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires, and give both corners the one set of parasitics that the
-# kit's rules give.
+# Read the routed wires' parasitics from the extraction stage. Extracting here would drop
+# the router's patches from the database that this stage writes (min-area and V1
+# enclosure markers at sign-off in run bank-route-3).
 file mkdir $build/reports
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/5_2_route.spef
 foreach corner $bank_corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
@@ -23,25 +22,62 @@ report_bank_slack routed
 # BANK_ECO_REPAIR=0 leaves the routed database as it is and only fills it.
 set repair [expr {[info exists ::env(BANK_ECO_REPAIR)] ? $::env(BANK_ECO_REPAIR) : 1}]
 if {$repair} {
-  # Note every cell's master and place, to find the nets that the repair touches.
+  # Note every cell's master and place, and every net's pins, to find the nets that the
+  # repair touches. A net whose pins change (a buffer added or removed) counts as touched
+  # even where none of its cells moved.
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 
-  # Repair slew and load on the extracted wires. scan_en is freed for it, because under its
-  # case analysis no slew reaches the scan flip-flops, whose long scan_en wires missed the
-  # 0.32 ns limit at sign-off (run bank-route-2).
+  # Repair slew and load with scan_en free: under its case analysis no slew reaches the
+  # scan flip-flops, whose long scan_en wires missed the 0.32 ns limit at sign-off (run
+  # bank-route-2). Setup is repaired in the function mode only, since with scan_en free
+  # its input budget reaches every flip-flop's scan enable, a path that neither mode times.
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
-
-  # Repair hold at FF and setup at SS on the extracted wires, then legalize the new cells.
   repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin 3 -verbose
+  # Hold in both modes: with scan_en at 1 the shift paths between queue entries get their
+  # repair (185 scan inputs missed hold at FF in run bank-route-3). Flat timing reads hold
+  # inside a block a few ps worse than the block alone, hence the margin.
+  repair_timing -hold -hold_margin 8 -verbose
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 8 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Legalize only the new and resized cells: every cell that kept its master and place
+  # is locked, so that no wire that stays is left on a moved pin (run bank-route-3's
+  # ECO broke 1,275 nets so).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] cells held in place during legalization"
   stage_step {check_placement -verbose}
 
   # Drop the wires of every net on a new, resized or moved cell, so the router redoes them.
@@ -56,6 +92,13 @@ if {$repair} {
       dict set touched [$net getName] $net
     }
   }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
   set dropped 0
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -67,8 +110,9 @@ if {$repair} {
   puts "eco: [dict size $touched] nets touched, $dropped wires dropped"
   global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-  # Route the touched nets again.
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  # Route the touched nets again, with the detailed route's limit on passes.
+  set end_iter [expr {[info exists ::env(BANK_ROUTE_END_ITER)] ? [list -droute_end_iter $::env(BANK_ROUTE_END_ITER)] : {}}]
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
   set report [open $build/reports/5_3_eco_drc.rpt]
   puts "eco: [llength [regexp -all -inline -line {^violation type} [read $report]]] DRC markers after the ECO route"
   close $report
