@@ -1,10 +1,14 @@
 include = "signoff/tl1_bank.limits.toml"
 design = "designs/tl1_bank.json"
 
+# The bank's build folder; a run on another build names it with -D.
+[vars]
+bank = "build/bank"
+
 [files]
-synth = "build/bank/synth/1_synth.v"
-odb = "build/bank/final.odb"
-gds = "build/bank/final.gds"
+synth = "$bank/synth/1_synth.v"
+odb = "$bank/final.odb"
+gds = "$bank/final.gds"
 
 [[mode]]
 name = "func"

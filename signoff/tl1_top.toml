@@ -1,10 +1,15 @@
 include = "signoff/tl1_top.limits.toml"
 design = "design.json"
 
+# The build folders of each level; a run on another build names them with -D.
+[vars]
+top = "build/top"
+bank = "build/bank"
+
 [files]
-synth = "build/top/synth/1_synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+synth = "$top/synth/1_synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +37,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "tl1_bank"
-lef = "build/bank/tl1_bank.lef"
-gds = "build/bank/final.gds"
-lib = { slow = "build/bank/tl1_bank_SS.lib", typical = "build/bank/tl1_bank_TT.lib", fast = "build/bank/tl1_bank_FF.lib" }
+lef = "$bank/tl1_bank.lef"
+gds = "$bank/final.gds"
+lib = { slow = "$bank/tl1_bank_SS.lib", typical = "$bank/tl1_bank_TT.lib", fast = "$bank/tl1_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,10 +10,14 @@ set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
 set_propagated_clock [all_clocks]
 
-# Route with the platform's 25% track reserve. Without -allow_congestion the router
-# stops the stage on any overflow that it cannot resolve.
+# Keep half of M2 and 40% of M3 free, and 20% above. In run bank-route-3, with 25% on
+# every layer, M2 and M3 carried 29% and 31% of their tracks against 15 to 19% on M4 to
+# M6, and the detailed route took five hours; a crowded M2 slows it most. Without
+# -allow_congestion the router stops the stage on any overflow that it cannot resolve.
 file mkdir $build/reports
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
 stage_step {global_route -congestion_iterations 30 \
   -congestion_report_file $build/reports/5_1_congestion.rpt -verbose}
 
