@@ -1605,6 +1605,142 @@ module tl1_tb;
              cycle, what, RSP_CREDITS, reserve_latency);
   endtask
 
+  // An unpaired replay is taken with three credits free, so with three or four left and the
+  // filter holding the rest, it still leaves within 8 cycles of its fill. No request issues on
+  // the port in the cycles before the fill, because that cycle's take selects other flags.
+  task automatic credit_reserve_replay(int port, int spare);
+    string           what;
+    logic [31:0]     line;
+    longint unsigned key;
+    longint          reads_before;
+    longint          start;
+    longint          fill_cycle;
+    what = $sformatf("credit reserve, replay on port %0d with %0d credits free", port, spare);
+    $display("[%0d] phase %s", cycle, what);
+    credit_every_cycle = 1;
+    wait_credits_home(what);
+    reads_before = read_total;
+
+    // park one miss with its fill held
+    fabric_hold = 1;
+    line = fresh_line((port + 1) % 4);
+    key = miss_key(line, texture_id(0), 4'd0);
+    send_probe(port, line, 0, 0, 0, 8);
+    wait_reads(reads_before + 1, 300, what);
+
+    // spend every credit but the spare ones on hits
+    credit_held[port] = 1;
+    for (int i = 0; i < RSP_CREDITS - spare; i++)
+      send(port, hot_line((port + i) % 4, 3 * i + 1), i % 6, 4'(i % 2));
+    start = cycle;
+    while (board.outstanding(port) > 1 || owed[port] != RSP_CREDITS - spare) begin
+      if (cycle - start > 200)
+        fail($sformatf("%s: %0d hits not answered, %0d unreturned", what, RSP_CREDITS - spare, owed[port]));
+      step(1);
+    end
+    step(CREDIT_SETTLE);
+
+    // return the fill, then the replay must leave
+    release_fill(line, 0);
+    start = cycle;
+    while (!(last_fill.exists(key) && last_fill[key] > start)) begin
+      if (cycle - start > 10)
+        fail($sformatf("bench: %s, fill not sent", what));
+      step(1);
+    end
+    fill_cycle = last_fill[key];
+    while (board.outstanding(port) > 0) begin
+      if (cycle - fill_cycle > 8)
+        fail($sformatf("%s: replay of line %08h not sent within 8 cycles of its fill", what, line));
+      step(1);
+    end
+    $display("[%0d] %s: replay left %0d cycles after its fill", cycle, what, cycle - fill_cycle);
+    credit_held[port] = 0;
+    fabric_hold = 0;
+    wait_quiet(2000, what);
+    if (read_total != reads_before + 1)
+      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before - 1));
+  endtask
+
+  // The fine quad of a pair parks in bank 2's queue behind a full miss table, next after an
+  // unpaired request on port 1 for the same line, and one fill re-issues both. The port 1
+  // response then bounds the fine quad's landing from below. A paired replay is not taken while
+  // its partner is in flight, so a coarse replay that comes after the fine quad may have
+  // issued holds the pair until 3 cycles after the port 1 response.
+  localparam int PARTNER_LEAD = 7;
+  localparam int PARTNER_WAIT = 3;
+  int partner_rounds;
+
+  task automatic partner_in_flight(int delta);
+    string           what;
+    logic [31:0]     line_fine;
+    logic [31:0]     line_coarse;
+    longint unsigned key_coarse;
+    longint          reads_before;
+    longint          start;
+    longint          marker_left;
+    longint          pair_left;
+    longint          coarse_fill;
+    what = $sformatf("partner in flight, coarse fill %0d cycles after the fine fill", delta);
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+
+    // one entry for the fine line, and 22 for lines of other banks
+    line_fine = fresh_line(2);
+    send(0, line_fine, 0, 0);
+    wait_reads(reads_before + 1, 300, what);
+    for (int i = 0; i < MISS_ENTRIES - 2; i++)
+      send(i % 2, fresh_line((i % 3 == 0) ? 0 : (i % 3 == 1) ? 1 : 3), 0, 0);
+    wait_taken(500);
+    wait_reads(reads_before + MISS_ENTRIES - 1, 500, what);
+
+    // Turn bank 2's pointer past port 2, so that the coarse quad issues first and takes the
+    // last entry. A miss from port 0 then parks as the queue's miss offer, which a marked
+    // entry would leave late, and the port 1 request and the fine quad park behind it.
+    send(2, hot_line(2, 5), 0, 0);
+    wait_taken(50);
+    line_coarse = fresh_line(2);
+    key_coarse = miss_key(line_coarse, texture_id(0), 4'd1);
+    send(0, fresh_line(2), 0, 0);
+    send(1, line_fine, 0, 0);
+    send_pair(1, line_fine, line_coarse, 0, 0, 0, 0);
+    wait_taken(50);
+    wait_reads(reads_before + MISS_ENTRIES, 300, what);
+    step(30);
+
+    // return the fine line, then the coarse one
+    release_fill(line_fine, 0);
+    step(delta);
+    release_fill(line_coarse, 1);
+    start = cycle;
+    marker_left = -1;
+    pair_left = -1;
+    while (marker_left < 0 || pair_left < 0) begin
+      if (cycle - start > 200)
+        fail($sformatf("%s: port 1 request or pair not answered", what));
+      step(1);
+      if (marker_left < 0 && waiting_on(1, line_fine) == 0)
+        marker_left = cycle;
+      if (pair_left < 0 && waiting_on(2, line_fine) == 0)
+        pair_left = cycle;
+    end
+    coarse_fill = last_fill[key_coarse];
+    $display("[%0d] %s: port 1 response in cycle %0d, coarse fill in %0d, pair in %0d", cycle, what,
+             marker_left, coarse_fill, pair_left);
+
+    // check the pair once the coarse replay cannot come before the fine quad may issue
+    if (coarse_fill >= marker_left - PARTNER_LEAD) begin
+      partner_rounds++;
+      if (pair_left < marker_left + PARTNER_WAIT)
+        fail($sformatf("%s: pair left %0d cycles after the port 1 response, before its fine quad could land",
+                       what, pair_left - marker_left));
+    end
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(4000, what);
+  endtask
+
   task automatic run_pairs();
     int fine [2];
     int coarse [2];
@@ -1657,6 +1793,11 @@ module tl1_tb;
         credit_reserve_pairs(k, gap);
     end
 
+    // an unpaired replay with three or four credits free
+    for (int port = 0; port < 4; port++)
+      for (int spare = 3; spare <= 4; spare++)
+        credit_reserve_replay(port, spare);
+
     // pairs with misses, random banks
     $display("[%0d] phase pairs with misses", cycle);
     traffic_defaults();
@@ -1708,6 +1849,15 @@ module tl1_tb;
         send_pair(round / 4, line, hot_line((round + 1) % 4, round), 0, 0, 8, 0);
       wait_quiet(2000, "pair latency");
     end
+
+    // replay of a pair whose other quad is re-issued
+    $display("[%0d] phase partner in flight: a fine quad re-issued while the coarse quad replays", cycle);
+    partner_rounds = 0;
+    for (int delta = 6; delta <= 14; delta++)
+      partner_in_flight(delta);
+    if (partner_rounds == 0)
+      fail("partner in flight: no round had the coarse replay after the fine quad's earliest issue");
+    $display("[%0d] phase partner in flight: %0d of 9 rounds checked", cycle, partner_rounds);
 
     // joined pair starved by alternating hits on its two ports
     $display("[%0d] phase starved join: alternating hits on ports 2 and 3", cycle);
