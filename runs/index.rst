@@ -122,20 +122,40 @@ detailed routing. Areas are standard cells only, without macros.
    * - :doc:`top-route-4`
      - top
      - c51e035
-     - clock tree; global route with overflow, handed to detailed route
-     - -648.1 (global route)
-     - -685
-     - -139.3 (SS), -128.5 (FF)
+     - one detailed-route pass, fill, extraction, GDS
+     - -640.8 (routed, extracted)
+     - -773
+     - -107.2 (SS), -114.5 (FF)
      - 20,902
-     -
-     - 
+     - 40,756
+     - 7,354
    * - :doc:`bank-route-3`
      - bank
      - 12b6acb
-     - detailed route, pass 12 and on
-     - -56.0 (global route)
-     - -2.27
-     - -37.8 (FF)
+     - detailed route (24 passes), fill, GDS
+     - -53.9 (routed, extracted)
+     - -2.92
+     - -27.5 (FF)
      - 0
-     - 20
-     - 
+     - 12
+     - 3,585
+   * - :doc:`bank-signoff-1`
+     - bank
+     - d7ba202
+     - bank-route-3's route, written before extraction; whole sign-off run
+     - -47.3 (sign-off)
+     - -2.06
+     - -27.5 (FF)
+     - 0
+     - 12 (deck: 0)
+     - 3,585
+   * - :doc:`top-signoff-1`
+     - top
+     - 5db1543
+     - top-route-4's route; whole sign-off run, flat timing, scripts
+     - -620.1 (sign-off)
+     - -600
+     - -114.5 (FF)
+     - 20,902
+     - 40,756
+     - 7,354

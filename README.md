@@ -18,15 +18,16 @@ end, and the signal pins (red) lie on M6 in the corridor below the macros.*
 
 **Status: not signed off.** The RTL is frozen at commit 69bb132, with one
 later change that holds the RTL's own checks off until `port_enable` (see RTL
-freeze below). The bank's pins now stand in rows along the corridor's edges.
-Its detailed route ends with 12 markers after 24 passes, and its gate-level
-and IR checks now pass, but its timing ECO failed and DRC, LVS, slack, slew
-and port skew still miss (run bank-route-3). The top uses 39.096 um channels
-(against the specification's 12 um). Its global route, which had overflowed by
-156,291 and more, now ends at 20,902 after six passes, because the global
-router no longer closes M7 over the banks (runs top-route-3 and top-route-4).
-A first detailed-route pass leaves 40,756 markers. That routed top has been
-filled, extracted and timed flat with the banks, but not signed off. The misses stand in `signoff/pending`.
+freeze below). Both levels have a routed database and GDS, and both have had a
+whole `signoff run` (runs bank-signoff-1 and top-signoff-1). The bank passes 20
+checks, DRC and gate-level simulation among them. It still misses setup by
+47.3 ps and hold by 27.5 ps, and six pin shorts remain, which the pin stage now
+avoids but no routed bank has yet. The top uses 39.096 um channels (against
+the specification's 12 um). Its global route ends at 20,902 overflow, and its
+detailed route has had one pass (40,756 markers), so its LVS, routing and
+timing results are those of an unfinished route. Flat timing, scan shift and
+the four-state reset check have run on both levels. The misses stand in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -47,25 +48,27 @@ from a report, a review or a failing test, named in its commit message.
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with 2 survivors (F3); bank: 24 of 30 in sign-off (bank-route-2), new tests catch two more on mutated copies | F3, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,301 routed with taps and hold buffers | bank-route-2 |
 | Cells at the top | about 17,000 (limit 34,000) | 40,910 after synthesis, 52,386 after the tree | top-route-2 |
-| Bank setup at SS, routed and extracted | WNS 0 | -47.3 ps on 94 endpoints (the timing ECO failed) | bank-route-3, `signoff run` |
-| Bank hold at FF, routed and extracted | WNS 0 | -27.5 ps on 185 scan inputs | bank-route-3, `signoff run` |
-| Bank detailed route | no marker | 12 markers after 24 passes | bank-route-3 |
+| Bank setup at SS, routed and extracted | WNS 0 | -47.3 ps on 94 endpoints (no repair after routing) | bank-signoff-1 |
+| Bank hold at FF, routed and extracted | WNS 0 | -27.5 ps on 185 scan inputs | bank-signoff-1 |
+| Bank detailed route | no marker | 12 markers after 24 passes; sign-off's deck finds none | bank-route-3, bank-signoff-1 |
+| Bank LVS | clean | 6 shorts between end pins of neighbouring pin stretches | bank-signoff-1 |
 | Bank global route | no overflow | 0 | bank-route-2 |
-| Bank utilization | 52% | 51.8% routed | bank-route-2, `make targets` |
-| Bank hold buffers | under 10% of cell area | 7.4% | bank-route-2, `make targets` |
+| Bank utilization | 52% | 51.6% routed | bank-signoff-1, `make targets` |
+| Bank hold buffers | under 10% of cell area | 6.5% (top: 5.1%) | bank-signoff-1, top-signoff-1, `make targets` |
 | SLVT share | at most 32% | 0% in the bank and at the top | bank-route-2, top-route-2 |
-| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 66 ps | bank-route-2, `make targets` |
-| Bank scan shift | every chain shifts | 6 chains of at most 672, all pass | bank-route-2, `make scan-shift` |
-| Bank four-state reset | no control output unknown | passes on the routed netlist and on the RTL | bank-route-2, `make reset-x` |
+| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 65 ps | bank-signoff-1, `make targets` |
+| Scan shift | every chain shifts | bank: 6 chains of at most 672; top: 33 chains of at most 792, with the banks' chains; all pass | bank-signoff-1, top-signoff-1 |
+| Four-state reset | no control output unknown | passes on the routed bank and top netlists | bank-signoff-1, top-signoff-1 |
 | Top channels | at most 12 um | 39.096 um | top-route-3 |
 | Tap spread | 10 ps | 50.1 ps on the first routed top (1.7 ps on the tree's estimate) | top-route-4 |
 | Top insertion delay | at most 595 ps | 807.4 ps (flat, routed) | top-route-4 |
 | Top global route | no overflow | 20,902 after six passes | top-route-4 |
 | Top setup and hold (global route) | WNS 0 | -648.1 ps at SS, -139.3 ps hold at SS, -128.5 ps at FF | top-route-4 |
-| Flat timing | closes | setup -620.1 ps at SS, hold -114.5 ps at FF, skew 249.7 ps (first routed top, function mode) | top-route-4, `scripts/flat_timing.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | 0.87% on VDD and 0.94% on VSS in the bank; top not measured | bank-route-3, `signoff run` |
-| Bank power (SS, workload) | | 45.8 mW (estimate: macro powers from the specification) | bank-route-2, `signoff run` |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; mutants, gate simulation, routing, IR, DRC, LVS, slack, clocks, electrical and the record fail (all listed) | bank-route-2 |
+| Flat timing | closes | function: setup -620.1 ps at SS, hold -114.5 ps at FF; shift: setup passes, hold -114.5 ps at FF; skew 249.7 ps | top-signoff-1, `make flat-timing` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.3% on VDD and 19.0% on VSS at the staging register files | bank-signoff-1, top-signoff-1 |
+| Bank power (workload) | | 45.8 mW, 39.0 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-1 |
+| Bank sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, LVS, routing and mutants open (all listed) | bank-signoff-1 |
+| Top sign-off | SIGNOFF PASS | 16 checks pass; slack, clocks, electrical, IR, LVS, routing, macros and more open on the unfinished route (all listed) | top-signoff-1 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
@@ -114,6 +117,10 @@ It runs, in this order:
 | `scan-shift`, `reset-x` | scan shift through every chain, and the four-state reset simulation (see the testbench guide) |
 | `flat-timing`, `targets` | flat timing across the hierarchy, and the targets that `signoff` does not measure; `-damage` variants run them on bad inputs |
 | `signoff` | every level from the checkout to GDS, `signoff run` on each, then the scripts above |
+
+The sign-off configurations take each level's build folder from `[vars]`
+(`build/bank` and `build/top`). To judge a kept build, name it, for example
+`signoff run signoff/tl1_top.toml -D top=build/top_probe -D bank=build/bank_probe --out build/signoff/NAME`.
 
 ## Repository
 
