@@ -45,7 +45,7 @@ from a report, a review or a failing test, named in its commit message.
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
 | Bench | every run passes | 11 of 11 pass | F2 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with 2 survivors (F3); bank: 24 of 30 in sign-off (bank-route-2), new tests catch two more on mutated copies | F3, testbench guide |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with one survivor, 29 (F4); bank: passes with six survivors that no port shows (bank-signoff-1) | F4, bank-signoff-1, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,301 routed with taps and hold buffers | bank-route-2 |
 | Cells at the top | about 17,000 (limit 34,000) | 40,910 after synthesis, 52,386 after the tree | top-route-2 |
 | Bank setup at SS, routed and extracted | WNS 0 | -47.3 ps on 94 endpoints (no repair after routing) | bank-signoff-1 |
@@ -72,7 +72,7 @@ from a report, a review or a failing test, named in its commit message.
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
-69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29); the others are the records in `runs/`. The bank's figures rest on
+69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29); the others are the records in `runs/`. The bank's figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
 
 ## Test command
