@@ -23,8 +23,9 @@ Sign-off
    * - not applicable
      - antenna (the kit has no antenna rules)
    * - open
-     - structure, rtl, lvs, macros, electrical, slack, clocks, routing, ir,
-       drc, levels and record
+     - structure, rtl, lvs, macros, electrical, slack, clocks, routing, ir
+   * - not ended
+     - drc, mutants, levels and record
 
 ``structure`` failed on 31 unread inputs, bits [568:544] and [527:522] of
 ``fill_data``, which the fill-link message leaves without a field. They are
@@ -55,6 +56,12 @@ The open items:
   M9 pin shapes.
 - ``lvs``: 1,551 shorts, which the unfinished detailed route leaves.
 - ``routing``: 39 of 42 rule items fail, the unfinished route again.
+- ``drc``: the deck runs on each of the top's 205 windows, and at two jobs
+  it had done 160 after about 80 minutes when the run was stopped, together
+  with a second run of the check alone at ten jobs. Neither gave a result, so
+  ``levels`` and ``record`` were not reached either, and the top has no row
+  in ``runs/signoff.csv``. Its ``mutants`` figure comes from ``make
+  function`` (passes, one survivor).
 - ``macros``: the bank's final LEF differs from the abstract that the top
   was routed with (the bank's pin-stage abstract) in its obstructions.
 

@@ -68,7 +68,7 @@ from a report, a review or a failing test, named in its commit message.
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.3% on VDD and 19.0% on VSS at the staging register files | bank-signoff-1, top-signoff-1 |
 | Bank power (workload) | | 45.8 mW, 39.0 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-1 |
 | Bank sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, LVS, routing and mutants open (all listed) | bank-signoff-1 |
-| Top sign-off | SIGNOFF PASS | 16 checks pass; slack, clocks, electrical, IR, LVS, routing, macros and more open on the unfinished route (all listed) | top-signoff-1 |
+| Top sign-off | SIGNOFF PASS | 16 checks pass, and structure and rtl on a second run; slack, clocks, electrical, IR, LVS, routing and macros open on the unfinished route; DRC did not end (all listed) | top-signoff-1 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
