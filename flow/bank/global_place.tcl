@@ -11,7 +11,10 @@ stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
 stage_step {check_macros {R0 MY}}
 stage_step {check_supplies}
 
-global_placement -timing_driven -density 0.55
+# Spread the logic over the whole south band. At a density of 0.55 the band's west two thirds
+# held cells at 50 to 60% of their area and its east third stood nearly empty; at 0.45 the
+# band fills evenly at about 45%, and hold at FF after global route improved from -49 to -20 ps.
+global_placement -timing_driven -density 0.45
 
 # Stitch the chains by location, every SDFH flop in one of them.
 stage_step {scan_stitch 6 800 scan_in scan_out BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R $build/scan_chains.tsv}
