@@ -6,6 +6,10 @@ read_db $top_build/4_1_cts.odb
 set_top_rc
 set_asap7_dont_use
 
+# Estimate clock wires on M5, as the tree stage does
+# The tree is balanced with this estimate. The platform's clock estimate (51 ohm/um against 19 on M5) reads the wire-heavy branches up to 50 ps later, and hold repair then pads paths for skew that the tree stage does not see.
+set_wire_rc -clock -layer M5
+
 # Budget the ports from the tree's mean arrival
 set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
