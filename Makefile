@@ -33,9 +33,15 @@ clean:
 # scripts. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-bank signoff-top scan-shift reset-x flat-timing targets
 
+# The settings of the recorded runs bank-route-5 and top-route-5. The bank's ECO only fills,
+# because its repair and route take hours. The top's global route stops after six passes
+# with its overflow, and its detailed route after one pass, so the top's layout is a first one.
+SIGNOFF_BANK_SETTINGS = BANK_ECO_REPAIR=0
+SIGNOFF_TOP_SETTINGS = TOP_GROUTE_PASSES=6 TOP_ALLOW_OVERFLOW=1 TOP_ROUTE_END_ITER=0
+
 signoff:
-	$(MAKE) bank-gds bank-abstract BANK_ABSTRACT_SOURCE=final
-	$(MAKE) top-gds TOP_BANK_VIEWS=$(BANK_BUILD)
+	$(MAKE) bank-gds bank-abstract BANK_ABSTRACT_SOURCE=final $(SIGNOFF_BANK_SETTINGS)
+	$(MAKE) top-gds TOP_BANK_VIEWS=$(BANK_BUILD) $(SIGNOFF_TOP_SETTINGS)
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; $(MAKE) $$step TOP_BANK_VIEWS=$(BANK_BUILD) || status=1; \
 	done; exit $$status

@@ -46,14 +46,17 @@ FORCE:
 # five hours to reach 12 markers after 24 passes; it had 51 after pass 11 and 20 after 13.
 export BANK_ROUTE_END_ITER ?= 16
 
-# Threads for every OpenROAD stage. Results repeat only at one count, so keep it fixed for a run.
+# Threads for every OpenROAD stage, and for the detailed route and the ECO on their own.
+# Results repeat only at one count, so keep these fixed for a run.
 BANK_THREADS ?= 4
+BANK_THREADS_detail_route ?= 8
+BANK_THREADS_eco ?= 8
 
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage
 	@mkdir -p $(BANK_LOGS)
 	@echo "bank: $(1)"
-	@BANK_BUILD=$(BANK_BUILD) $(2) openroad -threads $(BANK_THREADS) -exit flow/bank/$(1).tcl > $(BANK_LOGS)/$(1)$(3).log 2>&1 \
+	@BANK_BUILD=$(BANK_BUILD) $(2) openroad -threads $(or $(BANK_THREADS_$(1)),$(BANK_THREADS)) -exit flow/bank/$(1).tcl > $(BANK_LOGS)/$(1)$(3).log 2>&1 \
 	  || { tail -20 $(BANK_LOGS)/$(1)$(3).log; exit 1; }
 endef
 

@@ -2,7 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/top
+# Threads for every stage, and for the detailed route on its own. Results repeat only at
+# one count, so keep these fixed for a run.
 TOP_THREADS ?= 4
+TOP_THREADS_detail_route ?= 5
 TOP_BANK_VIEWS ?= $(BANK_BUILD)
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 
@@ -24,13 +27,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_CHANNEL=$(TOP_CHANNEL) FLOW_HOME=$(FLOW_HOME)
-TOP_OPENROAD = openroad -threads $(TOP_THREADS) -no_init -exit
+TOP_OPENROAD = openroad -no_init -exit
 
 # Run one OpenROAD stage with its log and its time
 define top_stage
 	@mkdir -p $(TOP_BUILD)
 	@echo "top: $(1)"
-	@$(TOP_ENV) /usr/bin/time -f "$(1): %e s" -a -o $(TOP_BUILD)/stage_times.log $(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
+	@$(TOP_ENV) /usr/bin/time -f "$(1): %e s" -a -o $(TOP_BUILD)/stage_times.log $(TOP_OPENROAD) -threads $(or $(TOP_THREADS_$(1)),$(TOP_THREADS)) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/$(2).log; rm -f $@; exit 1; }
 endef
 
