@@ -111,8 +111,35 @@ if {$repair} {
   global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
   # Route the touched nets again, with the detailed route's limit on passes.
+  # A pin beside a new cell can lose its access point under wires that stay, and the router
+  # then stops (DRT-1231). The wires of each such pin's net are dropped from the router's
+  # messages in this stage's log, and the route starts again.
   set end_iter [expr {[info exists ::env(BANK_ROUTE_END_ITER)] ? [list -droute_end_iter $::env(BANK_ROUTE_END_ITER)] : {}}]
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
+  set log_file $build/logs/stages/eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 {*}$end_iter} message]} break
+    if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
+    flush stdout
+    set file [open $log_file]
+    set failed [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set dropped 0
+    foreach {line name} $failed {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} { error "eco: no cell for $name" }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    puts "eco: route attempt $attempt stopped on DRT-1231, $dropped more wires dropped"
+    if {!$dropped} { error $message }
+  }
   set report [open $build/reports/5_3_eco_drc.rpt]
   puts "eco: [llength [regexp -all -inline -line {^violation type} [read $report]]] DRC markers after the ECO route"
   close $report
