@@ -159,3 +159,43 @@ detailed routing. Areas are standard cells only, without macros.
      - 20,902
      - 40,756
      - 7,354
+   * - :doc:`bank-route-5`
+     - bank
+     - 3002963
+     - detailed route (7 passes), fill, GDS; ECO with repair stopped
+     - -41.4 (routed, extracted)
+     - -1.81
+     - -22.2 (FF)
+     - 0
+     - 0
+     - 3,606
+   * - :doc:`bank-signoff-2`
+     - bank
+     - 91a5fdb
+     - bank-route-5's filled bank; whole sign-off run
+     - -45.8 (sign-off)
+     - -2.17
+     - -22.2 (FF)
+     - 0
+     - 0 (deck: 0)
+     - 3,606
+   * - :doc:`top-route-5`
+     - top
+     - c392a6e
+     - new tree; one detailed-route pass, fill, extraction, GDS
+     - -680.4 (routed, extracted)
+     - -844
+     - -51.5 (SS), -51.1 (FF)
+     - 21,764
+     - 40,440
+     - 7,385
+   * - :doc:`top-signoff-2`
+     - top
+     - 91a5fdb
+     - top-route-5's route; whole sign-off run, flat timing, scripts
+     - -680.4 (sign-off)
+     - -677.5
+     - -101.6 (SS), -84.1 (FF)
+     - 21,764
+     - 40,440
+     - 7,385

@@ -12,22 +12,25 @@ the join.
 
 ![The placed bank](doc/images/tl1_bank_place.png)
 
-*The bank after placement (run bank-route-2): the four data macros stand in
+*The bank after placement (run bank-route-5): the four data macros stand in
 one row along the north edge, in two facing pairs, the tag macros at the west
-end, and the signal pins (red) lie on M6 in the corridor below the macros.*
+end, the logic spreads over the south band at a density of 0.45, and the
+signal pins (red) lie on M6 in two rows along the corridor's edges.*
 
 **Status: not signed off.** The RTL is frozen at commit 69bb132, with one
 later change that holds the RTL's own checks off until `port_enable` (see RTL
 freeze below). Both levels have a routed database and GDS, and both have had a
-whole `signoff run` (runs bank-signoff-1 and top-signoff-1). The bank passes 20
-checks, DRC and gate-level simulation among them. It still misses setup by
-47.3 ps and hold by 27.5 ps, and six pin shorts remain, which the pin stage now
-avoids but no routed bank has yet. The top uses 39.096 um channels (against
-the specification's 12 um). Its global route ends at 20,902 overflow, and its
-detailed route has had one pass (40,756 markers), so its LVS, routing and
-timing results are those of an unfinished route. Flat timing, scan shift and
-the four-state reset check have run on both levels. The misses stand in
-`signoff/pending`.
+whole `signoff run` with its figures recorded (runs bank-signoff-2 and
+top-signoff-2). The bank now routes clean in seven passes. It passes 22 checks, DRC and
+gate-level simulation among them, and its routing and LVS checks find nothing. Without a repair after
+routing it still misses setup by 45.8 ps, hold by 22.2 ps, slew on 25 pins and
+port skew. The top uses 39.096 um channels (against the specification's
+12 um). Its global route ends at 21,764 overflow and its detailed route has had
+one pass (40,440 markers), so its LVS, routing and DRC results are those of an
+unfinished route. Its worst setup path (-680.4 ps) is logic between the miss
+receiver and the install sequencer, which needs a pipeline register. Flat
+timing, scan shift and the four-state reset check have run on both levels. The
+misses stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -45,34 +48,34 @@ from a report, a review or a failing test, named in its commit message.
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
 | Bench | every run passes | 11 of 11 pass | F2 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with one survivor, 29 (F4); bank: passes with six survivors that no port shows (bank-signoff-1) | F4, bank-signoff-1, testbench guide |
-| Cells per bank | about 22,000 (limit 44,000) | 25,301 routed with taps and hold buffers | bank-route-2 |
-| Cells at the top | about 17,000 (limit 34,000) | 40,910 after synthesis, 52,386 after the tree | top-route-2 |
-| Bank setup at SS, routed and extracted | WNS 0 | -47.3 ps on 94 endpoints (no repair after routing) | bank-signoff-1 |
-| Bank hold at FF, routed and extracted | WNS 0 | -27.5 ps on 185 scan inputs | bank-signoff-1 |
-| Bank detailed route | no marker | 12 markers after 24 passes; sign-off's deck finds none | bank-route-3, bank-signoff-1 |
-| Bank LVS | clean | 6 shorts between end pins of neighbouring pin stretches | bank-signoff-1 |
-| Bank global route | no overflow | 0 | bank-route-2 |
-| Bank utilization | 52% | 51.6% routed | bank-signoff-1, `make targets` |
-| Bank hold buffers | under 10% of cell area | 6.5% (top: 5.1%) | bank-signoff-1, top-signoff-1, `make targets` |
-| SLVT share | at most 32% | 0% in the bank and at the top | bank-route-2, top-route-2 |
-| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 65 ps | bank-signoff-1, `make targets` |
-| Scan shift | every chain shifts | bank: 6 chains of at most 672; top: 33 chains of at most 792, with the banks' chains; all pass | bank-signoff-1, top-signoff-1 |
-| Four-state reset | no control output unknown | passes on the routed bank and top netlists | bank-signoff-1, top-signoff-1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with one survivor, 29 (F4); bank: passes with six survivors that no port shows (bank-signoff-2) | F4, bank-signoff-2, testbench guide |
+| Cells per bank | about 22,000 (limit 44,000) | 24,925 routed with taps and hold buffers | bank-route-5, `make targets` |
+| Cells at the top | about 17,000 (limit 34,000) | 52,720 routed | top-route-5, `make targets` |
+| Bank setup at SS, routed and extracted | WNS 0 | -45.8 ps on 90 endpoints, `miss_ready` into the queue (no repair after routing) | bank-signoff-2 |
+| Bank hold at FF, routed and extracted | WNS 0 | -22.2 ps on 73 scan inputs | bank-signoff-2 |
+| Bank detailed route | no marker | 0 after 7 passes; sign-off's routing check and deck find none | bank-route-5, bank-signoff-2 |
+| Bank LVS | clean | clean | bank-signoff-2 |
+| Bank global route | no overflow | 0 | bank-route-5 |
+| Bank utilization | 52% | 51.7% routed | bank-signoff-2, `make targets` |
+| Bank hold buffers | under 10% of cell area | 6.2% (top: 5.1%) | bank-signoff-2, top-signoff-2, `make targets` |
+| SLVT share | at most 32% | 0% in the bank and at the top | `make targets` on bank-route-5 and top-route-5 |
+| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 68 ps | bank-signoff-2, `make targets` |
+| Scan shift | every chain shifts | bank: 6 chains of at most 672; top: 33 chains of at most 792, with the banks' chains; all pass | bank-signoff-2, top-signoff-2 |
+| Four-state reset | no control output unknown | passes on the RTL and on the routed bank and top netlists | bank-signoff-2, top-signoff-2 |
 | Top channels | at most 12 um | 39.096 um | top-route-3 |
-| Tap spread | 10 ps | 50.1 ps on the first routed top (1.7 ps on the tree's estimate) | top-route-4 |
-| Top insertion delay | at most 595 ps | 807.4 ps (flat, routed) | top-route-4 |
-| Top global route | no overflow | 20,902 after six passes | top-route-4 |
-| Top setup and hold (global route) | WNS 0 | -648.1 ps at SS, -139.3 ps hold at SS, -128.5 ps at FF | top-route-4 |
-| Flat timing | closes | function: setup -620.1 ps at SS, hold -114.5 ps at FF; shift: setup passes, hold -114.5 ps at FF; skew 249.7 ps | top-signoff-1, `make flat-timing` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.3% on VDD and 19.0% on VSS at the staging register files | bank-signoff-1, top-signoff-1 |
-| Bank power (workload) | | 45.8 mW, 39.0 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-1 |
-| Bank sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, LVS, routing and mutants open (all listed) | bank-signoff-1 |
-| Top sign-off | SIGNOFF PASS | 16 checks pass, and structure and rtl on a second run; slack, clocks, electrical, IR, LVS, routing and macros open on the unfinished route; DRC did not end (all listed) | top-signoff-1 |
+| Tap spread | 10 ps | 40.7 ps (flat, routed; 1.7 ps on the tree's estimate) | top-signoff-2, `make flat-timing` |
+| Top insertion delay | at most 595 ps | 692.7 ps (flat, routed; 591.8 ps on the tree's estimate) | top-route-5, top-signoff-2 |
+| Top global route | no overflow | 21,764 after six passes | top-route-5 |
+| Top setup and hold (global route) | WNS 0 | -619.8 ps at SS, hold -76.7 ps at SS and -60.8 ps at FF | top-route-5 |
+| Flat timing | closes | function: setup -680.4 ps at SS, hold -42.9 ps at FF; shift: setup passes, hold -44.8 ps at FF; skew 195.3 ps | top-signoff-2, `make flat-timing` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.4% on VDD and 20.2% on VSS at the staging register files | bank-signoff-2, top-signoff-2 |
+| Bank power (workload) | | 46.0 mW, 39.1 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-2 |
+| Bank sign-off | SIGNOFF PASS | 22 checks pass, and routing and LVS find nothing; slack, clocks and electrical open (all listed) | bank-signoff-2 |
+| Top sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, IR, LVS, routing, DRC, macros and levels open on the unfinished route (all listed) | top-signoff-2 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
-69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29); the others are the records in `runs/`. The bank's figures rest on
+69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29); the others are the records in `runs/`. The figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
 
 ## Test command
