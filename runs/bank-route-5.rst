@@ -86,5 +86,20 @@ attempt the ECO found and dropped the two nets and routed again::
 
 That attempt was stopped in its fourth pass, 40 minutes after the stage began,
 because the ECO's 15 GB beside the top's sign-off run had exhausted the
-machine's memory and the kernel had stopped the sign-off run. The repaired bank
-therefore has no routed database yet, and its figures are not known.
+machine's memory and the kernel had stopped the sign-off run.
+
+Started a third time, the stage ran to its end. The first route stopped on
+``DRT-1231`` as before, and the second went on to 379 and 346 markers and then
+stayed at 344 until its sixteenth pass::
+
+   eco: 344 DRC markers after the ECO route
+   timing: final SS setup wns -109.8 tns -6763.4 hold wns 16.6 tns 0.0
+   timing: final FF setup wns 102.2 tns 0.0 hold wns 6.5 tns 0.0
+
+The repair met hold at both corners, but 251 of the markers are metal spacing
+(154 on M2, 87 on M1) and 50 are shorts, and setup at SS fell from -41.4 to
+-109.8 ps. That database is not used: the bank of this run is the fill-only
+copy. Its worst setup path is the input ``miss_ready`` into the queue's miss
+data, as before the ECO, but an ``OR5x1`` on it now drives 9.7 fF with a slew
+of 102 ps into a cloned gate. Why the re-routed nets do not converge beside the
+new buffers, and why the repair left that gate so weak, are not yet known.
