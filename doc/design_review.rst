@@ -84,26 +84,27 @@ First review
      - serious
      - Bank ports are registered on the bank side only, the banks grow to
        about 134 um, and the macros are split between the channels.
-     - top-synth-1, top-place-1, top-route-1 to top-route-4. Fails: the real
+     - top-synth-1, top-place-1, top-route-1 to top-route-5. Fails: the real
        top needs 169% of the 12 um cross; with 21.816 um channels it places,
        but its global route overflows in the cross. With 39.096 um channels
-       the global route ends at 20,902 after six passes (top-route-4). Open.
+       the global route ends at 21,764 after six passes (top-route-5). Open.
    * - DR-9
      - At 128 um the bank is 53% full after synthesis and 55 to 58% after
        scan, repair, hold buffers and the tree.
      - serious
      - The outline is set for 52% on the routed bank, about 134 um.
      - ``make check-floorplan-bank`` on the placed bank, and ``make targets``
-       on the routed bank: 51.8% (bank-route-2). Passes.
+       on the routed bank: 51.7% (bank-signoff-2). Passes.
    * - DR-10
      - The east wall of the vertical channel carries about 1,120 wires
        against 1,137 tracks with 24 um corridors.
      - serious
      - 36 um corridors (1,487 tracks).
      - track budget in the specification, and the top's global routes
-       (top-route-1 to top-route-4): 1,618 to 2,344 nets cross each channel
-       wall at 39.096 um, more than the estimate, and the south corridors are
-       still congested where they meet the vertical channel. Open.
+       (top-route-1 to top-route-5): 1,601 to 2,382 nets cross each channel
+       wall at 39.096 um (top-route-5), more than the estimate, and the south
+       corridors are still congested where they meet the vertical channel.
+       Open.
    * - DR-11
      - A short path from a bank register to a top register has about 27 ps of
        hold margin at FF, so 100 ps of skew across the boundary needs
@@ -111,15 +112,17 @@ First review
      - serious
      - Registers on both sides of a bank boundary arrive within 30 ps at
        every corner.
-     - ``make flat-timing`` and ``make targets`` are written. Flat timing has
-       not run on routed data, because the top is not routed. Open.
+     - ``make flat-timing`` on the routed bank and top (top-signoff-2): hold
+       misses by 42.9 ps at FF, and sign-off reads the banks' outputs into the
+       crossbar at -84.1 ps through the bank's views. The taps spread by
+       40.7 ps. Open.
    * - DR-12
      - A synchronous reset does not reach registers behind a closed clock
        gate.
      - minor
      - Every clock gate is held open during reset.
      - ``make reset-x``: passes on the bank's and the top's RTL and on the
-       routed bank netlist (bank-route-2). Passes.
+       routed bank and top netlists (bank-signoff-2, top-signoff-2). Passes.
 
 Second review
 -------------
