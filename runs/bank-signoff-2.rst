@@ -17,7 +17,9 @@ From the run's summary::
 a miss, so those rows are removed: the router's checker finds no marker, and
 LVS no short, now that the pin stretches keep their ends apart. DRC found no
 marker in its 40 windows, gate-level simulation and mutants passed, and static
-IR drop stays within the bank's share.
+IR drop stays within the bank's share. A second whole run on the same bank
+with the new pending list ended ``SIGNOFF OPEN tl1_bank (not signed off): 24
+passed; open: slack, clocks, electrical``, with the same figures.
 
 .. list-table::
    :header-rows: 1

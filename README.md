@@ -21,8 +21,8 @@ signal pins (red) lie on M6 in two rows along the corridor's edges.*
 later change that holds the RTL's own checks off until `port_enable` (see RTL
 freeze below). Both levels have a routed database and GDS, and both have had a
 whole `signoff run` with its figures recorded (runs bank-signoff-2 and
-top-signoff-2). The bank now routes clean in seven passes. It passes 22 checks, DRC and
-gate-level simulation among them, and its routing and LVS checks find nothing. Without a repair after
+top-signoff-2). The bank now routes clean in seven passes, and its run ends SIGNOFF OPEN with
+24 checks passed, DRC, LVS, routing and gate-level simulation among them. Without a repair after
 routing it still misses setup by 45.8 ps, hold by 22.2 ps, slew on 25 pins and
 port skew. The top uses 39.096 um channels (against the specification's
 12 um). Its global route ends at 21,764 overflow and its detailed route has had
@@ -70,7 +70,7 @@ from a report, a review or a failing test, named in its commit message.
 | Flat timing | closes | function: setup -680.4 ps at SS, hold -42.9 ps at FF; shift: setup passes, hold -44.8 ps at FF; skew 195.3 ps | top-signoff-2, `make flat-timing` |
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.4% on VDD and 20.2% on VSS at the staging register files | bank-signoff-2, top-signoff-2 |
 | Bank power (workload) | | 46.0 mW, 39.1 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-2 |
-| Bank sign-off | SIGNOFF PASS | 22 checks pass, and routing and LVS find nothing; slack, clocks and electrical open (all listed) | bank-signoff-2 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, routing, LVS and DRC among them; slack, clocks and electrical open (all listed) | bank-signoff-2 |
 | Top sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, IR, LVS, routing, DRC, macros and levels open on the unfinished route (all listed) | top-signoff-2 |
 
 Figures name their run. F2 is `make function` (`signoff run
