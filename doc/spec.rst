@@ -1043,25 +1043,17 @@ capacity (run top-route-3). The detailed router routes M2 to M7 only.
 Budgets
 -------
 
+The budgets split the clock period, the clock's insertion delay and the
+supply drop between the top and the bank. Each is derived here once. The
+hand-off (``make handoff``) checks every port delay of its constraints against
+the table of port delays below.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
      - Derivation
-   * - bank input and output ports
-     - 562 ps outside the bank, 375 ps inside
-     - every bank port is registered on the bank side, so the top's logic and
-       wire get 60% of the 937 ps period and the bank's side 40%
-   * - address-unit and filter ports
-     - 375 ps outside
-     - the specification's limit
-   * - L2 fabric ports
-     - 516 ps outside
-     - the specification's limit
-   * - scan ports in shift
-     - 40% of 10 ns
-     - the specification's limit
    * - hit latency
      - 7 cycles, at most 10
      - input buffer, crossbar, B0 to B3, bank output register, response
@@ -1082,3 +1074,180 @@ Budgets
    * - SLVT cells
      - at most 32% of cells
      - RVT is the base flavour
+
+Port budgets
+~~~~~~~~~~~~
+
+Every bank port is registered on the bank side (see Bank ports), so a path
+through a bank port runs from a register at the top to a register in the bank
+or back. The top's side holds the crossbar's and the miss path's selects and
+the wire across the cross, and the bank's side holds at most a small select
+before its register. The top's side therefore gets 60% of the 937 ps period
+(562.2 ps) and the bank's side 40% (374.8 ps), from which the bank's own
+setup and the 28 ps uncertainty are taken.
+
+The top's ports take the specification's limits: 375 ps outside at the
+address-unit and filter ports and 516 ps at the L2 fabric. Reset and the scan
+ports are timed as address-unit ports in function mode. In scan shift every
+port of both levels gets 40% of the 10 ns period (4,000 ps), the
+specification's limit.
+
+Every delay counts from the mean clock arrival at the level's own registers,
+so the SDC names the register nearest that mean as its reference pin. Every
+minimum delay is 0, so hold at a port is checked against a source that changes
+right at the clock.
+
+.. list-table:: Port delays
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Direction
+     - Ports
+     - Delay outside (ps)
+   * - bank
+     - func
+     - in
+     - ``*``
+     - 562.2
+   * - bank
+     - func
+     - out
+     - ``*``
+     - 562.2
+   * - bank
+     - shift
+     - in
+     - ``*``
+     - 4,000
+   * - bank
+     - shift
+     - out
+     - ``*``
+     - 4,000
+   * - top
+     - func
+     - in
+     - ``req*_valid`` ``req*_data[*]`` ``rsp*_credit``
+     - 375
+   * - top
+     - func
+     - out
+     - ``req*_ready`` ``rsp*_valid`` ``rsp*_data[*]``
+     - 375
+   * - top
+     - func
+     - in
+     - ``miss_ready`` ``fill_valid`` ``fill_data[*]``
+     - 516
+   * - top
+     - func
+     - out
+     - ``miss_valid`` ``miss_data[*]``
+     - 516
+   * - top
+     - func
+     - in
+     - ``rst_n`` ``scan_en`` ``scan_in[*]``
+     - 375
+   * - top
+     - func
+     - out
+     - ``scan_out[*]``
+     - 375
+   * - top
+     - shift
+     - in
+     - ``*``
+     - 4,000
+   * - top
+     - shift
+     - out
+     - ``*``
+     - 4,000
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limit of 595 ps from the root pin to any flip-flop or
+macro clock pin is split at the bank's clock pin. The bank's tree runs from
+the pin at its centre over a 137.16 um square, and its latest register is
+clocked 241.7 ps after the pin at SS with 67.6 ps of skew, so the bank gets
+250 ps. The top's H-tree gets the remaining 345 ps for about 330 um of wire
+from the root pin to each tap (157 um north, 88 um across the bank and 88 um
+up or down over it) and four buffer stages. The top's own registers are
+balanced to the banks' registers, so they aim at the tap arrival plus the
+middle of the bank's insertion delay and stay within the whole 595 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, at SS
+     - Budget
+     - Measured
+     - Run
+   * - root pin to a bank clock pin
+     - 345 ps
+     - 284.3 to 324.9 ps
+     - top-signoff-2 (``make flat-timing``)
+   * - spread of the four taps
+     - 10 ps
+     - 40.7 ps
+     - top-signoff-2 (``make flat-timing``)
+   * - bank clock pin to a bank register
+     - 250 ps
+     - 174.1 to 241.7 ps
+     - bank-signoff-2 (``make targets``)
+   * - root pin to a top register or register file
+     - 595 ps
+     - 497.5 to 692.7 ps
+     - top-signoff-2 (``make flat-timing``)
+
+The bank's timing view carries its own insertion delay as the minimum and
+maximum clock tree path of ``clk``: 147.5 and 221.0 ps at SS, 103.5 and
+153.2 ps at TT, and 78.1 and 114.2 ps at FF (the views of bank-signoff-2).
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% of the supply on each rail (18.9 mV at 0.63 V)
+is split as 2% (12.6 mV) for the top's grid, from the bumps to the bank's M6
+pins and to the top's own cells, and 1% (6.3 mV) for the bank's grid, from its
+pins to its cells, because a cell in a bank sees the sum of both. The bank gets
+the smaller share, since it is fed on every M6 strap along two of its edges
+and draws about a sixth of the block's power.
+
+The split rests on the macro powers. Sign-off adds the specification's
+estimate for each macro (3.2 mW per 256x128, 0.5 mW per 64x28, 1.4 mW per
+64x64 and 1.6 mW per 128x64) to the power that the macro's Liberty view gives
+at the workload's activity, about 3.0 mW for every fakeram and 5.9 mW for
+every register file. The bank's eight macros then draw 24.3 + 14.8 = 39.1 mW,
+and the top's nine register files 53.1 + 12.8 = 65.9 mW. Every macro has a
+typical view only, so these powers and the drops are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop on VDD
+     - Drop on VSS
+     - Power (workload, SS)
+     - Run
+   * - bank
+     - 1.0%
+     - 0.87% (5.5 mV)
+     - 0.94% (5.9 mV)
+     - 46.0 mW, 39.1 mW of it in the macros
+     - bank-signoff-2
+   * - top
+     - 2.0%
+     - 11.4% (72.1 mV)
+     - 20.2% (127.1 mV)
+     - 264.8 mW, 249.9 mW of it in the banks (4 x 46.0 mW) and the register
+       files
+     - top-signoff-2
+
+The bank is within its share. The top is not, because the nine register files
+stand in one column of the south and north arms with few straps over them (see
+the pending list).
