@@ -7,6 +7,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include model/model.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 .PHONY: ci function bench early checks signoff clean picture check-floorplan-bank
 
