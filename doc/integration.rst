@@ -35,8 +35,12 @@ command line::
      HANDOFF_BANK_RUN=bank-route-5 HANDOFF_TOP_RUN=top-route-5
 
 The target reads finished databases and builds none, so run ``make signoff``
-first. It stops on a missing database or GDS, and ``make handoff-damage``
-shows that it does.
+first. It stops on a missing database or GDS. It also reads each level's
+netlist, SS parasitics and functional SDC back into a fresh timer, which must
+give the slack of the session that wrote them, as it did on the databases of
+bank-route-5 and top-route-5. ``make handoff-damage`` shows that the target
+fails on a missing database, on a port delay that differs from the
+specification and on views that read back differently.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +57,7 @@ shows that it does.
    * - ``tl1_top.v``, ``tl1_bank.v``
      - netlists without fill and taps, for simulation and timing
    * - ``tl1_top_physical.v``, ``tl1_bank_physical.v``
-     - netlists with every instance, for LVS
+     - netlists with every instance and the supply pins, for LVS
    * - ``tl1_top_SS.spef`` and so on
      - extracted parasitics of each level at SS, TT and FF
    * - ``tl1_top_func.sdc``, ``tl1_top_shift.sdc``
@@ -65,8 +69,8 @@ Note these points before you use the views:
 
 * The kit has no layout for the SRAM macros (``fakeram7_64x28``,
   ``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeregfile_128x64``), so
-  their cells are empty in both GDS files. You must merge the memory layouts
-  that your process provides.
+  their cells are empty in both GDS files. The GDS is complete only once
+  layouts for these memories are merged into it.
 * The kit has one set of extraction rules, so the three SPEF files of a level
   come from one extraction and are identical.
 * The SDC files are written from the routed database. Each port delay counts
@@ -138,10 +142,10 @@ and M9 straps, M7 straps over the banks, M5 and M6 straps in the cross, and
 M1 and M2 rails. The banks join the top's M7 straps through their M6 straps.
 
 The specification allows a static drop of 3% on each rail, 2% in the top's
-grid and 1% in a bank (see Budgets in the specification). The bank drops
-0.94% (bank-signoff-2). The top drops 11.4% on ``VDD`` and 20.2% on ``VSS``
-at the register files of the south arm (top-signoff-2) *(closure)*. Both rest
-on the macro power estimates described below.
+grid and 1% in a bank (see Budgets in the Amarante-TL1 specification). The
+bank drops 0.94% (bank-signoff-2). The top drops 11.4% on ``VDD`` and 20.2%
+on ``VSS`` at the register files of the south arm (top-signoff-2)
+*(closure)*. Both rest on the macro power estimates described below.
 
 Clock
 -----
@@ -184,11 +188,11 @@ The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
 the mean clock arrival. The limit is split at the bank's clock pin as 345 ps
 for the top's tree and 250 ps inside the bank (see Budgets in the
-specification). The tap spread comes from the east banks' taps arriving 35 to
-40 ps after the west ones on extracted wires. In the picture above, the routed
-wire from the centre to the east column winds through the channel, while the
-west one runs straight. The skew comes mostly from the top's own registers,
-which are clocked 497.5 to 692.7 ps after the root pin.
+Amarante-TL1 specification). The tap spread comes from the east banks' taps
+arriving 35 to 40 ps after the west ones on extracted wires. In the picture
+above, the routed wire from the centre to the east column winds through the
+channel, while the west one runs straight. The skew comes mostly from the
+top's own registers, which are clocked 497.5 to 692.7 ps after the root pin.
 
 Port timing
 -----------
@@ -236,8 +240,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 1,024
 cycles of ``clk``. The block registers it at the top and again in the miss
-path and in each bank, so the ports follow it a few cycles late, as the
-interface document gives under Reset.
+path and in each bank, so the ports follow it a few cycles late, as Reset in
+the Amarante-TL1 interface document gives.
 
 The reset length rests on two requirements on the system, which the block
 cannot check:

@@ -1214,8 +1214,9 @@ The static drop limit of 3% of the supply on each rail (18.9 mV at 0.63 V)
 is split as 2% (12.6 mV) for the top's grid, from the bumps to the bank's M6
 pins and to the top's own cells, and 1% (6.3 mV) for the bank's grid, from its
 pins to its cells, because a cell in a bank sees the sum of both. The bank gets
-the smaller share, since it is fed on every M6 strap along two of its edges
-and draws about a sixth of the block's power.
+the smaller share, because each of its cells is a few microns from an M6 strap
+that is a supply pin (5.4 um apart on each rail), while the top's current
+crosses its grid from bumps 50 um apart.
 
 The split rests on the macro powers. Sign-off adds the specification's
 estimate for each macro (3.2 mW per 256x128, 0.5 mW per 64x28, 1.4 mW per

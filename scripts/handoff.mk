@@ -9,6 +9,7 @@ HANDOFF_TOP_RUN ?=
 HANDOFF_INPUTS = $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 HANDOFF_OPENROAD = openroad -threads $(HANDOFF_THREADS) -no_init -exit
 HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit
 
 .PHONY: handoff handoff-damage top-route-picture
 
@@ -45,6 +46,14 @@ handoff:
 	  done; \
 	done
 
+# read the views back in a fresh timer, which must give the writing session's slack
+	@for level in bank top; do \
+	  HANDOFF_LEVEL=$$level HANDOFF_OUT=$(HANDOFF) HANDOFF_WRITTEN_LOG=$(HANDOFF)/logs/views_$${level}_func.log \
+	    $(HANDOFF_STA) scripts/handoff_readback.tcl > $(HANDOFF)/logs/readback_$$level.log 2>&1; \
+	  status=$$?; grep "^handoff:" $(HANDOFF)/logs/readback_$$level.log; \
+	  [ $$status -eq 0 ] || { tail -20 $(HANDOFF)/logs/readback_$$level.log; exit 1; }; \
+	done
+
 # GDS as streamed by each level's GDS stage, which sign-off judged
 	@cp $(BANK_BUILD)/final.gds $(HANDOFF)/tl1_bank.gds
 	@cp $(TOP_BUILD)/final.gds $(HANDOFF)/tl1_top.gds
@@ -54,8 +63,8 @@ handoff:
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BANK_BUILD) --top-build $(TOP_BUILD) \
 	  --bank-run "$(HANDOFF_BANK_RUN)" --top-run "$(HANDOFF_TOP_RUN)"
 
-# The hand-off on a missing database and the budget check on constraints with a changed
-# and a missing delay, which must all fail
+# The hand-off on a missing database, the budget check on constraints with a changed and
+# a missing delay, and the read-back on a changed clock period, which must all fail
 HANDOFF_DAMAGED = build/handoff_damaged
 
 handoff-damage:
@@ -76,7 +85,16 @@ handoff-damage:
 	  grep -q "miss_ready -max 600.0 ps, the specification's budget 516.0 ps" $(HANDOFF_DAMAGED)/budgets.log \
 	  && grep -q "rsp0_credit has no -min delay" $(HANDOFF_DAMAGED)/budgets.log \
 	  || { echo "budgets: the damaged constraints failed for another reason"; exit 1; }
-	@echo "handoff: the missing database and the damaged constraints failed as expected"
+	@mkdir -p $(HANDOFF_DAMAGED)/readback
+	@ln -s $(abspath $(HANDOFF))/tl1_bank.v $(abspath $(HANDOFF))/tl1_bank_SS.spef $(HANDOFF_DAMAGED)/readback/
+	@sed -e 's/-period 937\.[0-9]* /-period 900.0000 /' $(HANDOFF)/tl1_bank_func.sdc > $(HANDOFF_DAMAGED)/readback/tl1_bank_func.sdc
+	@HANDOFF_LEVEL=bank HANDOFF_OUT=$(HANDOFF_DAMAGED)/readback HANDOFF_WRITTEN_LOG=$(HANDOFF)/logs/views_bank_func.log \
+	  $(HANDOFF_STA) scripts/handoff_readback.tcl > $(HANDOFF_DAMAGED)/readback.log 2>&1; \
+	  status=$$?; grep "^handoff:" $(HANDOFF_DAMAGED)/readback.log; \
+	  if [ $$status -eq 0 ]; then echo "handoff: the changed clock period read back the same"; exit 1; fi; \
+	  grep -q "tl1_bank read back differently" $(HANDOFF_DAMAGED)/readback.log \
+	  || { echo "handoff: the changed clock period failed for another reason"; exit 1; }
+	@echo "handoff: the missing database, the damaged constraints and the changed period failed as expected"
 
 # The routed top's picture in the integration notes
 top-route-picture:

@@ -69,14 +69,14 @@ foreach corner $corners {
 }
 
 # Write the netlists and the parasitics once, in the functional session
-# The logic netlist leaves out fill and taps, which have no signal pin, and the physical one keeps every instance for LVS.
+# The logic netlist leaves out fill and taps, which have no signal pin. The physical one keeps every instance and the supply pins for LVS.
 if {$mode eq "func"} {
   set physical_only {}
   foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
     if {[string match FILLER* $master] || [string match TAPCELL* $master]} { lappend physical_only $master }
   }
   write_verilog -remove_cells $physical_only $out/$design.v
-  write_verilog $out/${design}_physical.v
+  write_verilog -include_pwr_gnd $out/${design}_physical.v
   puts "handoff: $design.v without fill and taps ([join $physical_only {, }]), ${design}_physical.v with them"
   foreach corner $corners {
     file copy -force $spef $out/${design}_$corner.spef
