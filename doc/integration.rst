@@ -78,8 +78,11 @@ Note these points before you use the views:
   ``-reference_pin``, so the SDC must be read with that level's netlist and
   parasitics.
 * Time the top flat (both netlists and both SPEF files, the bank's under each
-  of ``u_bank0`` to ``u_bank3``) for sign-off. The bank's timing views leave
-  out its internal paths and are meant for the chip's own timing runs.
+  of ``u_bank0`` to ``u_bank3``) for sign-off. The project's flat timing
+  script (``scripts/flat_timing.tcl``) reads exactly these files, and on the
+  views of bank-route-5 and top-route-5 it gave the figures of top-signoff-2
+  at SS. The bank's timing views leave out its internal paths and are meant
+  for the chip's own timing runs.
 
 Outline and pins
 ----------------
