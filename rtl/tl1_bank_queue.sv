@@ -210,45 +210,66 @@ module tl1_bank_queue
 
   assign reissue_info_next = {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]};
 
-  // Hold the miss offer until it is taken. An offer whose line has been
-  // installed meanwhile is withdrawn for a cycle instead, so that the entry
-  // can be re-issued.
+  // Register miss_ready straight from its port. A transfer is then seen one
+  // cycle late, so two offers are kept ready and the registered ready chooses
+  // between them: the held offer repeats last cycle's offer, and the next offer
+  // is the oldest waiting entry after it. While no offer was shown, both hold
+  // the same pick, so the choice does not matter and the register needs no reset.
+  logic                  ready_q;
+  logic                  shown_valid;
+  logic                  held_valid;
+  logic [HUM_DEPTH-1:0]  held_entry;
+  logic [BANK_REQ_W-1:0] held_data;
+  logic                  next_valid;
+  logic [HUM_DEPTH-1:0]  next_entry;
+  logic [BANK_REQ_W-1:0] next_data;
+  logic [HUM_DEPTH-1:0]  offer_entry;
+
+  always_ff @(posedge clk) begin
+    ready_q <= miss_ready;
+  end
+
+  // select the offer on the port
+  assign miss_valid = ready_q ? next_valid : held_valid;
+  assign miss_data = ready_q ? next_data : held_data;
+  assign offer_entry = ready_q ? next_entry : held_entry;
+  assign miss_offer = offer_entry & {HUM_DEPTH{miss_valid}};
+
+  // Free the entry of last cycle's offer when it was taken. It stays out of
+  // both offers until it is free.
+  assign taken = held_entry & {HUM_DEPTH{ready_q && shown_valid}};
+
+  // Keep the offer on the port for the next cycle. An offer whose line has been
+  // installed meanwhile is withdrawn for a cycle instead, so that the entry can
+  // be re-issued.
   logic offer_marked;
-  logic miss_hold;
-  logic miss_drop;
 
   assign offer_marked = |(miss_offer & entry_mark);
-  assign miss_hold = miss_valid && !miss_ready && !offer_marked;
-  assign miss_drop = miss_valid && !miss_ready && offer_marked;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      miss_valid <= 1'b0;
-      miss_offer <= '0;
-    end else if (miss_drop) begin
-      miss_valid <= 1'b0;
-      miss_offer <= '0;
-    end else if (!miss_hold) begin
-      miss_valid <= |miss_pick;
-      miss_offer <= miss_pick;
-    end
-  end
-
-  // The offer's data takes a plain enable, because miss_ready reaches it from a port.
-  always_ff @(posedge clk) begin
-    if (!miss_hold || !bank_rst_n) begin
-      miss_data <= miss_next;
-    end
-  end
-
-  // Free a taken entry in the next cycle. Until then it stays out of both
-  // offers, so that miss_ready only reaches registers through a select.
-  always_ff @(posedge clk) begin
-    if (!bank_rst_n) begin
-      taken <= '0;
+      shown_valid <= 1'b0;
+      held_valid <= 1'b0;
+      held_entry <= '0;
+      next_valid <= 1'b0;
+      next_entry <= '0;
     end else begin
-      taken <= miss_offer & {HUM_DEPTH{miss_valid && miss_ready}};
+      shown_valid <= miss_valid;
+      next_valid <= |miss_pick;
+      next_entry <= miss_pick;
+      if (miss_valid) begin
+        held_valid <= !offer_marked;
+        held_entry <= offer_entry;
+      end else begin
+        held_valid <= |miss_pick;
+        held_entry <= miss_pick;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    next_data <= miss_next;
+    held_data <= miss_valid ? miss_data : miss_next;
   end
 
   // hold the re-issue offer until it is granted
