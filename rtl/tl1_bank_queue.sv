@@ -173,71 +173,130 @@ module tl1_bank_queue
     end
   end
 
-  // find the oldest candidate for each offer
+  // Register miss_ready straight from its port. A transfer is then seen one
+  // cycle late, so two miss offers are kept ready and the registered ready
+  // chooses between them. The held offer repeats last cycle's offer, and the
+  // next offer is the oldest waiting entry after it. While no offer was shown,
+  // both hold the same pick, so the choice does not matter and the register
+  // needs no reset.
+  localparam int BITS_PER_COPY = 2;
+  localparam int READY_COPIES = 1 + (BANK_REQ_W + BITS_PER_COPY - 1) / BITS_PER_COPY;
+
+  logic                    ready_q;
+  logic [READY_COPIES-1:0] ready_copy;
+  logic                    shown_valid;
+  logic [1:0]              held_valid;
+  logic [HUM_DEPTH-1:0]    held_entry;
+  logic [BANK_REQ_W-1:0]   held_data;
+  logic [1:0]              next_valid;
+  logic [HUM_DEPTH-1:0]    next_entry;
+  logic [BANK_REQ_W-1:0]   next_data;
+
+  // The port's select runs after the registers, inside the port's budget. Keep
+  // a copy of the ready register for every two output bits, so that the
+  // select needs no buffer tree, and copy 0 for the queue itself. Without the
+  // keep, synthesis merges the copies.
+  for (genvar c = 0; c < READY_COPIES; c++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ready_copy[c] <= miss_ready;
+    end
+  end
+
+  assign ready_q = ready_copy[0];
+
+  // Find the oldest candidate for each offer. Which miss offer is on the port,
+  // and so which entry the candidates leave out, is known only from ready_q.
+  // To keep ready_q off these long paths, the candidates are found for both
+  // cases, and ready_q selects the result.
+  logic [HUM_DEPTH-1:0] miss_waiting;
   logic [HUM_DEPTH-1:0] miss_candidate;
-  logic [HUM_DEPTH-1:0] reissue_candidate;
+  logic [HUM_DEPTH-1:0] miss_blocked;
   logic [HUM_DEPTH-1:0] miss_pick;
+  logic                 next_first;
+  logic [HUM_DEPTH-1:0] reissue_waiting;
+  logic [HUM_DEPTH-1:0] reissue_candidate_next;
+  logic [HUM_DEPTH-1:0] reissue_candidate_held;
+  logic [HUM_DEPTH-1:0] reissue_pick_next;
+  logic [HUM_DEPTH-1:0] reissue_pick_held;
   logic [HUM_DEPTH-1:0] reissue_pick;
 
-  assign miss_candidate = entry_valid & ~entry_mark & ~entry_flight & ~miss_offer & ~taken;
+  assign miss_waiting = entry_valid & ~entry_mark & ~entry_flight;
+  assign miss_candidate = miss_waiting & ~held_entry & ~next_entry;
   // Last cycle's offer stands in for the granted entry, which it equals after a grant.
   // Without a grant it is the offer still held or no offer at all, so either way the
   // re-issue candidates do not wait for the B0 register.
-  assign reissue_candidate = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~offer_last & ~miss_offer & ~taken;
+  assign reissue_waiting = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~offer_last;
+  assign reissue_candidate_next = reissue_waiting & ~held_entry & ~next_entry;
+  assign reissue_candidate_held = reissue_waiting & ~(held_entry & {HUM_DEPTH{held_valid[0]}});
 
   for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_pick
-    assign miss_pick[i] = miss_candidate[i] && !(|(miss_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
-    assign reissue_pick[i] = reissue_candidate[i] && !(|(reissue_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
+    assign miss_blocked[i] = |(miss_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]);
+    assign miss_pick[i] = miss_candidate[i] && !miss_blocked[i];
+    assign reissue_pick_next[i] = reissue_candidate_next[i] && !(|(reissue_candidate_next & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
+    assign reissue_pick_held[i] = reissue_candidate_held[i] && !(|(reissue_candidate_held & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
   end
+
+  // While the held offer stays on the port, the next offer's entry is a
+  // candidate too, and it is picked again if it is older than every other.
+  assign next_first = |(next_entry & miss_waiting & ~held_entry & ~miss_blocked);
 
   // select the picked requests
   logic [BANK_REQ_W-1:0]  miss_next;
   logic [BANK_REQ_W-1:0]  reissue_next;
+  logic [BANK_REQ_W-1:0]  reissue_held;
   logic [QUAD_INFO_W-1:0] reissue_info_next;
 
   always_comb begin
     miss_next = '0;
     reissue_next = '0;
+    reissue_held = '0;
     s0_payload = '0;
     s0_entry = '0;
     for (int i = 0; i < HUM_DEPTH; i++) begin
       miss_next = miss_next | (entry_payload[i] & {BANK_REQ_W{miss_pick[i]}});
-      reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick[i]}});
+      reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick_next[i]}});
+      reissue_held = reissue_held | (entry_payload[i] & {BANK_REQ_W{reissue_pick_held[i]}});
       s0_payload = s0_payload | (entry_payload[i] & {BANK_REQ_W{offer_last[i]}});
       s0_entry = s0_entry | (ENTRY_W'(i) & {ENTRY_W{offer_last[i]}});
     end
   end
 
-  assign reissue_info_next = {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]};
+  assign reissue_pick = ready_q ? reissue_pick_next : reissue_pick_held;
+  assign reissue_info_next = ready_q ? {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]}
+                                     : {reissue_held[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_held[BANK_REQ_PAIR_LSB +: 8]};
 
-  // Register miss_ready straight from its port. A transfer is then seen one
-  // cycle late, so two offers are kept ready and the registered ready chooses
-  // between them: the held offer repeats last cycle's offer, and the next offer
-  // is the oldest waiting entry after it. While no offer was shown, both hold
-  // the same pick, so the choice does not matter and the register needs no reset.
-  logic                  ready_q;
-  logic                  shown_valid;
-  logic                  held_valid;
-  logic [HUM_DEPTH-1:0]  held_entry;
-  logic [BANK_REQ_W-1:0] held_data;
-  logic                  next_valid;
-  logic [HUM_DEPTH-1:0]  next_entry;
-  logic [BANK_REQ_W-1:0] next_data;
-  logic [HUM_DEPTH-1:0]  offer_entry;
-
-  always_ff @(posedge clk) begin
-    ready_q <= miss_ready;
+  // select the miss offer on the port
+  for (genvar i = 0; i < BANK_REQ_W; i++) begin : g_miss_data
+    assign miss_data[i] = ready_copy[1 + i / BITS_PER_COPY] ? next_data[i] : held_data[i];
   end
 
-  // select the offer on the port
-  assign miss_valid = ready_q ? next_valid : held_valid;
-  assign miss_data = ready_q ? next_data : held_data;
+  assign miss_valid = ready_copy[READY_COPIES-1] ? next_valid[1] : held_valid[1];
+
+  // select the same offer for the queue
+  logic                  offer_valid;
+  logic [HUM_DEPTH-1:0]  offer_entry;
+  logic [BANK_REQ_W-1:0] offer_data;
+
+  assign offer_valid = ready_q ? next_valid[0] : held_valid[0];
+  assign offer_data = ready_q ? next_data : held_data;
   assign offer_entry = ready_q ? next_entry : held_entry;
-  assign miss_offer = offer_entry & {HUM_DEPTH{miss_valid}};
+  assign miss_offer = offer_entry & {HUM_DEPTH{offer_valid}};
 
   // Free the entry of last cycle's offer when it was taken. It stays out of
   // both offers until it is free.
   assign taken = held_entry & {HUM_DEPTH{ready_q && shown_valid}};
+
+  // choose the oldest waiting entry for the port
+  logic                  keep_next;
+  logic                  pick_valid;
+  logic [HUM_DEPTH-1:0]  pick_entry;
+  logic [BANK_REQ_W-1:0] pick_data;
+
+  assign keep_next = !ready_q && next_first;
+  assign pick_valid = keep_next || |miss_pick;
+  assign pick_entry = keep_next ? next_entry : miss_pick;
+  assign pick_data = keep_next ? next_data : miss_next;
 
   // Keep the offer on the port for the next cycle. An offer whose line has been
   // installed meanwhile is withdrawn for a cycle instead, so that the entry can
@@ -249,27 +308,37 @@ module tl1_bank_queue
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
       shown_valid <= 1'b0;
-      held_valid <= 1'b0;
       held_entry <= '0;
-      next_valid <= 1'b0;
       next_entry <= '0;
     end else begin
-      shown_valid <= miss_valid;
-      next_valid <= |miss_pick;
-      next_entry <= miss_pick;
-      if (miss_valid) begin
-        held_valid <= !offer_marked;
-        held_entry <= offer_entry;
+      shown_valid <= offer_valid;
+      next_entry <= pick_entry;
+      held_entry <= offer_valid ? offer_entry : pick_entry;
+    end
+  end
+
+  // Keep a copy of each valid bit for the port, so that the queue's own loads
+  // stay off the port's path. Without the keep, synthesis merges the copies.
+  logic held_load;
+
+  assign held_load = offer_valid ? !offer_marked : pick_valid;
+
+  for (genvar c = 0; c < 2; c++) begin : g_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!bank_rst_n) begin
+        held_valid[c] <= 1'b0;
+        next_valid[c] <= 1'b0;
       end else begin
-        held_valid <= |miss_pick;
-        held_entry <= miss_pick;
+        held_valid[c] <= held_load;
+        next_valid[c] <= pick_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    next_data <= miss_next;
-    held_data <= miss_valid ? miss_data : miss_next;
+    next_data <= pick_data;
+    held_data <= offer_valid ? offer_data : pick_data;
   end
 
   // hold the re-issue offer until it is granted
