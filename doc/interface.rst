@@ -392,6 +392,53 @@ Requests that meet
        waited 16 cycles holds back new issue on its ports until it has left,
        so that it cannot wait forever.
 
+Bank miss port
+--------------
+
+The bank ``tl1_bank`` is hardened on its own, and its miss port
+(``miss_valid``, ``miss_data`` and ``miss_ready``) is verified at the bank's
+boundary as well. The bank offers one queued miss at a time, the oldest that
+waits for the miss table, and the miss table takes it with ``miss_ready``.
+
+A miss transfers in a cycle in which ``miss_valid`` and ``miss_ready`` are
+both high. The bank registers ``miss_ready`` before it uses it, so
+``miss_valid`` and ``miss_data`` in cycle t depend on ``miss_ready`` in t - 1
+and earlier, never on t. The miss table may therefore raise ``miss_ready`` in
+a cycle from ``miss_valid`` of the cycle before, and may hold it high while
+``miss_valid`` is low, which has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle t
+     - Port in t + 1
+   * - ``miss_valid`` high, ``miss_ready`` low
+     - the same offer, with ``miss_valid`` high and ``miss_data`` unchanged,
+       unless it is withdrawn (see below)
+   * - ``miss_valid`` high, ``miss_ready`` high (a transfer)
+     - the next oldest waiting miss, or ``miss_valid`` low if none waits. The
+       request that transferred in t is never offered again.
+   * - ``miss_valid`` low
+     - the oldest waiting miss, or ``miss_valid`` low
+
+An offer is therefore held, with the same data, for as many cycles as
+``miss_ready`` stays low, and every queued miss transfers exactly once unless
+it is withdrawn. A request that misses in cycle *p* on the bank's request port
+is offered from *p* + 5 at the earliest, the cycle in which ``quad_valid``
+shows the miss, and the first cycle after a transfer can already carry the
+next offer, so the port sustains one transfer per cycle. The register on
+``miss_ready`` adds no cycle to either latency.
+
+An offer is withdrawn when a fill installs the offered request's line. Beat 1
+of that fill is on the bank's fill port in cycle *p1*. The offer can still
+transfer in *p1* + 2. If it does not, ``miss_valid`` is low in *p1* + 3, and
+the request is re-issued later instead of being sent. A withdrawn request is
+not offered on the miss port again, unless its re-issue misses. Apart from
+reset, this is the only case in which ``miss_valid`` falls before a transfer.
+
+``miss_valid`` is low from the second cycle after the bank's ``rst_n`` port is
+first low until the bank has a miss to offer after reset.
+
 Scan
 ----
 

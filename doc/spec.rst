@@ -27,10 +27,10 @@ Bank ports
 ~~~~~~~~~~
 
 Every bank input is registered on the bank side, and every bank output comes
-from a bank register. A request word carried to a bank (``BANK_REQ_W``, 75
-bits) is {slot[2:0], port[1:0], line address[31:2], texel offsets[15:0],
-texture ID[11:0], mip level[3:0], pair ID[7:0]}, with the pair ID in the low
-bits. *slot* is the join slot of a pair and *port* the response port.
+from a bank register, apart from the cases given below the table. A request
+word carried to a bank (``BANK_REQ_W``, 75 bits) is {slot[2:0], port[1:0],
+line address[31:2], texel offsets[15:0], texture ID[11:0], mip level[3:0],
+pair ID[7:0]}, with the pair ID in the low bits. *slot* is the join slot of a pair and *port* the response port.
 
 .. list-table::
    :header-rows: 1
@@ -124,18 +124,23 @@ bits. *slot* is the join slot of a pair and *port* the response port.
      - in, in, out
      - the bank's scan chains
 
-A few inputs pass a small select before their register:
-``miss_ready`` (the miss offer's hold select, the enable of its data register
-and the registered take) and ``req_reissue`` (the re-issue offer's hold
-select). The miss offer's data register takes a plain enable rather than a
-clock gate, because a gate is clocked ahead of the registers and would leave
-the enable no time after the port's budget. ``fill_data`` is registered every
-cycle in a stage register, and the two beat registers load from that stage
-with enables registered from ``fill_valid`` and ``fill_beat``, because those
-enables fan out to 256 flip-flops each (run bank-route-2). Every other input
-goes straight into its B0 register, and the select between request, re-issue
-and fill runs after those registers inside B0, where only the tag address
-needs it.
+``miss_ready`` goes straight into a register, and the miss offer is kept ready
+in two registers (see Miss offer). ``miss_valid`` and ``miss_data`` are
+therefore the only outputs that pass logic after their registers, a two-way
+select driven by the registered ``miss_ready``. The earlier design took
+``miss_ready`` through the offer's hold select into the enable of its data
+register, and that path missed setup at SS by 45.8 ps (run bank-signoff-2).
+
+A few inputs still pass a small select before their register. ``req_reissue``
+drives the re-issue offer's hold select, the enable of 39 registers.
+``fill_data`` is registered every cycle in a stage register, and the two beat
+registers load from that stage with enables registered from ``fill_valid`` and
+``fill_beat``, because those enables fan out to 256 flip-flops each (run
+bank-route-2). ``req_valid`` and
+``cfg_invalidate`` meet their registers through the synchronous reset alone.
+Every other input goes straight into its B0 register, and the select between
+request, re-issue and fill runs after those registers inside B0, where only the
+tag address needs it.
 
 In any cycle the top drives at most one of ``req_valid``, ``req_reissue`` and
 ``fill_valid`` to a bank, so that exactly one operation owns each B0 slot. The
@@ -336,6 +341,57 @@ before *n* counts those requests, so with this rule every entry is usable and
 no request that misses finds the queue full. Re-issues and fill beats are
 neither counted nor gated by ``req_ready``, because a re-issue keeps its entry.
 
+Miss offer
+~~~~~~~~~~
+
+The bank sees ``miss_ready`` only through its register, so it learns of a
+transfer in cycle t during t + 1, when the port must already show the next
+offer. It therefore keeps two offers in registers, each a valid bit, an entry
+and the request word, and the registered ``miss_ready`` selects which of them
+is on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at the end of cycle t with
+     - On the port in t + 1 when
+   * - held offer
+     - the offer on the port in t, or the oldest waiting entry if there was
+       none. Its valid bit is cleared when the offer's entry is marked in t,
+       which gives the withdrawal under Re-issue marking.
+     - ``miss_ready`` was low in t
+   * - next offer
+     - the oldest waiting entry other than the one on the port in t
+     - ``miss_ready`` was high in t
+   * - registered ``miss_ready``
+     - ``miss_ready``
+     -
+   * - shown
+     - ``miss_valid``
+     -
+
+A transfer in t is known in t + 1 from the registered ``miss_ready`` and the
+shown bit, and it frees the held offer's entry at the end of t + 1. While no
+offer was shown, both offers hold the same pick, so the select has no effect
+and the registered ``miss_ready`` needs no reset. What the port shows is the
+same, cycle for cycle, as with the earlier single offer register: an offer
+holds until it is taken or withdrawn, and the next oldest waiting entry follows
+a transfer in the next cycle.
+
+The registered ``miss_ready`` is kept in 39 copies, one for the queue and one
+for every two bits of ``miss_data`` and ``miss_valid``, so that the port's
+select needs no buffer tree. The flow uses only the smallest scan flip-flop
+(``SDFHx1``), so each copy drives few loads. Both offers' valid bits have a
+second copy for the port as well.
+
+The queue also keeps the registered ``miss_ready`` off its long paths. The
+miss candidates leave out the entries of both offers, and the next offer's
+entry is picked again only when ``miss_ready`` was low, the entry still waits
+and no candidate is older. The re-issue offer's oldest candidate is found once
+for each value of the registered ``miss_ready``, and that register selects
+between the two.
+
 Invalidate
 ~~~~~~~~~~
 
@@ -357,12 +413,15 @@ Every clock gate is held open while the bank is in reset.
 
    * - Cleared in reset
      - Not reset
-   * - pipeline valid flags, queue entry states, both offers, the registered
-       take, the registered invalidate, the valid bits and the tree bits
+   * - pipeline valid flags, queue entry states, the re-issue offer, the
+       valid bits and entries of both miss offers, the shown bit, the
+       registered invalidate, the valid bits and the tree bits
      - request words, the arrival order, the victim register, the fill stage
        register and the beat registers, none of which decides a valid or a
-       ready. The two beat enables are loaded high while the bank is in
-       reset and follow ``fill_valid`` after it.
+       ready. The registered ``miss_ready`` is not reset, because it selects
+       between two miss offers that are equal in reset. The two beat enables
+       are loaded high while the bank is in reset and follow ``fill_valid``
+       after it.
 
 Top units
 ---------
