@@ -30,11 +30,11 @@ BANK_INPUTS_repair_timing = flow/bank/repair_timing.tcl $(BANK_TCL) $(BANK_SDC)
 BANK_INPUTS_detail_place = flow/bank/detail_place.tcl $(BANK_TCL)
 BANK_INPUTS_abstract = flow/bank/abstract.tcl $(BANK_TCL)
 BANK_INPUTS_timing_model = flow/bank/timing_model.tcl $(BANK_TCL) constraints/tl1_bank_view.sdc
-BANK_INPUTS_clock_tree = flow/bank/clock_tree.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
-BANK_INPUTS_global_route = flow/bank/global_route.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_clock_tree = flow/bank/clock_tree.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC) constraints/tl1_bank_hold.sdc
+BANK_INPUTS_global_route = flow/bank/global_route.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC) constraints/tl1_bank_hold.sdc
 BANK_INPUTS_detail_route = flow/bank/detail_route.tcl flow/bank/corners.tcl $(BANK_TCL)
 BANK_INPUTS_extract = flow/bank/extract.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
-BANK_INPUTS_eco = flow/bank/eco.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC)
+BANK_INPUTS_eco = flow/bank/eco.tcl flow/bank/corners.tcl $(BANK_TCL) $(BANK_SDC) constraints/tl1_bank_hold.sdc
 
 $(BANK_STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(BANK_INPUTS_$*)
@@ -47,10 +47,11 @@ FORCE:
 export BANK_ROUTE_END_ITER ?= 16
 
 # Threads for every OpenROAD stage, and for the detailed route and the ECO on their own.
-# Results repeat only at one count, so keep these fixed for a run.
+# Results repeat only at one count, so keep these fixed for a run. At eight threads the
+# router took 14.8 GB (run bank-route-5).
 BANK_THREADS ?= 4
-BANK_THREADS_detail_route ?= 8
-BANK_THREADS_eco ?= 8
+BANK_THREADS_detail_route ?= 6
+BANK_THREADS_eco ?= 6
 
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage

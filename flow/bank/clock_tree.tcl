@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 # Build the tree from the clock pin at the bank's centre.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion built
@@ -149,6 +149,111 @@ dict for {key members} $groups {
   incr index
 }
 puts "balance: $index buffers for [llength $moves] gates and macros"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Return the flip-flops that a port reaches, or that reach a port, through logic alone. These
+# are the port registers that sign-off holds to the mean arrival. scan_en is left out,
+# because it reaches every flip-flop and is constant in both modes.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set visited [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getName] ni {clk scan_en}} {
+      lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+    }
+  }
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    lassign [lindex $queue $next] net forward
+    if {[dict exists $visited [$net getName]/$forward]} continue
+    dict set visited [$net getName]/$forward 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        dict set found [$inst getName] $inst
+      } elseif {![$master isBlock] && ![$master isSequential]} {
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend queue [list $other_net $forward]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set port_flops [dict create]
+foreach inst [port_registers] {
+  dict set port_flops [$inst getName] $inst
+}
+
+# Collect every leaf net of the tree by domain (the free tree or one gate's subtree), with
+# the mean arrival and the centre of the flip-flops that it clocks.
+set times {}
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set time [clock_arrival $pin SS]
+  lappend times $time
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [trace_clock $iterm] gate nets
+  lassign [$inst getLocation] x y
+  dict lappend leaves [list $gate [[$iterm getNet] getName]] [list $time [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set domains [dict create]
+dict for {key loads} $leaves {
+  lassign $key gate net_name
+  set sums {0 0 0}
+  foreach load $loads {
+    set sums [lmap sum $sums value $load {expr {$sum + $value}}]
+  }
+  dict lappend domains $gate [list $net_name {*}[lmap sum $sums {expr {$sum / [llength $loads]}}]]
+}
+
+# Hang each port register that the tree clocks more than 20 ps from the mean on the leaf net
+# of its own domain that comes closest to the mean, weighing 0.5 ps for each um, and at most
+# four more loads on a net. A leaf buffer adds about 50 ps at SS, so the flip-flops that the
+# builder hung straight on a branch come out that much early (fill_stage in run bank-signoff-2).
+set added [dict create]
+set rehung 0
+dict for {name inst} $port_flops {
+  set iterm [$inst findITerm CLK]
+  set pin [get_pins [sta::get_full_name [sta::find_instance $name]]/CLK]
+  set time [clock_arrival $pin SS]
+  if {abs($time - $mean) <= 20.0} continue
+  lassign [trace_clock $iterm] gate nets
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($micron)}]
+  set y [expr {$y / double($micron)}]
+  set best ""
+  foreach leaf [dict get $domains $gate] {
+    lassign $leaf net_name leaf_time leaf_x leaf_y
+    if {[dict exists $added $net_name] && [dict get $added $net_name] >= 4} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > 30.0} continue
+    set cost [expr {abs($leaf_time - $mean) + 0.5 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net_name $leaf_time]
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best cost net_name leaf_time
+  if {abs($leaf_time - $mean) >= abs($time - $mean) || $net_name eq [[$iterm getNet] getName]} continue
+  disconnect_pin [get_full_name [$pin net]] $pin
+  connect_pin $net_name $pin
+  dict incr added $net_name
+  incr rehung
+  puts [format "balance: port register %s from %.1f ps to %s at %.1f ps, mean %.1f ps" $name $time $net_name $leaf_time $mean]
+}
+puts "balance: $rehung of [dict size $port_flops] port registers hung on other leaf nets"
 
 # Remove the buffers that the moves left without loads.
 set removed 1
@@ -170,6 +275,7 @@ while {$removed} {
 puts "balance: $count unloaded clock buffers removed"
 estimate_parasitics -placement
 report_insertion balanced
+report_port_skew balanced [dict values $port_flops]
 
 # Budget the ports from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -237,26 +343,60 @@ proc lag_gates {ports_only} {
 lag_gates 1
 report_bank_slack lagged
 
-# Repair setup at SS, then hold at both corners. The hold margin leaves 6 ps for the
-# flat timing of the top, which reads hold inside the bank 4 to 6 ps worse.
+# Repair setup at SS.
 repair_timing -setup -setup_margin 10 -verbose
 
 # Clock the gates whose long enables repair left short later too, as above.
 lag_gates 0
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 6 -verbose
+
+# Leave a fifth of the slew and load limits free for the routed wires, with scan_en free so
+# that its buffers reach every scan enable (SE pins missed the limit at sign-off in run
+# bank-signoff-2).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_bank_slack repaired
 
 # legalize
 detailed_placement
 optimize_mirroring
 stage_step {check_placement -verbose}
+
+# Repair hold in both modes at once, on global-route parasitics and 10 ps beyond zero. The
+# placement estimate read hold at FF 45 ps better than the global routes, so a repair on it
+# put its buffers on the wrong paths, and the global route stage then needed 1,744 more,
+# which it could not route without overflow. These routes only serve the repair: the next
+# stage routes afresh, with the same layer reserves.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -congestion_iterations 30 -allow_congestion
+stage_step {read_sdc_strict constraints/tl1_bank_hold.sdc}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_bank_slack groute
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+stage_step {check_placement -verbose}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_bank_slack hold
+stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+set_propagated_clock [all_clocks]
 global_connect
 stage_step {check_supplies}
 
 estimate_parasitics -placement
 report_bank_slack legalized
 report_insertion legalized
+report_port_skew legalized [dict values $port_flops]
+report_hold_buffers
 report_design_area
 
 write_db $build/4_1_cts.odb

@@ -78,3 +78,51 @@ proc report_insertion {label} {
   report_clock_skew -setup
   report_clock_skew -hold
 }
+
+# Print how far the port registers are clocked from the mean register arrival at each corner.
+proc report_port_skew {label flops} {
+  global bank_corners
+  sta::worst_slack_cmd max
+  foreach corner $bank_corners {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+      lappend times [clock_arrival $pin $corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set over 0
+    foreach flop $flops {
+      set pin [get_pins [sta::get_full_name [sta::find_instance [$flop getName]]]/CLK]
+      set offset [expr {[clock_arrival $pin $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+      if {abs($offset) > 30.0} {
+        incr over
+      }
+    }
+    puts [format "port skew: %s %s %d port registers, worst %+.1f ps from the mean %.1f ps, %d beyond 30 ps" \
+      $label $corner [llength $flops] $worst $mean $over]
+  }
+}
+
+# Print the hold buffers' share of the standard-cell area, counted as the targets script counts it.
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($micron) / $micron}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts [format "hold buffers: %d, %.1f of %.1f um2 (%.1f%%)" $hold_cells $hold_area $cell_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+}
