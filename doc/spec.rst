@@ -723,9 +723,10 @@ end of *f* + 1. The walk never reads a staging line in the cycle in which it is
 written, because an entry's records replay only after its fill is accepted.
 
 A bank beat has priority on its half, and a walk shares the beat's read when
-the line is the same. No install starts while the walk reads another entry's
-line, so half A is always free for the walk. When beat 1 reads another line in
-half B, the walk reads the record again. A record appended in the cycle in which
+the line is the same. When a beat reads another line in either half, the walk
+reads the record again. No install is picked for another entry while the walk
+reads a staging line, so that a walk that stays on one entry meets half A only
+when it moves on to the next entry. A record appended in the cycle in which
 the walk reads it is forwarded from the list write, because the list macro
 reads the old word on a same-address write.
 
@@ -733,14 +734,17 @@ Install scheduling
 ~~~~~~~~~~~~~~~~~~
 
 An entry needs an install when its fill is accepted, unless its class mask is
-0000 or it is closed. One install starts per cycle, chosen round robin among
-the entries that need one and whose bank is open. None starts while an
-invalidate blocks starts, and none for another entry while the replay walk
+0000 or it is closed. One install is picked per cycle, chosen round robin among
+the entries that need one and whose bank is open. None is picked while an
+invalidate blocks installs, and none for another entry while the replay walk
 reads a staging line in W1. A bank is not open in the cycle after an install to
-it starts, nor two cycles after an install to either bank of its column starts,
-whose beat 1 would meet the new beat 0 on the column bus. A bank therefore
-takes a new start three cycles after its last one. With *s* the start cycle, an
-install runs as follows.
+it is picked, nor two cycles after an install to either bank of its column is
+picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
+therefore takes a new pick three cycles after its last one. The pick is
+registered, and the entry's header is read from the table with the registered
+entry number in the next cycle, because the arbiter and the 24-to-1 header
+select in one cycle missed setup by 680.4 ps (run top-signoff-2). With *s* the
+pick cycle, an install runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -748,20 +752,22 @@ install runs as follows.
    * - Cycle
      - Step
    * - *s*
-     - start, staging half A (bytes 0 to 31) read
+     - pick. The entry's pending install is cleared at the end of the cycle.
    * - *s* + 1
-     - beat 0 on the bank's fill port
+     - header read from the table, staging half A (bytes 0 to 31) read
    * - *s* + 2
-     - staging half B (bytes 32 to 63) read
+     - beat 0 on the bank's fill port
    * - *s* + 3
-     - beat 1 on the bank's fill port
+     - staging half B (bytes 32 to 63) read
    * - *s* + 4
+     - beat 1 on the bank's fill port
+   * - *s* + 5
      - beat 1 in the bank's B0. The bank marks its queue at the end of the
        cycle.
-   * - *s* + 5
+   * - *s* + 6
      - the last cycle in which the bank's queue can transfer a miss for the
        line
-   * - *s* + 7
+   * - *s* + 8
      - the last merge decision for that transfer. The entry is closed to
        merges at the end of the cycle.
 
@@ -808,16 +814,16 @@ An invalidate on the link in cycle *f* runs this sequence.
      - Step
    * - *f* + 1
      - every live entry is closed and loses any pending install. New install
-       starts are blocked.
+       picks are blocked.
    * - *f* + 2 on
-     - wait for the first cycle *d* in which no started install still has its
-       beat 1 to send (no start in the last three cycles)
+     - wait for the first cycle *d* in which no picked install still has its
+       beat 1 to send (no pick in the last four cycles)
    * - *d* + 1
      - ``cfg_invalidate`` high for one cycle, at least two cycles after the
        last beat 1. The banks clear their valid bits at the end of *d* + 2.
    * - *d* + 2
      - the answer is loaded as soon as the miss-link register is free, and
-       install starts are unblocked
+       install picks are unblocked
 
 Entries allocated from *f* + 1 on are not closed, and they install after the
 pulse.

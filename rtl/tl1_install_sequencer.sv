@@ -39,22 +39,24 @@ module tl1_install_sequencer
   output logic [BANKS-1:0]                   bank_busy
 );
 
-  // Stage k holds the install started k cycles ago. Beat 0 is on the bank port in
-  // stage 1 and beat 1 in stage 3.
-  localparam int STAGES = 7;
+  // Stage k holds the install picked k cycles ago. The pick is registered before the
+  // entry's header is read, so that the arbiter and the 24-to-1 header select fall in
+  // separate cycles (run top-signoff-2). Beat 0 is on the bank port in stage 2 and
+  // beat 1 in stage 4.
+  localparam int STAGES = 8;
 
   logic [STAGES:1]                  stage_valid;
   logic [STAGES:1][MISS_TAG_W-1:0]  stage_entry;
-  logic [2:1][1:0]                  stage_bank;
+  logic [3:1][1:0]                  stage_bank;
   logic [BANKS-1:0]                 bank_open;
   logic [MISS_ENTRIES-1:0]          eligible;
-  logic [1:0]                       start_bank;
+  logic [1:0]                       pick_bank;
   logic [37:0]                      start_header;
   logic [1:0]                       column_half_b;
 
-  // A bank takes a new install three cycles after the last one started, and a column
-  // takes no beat 0 in the cycle of another bank's beat 1. An install of another line
-  // waits while the replay walk reads staging, so that half A never turns the walk away.
+  // A bank takes a new install three cycles after the last pick, and a column takes no
+  // beat 0 in the cycle of another bank's beat 1. An install of another line waits while
+  // the replay walk reads staging, which keeps most walks clear of half A one cycle later.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_open[b] = !(stage_valid[1] && stage_bank[1] == b[1:0])
@@ -75,8 +77,7 @@ module tl1_install_sequencer
     .grant_valid (install_start)
   );
 
-  assign start_bank = entry_bank[install_entry];
-  assign start_header = {entry_line[install_entry], entry_mask[install_entry]};
+  assign pick_bank = entry_bank[install_entry];
 
   // install pipeline
   always_ff @(posedge clk) begin
@@ -86,23 +87,26 @@ module tl1_install_sequencer
       stage_valid <= {stage_valid[STAGES-1:1], install_start};
     end
     stage_entry <= {stage_entry[STAGES-1:1], install_entry};
-    stage_bank <= {stage_bank[1], start_bank};
+    stage_bank <= {stage_bank[2:1], pick_bank};
   end
 
-  assign install_idle = !(|stage_valid[3:1]);
+  assign install_idle = !(|stage_valid[4:1]);
 
-  // Close the entry to merges in stage 7. Beat 1 is in the bank's B0 in stage 4, and
+  // Close the entry to merges in stage 8. Beat 1 is in the bank's B0 in stage 5, and
   // the queue marks its entries for the line at the end of that cycle, so an offer
-  // already registered can still transfer in stage 5. The table decides a merge two
+  // already registered can still transfer in stage 6. The table decides a merge two
   // cycles after the transfer.
   assign install_close = stage_valid[STAGES];
   assign close_entry = stage_entry[STAGES];
 
   // staging half reads, one cycle ahead of each beat
-  assign stage_a_enable = install_start;
-  assign stage_a_entry = install_entry;
-  assign stage_b_enable = stage_valid[2];
-  assign stage_b_entry = stage_entry[2];
+  assign stage_a_enable = stage_valid[1];
+  assign stage_a_entry = stage_entry[1];
+  assign stage_b_enable = stage_valid[3];
+  assign stage_b_entry = stage_entry[3];
+
+  // read the header of the registered pick
+  assign start_header = {entry_line[stage_entry[1]], entry_mask[stage_entry[1]]};
 
   // bank beat registers
   always_ff @(posedge clk) begin
@@ -112,12 +116,12 @@ module tl1_install_sequencer
       column_half_b <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_fill_valid[b] <= (install_start && start_bank == b[1:0])
-                              || (stage_valid[2] && stage_bank[2] == b[1:0]);
-        bank_fill_beat[b] <= stage_valid[2] && stage_bank[2] == b[1:0];
+        bank_fill_valid[b] <= (stage_valid[1] && stage_bank[1] == b[1:0])
+                              || (stage_valid[3] && stage_bank[3] == b[1:0]);
+        bank_fill_beat[b] <= stage_valid[3] && stage_bank[3] == b[1:0];
       end
       for (int c = 0; c < 2; c++) begin
-        column_half_b[c] <= stage_valid[2] && stage_bank[2][0] == c[0];
+        column_half_b[c] <= stage_valid[3] && stage_bank[3][0] == c[0];
       end
     end
   end
@@ -128,7 +132,7 @@ module tl1_install_sequencer
     logic        load;
     logic [37:0] header;
 
-    assign load = install_start && start_bank == k;
+    assign load = stage_valid[1] && stage_bank[1] == k;
 
     tl1_gated_register #(.WIDTH(38)) u_fill_header (
       .clk     (clk),

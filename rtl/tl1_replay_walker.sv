@@ -107,11 +107,11 @@ module tl1_replay_walker
   assign w1_record = w1_forward ? w1_forward_data : list_read_data;
 
   // W1 reads the entry's staging line, one cycle after the list, so that the texel
-  // select in W2 starts from registered offsets. An install does not start while
-  // the walk reads another line, and a beat 1 that reads another line in half B
-  // makes the walk read the record again.
+  // select in W2 starts from registered offsets. A bank beat that reads another line
+  // in either half makes the walk read the record again.
   assign w1_stage_read = w1_valid && !w1_is_tail;
-  assign w1_stage_ok = !(stage_b_enable && stage_b_entry != w1_entry);
+  assign w1_stage_ok = !(stage_a_enable && stage_a_entry != w1_entry)
+                       && !(stage_b_enable && stage_b_entry != w1_entry);
   assign w1_record_ok = w1_stage_read && entry_filled[w1_entry];
   assign consume = w1_record_ok && w1_stage_ok && fifo_space;
   assign consume_entry = w1_entry;
@@ -282,14 +282,12 @@ module tl1_replay_walker
   assign replay_data = item[0][127:0];
   assign replay_info = item[0][ITEM_W-1:128];
 
-  // check that the walk never reads a staging line in its write cycle, and that an
-  // install reads half A only for the line that the walk reads
-  // The checks are held off by check_enable, which also takes the rst_n port,
+  // check that the walk never reads a staging line in its write cycle
+  // The check is held off by check_enable, which also takes the rst_n port,
   // because the registered reset is undefined in the first cycles after power-on.
   always_ff @(posedge clk) begin
     if (check_enable && w1_record_ok) begin
       assert (!(line_accept && line_tag == w1_entry));
-      assert (!stage_a_enable || stage_a_entry == w1_entry);
     end
   end
 
