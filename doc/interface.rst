@@ -4,7 +4,8 @@ Amarante-TL1 interface
 Amarante-TL1 (``tl1_top``) is the texture L1 cache of one texture processor.
 This page gives every port of the block and the behaviour that can be seen at
 them, so that you can verify the block from here alone. All ports are
-synchronous to ``clk``, sampled on its rising edge.
+synchronous to ``clk``, sampled on its rising edge. Every output port is driven
+straight from a flip-flop, with no logic after it.
 
 Ports
 -----
@@ -185,7 +186,8 @@ Miss link
 A miss-link message transfers in a cycle in which ``miss_valid`` and
 ``miss_ready`` are both high. ``miss_data`` holds steady while ``miss_valid`` is
 high and the message has not been taken, and ``miss_valid`` never falls before
-the transfer.
+the transfer. ``miss_valid`` does not depend on ``miss_ready`` in the same
+cycle, and ``miss_ready`` enters only the block's miss-link registers.
 
 .. list-table:: Miss-link message
    :header-rows: 1

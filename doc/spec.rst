@@ -413,6 +413,10 @@ links). The two meet at these signals.
      - 1
      - front
      - the registered reset, to the miss path and the banks
+   * - ``rst_n``
+     - 1
+     - port
+     - the reset port itself, which clears the miss-link offer register
    * - ``scan_en``
      - 1
      - front
@@ -800,10 +804,18 @@ answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send.
 
+The miss link has an output register, which drives ``miss_valid`` and
+``miss_data``, and a spare entry behind it. A message is loaded whenever the
+spare entry is empty, into the output register if that is empty or being taken
+in the same cycle, and into the spare entry otherwise. The output register
+takes the spare entry's message first. ``miss_ready`` therefore reaches only
+these two registers, and the table and the arbiters never wait on it, because
+with 516 ps of input delay the port left no time for the load decision
+(run top-signoff-2). Messages leave in the order in which they were loaded.
+
 A partition packet changes the class masks at the end of the cycle in which its
-answer is loaded into the miss-link register. Each line read captures its
-class's mask when it is loaded, so reads loaded earlier leave ahead of the
-answer with the old masks.
+answer is loaded. Each line read captures its class's mask when it is loaded,
+so reads loaded earlier leave ahead of the answer with the old masks.
 
 An invalidate on the link in cycle *f* runs this sequence.
 
@@ -822,7 +834,7 @@ An invalidate on the link in cycle *f* runs this sequence.
      - ``cfg_invalidate`` high for one cycle, at least two cycles after the
        last beat 1. The banks clear their valid bits at the end of *d* + 2.
    * - *d* + 2
-     - the answer is loaded as soon as the miss-link register is free, and
+     - the answer is loaded as soon as the miss-link spare entry is free, and
        install picks are unblocked
 
 Entries allocated from *f* + 1 on are not closed, and they install after the
@@ -838,9 +850,11 @@ A fill in the cycle after the answer is taken. Line reads are held in the
 table until the answer has arrived, because the fabric answers a
 resynchronization message only after the fills for reads sent before it, and a
 fill for a later read that came ahead of the answer would be dropped and its
-entry never filled. The message model found this case. ``miss_valid``,
-``bank_miss_ready`` and ``replay_valid`` are gated by ``core_rst_n``, so they
-fall in the first cycle of the miss path's reset.
+entry never filled. The message model found this case. ``bank_miss_ready``
+and ``replay_valid`` are gated by ``core_rst_n``, so they fall in the first
+cycle of the miss path's reset. The offer register behind ``miss_valid`` is
+cleared by the ``rst_n`` port itself, so that the port falls in the same cycle
+and still comes straight from a flip-flop.
 
 Memories
 --------

@@ -5,6 +5,7 @@ module tl1_miss_path
 (
   input  logic                              clk,
   input  logic                              core_rst_n,
+  input  logic                              port_rst_n,
   input  logic                              check_enable,
   input  logic                              scan_en,
 
@@ -161,6 +162,7 @@ module tl1_miss_path
   tl1_miss_sender #(.KEY_W(KEY_W)) u_sender (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .miss_valid      (miss_valid),
     .miss_ready      (miss_ready),

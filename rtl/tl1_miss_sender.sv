@@ -7,6 +7,7 @@ module tl1_miss_sender
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               port_rst_n,
   input  logic                               scan_en,
 
   // L2 fabric
@@ -32,8 +33,11 @@ module tl1_miss_sender
 
   logic                          resync_due;
   logic                          offer;
+  logic                          spare_valid;
+  logic [MISS_W-1:0]             spare_data;
+  logic                          out_free;
+  logic                          out_load;
   logic [3:0][3:0]               class_mask;
-  logic                          slot_free;
   logic                          load;
   logic [MISS_W-1:0]             message;
   logic                          read_available;
@@ -52,16 +56,18 @@ module tl1_miss_sender
   assign read_key = entry_key[read_entry];
   assign read_mask = class_mask[read_key[KEY_W-1 -: 2]];
 
-  // The output register is loaded when it is empty or being taken, so a message stays
-  // steady until it is taken. The resynchronization goes first after reset, and line
-  // reads wait for its answer, because a fill that overtook the answer would be dropped.
-  assign slot_free = !offer || miss_ready;
-  assign load = rst_n && slot_free && (resync_due || answer_request || (read_available && reads_open));
+  // A message is loaded whenever the spare entry is empty, so miss_ready reaches only
+  // the output and spare registers (run top-signoff-2). The resynchronization goes
+  // first after reset, and line reads wait for its answer, because a fill that
+  // overtook the answer would be dropped.
+  assign load = rst_n && !spare_valid && (resync_due || answer_request || (read_available && reads_open));
   assign answer_loaded = load && !resync_due && answer_request;
   assign read_sent = load && !resync_due && !answer_request;
 
-  // withdraw the offer in the first reset cycle
-  assign miss_valid = offer && rst_n;
+  // the output register takes the spare first, and holds until it is taken
+  assign out_free = !offer || miss_ready;
+  assign out_load = out_free && (spare_valid || load);
+  assign miss_valid = offer;
 
   // build the message
   always_comb begin
@@ -74,28 +80,45 @@ module tl1_miss_sender
     end
   end
 
+  // The offer also clears on the rst_n port, so that miss_valid falls in the first
+  // cycle of the reset straight from a flip-flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      offer <= 1'b0;
+    end else if (out_free) begin
+      offer <= spare_valid || load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer <= 1'b0;
+      spare_valid <= 1'b0;
       resync_due <= 1'b1;
     end else begin
-      if (load) begin
-        offer <= 1'b1;
-      end else if (miss_ready) begin
-        offer <= 1'b0;
-      end
+      spare_valid <= out_free ? 1'b0 : spare_valid || load;
       if (load) begin
         resync_due <= 1'b0;
       end
     end
   end
 
-  tl1_gated_register #(.WIDTH(MISS_W)) u_message (
+  // The spare takes every loaded message, and is marked valid only when the output
+  // register cannot take it.
+  tl1_gated_register #(.WIDTH(MISS_W)) u_spare (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (load),
     .d       (message),
+    .q       (spare_data)
+  );
+
+  tl1_gated_register #(.WIDTH(MISS_W)) u_message (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (out_load),
+    .d       (spare_valid ? spare_data : message),
     .q       (miss_data)
   );
 

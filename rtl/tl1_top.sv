@@ -256,6 +256,7 @@ module tl1_top
   tl1_miss_path u_miss_path (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .port_rst_n       (rst_n),
     .check_enable     (port_enable),
     .scan_en          (scan_en),
     .miss_valid       (miss_valid),
