@@ -48,6 +48,7 @@ module tl1_miss_path
   logic [MISS_ENTRIES-1:0][3:0]       entry_mask;
   logic [MISS_ENTRIES-1:0][6:0]       entry_head;
   logic [MISS_ENTRIES-1:0][6:0]       entry_tail;
+  logic [MISS_ENTRIES-1:0]            entry_empty;
   logic [MISS_ENTRIES-1:0]            entry_filled;
   logic [MISS_ENTRIES-1:0]            entry_read_wait;
   logic [MISS_ENTRIES-1:0]            entry_install_pending;
@@ -127,6 +128,7 @@ module tl1_miss_path
     .entry_mask            (entry_mask),
     .entry_head            (entry_head),
     .entry_tail            (entry_tail),
+    .entry_empty           (entry_empty),
     .entry_filled          (entry_filled),
     .entry_read_wait       (entry_read_wait),
     .entry_install_pending (entry_install_pending)
@@ -207,6 +209,7 @@ module tl1_miss_path
     .line_tag          (line_tag),
     .entry_head        (entry_head),
     .entry_tail        (entry_tail),
+    .entry_empty       (entry_empty),
     .entry_filled      (entry_filled),
     .consume           (consume),
     .consume_entry     (consume_entry),

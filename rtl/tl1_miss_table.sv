@@ -49,6 +49,7 @@ module tl1_miss_table
   output logic [MISS_ENTRIES-1:0][3:0]          entry_mask,
   output logic [MISS_ENTRIES-1:0][6:0]          entry_head,
   output logic [MISS_ENTRIES-1:0][6:0]          entry_tail,
+  output logic [MISS_ENTRIES-1:0]               entry_empty,
   output logic [MISS_ENTRIES-1:0]               entry_filled,
   output logic [MISS_ENTRIES-1:0]               entry_read_wait,
   output logic [MISS_ENTRIES-1:0]               entry_install_pending
@@ -112,6 +113,11 @@ module tl1_miss_table
   assign entry_mask = mask;
   assign entry_head = head;
   assign entry_tail = tail;
+
+  // one head and tail compare per entry, shared with the replay walk
+  for (genvar k = 0; k < N; k++) begin : g_empty
+    assign entry_empty[k] = head[k] == tail[k];
+  end
   assign entry_filled = filled;
   assign entry_read_wait = read_wait;
   assign entry_install_pending = install_pending;
@@ -289,7 +295,7 @@ module tl1_miss_table
   always_comb begin
     for (int e = 0; e < N; e++) begin
       releasable[e] = live[e] && filled[e] && closed[e] && !install_pending[e] && !installing[e]
-                      && (head[e] == tail[e]);
+                      && entry_empty[e];
     end
     release_valid = |releasable;
     release_entry = '0;

@@ -20,6 +20,7 @@ module tl1_replay_walker
   // entries
   input  logic [MISS_ENTRIES-1:0][6:0]  entry_head,
   input  logic [MISS_ENTRIES-1:0][6:0]  entry_tail,
+  input  logic [MISS_ENTRIES-1:0]       entry_empty,
   input  logic [MISS_ENTRIES-1:0]       entry_filled,
   output logic                          consume,
   output logic [MISS_TAG_W-1:0]         consume_entry,
@@ -59,6 +60,8 @@ module tl1_replay_walker
   logic [MISS_TAG_W-1:0]   pick_next;
   logic                    pick_next_valid;
   logic                    use_pick;
+  logic [MISS_TAG_W-1:0]   resume_entry;
+  logic [6:0]              resume_head;
 
   // W0 issue
   logic                    issue;
@@ -148,6 +151,11 @@ module tl1_replay_walker
 
   assign item_in = {w2_record[28:26], w2_record[25:24], w2_record[23:16], w2_texels};
 
+  // The walk either resumes its own entry or starts the picked one, so one head
+  // read serves both.
+  assign resume_entry = (active && !w1_valid) ? walk_entry : pick_entry;
+  assign resume_head = entry_head[resume_entry];
+
   // W0: choose the next read. A new fill goes first, then the walk in progress, then
   // another entry with waiting records.
   always_comb begin
@@ -169,11 +177,11 @@ module tl1_replay_walker
       issue_addr = w1_addr;
     end else if (active && !w1_valid) begin
       issue = fifo_space;
-      issue_addr = entry_head[walk_entry];
+      issue_addr = resume_head;
     end else if (pick_valid) begin
       issue = 1'b1;
       issue_entry = pick_entry;
-      issue_addr = entry_head[pick_entry];
+      issue_addr = resume_head;
       active_next = 1'b1;
       use_pick = 1'b1;
     end else begin
@@ -214,7 +222,7 @@ module tl1_replay_walker
   // entries with records to replay, other than the one being walked
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      pending[e] = entry_filled[e] && entry_head[e] != entry_tail[e]
+      pending[e] = entry_filled[e] && !entry_empty[e]
                    && !(active_next && issue_entry == e[MISS_TAG_W-1:0]);
     end
   end
