@@ -682,8 +682,10 @@ request uses one write and one record. A record is freed when it is replayed.
 Fill and replay
 ~~~~~~~~~~~~~~~
 
-A line fill is taken into the fill register only when its entry is live, its
-line read has been sent and the entry is not yet filled. Otherwise it is
+The fill register loads every fill-link message, and only a line fill marks it
+fresh, so that the link's data meets its registers through no logic after the
+516 ps of input delay. A fresh line is accepted only when its entry is live,
+its line read has been sent and the entry is not yet filled. Otherwise it is
 ignored. A fill on the link in cycle *f* goes through these steps.
 
 .. list-table::
@@ -799,7 +801,9 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is taken into the configuration register only when no
-other packet is being handled. Otherwise it is dropped. Operations 2 and 3 are
+other packet is being handled. Otherwise it is dropped. The packet fields are
+registered from the link in every cycle and copied into the configuration
+register in the cycle after a packet is taken. Operations 2 and 3 are
 answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send.

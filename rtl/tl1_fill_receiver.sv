@@ -42,6 +42,9 @@ module tl1_fill_receiver
   logic          take_line;
   logic          take_config;
   logic          config_fresh;
+  logic [15:0]   packet_masks;
+  logic [1:0]    packet_op;
+  logic [7:0]    packet_id;
   config_state_t state;
 
   assign kind = fill_data[FILL_W-1 -: 2];
@@ -59,14 +62,16 @@ module tl1_fill_receiver
     end
   end
 
-  // fill register
+  // The fill register loads with every message, because only line_fresh says whether
+  // it holds a line. The fill link's data then meets its registers through no logic
+  // (run top-signoff-2).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_fresh <= 1'b0;
     end else begin
       line_fresh <= take_line;
     end
-    if (take_line) begin
+    if (fill_valid) begin
       line_tag <= fill_data[573:569];
     end
   end
@@ -75,28 +80,35 @@ module tl1_fill_receiver
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (take_line),
+    .enable  (fill_valid),
     .d       (fill_data[LINE_BITS-1:0]),
     .q       (line_data)
   );
 
-  // configuration packet
+  // Register the packet fields of every cycle, and keep them for the answer only in
+  // the cycle after a packet is taken.
+  always_ff @(posedge clk) begin
+    packet_masks <= fill_data[543:528];
+    packet_op <= fill_data[521:520];
+    packet_id <= fill_data[519:512];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_fresh <= 1'b0;
     end else begin
       config_fresh <= take_config;
     end
-    if (take_config) begin
-      answer_masks <= fill_data[543:528];
-      answer_op <= fill_data[521:520];
-      answer_id <= fill_data[519:512];
+    if (config_fresh) begin
+      answer_masks <= packet_masks;
+      answer_op <= packet_op;
+      answer_id <= packet_id;
     end
   end
 
   // An invalidate marks the live entries at once, then waits for the installs that are
   // writing a bank, clears the banks, and answers only after that.
-  assign invalidate_mark = state == CONFIG_IDLE && config_fresh && answer_op == CONFIG_OP_INVALIDATE;
+  assign invalidate_mark = state == CONFIG_IDLE && config_fresh && packet_op == CONFIG_OP_INVALIDATE;
   assign block_installs = invalidate_mark || state == CONFIG_DRAIN || state == CONFIG_PULSE;
   assign answer_request = state == CONFIG_ANSWER;
 
