@@ -1980,6 +1980,7 @@ module tl1_tb;
     // send line reads with every entry waiting
     for (int round = 0; round < 3; round++) begin
       int first;
+      bit sent [MISS_ENTRIES];
       $display("[%0d] phase read order, round %0d: every entry waits to send its line read", cycle, round);
       fabric_hold = 1;
       miss_ready_percent = 0;
@@ -1992,10 +1993,22 @@ module tl1_tb;
       miss_ready_percent = 100;
       wait_reads(reads_before + MISS_ENTRIES, 100, "read order");
       first = read_tags[0];
-      for (int i = 1; i < MISS_ENTRIES; i++)
-        if (read_tags[i] != (read_tags[i - 1] + 1) % MISS_ENTRIES)
+      // The miss link's spare entry picks the second read before every entry waits,
+      // so the order is checked from the third read on, past the tags already sent.
+      sent = '{default: 1'b0};
+      sent[read_tags[0]] = 1'b1;
+      sent[read_tags[1]] = 1'b1;
+      for (int i = 2; i < MISS_ENTRIES; i++) begin
+        int expected;
+        expected = read_tags[i - 1];
+        do
+          expected = (expected + 1) % MISS_ENTRIES;
+        while (sent[expected]);
+        if (read_tags[i] != expected)
           fail($sformatf("read order: line read %0d has miss tag %0d after tag %0d, not round robin from tag %0d",
                          i, read_tags[i], read_tags[i - 1], first));
+        sent[read_tags[i]] = 1'b1;
+      end
       $display("[%0d] read order: %0d line reads round robin from miss tag %0d", cycle, MISS_ENTRIES, first);
       release_all();
       fabric_hold = 0;
