@@ -801,9 +801,10 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is taken into the configuration register only when no
-other packet is being handled. Otherwise it is dropped. The packet fields are
-registered from the link in every cycle and copied into the configuration
-register in the cycle after a packet is taken. Operations 2 and 3 are
+other packet is being handled. Otherwise it is dropped. The configuration
+register loads the packet fields from the link in every cycle in which it could
+take a packet, whatever the link carries, and holds them from the cycle after a
+packet is taken, so that its enable comes from registers alone. Operations 2 and 3 are
 answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send.

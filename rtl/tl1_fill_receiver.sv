@@ -42,15 +42,12 @@ module tl1_fill_receiver
   logic          take_line;
   logic          take_config;
   logic          config_fresh;
-  logic [15:0]   packet_masks;
-  logic [1:0]    packet_op;
-  logic [7:0]    packet_id;
+  logic          config_open;
   config_state_t state;
 
   assign kind = fill_data[FILL_W-1 -: 2];
   assign take_line = rst_n && fill_valid && synced && kind == FILL_KIND_LINE;
-  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG
-                       && state == CONFIG_IDLE && !config_fresh;
+  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG && config_open;
 
   // Drop fills and packets until the resynchronization answer, because anything before
   // it answers a message sent before the reset.
@@ -85,13 +82,10 @@ module tl1_fill_receiver
     .q       (line_data)
   );
 
-  // Register the packet fields of every cycle, and keep them for the answer only in
-  // the cycle after a packet is taken.
-  always_ff @(posedge clk) begin
-    packet_masks <= fill_data[543:528];
-    packet_op <= fill_data[521:520];
-    packet_id <= fill_data[519:512];
-  end
+  // The configuration register loads the packet fields in every cycle in which it could
+  // take a packet, whatever the link carries, and holds them once a packet is taken.
+  // Its enable then comes from registers alone.
+  assign config_open = state == CONFIG_IDLE && !config_fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,16 +93,16 @@ module tl1_fill_receiver
     end else begin
       config_fresh <= take_config;
     end
-    if (config_fresh) begin
-      answer_masks <= packet_masks;
-      answer_op <= packet_op;
-      answer_id <= packet_id;
+    if (config_open) begin
+      answer_masks <= fill_data[543:528];
+      answer_op <= fill_data[521:520];
+      answer_id <= fill_data[519:512];
     end
   end
 
   // An invalidate marks the live entries at once, then waits for the installs that are
   // writing a bank, clears the banks, and answers only after that.
-  assign invalidate_mark = state == CONFIG_IDLE && config_fresh && packet_op == CONFIG_OP_INVALIDATE;
+  assign invalidate_mark = state == CONFIG_IDLE && config_fresh && answer_op == CONFIG_OP_INVALIDATE;
   assign block_installs = invalidate_mark || state == CONFIG_DRAIN || state == CONFIG_PULSE;
   assign answer_request = state == CONFIG_ANSWER;
 
