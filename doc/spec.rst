@@ -701,7 +701,7 @@ ignored. A fill on the link in cycle *f* goes through these steps.
        (W0).
    * - *f* + 2
      - the record is out of the list, and the walk reads the entry's staging
-       line and replays the record (W1). The entry's install can start.
+       line and replays the record (W1). The entry's install can be picked.
    * - *f* + 3
      - texels selected from the staging line into the replay output (W2)
    * - *f* + 4
@@ -1094,13 +1094,22 @@ Budgets
    * - a pair's last fill to its quads
      - 5 cycles for the entry's first record, at most 8
      - fill register and list read, staging read, texel select, replay output
-       register, response register
+       register, response register. The registered install pick is on
+       neither this path nor the hit's, so both figures stand.
+   * - a fill to its line in the bank
+     - beat 1 on the bank's port 6 cycles after the fill at the earliest
+     - fill register, pick, header read, beat 0 and the free cycle between
+       the beats. The registered pick adds one cycle, so the line
+       hits in the bank one cycle later than before, and requests in
+       between are answered from staging.
    * - cells
-     - below 22,000 per bank (18,358 after synthesis at 24 entries), 17,000
-       at the top (40,896 after synthesis, see the floorplan's open item)
+     - below 22,000 per bank (18,358 after synthesis at 24 entries), about
+       41,000 at the top (40,889 after synthesis, run top-synth-2)
      - the queue depth moves the bank's count most and is already at the top
        of its range, so the estimate is corrected and no logic is added to
-       reach it
+       reach it. At the top the first estimate of 17,000 counted the
+       flip-flops but not the wide selects, which synthesis by unit shows
+       (run top-synth-2).
    * - hold buffers
      - under 10% of cell area at each level
      - boundary registers arrive within 30 ps of each other

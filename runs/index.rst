@@ -199,3 +199,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 21,764
      - 40,440
      - 7,385
+   * - :doc:`top-synth-2`
+     - top
+     - 94bb91f
+     - synthesis, by unit and flat
+     -
+     -
+     -
+     -
+     -
+     - 5,245
