@@ -201,7 +201,7 @@ detailed routing. Areas are standard cells only, without macros.
      - 7,385
    * - :doc:`top-synth-2`
      - top
-     - 94bb91f
+     - 9042376
      - synthesis, by unit and flat
      -
      -

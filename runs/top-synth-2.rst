@@ -13,7 +13,7 @@ each unit::
 
    python3 scripts/top_units.py --bank-lib build/bank_fill/tl1_bank_SS.lib
 
-It was run on the RTL of commit a62ccef (before) and of commit 94bb91f
+It was run on the RTL of commit a62ccef (before) and of commit 9042376
 (after), with the bank views of bank-route-5. It stops when a view or a unit
 is missing, as it did when it was given no bank view.
 
