@@ -472,6 +472,10 @@ links). The two meet at these signals.
      - 1
      - front
      - the registered reset, to the miss path and the banks
+   * - ``rst_n``
+     - 1
+     - port
+     - the reset port itself, which clears the miss-link offer register
    * - ``scan_en``
      - 1
      - front
@@ -737,8 +741,10 @@ request uses one write and one record. A record is freed when it is replayed.
 Fill and replay
 ~~~~~~~~~~~~~~~
 
-A line fill is taken into the fill register only when its entry is live, its
-line read has been sent and the entry is not yet filled. Otherwise it is
+The fill register loads every fill-link message, and only a line fill marks it
+fresh, so that the link's data meets its registers through no logic after the
+516 ps of input delay. A fresh line is accepted only when its entry is live,
+its line read has been sent and the entry is not yet filled. Otherwise it is
 ignored. A fill on the link in cycle *f* goes through these steps.
 
 .. list-table::
@@ -754,7 +760,7 @@ ignored. A fill on the link in cycle *f* goes through these steps.
        (W0).
    * - *f* + 2
      - the record is out of the list, and the walk reads the entry's staging
-       line and replays the record (W1). The entry's install can start.
+       line and replays the record (W1). The entry's install can be picked.
    * - *f* + 3
      - texels selected from the staging line into the replay output (W2)
    * - *f* + 4
@@ -782,9 +788,10 @@ end of *f* + 1. The walk never reads a staging line in the cycle in which it is
 written, because an entry's records replay only after its fill is accepted.
 
 A bank beat has priority on its half, and a walk shares the beat's read when
-the line is the same. No install starts while the walk reads another entry's
-line, so half A is always free for the walk. When beat 1 reads another line in
-half B, the walk reads the record again. A record appended in the cycle in which
+the line is the same. When a beat reads another line in either half, the walk
+reads the record again. No install is picked for another entry while the walk
+reads a staging line, so that a walk that stays on one entry meets half A only
+when it moves on to the next entry. A record appended in the cycle in which
 the walk reads it is forwarded from the list write, because the list macro
 reads the old word on a same-address write.
 
@@ -792,14 +799,17 @@ Install scheduling
 ~~~~~~~~~~~~~~~~~~
 
 An entry needs an install when its fill is accepted, unless its class mask is
-0000 or it is closed. One install starts per cycle, chosen round robin among
-the entries that need one and whose bank is open. None starts while an
-invalidate blocks starts, and none for another entry while the replay walk
+0000 or it is closed. One install is picked per cycle, chosen round robin among
+the entries that need one and whose bank is open. None is picked while an
+invalidate blocks installs, and none for another entry while the replay walk
 reads a staging line in W1. A bank is not open in the cycle after an install to
-it starts, nor two cycles after an install to either bank of its column starts,
-whose beat 1 would meet the new beat 0 on the column bus. A bank therefore
-takes a new start three cycles after its last one. With *s* the start cycle, an
-install runs as follows.
+it is picked, nor two cycles after an install to either bank of its column is
+picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
+therefore takes a new pick three cycles after its last one. The pick is
+registered, and the entry's header is read from the table with the registered
+entry number in the next cycle, because the arbiter and the 24-to-1 header
+select in one cycle missed setup by 680.4 ps (run top-signoff-2). With *s* the
+pick cycle, an install runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -807,20 +817,22 @@ install runs as follows.
    * - Cycle
      - Step
    * - *s*
-     - start, staging half A (bytes 0 to 31) read
+     - pick. The entry's pending install is cleared at the end of the cycle.
    * - *s* + 1
-     - beat 0 on the bank's fill port
+     - header read from the table, staging half A (bytes 0 to 31) read
    * - *s* + 2
-     - staging half B (bytes 32 to 63) read
+     - beat 0 on the bank's fill port
    * - *s* + 3
-     - beat 1 on the bank's fill port
+     - staging half B (bytes 32 to 63) read
    * - *s* + 4
+     - beat 1 on the bank's fill port
+   * - *s* + 5
      - beat 1 in the bank's B0. The bank marks its queue at the end of the
        cycle.
-   * - *s* + 5
+   * - *s* + 6
      - the last cycle in which the bank's queue can transfer a miss for the
        line
-   * - *s* + 7
+   * - *s* + 8
      - the last merge decision for that transfer. The entry is closed to
        merges at the end of the cycle.
 
@@ -848,15 +860,26 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is taken into the configuration register only when no
-other packet is being handled. Otherwise it is dropped. Operations 2 and 3 are
+other packet is being handled. Otherwise it is dropped. The configuration
+register loads the packet fields from the link in every cycle in which it could
+take a packet, whatever the link carries, and holds them from the cycle after a
+packet is taken, so that its enable comes from registers alone. Operations 2 and 3 are
 answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send.
 
+The miss link has an output register, which drives ``miss_valid`` and
+``miss_data``, and a spare entry behind it. A message is loaded whenever the
+spare entry is empty, into the output register if that is empty or being taken
+in the same cycle, and into the spare entry otherwise. The output register
+takes the spare entry's message first. ``miss_ready`` therefore reaches only
+these two registers, and the table and the arbiters never wait on it, because
+with 516 ps of input delay the port left no time for the load decision
+(run top-signoff-2). Messages leave in the order in which they were loaded.
+
 A partition packet changes the class masks at the end of the cycle in which its
-answer is loaded into the miss-link register. Each line read captures its
-class's mask when it is loaded, so reads loaded earlier leave ahead of the
-answer with the old masks.
+answer is loaded. Each line read captures its class's mask when it is loaded,
+so reads loaded earlier leave ahead of the answer with the old masks.
 
 An invalidate on the link in cycle *f* runs this sequence.
 
@@ -867,16 +890,16 @@ An invalidate on the link in cycle *f* runs this sequence.
      - Step
    * - *f* + 1
      - every live entry is closed and loses any pending install. New install
-       starts are blocked.
+       picks are blocked.
    * - *f* + 2 on
-     - wait for the first cycle *d* in which no started install still has its
-       beat 1 to send (no start in the last three cycles)
+     - wait for the first cycle *d* in which no picked install still has its
+       beat 1 to send (no pick in the last four cycles)
    * - *d* + 1
      - ``cfg_invalidate`` high for one cycle, at least two cycles after the
        last beat 1. The banks clear their valid bits at the end of *d* + 2.
    * - *d* + 2
-     - the answer is loaded as soon as the miss-link register is free, and
-       install starts are unblocked
+     - the answer is loaded as soon as the miss-link spare entry is free, and
+       install picks are unblocked
 
 Entries allocated from *f* + 1 on are not closed, and they install after the
 pulse.
@@ -891,9 +914,11 @@ A fill in the cycle after the answer is taken. Line reads are held in the
 table until the answer has arrived, because the fabric answers a
 resynchronization message only after the fills for reads sent before it, and a
 fill for a later read that came ahead of the answer would be dropped and its
-entry never filled. The message model found this case. ``miss_valid``,
-``bank_miss_ready`` and ``replay_valid`` are gated by ``core_rst_n``, so they
-fall in the first cycle of the miss path's reset.
+entry never filled. The message model found this case. ``bank_miss_ready``
+and ``replay_valid`` are gated by ``core_rst_n``, so they fall in the first
+cycle of the miss path's reset. The offer register behind ``miss_valid`` is
+cleared by the ``rst_n`` port itself, so that the port falls in the same cycle
+and still comes straight from a flip-flop.
 
 Memories
 --------
@@ -1120,13 +1145,22 @@ the table of port delays below.
    * - a pair's last fill to its quads
      - 5 cycles for the entry's first record, at most 8
      - fill register and list read, staging read, texel select, replay output
-       register, response register
+       register, response register. The registered install pick is on
+       neither this path nor the hit's, so both figures stand.
+   * - a fill to its line in the bank
+     - beat 1 on the bank's port 6 cycles after the fill at the earliest
+     - fill register, pick, header read, beat 0 and the free cycle between
+       the beats. The registered pick adds one cycle, so the line
+       hits in the bank one cycle later than before, and requests in
+       between are answered from staging.
    * - cells
-     - below 22,000 per bank (18,358 after synthesis at 24 entries), 17,000
-       at the top (40,896 after synthesis, see the floorplan's open item)
+     - below 22,000 per bank (18,358 after synthesis at 24 entries), about
+       41,000 at the top (40,889 after synthesis, run top-synth-2)
      - the queue depth moves the bank's count most and is already at the top
        of its range, so the estimate is corrected and no logic is added to
-       reach it
+       reach it. At the top the first estimate of 17,000 counted the
+       flip-flops but not the wide selects, which synthesis by unit shows
+       (run top-synth-2).
    * - hold buffers
      - under 10% of cell area at each level
      - boundary registers arrive within 30 ps of each other

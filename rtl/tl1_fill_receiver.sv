@@ -42,12 +42,12 @@ module tl1_fill_receiver
   logic          take_line;
   logic          take_config;
   logic          config_fresh;
+  logic          config_open;
   config_state_t state;
 
   assign kind = fill_data[FILL_W-1 -: 2];
   assign take_line = rst_n && fill_valid && synced && kind == FILL_KIND_LINE;
-  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG
-                       && state == CONFIG_IDLE && !config_fresh;
+  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG && config_open;
 
   // Drop fills and packets until the resynchronization answer, because anything before
   // it answers a message sent before the reset.
@@ -59,14 +59,16 @@ module tl1_fill_receiver
     end
   end
 
-  // fill register
+  // The fill register loads with every message, because only line_fresh says whether
+  // it holds a line. The fill link's data then meets its registers through no logic
+  // (run top-signoff-2).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_fresh <= 1'b0;
     end else begin
       line_fresh <= take_line;
     end
-    if (take_line) begin
+    if (fill_valid) begin
       line_tag <= fill_data[573:569];
     end
   end
@@ -75,19 +77,23 @@ module tl1_fill_receiver
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (take_line),
+    .enable  (fill_valid),
     .d       (fill_data[LINE_BITS-1:0]),
     .q       (line_data)
   );
 
-  // configuration packet
+  // The configuration register loads the packet fields in every cycle in which it could
+  // take a packet, whatever the link carries, and holds them once a packet is taken.
+  // Its enable then comes from registers alone.
+  assign config_open = state == CONFIG_IDLE && !config_fresh;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_fresh <= 1'b0;
     end else begin
       config_fresh <= take_config;
     end
-    if (take_config) begin
+    if (config_open) begin
       answer_masks <= fill_data[543:528];
       answer_op <= fill_data[521:520];
       answer_id <= fill_data[519:512];

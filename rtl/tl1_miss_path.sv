@@ -5,6 +5,7 @@ module tl1_miss_path
 (
   input  logic                              clk,
   input  logic                              core_rst_n,
+  input  logic                              port_rst_n,
   input  logic                              check_enable,
   input  logic                              scan_en,
 
@@ -47,6 +48,7 @@ module tl1_miss_path
   logic [MISS_ENTRIES-1:0][3:0]       entry_mask;
   logic [MISS_ENTRIES-1:0][6:0]       entry_head;
   logic [MISS_ENTRIES-1:0][6:0]       entry_tail;
+  logic [MISS_ENTRIES-1:0]            entry_empty;
   logic [MISS_ENTRIES-1:0]            entry_filled;
   logic [MISS_ENTRIES-1:0]            entry_read_wait;
   logic [MISS_ENTRIES-1:0]            entry_install_pending;
@@ -126,6 +128,7 @@ module tl1_miss_path
     .entry_mask            (entry_mask),
     .entry_head            (entry_head),
     .entry_tail            (entry_tail),
+    .entry_empty           (entry_empty),
     .entry_filled          (entry_filled),
     .entry_read_wait       (entry_read_wait),
     .entry_install_pending (entry_install_pending)
@@ -161,6 +164,7 @@ module tl1_miss_path
   tl1_miss_sender #(.KEY_W(KEY_W)) u_sender (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .miss_valid      (miss_valid),
     .miss_ready      (miss_ready),
@@ -205,6 +209,7 @@ module tl1_miss_path
     .line_tag          (line_tag),
     .entry_head        (entry_head),
     .entry_tail        (entry_tail),
+    .entry_empty       (entry_empty),
     .entry_filled      (entry_filled),
     .consume           (consume),
     .consume_entry     (consume_entry),

@@ -20,6 +20,7 @@ module tl1_replay_walker
   // entries
   input  logic [MISS_ENTRIES-1:0][6:0]  entry_head,
   input  logic [MISS_ENTRIES-1:0][6:0]  entry_tail,
+  input  logic [MISS_ENTRIES-1:0]       entry_empty,
   input  logic [MISS_ENTRIES-1:0]       entry_filled,
   output logic                          consume,
   output logic [MISS_TAG_W-1:0]         consume_entry,
@@ -59,6 +60,8 @@ module tl1_replay_walker
   logic [MISS_TAG_W-1:0]   pick_next;
   logic                    pick_next_valid;
   logic                    use_pick;
+  logic [MISS_TAG_W-1:0]   resume_entry;
+  logic [6:0]              resume_head;
 
   // W0 issue
   logic                    issue;
@@ -107,11 +110,11 @@ module tl1_replay_walker
   assign w1_record = w1_forward ? w1_forward_data : list_read_data;
 
   // W1 reads the entry's staging line, one cycle after the list, so that the texel
-  // select in W2 starts from registered offsets. An install does not start while
-  // the walk reads another line, and a beat 1 that reads another line in half B
-  // makes the walk read the record again.
+  // select in W2 starts from registered offsets. A bank beat that reads another line
+  // in either half makes the walk read the record again.
   assign w1_stage_read = w1_valid && !w1_is_tail;
-  assign w1_stage_ok = !(stage_b_enable && stage_b_entry != w1_entry);
+  assign w1_stage_ok = !(stage_a_enable && stage_a_entry != w1_entry)
+                       && !(stage_b_enable && stage_b_entry != w1_entry);
   assign w1_record_ok = w1_stage_read && entry_filled[w1_entry];
   assign consume = w1_record_ok && w1_stage_ok && fifo_space;
   assign consume_entry = w1_entry;
@@ -148,6 +151,11 @@ module tl1_replay_walker
 
   assign item_in = {w2_record[28:26], w2_record[25:24], w2_record[23:16], w2_texels};
 
+  // The walk either resumes its own entry or starts the picked one, so one head
+  // read serves both.
+  assign resume_entry = (active && !w1_valid) ? walk_entry : pick_entry;
+  assign resume_head = entry_head[resume_entry];
+
   // W0: choose the next read. A new fill goes first, then the walk in progress, then
   // another entry with waiting records.
   always_comb begin
@@ -169,11 +177,11 @@ module tl1_replay_walker
       issue_addr = w1_addr;
     end else if (active && !w1_valid) begin
       issue = fifo_space;
-      issue_addr = entry_head[walk_entry];
+      issue_addr = resume_head;
     end else if (pick_valid) begin
       issue = 1'b1;
       issue_entry = pick_entry;
-      issue_addr = entry_head[pick_entry];
+      issue_addr = resume_head;
       active_next = 1'b1;
       use_pick = 1'b1;
     end else begin
@@ -214,7 +222,7 @@ module tl1_replay_walker
   // entries with records to replay, other than the one being walked
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      pending[e] = entry_filled[e] && entry_head[e] != entry_tail[e]
+      pending[e] = entry_filled[e] && !entry_empty[e]
                    && !(active_next && issue_entry == e[MISS_TAG_W-1:0]);
     end
   end
@@ -282,14 +290,12 @@ module tl1_replay_walker
   assign replay_data = item[0][127:0];
   assign replay_info = item[0][ITEM_W-1:128];
 
-  // check that the walk never reads a staging line in its write cycle, and that an
-  // install reads half A only for the line that the walk reads
-  // The checks are held off by check_enable, which also takes the rst_n port,
+  // check that the walk never reads a staging line in its write cycle
+  // The check is held off by check_enable, which also takes the rst_n port,
   // because the registered reset is undefined in the first cycles after power-on.
   always_ff @(posedge clk) begin
     if (check_enable && w1_record_ok) begin
       assert (!(line_accept && line_tag == w1_entry));
-      assert (!stage_a_enable || stage_a_entry == w1_entry);
     end
   end
 
