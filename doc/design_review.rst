@@ -258,3 +258,80 @@ at 21.8 um.
      - run bank-route-2: with M6 over the macros the bank routes globally
        without overflow, and with M6 left to the top over the whole bank it
        does not converge. Open for the top (see top_floorplan).
+
+Fourth review
+-------------
+
+The channel width, the bank's corridor in its south band, the bank's pin rows,
+the top's register-file column and the top's power grid changed after the
+third review, so the changed specification was reviewed again from the
+requirements and the specification alone. The review also worked and passed
+the die and bank origins in x, the bank's macro fit, the corridor and edge
+track counts, the cross's area, the register-file column's length, the H-tree
+branch lengths (333.0 um to every tap), the insertion, port and IR splits,
+the hit and fill latencies, the column-bus spacing and the scan chain lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover and status
+   * - R4-1
+     - The 39.096 um floorplan has no global route without overflow on
+       record, and up to 2,285 nets cross a channel wall against 1,424 tracks
+       in the horizontal channel (160%), while the track budget still counts
+       about 1,120.
+     - serious
+     - Measure the crossings of the real netlist against the free tracks on
+       each layer, fix the hotspots where they arise, and size the channel
+       from that demand with a margin.
+     - R4COVER1
+   * - R4-2
+     - Skew misses 100 ps by the measured figures: the top's own registers
+       span 195.2 ps, and a 40.7 ps tap spread is more than the 32.4 ps that
+       the bank's own 67.6 ps skew leaves.
+     - serious
+     - Draw the H-tree's wires by script with one geometry on every branch,
+       and balance the top's registers to the banks' registers.
+     - R4COVER2
+   * - R4-3
+     - Static IR drop at the top is 72.1 mV on VDD and 127.1 mV on VSS against
+       its 12.6 mV share. The register-file column draws 104.6 mA on
+       2,154 um2, and VSS drops 1.76 times as much as VDD.
+     - serious
+     - Straps of the register files' own, M8 and M9 at a pitch set by the
+       bump pitch and the current, and VSS straps in the south band.
+     - R4COVER3
+   * - R4-4
+     - The bank's insertion delay is given twice from one run, 174.1 to
+       241.7 ps over the flip-flops and 147.5 to 221.0 ps in the timing view,
+       so a top register balanced to the view lands about 24 ps early.
+     - minor
+     - One definition, at the flip-flop and macro clock pins, used by the
+       view and by the top's tree, and the boundary window judged in flat
+       timing.
+     - R4COVER4
+   * - R4-5
+     - The outline gives 50.9% utilization at the stated 15% growth, not
+       52%.
+     - minor
+     - State the growth that was measured.
+     - R4COVER5
+   * - R4-6
+     - The north banks' origin (176.256 um) is 652.8 rows, so their rows sit
+       0.216 um off the top's row grid, and a flow that snaps the bank to
+       rows puts its pins off the M6 track grid.
+     - minor
+     - Place the banks unsnapped on the track grid, and check it.
+     - R4COVER6
+   * - R4-7
+     - Edge pins on M4 at the corridors' mouths would lie on the bank's own
+       M4, because the banks are flush with the die edge.
+     - minor
+     - M6 only at the corridors' mouths, or every edge pin in the
+       horizontal channel's mouth.
+     - R4COVER7
