@@ -929,10 +929,141 @@ Power
 -----
 
 Each bank has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
-supply pins. The top adds M7 straps and an M8 and M9 mesh, fed from a bump
-array on M9. Static IR drop is 3% per rail in all, shared as 2.0% at the top
-and 1.0% in a bank, at the SS corner with these macro powers (estimates):
-3.2 mW per 256x128, 1.4 mW per 64x64, 1.6 mW per 128x64 and 0.5 mW per 64x28.
+supply pins. The top adds its own rails and straps in the cross, M7 straps over
+the banks and the register files, and an M8 and M9 mesh over the whole die,
+fed from a bump array on M9. Static IR drop is 3% per rail in all, shared as
+2.0% (12.6 mV at 0.63 V) at the top and 1.0% in a bank, at the SS corner with
+these macro powers (estimates): 3.2 mW per 256x128, 1.4 mW per 64x64, 1.6 mW
+per 128x64 and 0.5 mW per 64x28.
+
+Load at sign-off
+~~~~~~~~~~~~~~~~
+
+Sign-off's IR check loads each instance with its power from the workload at
+SS and adds the estimate above to each register file. The kit's register-file
+Liberty already charges 1.345 pJ for each edge on each of ``rclk`` and
+``wclk``, which is 5.74 mW at 1.067 GHz, and 0.13 mW of leakage, so every
+register file draws about 5.2 times its estimate. Each bank counts with the
+power of its own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Liberty and workload
+     - Added estimate
+     - Sign-off takes
+   * - each of 8 staging register files (64x64)
+     - 5.88 to 5.93 mW
+     - 1.4 mW
+     - 7.28 to 7.33 mW
+   * - list register file (128x64)
+     - 5.88 mW
+     - 1.6 mW
+     - 7.48 mW
+   * - the nine register files
+     - 53.1 mW
+     - 12.8 mW
+     - 65.9 mW
+   * - the rest of the top
+     - 14.9 mW
+     -
+     - 14.9 mW
+   * - each of 4 banks
+     - 46.0 mW (its own run)
+     -
+     - 184.0 mW
+   * - whole die
+     -
+     -
+     - 264.8 mW, 420 mA a rail
+
+The register files stand in one column 8.36 um wide against the east wall of
+the vertical channel, so 104 mA of each rail enters a strip that holds 3% of
+the die. The grid is sized for the load that sign-off takes. Were the register
+files' Liberty power taken out, their load would fall to 12.8 mW and every
+figure below would improve.
+
+Bumps
+~~~~~
+
+Each rail's bumps stand on a 50 um square lattice, and the other rail's
+lattice is offset by 25 um in x and in y. A bump is a 16 um pad, and its pin
+is every M9 strap of its rail under the pad. The array's pitch is fixed, and
+its phase is chosen from the load. In y both lattices are centred on the die,
+so each rail has 36 bumps and a row within 44 um of each edge. In x the
+register files' column lies halfway between a VDD and a VSS bump column, each
+12.5 um from its centre line. The grid stage finds the column by its instances,
+so the array follows a new channel width.
+
+Each bump feeds 11.7 mA on average. From a pad the current spreads in M9
+(vertical) and M8 (horizontal), whose sheet resistance at sign-off is
+0.401 ohm. Over a 50 um cell fed at its centre from a 16 um pad the drop is
+about (I / 2 pi) x (R / f) x ln(50 / 8), where f is the share of each layer
+that a rail covers. The mesh must stay near 3 mV of the 12.6 mV, which leaves
+room for the stacks below it and for the register files' column, so f must be
+close to the 1/3 that the kit's rules allow: straps of 2.0 um (M8's maximum
+width) spaced 1.0 um (the spacing of wide M8 and M9), the two rails
+alternating every 3.0 um.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Straps
+   * - M1, M2
+     - rows of the cross
+     - rails on every row
+   * - M5
+     - cross
+     - 0.12 um pairs every 5.4 um, and one more pair 1.4 um west of the
+       register files' pin edge
+   * - M6
+     - cross
+     - 0.288 um pairs every 10.8 um
+   * - M7
+     - cross
+     - 0.544 um pairs every 10.8 um, 2.7 um either side of the vertical
+       channel's centre line
+   * - M7
+     - over each bank, in the bank's own frame
+     - 0.544 um pairs every 10.8 um, one pair 0.9 um either side of the bank's
+       centre line
+   * - M5, M6, M7
+     - over each register file
+     - M5 0.216 um pairs every 2.7 um, one pair on the file's centre line; M6
+       0.288 um pairs every 5.4 um; two M7 straps of 0.544 um a rail
+   * - M8, M9
+     - whole die, to its edges
+     - 2.0 um straps 1.0 um apart, the rails alternating (6.0 um a rail)
+
+Vias above M5 get explicit cut pitches, because pdngen's default arrays break
+the deck's via spacing: 0.078 um from M6 to M7 and 0.114 um from M7 to M9.
+Sign-off's solver draws a macro's current from the middle of each of its
+supply pins. The M7 pair on each bank's centre line and the M5 pair on each
+register file's centre line meet that current where it enters, and the grid
+stage stops if either is missing. The 1.8 um between a bank's centre M7 straps
+is the clock's lane to the bank's clock pin.
+
+The grid costs routing tracks only over the register-file column, where M6
+carries every wire that crosses the column east to west. There the supply
+covers 21.7% of M5's track length (10.3% before run top-ir-1), 12.4% of M6's
+(6.3%) and 26.2% of M7's (14.7%). In the vertical channel beside the column
+and over the banks the share is within 1.2 points of the earlier grid.
+
+Result
+~~~~~~
+
+Run top-ir-1 built this grid on the routed top of top-route-5, with the
+banks' power from their own run. Sign-off's IR check read 1.29% on VDD
+(8.14 mV, at the fill inputs on the channel's south edge) and 1.31% on VSS
+(8.23 mV, at a staging register file). The earlier grid had read 11.4% and
+20.2% (run top-signoff-2). The grid stage takes 88 s on one thread, against
+51 s for the earlier grid.
 
 Floorplan
 ---------
