@@ -991,7 +991,7 @@ Each rail's bumps stand on a 50 um square lattice, and the other rail's
 lattice is offset by 25 um in x and in y. A bump is a 16 um pad, and its pin
 is every M9 strap of its rail under the pad. The array's pitch is fixed, and
 its phase is chosen from the load. In y both lattices are centred on the die,
-so each rail has 36 bumps and a row within 44 um of each edge. In x the
+so each rail has 36 bumps and a row within 45 um of each edge. In x the
 register files' column lies halfway between a VDD and a VSS bump column, each
 12.5 um from its centre line. The grid stage finds the column by its instances,
 so the array follows a new channel width.
@@ -1000,11 +1000,12 @@ Each bump feeds 11.7 mA on average. From a pad the current spreads in M9
 (vertical) and M8 (horizontal), whose sheet resistance at sign-off is
 0.401 ohm. Over a 50 um cell fed at its centre from a 16 um pad the drop is
 about (I / 2 pi) x (R / f) x ln(50 / 8), where f is the share of each layer
-that a rail covers. The mesh must stay near 3 mV of the 12.6 mV, which leaves
-room for the stacks below it and for the register files' column, so f must be
-close to the 1/3 that the kit's rules allow: straps of 2.0 um (M8's maximum
-width) spaced 1.0 um (the spacing of wide M8 and M9), the two rails
-alternating every 3.0 um.
+that one rail covers. The kit allows at most f = 1/3: straps of 2.0 um (M8's
+maximum width) spaced 1.0 um (the spacing of wide M8 and M9), the two rails
+alternating every 3.0 um. That gives about 4 mV, a third of the 12.6 mV, and
+leaves the rest to the stacks below M8 and to the register files' column. The
+drop grows as 1/f, and the earlier mesh of 1.6 um straps every 50 um
+(f = 0.032) gave ten times as much.
 
 Grid
 ~~~~

@@ -199,3 +199,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 21,764
      - 40,440
      - 7,385
+   * - :doc:`top-ir-1`
+     - top
+     - 13fb372
+     - grid rebuilt on top-route-5's route; sign-off's IR check (1.29% VDD, 1.31% VSS)
+     -
+     -
+     -
+     - not run
+     - not run
+     - 7,385
