@@ -1063,7 +1063,7 @@ Run top-ir-1 built this grid on the routed top of top-route-5, with the
 banks' power from their own run. Sign-off's IR check read 1.29% on VDD
 (8.14 mV, at the fill inputs on the channel's south edge) and 1.31% on VSS
 (8.23 mV, at a staging register file). The earlier grid had read 11.4% and
-20.2% (run top-signoff-2). The grid stage takes 88 s on one thread, against
+20.2% (run top-signoff-2). The grid stage takes 88 to 102 s on one thread, against
 51 s for the earlier grid.
 
 Floorplan

@@ -94,7 +94,7 @@ top-signoff-2, which reproduced that run's 11.45% and 20.18%:
 Cost
 ----
 
-On one thread the grid stage takes 87.9 s and 1.6 GB on top-route-5's
+On one thread the grid stage takes 87.9 to 101.8 s and 1.6 GB on top-route-5's
 floorplan, against 50.6 s and 1.1 GB for the earlier grid. A script that is
 not kept in the repository measured how much of each region's track length the
 supply covers, with the layer's spacing, on the two grid stages:

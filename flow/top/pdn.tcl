@@ -118,12 +118,15 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
       set pad_south [ord::microns_to_dbu [expr {$y - 8.0}]]
       set pad_north [ord::microns_to_dbu [expr {$y + 8.0}]]
       set bpin [odb::dbBPin_create $bterm]
+      set pieces 0
       foreach strap $straps {
         lassign $strap west east south north
-        if {$west < $pad_west || $east > $pad_east} continue
+        if {$west < $pad_west || $east > $pad_east || $south >= $pad_north || $north <= $pad_south} continue
         odb::dbBox_create $bpin $m9 $west [expr {max($south, $pad_south)}] $east [expr {min($north, $pad_north)}]
-        incr shapes
+        incr pieces
       }
+      if {!$pieces} { stop_stage [format "no %s M9 strap under the bump at (%.2f, %.2f)" $net_name $x $y] }
+      incr shapes $pieces
       $bpin setPlacementStatus FIRM
       incr count
     }
