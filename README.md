@@ -40,6 +40,11 @@ from a report, a review or a failing test, named in its commit message.
 | Commit | Change | Reason |
 |---|---|---|
 | 3b26395 | the front's, join's and replay walk's assertions wait for `port_enable` | the bank's gate-level sign-off check failed every run from a random start (bank-route-2) |
+| 65b7422, 8cbf6d9 | the bank registers `miss_ready` straight from its port, keeps a held and a next miss offer, and selects between them with copies of the registered ready | setup at SS missed by 45.8 ps on 90 endpoints, `miss_ready` into the queue's miss data (bank-signoff-2) |
+| 3baa89c | the install pick is registered before the fill-header read, and the replay walk reads a record again when an install reads the other line of its staging half | setup at SS missed by 680.4 ps, `answer_op` into the install sequencer's fill header (top-signoff-2) |
+| 79567d1 | a spare entry behind the miss link's output register, and the miss offer cleared by the `rst_n` port | `miss_ready` missed setup by 72.1 ps at FF, and `miss_valid` output setup by 321.9 ps (top-signoff-2) |
+| 57f5630 | one head and tail compare and one head read shared in the miss path | 40,896 synthesized cells at the top against 17,000 planned (top-synth-1) |
+| 4bd3c5d, 9042376 | the fill and configuration registers load without decoding the link | L2 inputs must meet a register within a few cells: the fill link missed by 366.6 ps at placement |
 
 ## Targets and results
 
