@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/bank/bank.mk
 include flow/top/top.mk
+include flow/top/clock.mk
 include model/model.mk
 include scripts/timing.mk
 

@@ -2,7 +2,12 @@
 
 source flow/top/load.tcl
 read_top_corners
-read_db $top_build/3_repair.odb
+
+# Read the placed top
+# TREE_INPUT names another placed top, for a run of this stage on its own.
+set tree_input [expr {[info exists ::env(TREE_INPUT)] ? $::env(TREE_INPUT) : "$top_build/3_repair.odb"}]
+if {![file exists $tree_input]} { stop_stage "missing input $tree_input" }
+read_db $tree_input
 set db [ord::get_db]
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
@@ -58,32 +63,409 @@ proc trunk_buffer {name cell x y input} {
 }
 set trunk_cell BUFx12f_ASAP7_75t_R
 
-# Build the trunk north in the vertical channel
-# The register files stand against the channel's east wall, so the trunk runs straight north from the clock pin in the strip west of them.
-# The root buffer stands at the clock pin and one repeater halves the run to the centre.
-set strip_x $root_x
-set south_net [trunk_buffer clk_trunk_root $trunk_cell $strip_x 1.0 $clock_net]
-set centre_net [trunk_buffer clk_trunk_middle $trunk_cell $strip_x [expr {$centre_y / 2}] $south_net]
-
-# Split west and east in the horizontal channel, then north and south over the banks
-# Each bank has a tap buffer of its own, with its output where its column's clock pins line up, so every tap sees one equal M7 run.
-set branch_net [trunk_buffer clk_trunk_centre $trunk_cell $strip_x $centre_y $centre_net]
-foreach column {west east} {
-  set column_taps [dict filter $taps script {name tap} {
-    expr {($column eq "west") == ([lindex $tap 1] < $centre_x)}
-  }]
-  set column_x [lindex [dict get $column_taps [lindex [dict keys $column_taps] 0]] 1]
-  set tap_master [$db findMaster BUFx24_ASAP7_75t_R]
-  set output_box [[$tap_master findMTerm Y] getBBox]
-  set tap_x [expr {$column_x - [um [expr {([$output_box xMin] + [$output_box xMax]) / 2}]]}]
-  dict for {name tap} $column_taps {
-    set tap_net [trunk_buffer clk_tap_$name BUFx24_ASAP7_75t_R $tap_x $centre_y $branch_net]
-    set iterm [lindex $tap 0]
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  puts [format "Tree: %s column at x %.2f um feeds %s" $column $column_x [join [dict keys $column_taps]]]
+# Check that the four clock pins mirror each other about the centre
+# The H-tree gives every tap the same wires only when the pins do, so a bank moved off its place stops the stage here.
+set pin_offsets {}
+dict for {name tap} $taps {
+  lappend pin_offsets [format %.3f [expr {abs([lindex $tap 1] - $centre_x)}]] [format %.3f [expr {abs([lindex $tap 2] - $centre_y)}]]
 }
+if {[llength [lsort -unique $pin_offsets]] > 2 || abs([lindex $pin_offsets 0] - [lindex $pin_offsets 1]) > 0.1} {
+  stop_stage "the banks' clock pins are not mirrored about the centre (offsets $pin_offsets um)"
+}
+
+# Collect the supply shapes by layer, in 2 um bins
+# A via counts on both of its metal layers.
+set tech [ord::get_db_tech]
+set supply_bins [dict create]
+proc bin_box {layer x1 y1 x2 y2} {
+  global supply_bins
+  for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000} {incr i} {
+    for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000} {incr j} {
+      dict lappend supply_bins "$layer,$i,$j" [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+          bin_box $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      } else {
+        bin_box [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      }
+    }
+  }
+}
+
+# Return whether a box on a layer keeps a margin from every supply shape, in dbu
+proc supply_clear {layer x1 y1 x2 y2 margin} {
+  global supply_bins
+  set x1 [expr {min($x1, $x2) - $margin}]
+  set x2 [expr {max($x1 + $margin, $x2) + $margin}]
+  set y1 [expr {min($y1, $y2) - $margin}]
+  set y2 [expr {max($y1 + $margin, $y2) + $margin}]
+  for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000} {incr i} {
+    for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000} {incr j} {
+      if {![dict exists $supply_bins "$layer,$i,$j"]} continue
+      foreach box [dict get $supply_bins "$layer,$i,$j"] {
+        lassign $box a b c d
+        if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+# Return the track of a layer nearest to a coordinate, or the first one beyond it in a direction
+# Vertical layers have their tracks in x and horizontal layers in y.
+proc track {layer value {sense 0}} {
+  global block tech
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set index [expr {($value - $origin) / double($step)}]
+  if {$sense > 0} {
+    set index [expr {int(ceil($index))}]
+  } elseif {$sense < 0} {
+    set index [expr {int(floor($index))}]
+  } else {
+    set index [expr {int(round($index))}]
+  }
+  return [expr {$origin + $index * $step}]
+}
+
+# Return the landing point of a buffer pin on M1
+# The input lands on the bar at the cell's west edge and the output on the bar at its east edge, both at mid-row.
+proc landing {iterm} {
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$iterm isOutputSignal]} { return [list [expr {[$box xMax] - 9}] $y] }
+  return [list [expr {[$box xMin] + 9}] $y]
+}
+
+# Return the points of a staircase from a pin up to a run on M6 or M7
+# Each step is on a track of its layer and long enough for the layer's minimum area. ysense points from the pin to the run's level, and xsense is the side the steps go to.
+proc stair {iterm run_layer run_coord ysense xsense} {
+  lassign [landing $iterm] xp yp
+  if {$run_layer eq "M7" && abs($run_coord - $xp) >= 300} { set xsense [expr {$run_coord > $xp ? 1 : -1}] }
+  if {$run_layer eq "M7" && abs($run_coord - $xp) < 300} { set xsense [expr {$run_coord > $xp ? -1 : 1}] }
+  set x3 [track M3 [expr {$xp + $xsense * 36}] $xsense]
+  set y4 [track M4 [expr {$yp + $ysense * 48}] $ysense]
+  set x5 [track M5 [expr {$x3 + $xsense * 96}] $xsense]
+  set points [list [list $xp $yp] [list $x3 $yp] [list $x3 $y4] [list $x5 $y4]]
+  if {$run_layer eq "M6"} {
+    return [concat $points [list [list $x5 $run_coord]]]
+  }
+  set y6 [track M6 [expr {$y4 + $ysense * 96}] $ysense]
+  return [concat $points [list [list $x5 $y6] [list $run_coord $y6]]]
+}
+
+# Return whether a staircase keeps clear of the supply shapes
+set stair_layers {M1 M2 M3 M4 M5 M6 M7}
+proc stair_clear {points} {
+  global stair_layers
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x1 y1
+    lassign [lindex $points $i] x2 y2
+    set layer [lindex $stair_layers $i]
+    if {![supply_clear $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] 80]} { return 0 }
+    if {![supply_clear [lindex $stair_layers [expr {$i - 1}]] $x1 $y1 $x1 $y1 80]} { return 0 }
+  }
+  return 1
+}
+
+# Find the fixed cells, so that tree buffers stand clear of them
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Place an H-tree buffer on the free site nearest a point, whose staircases are clear
+# stairs lists the staircases the buffer needs, each as its pin and the stair's arguments. The buffer is fixed where it stands.
+proc tree_buffer {name cell x y input stairs} {
+  global db block fixed_boxes trunk_buffers
+  set master [$db findMaster $cell]
+  set width [$master getWidth]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  set target_x [dbu $x]
+  set target_y [dbu $y]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $target_y) > 2000 || $target_x < [$box xMin] || $target_x > [$box xMax] - $width} continue
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+    for {set step -40} {$step <= 40} {incr step} {
+      set site_x [expr {$first + $step * $site}]
+      lappend candidates [list [expr {abs($site_x - $target_x) + abs([$box yMin] - $target_y)}] $site_x [$box yMin] [$row getOrient] [$box yMax]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance site_x site_y orient top
+    set overlap 0
+    foreach box $fixed_boxes {
+      lassign $box a b c d
+      if {$a < $site_x + $width && $c > $site_x && $b < $top && $d > $site_y} { set overlap 1; break }
+    }
+    if {$overlap} continue
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    set clear 1
+    foreach stair $stairs {
+      lassign $stair pin run_layer run_coord ysense xsense
+      if {![stair_clear [stair [$inst findITerm $pin] $run_layer $run_coord $ysense $xsense]]} { set clear 0; break }
+    }
+    if {!$clear} continue
+    $inst setPlacementStatus FIRM
+    lappend fixed_boxes [list [expr {$site_x - 400}] $site_y [expr {$site_x + $width + 400}] $top]
+    lappend trunk_buffers $inst
+    return $net
+  }
+  stop_stage "no free site with clear staircases for $name near ($x, $y) um"
+}
+
+# Choose the H-tree's tracks
+# The trunk runs on M7 up the vertical channel on the clock pin's own track, the branch on M6 along the horizontal channel nearest the centre, and each column on the M7 track over its banks' clock pins.
+set m7_pitch 64
+set m6_pitch 64
+set trunk_x [track M7 [dbu $root_x]]
+set branch_y [track M6 [dbu $centre_y]]
+set columns [dict create]
+dict for {name tap} $taps {
+  dict set columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}] [track M7 [dbu [lindex $tap 1]]]
+}
+set column_west [dict get $columns west]
+set column_east [dict get $columns east]
+set south_y [dbu [expr {2 * $centre_y - [lindex [dict get $taps [lindex [dict keys $taps] 0]] 2]}]]
+set tap_reach [expr {abs([dbu [lindex [dict get $taps [lindex [dict keys $taps] 0]] 2]] - $branch_y)}]
+foreach {layer axis coord low high} [list M7 x $trunk_x 500 $branch_y M6 y $branch_y $column_west $column_east \
+    M7 x $column_west [expr {$branch_y - $tap_reach}] [expr {$branch_y + $tap_reach}] \
+    M7 x $column_east [expr {$branch_y - $tap_reach}] [expr {$branch_y + $tap_reach}]] {
+  set box [expr {$axis eq "x" ? [list $coord $low $coord $high] : [list $low $coord $high $coord]}]
+  if {![supply_clear $layer {*}$box 120]} { stop_stage "the H-tree's $layer track at $axis [um $coord] um crosses a supply strap" }
+}
+puts [format "Tree: trunk on M7 at x %.3f um, branch on M6 at y %.3f um, columns on M7 at x %.3f and %.3f um" \
+  [um $trunk_x] [um $branch_y] [um $column_west] [um $column_east]]
+
+# Place the trunk buffers on the trunk's track
+# The root buffer stands at the clock pin and one repeater halves the run to the centre. Each buffer's input comes down from the south and its output climbs to the north.
+set root_net [tree_buffer clk_trunk_root $trunk_cell [um $trunk_x] 1.2 $clock_net \
+  [list [list A M7 $trunk_x -1 1] [list Y M7 $trunk_x 1 1]]]
+set middle_net [tree_buffer clk_trunk_middle $trunk_cell [um $trunk_x] [expr {[um $branch_y] / 2}] $root_net \
+  [list [list A M7 $trunk_x -1 1] [list Y M7 $trunk_x 1 1]]]
+
+# Place the centre buffers just south of the branch
+# One drives the branch and one the top's own registers. Both inputs come down from the trunk.
+set centre_net [tree_buffer clk_trunk_centre BUFx24_ASAP7_75t_R [expr {[um $trunk_x] - 1.6}] [expr {[um $branch_y] - 1.4}] $middle_net \
+  [list [list A M7 $trunk_x 1 1] [list Y M6 $branch_y 1 1]]]
+set top_net [tree_buffer clk_top_root $trunk_cell [expr {[um $trunk_x] + 1.0}] [expr {[um $branch_y] - 1.4}] $middle_net \
+  [list [list A M7 $trunk_x -1 -1]]]
+
+# Place the tap buffers two rows either side of the branch, in each column
+# A south tap climbs north to the branch's level and then runs south, and a north tap the other way. Both take their input from the branch on the side facing the centre.
+set tap_cell BUFx24_ASAP7_75t_R
+set tap_nets [dict create]
+set centre_stair [stair [[$block findInst clk_trunk_centre] findITerm Y] M6 $branch_y 1 1]
+set branch_start [lindex $centre_stair end 0]
+set west_end ""
+foreach name [lsort -command {apply {{a b} {
+    global taps
+    expr {[lindex [dict get $taps $a] 1] < [lindex [dict get $taps $b] 1] ? -1 : 1}
+  }}} [dict keys $taps]] {
+  set tap [dict get $taps $name]
+  set column [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]
+  set column_x [dict get $columns $column]
+  set inward [expr {$column eq "west" ? 1 : -1}]
+  set north [expr {[lindex $tap 2] > $centre_y}]
+  set row_y [expr {[um $branch_y] + ($north ? 0.6 : -0.85)}]
+  set toward [expr {$north ? -1 : 1}]
+  # The east taps mirror the west ones about the branch's start, so that both halves of the branch are equally long.
+  if {$column eq "west"} {
+    set tap_x [expr {[um $column_x] - 1.6}]
+  } else {
+    set tap_x [expr {[um [expr {2 * $branch_start - $west_end}]] + 0.132 - 0.027}]
+  }
+  dict set tap_nets $name [tree_buffer clk_tap_$name $tap_cell $tap_x $row_y $centre_net \
+    [list [list A M6 $branch_y $toward $inward] [list Y M7 $column_x $toward $inward]]]
+  if {$column eq "west" && $west_end eq ""} {
+    set west_end [lindex [stair [[$block findInst clk_tap_$name] findITerm A] M6 $branch_y $toward $inward] end 0]
+  }
+  set iterm [lindex $tap 0]
+  $iterm disconnect
+  $iterm connect [dict get $tap_nets $name]
+}
+
+# Clear the cells around the H-tree buffers
+# Neighbours keep two sites away, so that the staircases leave their pins reachable.
+set_placement_padding -instances [lmap inst $trunk_buffers {$inst getName}] -left 2 -right 2
+detailed_placement -max_displacement {2000 400}
+foreach inst $trunk_buffers {
+  lassign [$inst getLocation] x y
+  puts [format "Tree: %-18s at (%.3f, %.3f) um, %s" [$inst getName] [um $x] [um $y] [$inst getOrient]]
+}
+
+# Climb a staircase from its pin to the run, or descend it from the run to its pin
+proc ascend {encoder iterm points} {
+  global tech
+  set vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
+  $encoder newPath [$tech findLayer M1] FIXED
+  $encoder addPoint {*}[lindex $points 0]
+  $encoder addITerm $iterm
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias [expr {$i - 1}]]]
+    $encoder addPoint {*}[lindex $points $i]
+  }
+  return [$encoder addTechVia [$tech findVia [lindex $vias [expr {[llength $points] - 1}]]]]
+}
+proc descend {encoder iterm points} {
+  global tech
+  set vias [lreverse [lrange {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} 0 [expr {[llength $points] - 1}]]]
+  set steps [lreverse [lrange $points 0 end-1]]
+  for {set i 0} {$i < [llength $steps]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias $i]]
+    $encoder addPoint {*}[lindex $steps $i]
+  }
+  $encoder addTechVia [$tech findVia VIA12]
+  $encoder addITerm $iterm
+}
+
+# Start a fixed wire on a net
+# The wire is FIXED, so that the router keeps it, and the net is marked the same way.
+proc start_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net setWireType FIXED
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  return $encoder
+}
+
+# Keep the tracks on either side of a run free
+# Each run gets an obstruction on the next track either side, so that no signal wire runs at minimum spacing beside the clock.
+set keepouts 0
+proc keep_spacing {layer x1 y1 x2 y2} {
+  global block tech keepouts
+  set layer_object [$tech findLayer $layer]
+  set width [$layer_object getWidth]
+  set pitch [$layer_object getPitch]
+  foreach side {-1 1} {
+    if {$x1 == $x2} {
+      set x [expr {$x1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {$x - $width / 2}] [expr {min($y1, $y2)}] [expr {$x + $width / 2}] [expr {max($y1, $y2)}]
+    } else {
+      set y [expr {$y1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {min($x1, $x2)}] [expr {$y - $width / 2}] [expr {max($x1, $x2)}] [expr {$y + $width / 2}]
+    }
+    incr keepouts
+  }
+}
+
+# Return a tree buffer's staircase
+proc tree_stair {name pin run_layer run_coord ysense xsense} {
+  global block
+  return [stair [[$block findInst $name] findITerm $pin] $run_layer $run_coord $ysense $xsense]
+}
+proc tree_pin {name pin} {
+  global block
+  return [[$block findInst $name] findITerm $pin]
+}
+
+# Draw the trunk from the clock pin to the centre
+set root_stair [tree_stair clk_trunk_root A M7 $trunk_x -1 1]
+set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+set encoder [start_wire $clock_net]
+$encoder newPath [$tech findLayer M7] FIXED
+$encoder addPoint $trunk_x $pin_y
+$encoder addBTerm $clock_port
+$encoder addPoint {*}[lindex $root_stair end]
+descend $encoder [tree_pin clk_trunk_root A] $root_stair
+$encoder end
+
+set up_stair [tree_stair clk_trunk_root Y M7 $trunk_x 1 1]
+set down_stair [tree_stair clk_trunk_middle A M7 $trunk_x -1 1]
+set encoder [start_wire $root_net]
+ascend $encoder [tree_pin clk_trunk_root Y] $up_stair
+$encoder addPoint {*}[lindex $down_stair end]
+descend $encoder [tree_pin clk_trunk_middle A] $down_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $down_stair end 1]
+
+set up_stair [tree_stair clk_trunk_middle Y M7 $trunk_x 1 1]
+set own_stair [tree_stair clk_top_root A M7 $trunk_x -1 -1]
+set centre_stair [tree_stair clk_trunk_centre A M7 $trunk_x 1 1]
+set encoder [start_wire $middle_net]
+ascend $encoder [tree_pin clk_trunk_middle Y] $up_stair
+set junction [$encoder addPoint {*}[lindex $own_stair end]]
+$encoder addPoint {*}[lindex $centre_stair end]
+descend $encoder [tree_pin clk_trunk_centre A] $centre_stair
+$encoder newPath $junction
+descend $encoder [tree_pin clk_top_root A] $own_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $own_stair end 1]
+
+# Draw the branch from the centre to the four tap buffers
+# Each half of the branch runs on M6 to the nearer of its column's two tap inputs, and on to the farther.
+set branch_stair [tree_stair clk_trunk_centre Y M6 $branch_y 1 1]
+set encoder [start_wire $centre_net]
+set start [ascend $encoder [tree_pin clk_trunk_centre Y] $branch_stair]
+set branch_lengths {}
+foreach column {west east} {
+  set column_stairs {}
+  dict for {name tap} $taps {
+    if {($column eq "west") != ([lindex $tap 1] < $centre_x)} continue
+    set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+    set points [tree_stair clk_tap_$name A M6 $branch_y $toward [expr {$column eq "west" ? 1 : -1}]]
+    lappend column_stairs [list [expr {abs([lindex $points end 0] - [lindex $branch_stair end 0])}] $name $points]
+  }
+  set column_stairs [lsort -integer -index 0 $column_stairs]
+  $encoder newPath $start
+  lassign [lindex $column_stairs 0] near_length near_name near_points
+  lassign [lindex $column_stairs 1] far_length far_name far_points
+  set junction [$encoder addPoint {*}[lindex $near_points end]]
+  if {$far_length != $near_length} { $encoder addPoint {*}[lindex $far_points end] }
+  descend $encoder [tree_pin clk_tap_$far_name A] $far_points
+  $encoder newPath $junction
+  descend $encoder [tree_pin clk_tap_$near_name A] $near_points
+  keep_spacing M6 [lindex $branch_stair end 0] $branch_y [lindex $far_points end 0] $branch_y
+  dict set branch_lengths $near_name $near_length
+  dict set branch_lengths $far_name $far_length
+}
+$encoder end
+
+# Draw each tap's run over its bank to the clock pin
+# The run ends on the pin's own M6 shape, through one M6 to M7 via.
+set tap_lengths {}
+dict for {name tap} $taps {
+  set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+  set column_x [dict get $columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]]
+  set points [tree_stair clk_tap_$name Y M7 $column_x $toward [expr {[lindex $tap 1] < $centre_x ? 1 : -1}]]
+  set pin_y [track M6 [dbu [lindex $tap 2]]]
+  set encoder [start_wire [dict get $tap_nets $name]]
+  ascend $encoder [tree_pin clk_tap_$name Y] $points
+  $encoder addPoint $column_x $pin_y
+  $encoder addTechVia [$tech findVia VIA67]
+  $encoder addITerm [lindex $tap 0]
+  $encoder end
+  keep_spacing M7 $column_x [lindex $points end 1] $column_x $pin_y
+  dict set tap_lengths $name [expr {abs($pin_y - [lindex $points end 1])}]
+  puts [format "Tree: %-10s M6 branch %.3f um, M7 run %.3f um" $name [um [dict get $branch_lengths $name]] [um [dict get $tap_lengths $name]]]
+}
+puts "Tree: $keepouts spacing obstructions beside the H-tree's runs"
 
 # Find the arm of the cross that holds a pin
 proc arm_of {iterm} {
@@ -140,7 +522,6 @@ foreach iterm $top_sinks {
 
 # Hang the top's own registers on the trunk at the centre, with one root buffer for each arm
 # The own sinks stand in a cross whose bounding box is the whole die. One tree over that box ran its branches to the middle of the banks and back, and took 280 ps from the centre to the east arm's gates.
-set top_net [trunk_buffer clk_top_root $trunk_cell [expr {$strip_x + 1.0}] $centre_y $centre_net]
 set arm_sinks [dict create]
 foreach iterm $top_sinks { dict lappend arm_sinks [arm_of $iterm] $iterm }
 set clock_nets {}
@@ -167,6 +548,24 @@ dict for {arm sinks} $arm_sinks {
 # The tree builder balances macros apart from registers, so each register file gets a branch of its own afterwards.
 foreach iterm $macro_clocks { $iterm disconnect }
 
+# Extract the H-tree's wires
+# Only the H-tree has wires at this stage, so extraction gives its resistance and ground capacitance, written for its nets alone.
+# Later estimates read them back over the placement estimate, which would put the clock's mean wire on these M6 and M7 runs.
+set tree_nets [list [$clock_net getName] [$root_net getName] [$middle_net getName] [$centre_net getName] \
+  {*}[lmap net [dict values $tap_nets] {$net getName}]]
+set tree_spef $top_build/4_1_tree.spef
+file delete $tree_spef
+define_process_corner -ext_model_index 0 X
+stage_step {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+stage_step {write_spef -nets [join $tree_nets " "] $tree_spef}
+if {![file exists $tree_spef]} { stop_stage "no parasitics written for the H-tree" }
+set_dont_touch [get_nets $tree_nets]
+proc estimate_with_tree {} {
+  global tree_spef top_corners
+  estimate_parasitics -placement
+  foreach corner $top_corners { read_spef -corner $corner $tree_spef }
+}
+
 # Legalise the trunk and fix it
 detailed_placement -max_displacement {2000 400}
 foreach inst $trunk_buffers { $inst setPlacementStatus FIRM }
@@ -182,7 +581,9 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
 }
-set_wire_rc -clock -layer M5
+# Estimate the clock's own wires from the extracted clock nets of run top-route-5
+# Its 300 clock nets below the arms averaged 34.7 ohm/um and 0.196 fF/um on M2 to M7, mostly M4 and M5 with their vias, against 19.3 ohm/um and 0.172 fF/um for plain M5.
+set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 8 -repair_clock_nets
 
@@ -231,7 +632,7 @@ proc tap_arrivals {{corner SS}} {
   return $times
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_with_tree
 
 # Return the clock arrival at every own register and register file pin, by database name
 proc own_arrivals {} {
@@ -357,11 +758,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$added} break
   detailed_placement -max_displacement {2000 400}
-  estimate_parasitics -placement
+  estimate_with_tree
 }
 
 # Balance the own registers to the banks' registers at both corners
-# Delay buffers go between the trunk and clk_top_root while half the sum of the two offsets is open, but never past the insertion limit.
+# Delay buffers go between clk_top_root and the arm roots while half the sum of the two offsets is open, but never past the insertion limit.
+# They go after clk_top_root, because its input stands on the H-tree's fixed wire.
 # The first round adds one buffer to measure its delay, and later rounds add as many as the remaining gap needs.
 set delay_count 0
 set added 0
@@ -387,31 +789,30 @@ for {set round 0} {1} {incr round} {
   set previous_mean $mean
   set root [$block findInst clk_top_root]
   lassign [$root getLocation] x y
+  set arm_pins [get_pins clk_arm_*/A]
   for {set i 0} {$i < $added} {incr i} {
-    set feed [[$root findITerm A] getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$feed getName]] -load_pins [get_pins clk_top_root/A] \
-      -location [list [um $x] [um $y]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
+    set feed [[[[$block findInst [get_property [lindex [get_cells -of_objects $arm_pins] 0] name]] findITerm A] getNet] getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $feed] -load_pins $arm_pins \
+      -location [list [um $x] [expr {[um $y] + 0.54}]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
     incr delay_count
   }
   detailed_placement -max_displacement {2000 400}
-  estimate_parasitics -placement
+  estimate_with_tree
 }
 
-# Check that each tap lands at its bank's clock pin
-# Both banks of a column must have their clock pins on one vertical line with their tap buffers, at the bank's centre.
+# Check that every tap sees the same wire
+# The four paths from the branch's start to the clock pins must agree within 0.5 um.
+set path_lengths {}
 dict for {name tap} $taps {
-  set buffer [$block findInst clk_tap_$name]
-  lassign [[$buffer findITerm Y] getAvgXY] found tap_x tap_y
-  set iterm [lindex $tap 0]
-  if {[$iterm getNet] ne [[$buffer findITerm Y] getNet]} { stop_stage "clk_tap_$name does not drive $name/clk" }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set box [[$iterm getInst] getBBox]
-  set off_centre [expr {abs([um $pin_x] - [um [expr {([$box xMin] + [$box xMax]) / 2}]]) + abs([um $pin_y] - [um [expr {([$box yMin] + [$box yMax]) / 2}]])}]
-  set off_line [expr {abs([um $pin_x] - [um $tap_x])}]
-  puts [format "Tap: %-10s clock pin at (%.3f, %.3f) um, %.3f um from the bank's centre, %.3f um off its tap's line, %.2f um run" \
-    $name [um $pin_x] [um $pin_y] $off_centre $off_line [expr {abs([um $pin_y] - [um $tap_y])}]]
-  if {$off_centre > 1.0 || $off_line > 0.5} { stop_stage "the tap does not land at $name/clk" }
+  if {[[lindex $tap 0] getNet] ne [[[$block findInst clk_tap_$name] findITerm Y] getNet]} { stop_stage "clk_tap_$name does not drive $name/clk" }
+  foreach net [list [[[$block findInst clk_tap_$name] findITerm A] getNet] [[lindex $tap 0] getNet]] {
+    if {[$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} { stop_stage "[$net getName] has no fixed wire" }
+  }
+  lappend path_lengths [um [expr {[dict get $branch_lengths $name] + [dict get $tap_lengths $name]}]]
 }
+set path_spread [expr {[tcl::mathfunc::max {*}$path_lengths] - [tcl::mathfunc::min {*}$path_lengths]}]
+puts [format "Tap: paths from the branch's start %s um, within %.3f um" [join $path_lengths " "] $path_spread]
+if {$path_spread > 0.5} { stop_stage "the H-tree's four paths differ by $path_spread um" }
 
 # Report the taps and the own registers
 set tap_values [dict values $taps_now]

@@ -6,15 +6,23 @@ read_db $top_build/4_1_cts.odb
 set_top_rc
 set_asap7_dont_use
 
-# Estimate clock wires on M5, as the tree stage does
-# The tree is balanced with this estimate. The platform's clock estimate (51 ohm/um against 19 on M5) reads the wire-heavy branches up to 50 ps later, and hold repair then pads paths for skew that the tree stage does not see.
-set_wire_rc -clock -layer M5
+# Estimate clock wires as the tree stage does
+# The tree is balanced with this estimate, the mean of the extracted clock nets of run top-route-5, and with the H-tree's own extracted wires read over it.
+set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
+set tree_spef $top_build/4_1_tree.spef
+if {![file exists $tree_spef]} { stop_stage "missing input $tree_spef" }
+proc estimate_with_tree {} {
+  global tree_spef top_corners
+  estimate_parasitics -placement
+  foreach corner $top_corners { read_spef -corner $corner $tree_spef }
+}
 
 # Budget the ports from the tree's mean arrival
 set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_with_tree
+report_taps tree
 report_top_slack tree
 
 # Repair setup at SS, then hold at both corners
@@ -33,7 +41,7 @@ stage_step {check_placement -verbose}
 global_connect
 stage_step {check_supplies}
 
-estimate_parasitics -placement
+estimate_with_tree
 report_top_slack legalized
 report_design_area
 

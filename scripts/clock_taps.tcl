@@ -1,0 +1,82 @@
+# Clock tap report
+
+source flow/top/load.tcl
+
+# Check the inputs
+# TAPS_ODB is the top after its tree stage or later. TAPS_SPEF gives extracted parasitics, and without it the wires are estimated as the tree stage does, with TAPS_TREE_SPEF read over them.
+foreach name {TAPS_ODB TOP_BANK_VIEWS} {
+  if {![info exists ::env($name)]} { stop_stage "missing input: $name is not set" }
+}
+set inputs [list $::env(TAPS_ODB) $bank_views/tl1_bank_SS.lib $bank_views/tl1_bank_FF.lib]
+set extracted [expr {[info exists ::env(TAPS_SPEF)] && $::env(TAPS_SPEF) ne ""}]
+if {$extracted} {
+  lappend inputs $::env(TAPS_SPEF)
+} else {
+  if {![info exists ::env(TAPS_TREE_SPEF)]} { stop_stage "missing input: TAPS_TREE_SPEF is not set" }
+  lappend inputs $::env(TAPS_TREE_SPEF)
+}
+foreach file $inputs {
+  if {![file exists $file]} { stop_stage "missing input $file" }
+}
+
+# Read the top and its parasitics
+read_top_corners
+read_db $::env(TAPS_ODB)
+set block [ord::get_db_block]
+set_top_rc
+set ::clock_tree_built 1
+stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
+set_propagated_clock [all_clocks]
+if {$extracted} {
+  set kind extracted
+  foreach corner $top_corners { stage_step {read_spef -corner $corner $::env(TAPS_SPEF)} }
+} else {
+  set kind estimated
+  set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
+  estimate_parasitics -placement
+  foreach corner $top_corners { stage_step {read_spef -corner $corner $::env(TAPS_TREE_SPEF)} }
+}
+puts "clock-tree: $kind parasitics on $::env(TAPS_ODB)"
+sta::worst_slack_cmd max
+
+# Print the arrival at each stage of the H-tree
+set stages {clk_trunk_root/A clk_trunk_middle/A clk_trunk_centre/A clk_top_root/A}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tl1_bank"} { lappend banks [$inst getName] }
+}
+if {[llength $banks] != 4} { stop_stage "[llength $banks] banks, expected 4" }
+foreach bank [lsort $banks] {
+  lappend stages clk_tap_$bank/A clk_tap_$bank/Y $bank/clk
+}
+foreach name $stages {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { stop_stage "no pin $name, so the top has no H-tree of this stage's build" }
+  set times {}
+  foreach corner $top_corners {
+    set time [clock_arrival $pin $corner]
+    if {$time eq ""} { stop_stage "no clock arrival at $name at $corner" }
+    lappend times $time
+  }
+  puts [format "clock-tree: %-22s %6.1f ps at SS, %6.1f ps at FF" $name {*}$times]
+}
+
+# Print each tree net's wire
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^(clk|clk_trunk_.*_out|clk_tap_.*_out)$} [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts [format "clock-tree: net %-22s no wire" [$net getName]]
+  } else {
+    puts [format "clock-tree: net %-22s %s wire, %.2f um" [$net getName] [$net getWireType] [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Print the taps and judge their spread at SS
+report_taps $kind
+set times {}
+foreach pin [get_pins u_bank*/clk] { lappend times [clock_arrival $pin SS] }
+set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+set verdict [expr {$spread <= 10.0 ? "PASS" : "MISS"}]
+puts [format "clock-tree: target tap spread (%s) %.1f ps, limit <= 10.0 ps, %s" $kind $spread $verdict]
+if {$verdict ne "PASS"} { exit 1 }
