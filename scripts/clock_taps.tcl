@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 
 # Check the inputs
-# TAPS_ODB is the top after its tree stage or later. TAPS_SPEF gives extracted parasitics, and without it the wires are estimated as the tree stage does, with TAPS_TREE_SPEF read over them.
+# TAPS_ODB is the top after its tree stage or later. TAPS_SPEF gives extracted parasitics, and without it the wires are estimated as the tree stage does.
 foreach name {TAPS_ODB TOP_BANK_VIEWS} {
   if {![info exists ::env($name)]} { stop_stage "missing input: $name is not set" }
 }
@@ -11,9 +11,6 @@ set inputs [list $::env(TAPS_ODB) $bank_views/tl1_bank_SS.lib $bank_views/tl1_ba
 set extracted [expr {[info exists ::env(TAPS_SPEF)] && $::env(TAPS_SPEF) ne ""}]
 if {$extracted} {
   lappend inputs $::env(TAPS_SPEF)
-} else {
-  if {![info exists ::env(TAPS_TREE_SPEF)]} { stop_stage "missing input: TAPS_TREE_SPEF is not set" }
-  lappend inputs $::env(TAPS_TREE_SPEF)
 }
 foreach file $inputs {
   if {![file exists $file]} { stop_stage "missing input $file" }
@@ -32,9 +29,8 @@ if {$extracted} {
   foreach corner $top_corners { stage_step {read_spef -corner $corner $::env(TAPS_SPEF)} }
 } else {
   set kind estimated
-  set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
+  set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
   estimate_parasitics -placement
-  foreach corner $top_corners { stage_step {read_spef -corner $corner $::env(TAPS_TREE_SPEF)} }
 }
 puts "clock-tree: $kind parasitics on $::env(TAPS_ODB)"
 sta::worst_slack_cmd max

@@ -19,7 +19,7 @@ clock-tree:
 	@grep "^Tree: trunk\|^Tree: u_bank\|^Tap: paths\|^Own registers\|^Insertion" $(CLOCK_TREE_BUILD)/4_1_cts.log
 	@status=0; \
 	echo "clock-tree: taps on the estimate"; \
-	$(CLOCK_TREE_ENV) TAPS_ODB=$(CLOCK_TREE_BUILD)/4_1_cts.odb TAPS_TREE_SPEF=$(CLOCK_TREE_BUILD)/4_1_tree.spef \
+	$(CLOCK_TREE_ENV) TAPS_ODB=$(CLOCK_TREE_BUILD)/4_1_cts.odb \
 	  $(CLOCK_TREE_OPENROAD) scripts/clock_taps.tcl > $(CLOCK_TREE_BUILD)/taps_estimated.log 2>&1 || status=1; \
 	grep "^clock-tree\|^Tap\|^Insertion\|^ERROR" $(CLOCK_TREE_BUILD)/taps_estimated.log; \
 	if [ -f $(CLOCK_TREE_FROM)/final.odb ]; then \

@@ -23,6 +23,27 @@ set bank_insertion [bank_insertion_ps $bank_views/tl1_bank_SS.lib]
 set bank_insertion_fast [bank_insertion_ps $bank_views/tl1_bank_FF.lib]
 puts [format "Tree: bank insertion delay %.1f ps at SS, %.1f ps at FF" $bank_insertion $bank_insertion_fast]
 
+# Read half the spread of the bank's registers from its slow view
+# A view without the bank's clock tree paths gives none, and TOP_BANK_INSERTION_PS then stands for the bank's latest register too.
+proc bank_half_spread_ps {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set delays {}
+  if {[regexp {pin\s*\(\s*"?clk"?\s*\)(.*)} $text -> rest]} {
+    foreach kind {min max} {
+      if {[regexp "${kind}_clock_tree_path.*?values\\s*\\((\[^)\]*)\\)" $rest -> values]} {
+        lappend delays [tcl::mathfunc::max {*}[regexp -all -inline {[0-9.eE+-]+} $values]]
+      }
+    }
+  }
+  if {[llength $delays] == 2} { return [expr {([lindex $delays 1] - [lindex $delays 0]) / 2}] }
+  if {[info exists ::env(TOP_BANK_INSERTION_PS)]} { return 0.0 }
+  stop_stage "$lib_file gives no clock tree paths on clk"
+}
+set bank_half_spread [bank_half_spread_ps $bank_views/tl1_bank_SS.lib]
+puts [format "Tree: bank registers within %.1f ps either side of that at SS" $bank_half_spread]
+
 # Find the root, the taps and the channels
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -319,154 +340,6 @@ foreach inst $trunk_buffers {
   puts [format "Tree: %-18s at (%.3f, %.3f) um, %s" [$inst getName] [um $x] [um $y] [$inst getOrient]]
 }
 
-# Climb a staircase from its pin to the run, or descend it from the run to its pin
-proc ascend {encoder iterm points} {
-  global tech
-  set vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
-  $encoder newPath [$tech findLayer M1] FIXED
-  $encoder addPoint {*}[lindex $points 0]
-  $encoder addITerm $iterm
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    $encoder addTechVia [$tech findVia [lindex $vias [expr {$i - 1}]]]
-    $encoder addPoint {*}[lindex $points $i]
-  }
-  return [$encoder addTechVia [$tech findVia [lindex $vias [expr {[llength $points] - 1}]]]]
-}
-proc descend {encoder iterm points} {
-  global tech
-  set vias [lreverse [lrange {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} 0 [expr {[llength $points] - 1}]]]
-  set steps [lreverse [lrange $points 0 end-1]]
-  for {set i 0} {$i < [llength $steps]} {incr i} {
-    $encoder addTechVia [$tech findVia [lindex $vias $i]]
-    $encoder addPoint {*}[lindex $steps $i]
-  }
-  $encoder addTechVia [$tech findVia VIA12]
-  $encoder addITerm $iterm
-}
-
-# Start a fixed wire on a net
-# The wire is FIXED, so that the router keeps it, and the net is marked the same way.
-proc start_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  $net setWireType FIXED
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  return $encoder
-}
-
-# Keep the tracks on either side of a run free
-# Each run gets an obstruction on the next track either side, so that no signal wire runs at minimum spacing beside the clock.
-set keepouts 0
-proc keep_spacing {layer x1 y1 x2 y2} {
-  global block tech keepouts
-  set layer_object [$tech findLayer $layer]
-  set width [$layer_object getWidth]
-  set pitch [$layer_object getPitch]
-  foreach side {-1 1} {
-    if {$x1 == $x2} {
-      set x [expr {$x1 + $side * $pitch}]
-      odb::dbObstruction_create $block $layer_object [expr {$x - $width / 2}] [expr {min($y1, $y2)}] [expr {$x + $width / 2}] [expr {max($y1, $y2)}]
-    } else {
-      set y [expr {$y1 + $side * $pitch}]
-      odb::dbObstruction_create $block $layer_object [expr {min($x1, $x2)}] [expr {$y - $width / 2}] [expr {max($x1, $x2)}] [expr {$y + $width / 2}]
-    }
-    incr keepouts
-  }
-}
-
-# Return a tree buffer's staircase
-proc tree_stair {name pin run_layer run_coord ysense xsense} {
-  global block
-  return [stair [[$block findInst $name] findITerm $pin] $run_layer $run_coord $ysense $xsense]
-}
-proc tree_pin {name pin} {
-  global block
-  return [[$block findInst $name] findITerm $pin]
-}
-
-# Draw the trunk from the clock pin to the centre
-set root_stair [tree_stair clk_trunk_root A M7 $trunk_x -1 1]
-set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
-set encoder [start_wire $clock_net]
-$encoder newPath [$tech findLayer M7] FIXED
-$encoder addPoint $trunk_x $pin_y
-$encoder addBTerm $clock_port
-$encoder addPoint {*}[lindex $root_stair end]
-descend $encoder [tree_pin clk_trunk_root A] $root_stair
-$encoder end
-
-set up_stair [tree_stair clk_trunk_root Y M7 $trunk_x 1 1]
-set down_stair [tree_stair clk_trunk_middle A M7 $trunk_x -1 1]
-set encoder [start_wire $root_net]
-ascend $encoder [tree_pin clk_trunk_root Y] $up_stair
-$encoder addPoint {*}[lindex $down_stair end]
-descend $encoder [tree_pin clk_trunk_middle A] $down_stair
-$encoder end
-keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $down_stair end 1]
-
-set up_stair [tree_stair clk_trunk_middle Y M7 $trunk_x 1 1]
-set own_stair [tree_stair clk_top_root A M7 $trunk_x -1 -1]
-set centre_stair [tree_stair clk_trunk_centre A M7 $trunk_x 1 1]
-set encoder [start_wire $middle_net]
-ascend $encoder [tree_pin clk_trunk_middle Y] $up_stair
-set junction [$encoder addPoint {*}[lindex $own_stair end]]
-$encoder addPoint {*}[lindex $centre_stair end]
-descend $encoder [tree_pin clk_trunk_centre A] $centre_stair
-$encoder newPath $junction
-descend $encoder [tree_pin clk_top_root A] $own_stair
-$encoder end
-keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $own_stair end 1]
-
-# Draw the branch from the centre to the four tap buffers
-# Each half of the branch runs on M6 to the nearer of its column's two tap inputs, and on to the farther.
-set branch_stair [tree_stair clk_trunk_centre Y M6 $branch_y 1 1]
-set encoder [start_wire $centre_net]
-set start [ascend $encoder [tree_pin clk_trunk_centre Y] $branch_stair]
-set branch_lengths {}
-foreach column {west east} {
-  set column_stairs {}
-  dict for {name tap} $taps {
-    if {($column eq "west") != ([lindex $tap 1] < $centre_x)} continue
-    set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
-    set points [tree_stair clk_tap_$name A M6 $branch_y $toward [expr {$column eq "west" ? 1 : -1}]]
-    lappend column_stairs [list [expr {abs([lindex $points end 0] - [lindex $branch_stair end 0])}] $name $points]
-  }
-  set column_stairs [lsort -integer -index 0 $column_stairs]
-  $encoder newPath $start
-  lassign [lindex $column_stairs 0] near_length near_name near_points
-  lassign [lindex $column_stairs 1] far_length far_name far_points
-  set junction [$encoder addPoint {*}[lindex $near_points end]]
-  if {$far_length != $near_length} { $encoder addPoint {*}[lindex $far_points end] }
-  descend $encoder [tree_pin clk_tap_$far_name A] $far_points
-  $encoder newPath $junction
-  descend $encoder [tree_pin clk_tap_$near_name A] $near_points
-  keep_spacing M6 [lindex $branch_stair end 0] $branch_y [lindex $far_points end 0] $branch_y
-  dict set branch_lengths $near_name $near_length
-  dict set branch_lengths $far_name $far_length
-}
-$encoder end
-
-# Draw each tap's run over its bank to the clock pin
-# The run ends on the pin's own M6 shape, through one M6 to M7 via.
-set tap_lengths {}
-dict for {name tap} $taps {
-  set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
-  set column_x [dict get $columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]]
-  set points [tree_stair clk_tap_$name Y M7 $column_x $toward [expr {[lindex $tap 1] < $centre_x ? 1 : -1}]]
-  set pin_y [track M6 [dbu [lindex $tap 2]]]
-  set encoder [start_wire [dict get $tap_nets $name]]
-  ascend $encoder [tree_pin clk_tap_$name Y] $points
-  $encoder addPoint $column_x $pin_y
-  $encoder addTechVia [$tech findVia VIA67]
-  $encoder addITerm [lindex $tap 0]
-  $encoder end
-  keep_spacing M7 $column_x [lindex $points end 1] $column_x $pin_y
-  dict set tap_lengths $name [expr {abs($pin_y - [lindex $points end 1])}]
-  puts [format "Tree: %-10s M6 branch %.3f um, M7 run %.3f um" $name [um [dict get $branch_lengths $name]] [um [dict get $tap_lengths $name]]]
-}
-puts "Tree: $keepouts spacing obstructions beside the H-tree's runs"
-
 # Find the arm of the cross that holds a pin
 proc arm_of {iterm} {
   global channel_west channel_east channel_south channel_north
@@ -548,23 +421,23 @@ dict for {arm sinks} $arm_sinks {
 # The tree builder balances macros apart from registers, so each register file gets a branch of its own afterwards.
 foreach iterm $macro_clocks { $iterm disconnect }
 
-# Extract the H-tree's wires
-# Only the H-tree has wires at this stage, so extraction gives its resistance and ground capacitance, written for its nets alone.
-# Later estimates read them back over the placement estimate, which would put the clock's mean wire on these M6 and M7 runs.
+# Give the H-tree's nets a rule of their own
+# The rule's spacing is the double spacing that the obstructions beside each run keep. Its width serves the estimate alone: the estimator divides a clock net's resistance by the ratio of the rule's width to the layer's, and 0.084 um brings the clock estimate of 37.9 ohm/um down to the 14.3 ohm/um, vias included, that the drawn H-tree extracted to. The wires keep the layer's width, and the route stage takes the rule off.
 set tree_nets [list [$clock_net getName] [$root_net getName] [$middle_net getName] [$centre_net getName] \
   {*}[lmap net [dict values $tap_nets] {$net getName}]]
-set tree_spef $top_build/4_1_tree.spef
-file delete $tree_spef
-define_process_corner -ext_model_index 0 X
-stage_step {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
-stage_step {write_spef -nets [join $tree_nets " "] $tree_spef}
-if {![file exists $tree_spef]} { stop_stage "no parasitics written for the H-tree" }
-set_dont_touch [get_nets $tree_nets]
-proc estimate_with_tree {} {
-  global tree_spef top_corners
-  estimate_parasitics -placement
-  foreach corner $top_corners { read_spef -corner $corner $tree_spef }
+set tree_rule [$block findNonDefaultRule clk_htree]
+if {$tree_rule eq "NULL"} {
+  set tree_rule [odb::dbTechNonDefaultRule_create $block clk_htree]
+  foreach layer {M6 M7} {
+    set layer_rule [odb::dbTechLayerRule_create $tree_rule [$tech findLayer $layer]]
+    $layer_rule setWidth 84
+    $layer_rule setSpacing 64
+  }
 }
+foreach name $tree_nets { [$block findNet $name] setNonDefaultRule $tree_rule }
+
+# Keep the tree builder's net repair off the H-tree
+set_dont_touch [get_nets $tree_nets]
 
 # Legalise the trunk and fix it
 detailed_placement -max_displacement {2000 400}
@@ -581,9 +454,10 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
 }
-# Estimate the clock's own wires from the extracted clock nets of run top-route-5
-# Its 300 clock nets below the arms averaged 34.7 ohm/um and 0.196 fF/um on M2 to M7, mostly M4 and M5 with their vias, against 19.3 ohm/um and 0.172 fF/um for plain M5.
-set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
+# Estimate the clock's wires from the extracted clock nets of run top-route-5
+# The clock estimate serves the nets that drive buffers and gates, and leaf nets take the signal estimate. Those 558 nets averaged 37.9 ohm/um and 0.208 fF/um, vias included, mostly on M4 and M5, against 19.3 ohm/um and 0.172 fF/um for plain M5.
+# The capacitance is set between theirs and the H-tree's 0.11 fF/um, because the one value serves both.
+set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 8 -repair_clock_nets
 
@@ -632,7 +506,7 @@ proc tap_arrivals {{corner SS}} {
   return $times
 }
 set_propagated_clock [all_clocks]
-estimate_with_tree
+estimate_parasitics -placement
 
 # Return the clock arrival at every own register and register file pin, by database name
 proc own_arrivals {} {
@@ -758,16 +632,17 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$added} break
   detailed_placement -max_displacement {2000 400}
-  estimate_with_tree
+  estimate_parasitics -placement
 }
 
 # Balance the own registers to the banks' registers at both corners
-# Delay buffers go between clk_top_root and the arm roots while half the sum of the two offsets is open, but never past the insertion limit.
-# They go after clk_top_root, because its input stands on the H-tree's fixed wire.
-# The first round adds one buffer to measure its delay, and later rounds add as many as the remaining gap needs.
+# When the own registers are early, delay buffers go between clk_top_root and the arm roots, because clk_top_root's input stands on the H-tree. When they are late, delay buffers go ahead of the branch's driver at the centre, which delays the four taps alike.
+# Either way half the sum of the two offsets is closed while it is over 20 ps, and no register passes 5 ps under the insertion limit. The first round counts 38 ps a buffer at SS, and later rounds the delay measured in the round before.
 set delay_count 0
+set tap_delay_count 0
 set added 0
-set buffer_delay 0.0
+set buffer_delay 38.0
+unset_dont_touch [get_nets $tree_nets]
 for {set round 0} {1} {incr round} {
   set taps_now [tap_arrivals]
   set tap_mean [expr {[tcl::mathop::+ {*}[dict values $taps_now]] / 4.0}]
@@ -779,26 +654,202 @@ for {set round 0} {1} {incr round} {
   set mean_fast [expr {[tcl::mathop::+ {*}$times_fast] / [llength $times_fast]}]
   set offset [expr {$mean - $tap_mean - $bank_insertion}]
   set offset_fast [expr {$mean_fast - $tap_mean_fast - $bank_insertion_fast}]
-  if {$added} { set buffer_delay [expr {max(1.0, ($mean - $previous_mean) / $added)}] }
-  set gap [expr {min(-($offset + $offset_fast) / 2, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}$times])}]
-  set target [expr {$mean + $gap}]
-  puts [format "Balance: round %d, own registers %+.1f ps from the banks' at SS and %+.1f ps at FF, gap %.1f ps, %d delay buffers" \
-    $round $offset $offset_fast $gap $delay_count]
+  if {$added} {
+    set moved [expr {$side eq "own" ? $mean - $previous : $tap_mean - $previous}]
+    set buffer_delay [expr {max(1.0, $moved / $added)}]
+  }
+  set gap [expr {-($offset + $offset_fast) / 2}]
+  if {$round == 0} { set side [expr {$gap >= 0 ? "own" : "taps"}] }
+  if {$side eq "own"} {
+    set gap [expr {min($gap, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}$times])}]
+  } else {
+    set gap [expr {min(-$gap, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}[dict values $taps_now]] - $bank_insertion - $bank_half_spread)}]
+  }
+  puts [format "Balance: round %d, own registers %+.1f ps from the banks' at SS and %+.1f ps at FF, %.1f ps to close on the %s side, %d own and %d tap delay buffers" \
+    $round $offset $offset_fast $gap $side $delay_count $tap_delay_count]
   if {$gap < 20.0 || ($added && $gap < $buffer_delay / 2) || $round == 7} break
-  set added [expr {$buffer_delay > 0 ? max(1, int(round($gap / $buffer_delay))) : 1}]
-  set previous_mean $mean
-  set root [$block findInst clk_top_root]
-  lassign [$root getLocation] x y
-  set arm_pins [get_pins clk_arm_*/A]
-  for {set i 0} {$i < $added} {incr i} {
-    set feed [[[[$block findInst [get_property [lindex [get_cells -of_objects $arm_pins] 0] name]] findITerm A] getNet] getName]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $feed] -load_pins $arm_pins \
-      -location [list [um $x] [expr {[um $y] + 0.54}]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
-    incr delay_count
+  set added [expr {max(1, int(round($gap / $buffer_delay)))}]
+  if {$side eq "own"} {
+    set previous $mean
+    set root [$block findInst clk_top_root]
+    lassign [$root getLocation] x y
+    set arm_pins [get_pins clk_arm_*/A]
+    for {set i 0} {$i < $added} {incr i} {
+      set feed [[[[$block findInst [get_property [lindex [get_cells -of_objects $arm_pins] 0] name]] findITerm A] getNet] getName]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $feed] -load_pins $arm_pins \
+        -location [list [um $x] [expr {[um $y] + 0.54}]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
+      incr delay_count
+    }
+  } else {
+    set previous $tap_mean
+    set centre_input [[$block findInst clk_trunk_centre] findITerm A]
+    for {set i 0} {$i < $added} {incr i} {
+      set stairs [expr {$tap_delay_count ? {} : [list [list A M7 $trunk_x 1 1]]}]
+      set output [tree_buffer clk_tap_delay_$tap_delay_count BUFx4_ASAP7_75t_R [expr {[um $trunk_x] - 3.0 - 0.8 * $tap_delay_count}] \
+        [expr {[um $branch_y] - 1.4}] [$centre_input getNet] $stairs]
+      $centre_input disconnect
+      $centre_input connect $output
+      incr tap_delay_count
+    }
   }
   detailed_placement -max_displacement {2000 400}
-  estimate_with_tree
+  estimate_parasitics -placement
 }
+puts "Balance: $delay_count delay buffers ahead of the arms, $tap_delay_count ahead of the branch"
+
+# Draw the H-tree's wires
+# They are drawn last, once the delay ahead of the branch is known.
+
+# Climb a staircase from its pin to the run, or descend it from the run to its pin
+proc ascend {encoder iterm points} {
+  global tech
+  set vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
+  $encoder newPath [$tech findLayer M1] FIXED
+  $encoder addPoint {*}[lindex $points 0]
+  $encoder addITerm $iterm
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias [expr {$i - 1}]]]
+    $encoder addPoint {*}[lindex $points $i]
+  }
+  return [$encoder addTechVia [$tech findVia [lindex $vias [expr {[llength $points] - 1}]]]]
+}
+proc descend {encoder iterm points} {
+  global tech
+  set vias [lreverse [lrange {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} 0 [expr {[llength $points] - 1}]]]
+  set steps [lreverse [lrange $points 0 end-1]]
+  for {set i 0} {$i < [llength $steps]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias $i]]
+    $encoder addPoint {*}[lindex $steps $i]
+  }
+  $encoder addTechVia [$tech findVia VIA12]
+  $encoder addITerm $iterm
+}
+
+# Start a fixed wire on a net
+# The wire is FIXED, so that the router keeps it, and the net is marked the same way.
+proc start_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net setWireType FIXED
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  return $encoder
+}
+
+# Keep the tracks on either side of a run free
+# Each run gets an obstruction on the next track either side, so that no signal wire runs at minimum spacing beside the clock.
+set keepouts 0
+proc keep_spacing {layer x1 y1 x2 y2} {
+  global block tech keepouts
+  set layer_object [$tech findLayer $layer]
+  set width [$layer_object getWidth]
+  set pitch [$layer_object getPitch]
+  foreach side {-1 1} {
+    if {$x1 == $x2} {
+      set x [expr {$x1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {$x - $width / 2}] [expr {min($y1, $y2)}] [expr {$x + $width / 2}] [expr {max($y1, $y2)}]
+    } else {
+      set y [expr {$y1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {min($x1, $x2)}] [expr {$y - $width / 2}] [expr {max($x1, $x2)}] [expr {$y + $width / 2}]
+    }
+    incr keepouts
+  }
+}
+
+# Return a tree buffer's staircase
+proc tree_stair {name pin run_layer run_coord ysense xsense} {
+  global block
+  return [stair [[$block findInst $name] findITerm $pin] $run_layer $run_coord $ysense $xsense]
+}
+proc tree_pin {name pin} {
+  global block
+  return [[$block findInst $name] findITerm $pin]
+}
+
+# Draw the trunk from the clock pin to the centre
+set root_stair [tree_stair clk_trunk_root A M7 $trunk_x -1 1]
+set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+set encoder [start_wire $clock_net]
+$encoder newPath [$tech findLayer M7] FIXED
+$encoder addPoint $trunk_x $pin_y
+$encoder addBTerm $clock_port
+$encoder addPoint {*}[lindex $root_stair end]
+descend $encoder [tree_pin clk_trunk_root A] $root_stair
+$encoder end
+
+set up_stair [tree_stair clk_trunk_root Y M7 $trunk_x 1 1]
+set down_stair [tree_stair clk_trunk_middle A M7 $trunk_x -1 1]
+set encoder [start_wire $root_net]
+ascend $encoder [tree_pin clk_trunk_root Y] $up_stair
+$encoder addPoint {*}[lindex $down_stair end]
+descend $encoder [tree_pin clk_trunk_middle A] $down_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $down_stair end 1]
+
+set up_stair [tree_stair clk_trunk_middle Y M7 $trunk_x 1 1]
+set own_stair [tree_stair clk_top_root A M7 $trunk_x -1 -1]
+set centre_input [expr {$tap_delay_count ? "clk_tap_delay_0" : "clk_trunk_centre"}]
+set centre_stair [tree_stair $centre_input A M7 $trunk_x 1 1]
+set encoder [start_wire $middle_net]
+ascend $encoder [tree_pin clk_trunk_middle Y] $up_stair
+set junction [$encoder addPoint {*}[lindex $own_stair end]]
+$encoder addPoint {*}[lindex $centre_stair end]
+descend $encoder [tree_pin $centre_input A] $centre_stair
+$encoder newPath $junction
+descend $encoder [tree_pin clk_top_root A] $own_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $own_stair end 1]
+
+# Draw the branch from the centre to the four tap buffers
+# Each half of the branch runs on M6 to the nearer of its column's two tap inputs, and on to the farther.
+set branch_stair [tree_stair clk_trunk_centre Y M6 $branch_y 1 1]
+set encoder [start_wire $centre_net]
+set start [ascend $encoder [tree_pin clk_trunk_centre Y] $branch_stair]
+set branch_lengths {}
+foreach column {west east} {
+  set column_stairs {}
+  dict for {name tap} $taps {
+    if {($column eq "west") != ([lindex $tap 1] < $centre_x)} continue
+    set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+    set points [tree_stair clk_tap_$name A M6 $branch_y $toward [expr {$column eq "west" ? 1 : -1}]]
+    lappend column_stairs [list [expr {abs([lindex $points end 0] - [lindex $branch_stair end 0])}] $name $points]
+  }
+  set column_stairs [lsort -integer -index 0 $column_stairs]
+  $encoder newPath $start
+  lassign [lindex $column_stairs 0] near_length near_name near_points
+  lassign [lindex $column_stairs 1] far_length far_name far_points
+  set junction [$encoder addPoint {*}[lindex $near_points end]]
+  if {$far_length != $near_length} { $encoder addPoint {*}[lindex $far_points end] }
+  descend $encoder [tree_pin clk_tap_$far_name A] $far_points
+  $encoder newPath $junction
+  descend $encoder [tree_pin clk_tap_$near_name A] $near_points
+  keep_spacing M6 [lindex $branch_stair end 0] $branch_y [lindex $far_points end 0] $branch_y
+  dict set branch_lengths $near_name $near_length
+  dict set branch_lengths $far_name $far_length
+}
+$encoder end
+
+# Draw each tap's run over its bank to the clock pin
+# The run ends on the pin's own M6 shape, through one M6 to M7 via.
+set tap_lengths {}
+dict for {name tap} $taps {
+  set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+  set column_x [dict get $columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]]
+  set points [tree_stair clk_tap_$name Y M7 $column_x $toward [expr {[lindex $tap 1] < $centre_x ? 1 : -1}]]
+  set pin_y [track M6 [dbu [lindex $tap 2]]]
+  set encoder [start_wire [dict get $tap_nets $name]]
+  ascend $encoder [tree_pin clk_tap_$name Y] $points
+  $encoder addPoint $column_x $pin_y
+  $encoder addTechVia [$tech findVia VIA67]
+  $encoder addITerm [lindex $tap 0]
+  $encoder end
+  keep_spacing M7 $column_x [lindex $points end 1] $column_x $pin_y
+  dict set tap_lengths $name [expr {abs($pin_y - [lindex $points end 1])}]
+  puts [format "Tree: %-10s M6 branch %.3f um, M7 run %.3f um" $name [um [dict get $branch_lengths $name]] [um [dict get $tap_lengths $name]]]
+}
+puts "Tree: $keepouts spacing obstructions beside the H-tree's runs"
+set_dont_touch [get_nets $tree_nets]
+
 
 # Check that every tap sees the same wire
 # The four paths from the branch's start to the clock pins must agree within 0.5 um.
@@ -821,12 +872,12 @@ dict for {name time} $taps_now {
   puts [format "Tap: %-10s %6.1f ps at the clock pin, %6.1f ps at its registers" $name $time [expr {$time + $bank_insertion}]]
 }
 puts [format "Tap: spread %.1f ps between the four taps" $spread]
-puts [format "Own registers: %d clock pins, %.1f to %.1f ps, mean %.1f ps, aimed at %.1f ps, banks' registers at %.1f ps, %d delay buffers" \
-  [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $target [expr {$tap_mean + $bank_insertion}] $delay_count]
+puts [format "Own registers: %d clock pins, %.1f to %.1f ps, mean %.1f ps, banks' registers at %.1f ps" \
+  [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean [expr {$tap_mean + $bank_insertion}]]
 puts [format "Own registers: at FF %.1f to %.1f ps, mean %.1f ps, banks' registers at %.1f ps, taps within %.1f ps" \
   [tcl::mathfunc::min {*}$times_fast] [tcl::mathfunc::max {*}$times_fast] $mean_fast [expr {$tap_mean_fast + $bank_insertion_fast}] \
   [expr {[tcl::mathfunc::max {*}[dict values $taps_fast]] - [tcl::mathfunc::min {*}[dict values $taps_fast]]}]]
-set worst [expr {max([tcl::mathfunc::max {*}$times], [tcl::mathfunc::max {*}$tap_values] + $bank_insertion)}]
+set worst [expr {max([tcl::mathfunc::max {*}$times], [tcl::mathfunc::max {*}$tap_values] + $bank_insertion + $bank_half_spread)}]
 puts [format "Insertion: %.1f ps at most, limit %.0f ps" $worst $insertion_limit]
 if {$spread > 10.0} { puts "WARNING: tap spread over 10 ps" }
 if {$worst > $insertion_limit} { puts "WARNING: insertion delay over the limit" }

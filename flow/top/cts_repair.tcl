@@ -7,21 +7,14 @@ set_top_rc
 set_asap7_dont_use
 
 # Estimate clock wires as the tree stage does
-# The tree is balanced with this estimate, the mean of the extracted clock nets of run top-route-5, and with the H-tree's own extracted wires read over it.
-set_wire_rc -clock -resistance 3.47e-2 -capacitance 1.96e-1
-set tree_spef $top_build/4_1_tree.spef
-if {![file exists $tree_spef]} { stop_stage "missing input $tree_spef" }
-proc estimate_with_tree {} {
-  global tree_spef top_corners
-  estimate_parasitics -placement
-  foreach corner $top_corners { read_spef -corner $corner $tree_spef }
-}
+# The tree is balanced with this estimate. Repair estimates every net again as it starts, so an estimate of its own for the H-tree would be lost here, and the H-tree's rule scales its resistance instead.
+set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
 
 # Budget the ports from the tree's mean arrival
 set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 set_propagated_clock [all_clocks]
-estimate_with_tree
+estimate_parasitics -placement
 report_taps tree
 report_top_slack tree
 
@@ -41,7 +34,7 @@ stage_step {check_placement -verbose}
 global_connect
 stage_step {check_supplies}
 
-estimate_with_tree
+estimate_parasitics -placement
 report_top_slack legalized
 report_design_area
 
