@@ -29,7 +29,7 @@ if {$extracted} {
   foreach corner $top_corners { stage_step {read_spef -corner $corner $::env(TAPS_SPEF)} }
 } else {
   set kind estimated
-  set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
+  set_wire_rc -clock -resistance 3.79e-2 -capacitance 2.08e-1
   estimate_parasitics -placement
 }
 puts "clock-tree: $kind parasitics on $::env(TAPS_ODB)"
@@ -64,15 +64,50 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     puts [format "clock-tree: net %-22s no wire" [$net getName]]
   } else {
-    puts [format "clock-tree: net %-22s %s wire, %.2f um" [$net getName] [$net getWireType] [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clock-tree: net %-22s %s wire of %d entries, %d route guides" [$net getName] [$net getWireType] [$wire count] [llength [$net getGuides]]]
   }
 }
 
 # Print the taps and judge their spread at SS
 report_taps $kind
-set times {}
-foreach pin [get_pins u_bank*/clk] { lappend times [clock_arrival $pin SS] }
-set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-set verdict [expr {$spread <= 10.0 ? "PASS" : "MISS"}]
-puts [format "clock-tree: target tap spread (%s) %.1f ps, limit <= 10.0 ps, %s" $kind $spread $verdict]
-if {$verdict ne "PASS"} { exit 1 }
+proc tap_spread {} {
+  set times {}
+  foreach pin [get_pins u_bank*/clk] { lappend times [clock_arrival $pin SS] }
+  return [list [expr {[tcl::mathop::+ {*}$times] / 4.0}] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+lassign [tap_spread] tap_mean spread
+set spreads [list $kind $spread]
+
+# Extract the H-tree's drawn wires before routing
+# Before the route only the H-tree has wires, so the extraction gives the taps on their own wires. Reading it drops the estimate of every other net, so the own registers are not reported from it.
+set wired {}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { lappend wired [$net getName] } elseif {[llength [$net getITerms]] > 1} { incr unwired }
+}
+if {!$extracted && [llength $wired] && $unwired} {
+  set tree_spef [file rootname $::env(TAPS_ODB)]_tree.spef
+  define_process_corner -ext_model_index 0 X
+  stage_step {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+  stage_step {write_spef -nets [join $wired " "] $tree_spef}
+  foreach corner $top_corners { stage_step {read_spef -corner $corner $tree_spef} }
+  sta::worst_slack_cmd max
+  foreach corner $top_corners {
+    foreach pin [get_pins u_bank*/clk] {
+      puts [format "Tap: tree-extracted %s %-10s %6.1f ps at the clock pin" $corner [get_full_name [$pin instance]] [clock_arrival $pin $corner]]
+    }
+  }
+  lassign [tap_spread] tree_mean tree_spread
+  puts [format "clock-tree: %d drawn nets extracted, taps at %.1f ps at SS, %.1f ps before the estimate's" [llength $wired] $tree_mean [expr {$tap_mean - $tree_mean}]]
+  lappend spreads tree-extracted $tree_spread
+}
+
+# Judge every spread against the specification's 10 ps
+set failed 0
+foreach {label value} $spreads {
+  set verdict [expr {$value <= 10.0 ? "PASS" : "MISS"}]
+  puts [format "clock-tree: target tap spread (%s) %.1f ps, limit <= 10.0 ps, %s" $label $value $verdict]
+  if {$verdict ne "PASS"} { set failed 1 }
+}
+if {$failed} { exit 1 }

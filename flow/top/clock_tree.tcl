@@ -291,10 +291,10 @@ set middle_net [tree_buffer clk_trunk_middle $trunk_cell [um $trunk_x] [expr {[u
   [list [list A M7 $trunk_x -1 1] [list Y M7 $trunk_x 1 1]]]
 
 # Place the centre buffers just south of the branch
-# One drives the branch and one the top's own registers. Both inputs come down from the trunk.
+# One drives the branch and one, clk_top_root, the top's own registers. Both inputs come down from the trunk.
 set centre_net [tree_buffer clk_trunk_centre BUFx24_ASAP7_75t_R [expr {[um $trunk_x] - 1.6}] [expr {[um $branch_y] - 1.4}] $middle_net \
   [list [list A M7 $trunk_x 1 1] [list Y M6 $branch_y 1 1]]]
-set top_net [tree_buffer clk_top_root $trunk_cell [expr {[um $trunk_x] + 1.0}] [expr {[um $branch_y] - 1.4}] $middle_net \
+set top_net [tree_buffer clk_top_root BUFx24_ASAP7_75t_R [expr {[um $trunk_x] + 1.0}] [expr {[um $branch_y] - 1.4}] $middle_net \
   [list [list A M7 $trunk_x -1 -1]]]
 
 # Place the tap buffers two rows either side of the branch, in each column
@@ -395,6 +395,7 @@ foreach iterm $top_sinks {
 
 # Hang the top's own registers on the trunk at the centre, with one root buffer for each arm
 # The own sinks stand in a cross whose bounding box is the whole die. One tree over that box ran its branches to the middle of the banks and back, and took 280 ps from the centre to the east arm's gates.
+# clk_top_root is a BUFx24 and each arm root a BUFx16f, because with BUFx12f the net to the five arm roots took 62 ps and each arm root 57 ps (run top-clock-1).
 set arm_sinks [dict create]
 foreach iterm $top_sinks { dict lappend arm_sinks [arm_of $iterm] $iterm }
 set clock_nets {}
@@ -408,7 +409,7 @@ dict for {arm sinks} $arm_sinks {
   }
   set arm_x [um [expr {$sum_x / [llength $sinks]}]]
   set arm_y [um [expr {$sum_y / [llength $sinks]}]]
-  set arm_net [trunk_buffer clk_arm_$arm $trunk_cell $arm_x $arm_y $top_net]
+  set arm_net [trunk_buffer clk_arm_$arm BUFx16f_ASAP7_75t_R $arm_x $arm_y $top_net]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $arm_net
@@ -422,7 +423,9 @@ dict for {arm sinks} $arm_sinks {
 foreach iterm $macro_clocks { $iterm disconnect }
 
 # Give the H-tree's nets a rule of their own
-# The rule's spacing is the double spacing that the obstructions beside each run keep. Its width serves the estimate alone: the estimator divides a clock net's resistance by the ratio of the rule's width to the layer's, and 0.084 um brings the clock estimate of 37.9 ohm/um down to the 14.3 ohm/um, vias included, that the drawn H-tree extracted to. The wires keep the layer's width, and the route stage takes the rule off.
+# The rule's spacing is the double spacing that the obstructions beside each run keep. Its width serves the estimate alone: the estimator divides a clock net's resistance by the ratio of the rule's width to the layer's.
+# The clock estimate is that of the own registers' routed nets, and the H-tree's drawn wires have half its capacitance, which no resistance can offset in full. A ratio of 20 brought the estimated taps to 11 ps after the taps on the H-tree's extracted wires (run top-clock-1), against 58 ps at the true ratio of 2.6.
+# The wires keep the layer's width, and the route stage takes the rule off.
 set tree_nets [list [$clock_net getName] [$root_net getName] [$middle_net getName] [$centre_net getName] \
   {*}[lmap net [dict values $tap_nets] {$net getName}]]
 set tree_rule [$block findNonDefaultRule clk_htree]
@@ -430,7 +433,7 @@ if {$tree_rule eq "NULL"} {
   set tree_rule [odb::dbTechNonDefaultRule_create $block clk_htree]
   foreach layer {M6 M7} {
     set layer_rule [odb::dbTechLayerRule_create $tree_rule [$tech findLayer $layer]]
-    $layer_rule setWidth 84
+    $layer_rule setWidth 640
     $layer_rule setSpacing 64
   }
 }
@@ -456,8 +459,7 @@ foreach inst [$block getInsts] {
 }
 # Estimate the clock's wires from the extracted clock nets of run top-route-5
 # The clock estimate serves the nets that drive buffers and gates, and leaf nets take the signal estimate. Those 558 nets averaged 37.9 ohm/um and 0.208 fF/um, vias included, mostly on M4 and M5, against 19.3 ohm/um and 0.172 fF/um for plain M5.
-# The capacitance is set between theirs and the H-tree's 0.11 fF/um, because the one value serves both.
-set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
+set_wire_rc -clock -resistance 3.79e-2 -capacitance 2.08e-1
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 8 -repair_clock_nets
 

@@ -8,7 +8,7 @@ set_asap7_dont_use
 
 # Estimate clock wires as the tree stage does
 # The tree is balanced with this estimate. Repair estimates every net again as it starts, so an estimate of its own for the H-tree would be lost here, and the H-tree's rule scales its resistance instead.
-set_wire_rc -clock -resistance 3.79e-2 -capacitance 1.6e-1
+set_wire_rc -clock -resistance 3.79e-2 -capacitance 2.08e-1
 
 # Budget the ports from the tree's mean arrival
 set ::clock_tree_built 1
@@ -18,6 +18,18 @@ estimate_parasitics -placement
 report_taps tree
 report_top_slack tree
 
+# Keep repair off the clock tree's cells
+# Setup repair swapped seven BUFx12f and four BUFx4 of the trunk and the arms to LVT (run top-clock-1), which moved the taps 18 ps and the own registers 38 ps apart from the balance that the tree stage had made.
+# The cells are freed again after repair, because global_connect skips a cell that is not to be touched.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clk_|clkbuf|clkload|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
+  }
+}
+puts "Repair: [llength $clock_cells] clock tree cells kept as they are"
+
 # Repair setup at SS, then hold at both corners
 # Setup repair takes only the worst 5% of the failing endpoints, because the crossbar's credit paths stall it for hours otherwise.
 # The hold margin leaves room for the flat timing, which reads hold across the bank boundary a few ps worse than the views, and hold buffers stop at the specification's 10% share.
@@ -26,6 +38,7 @@ if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -verbose} 
   puts "WARNING: hold repair stopped: $message"
 }
 report_top_slack repaired
+foreach inst $clock_cells { $inst setDoNotTouch 0 }
 
 # Legalise
 detailed_placement -max_displacement {2000 400}
