@@ -47,9 +47,9 @@ shape on its layer over its whole length.
      - two rows north or south of the branch, in its bank's column
      - 87.5 um of M7 to the bank's clock pin
    * - ``clk_top_root``
-     - BUFx12f
+     - BUFx24
      - beside the centre buffer
-     - the arm roots of the top's own registers
+     - the five arm roots (BUFx16f) of the top's own registers
 
 Every wire of the H-tree, from the clock pin to the banks' pins, is drawn as a
 FIXED wire. A pin is reached by a staircase, one short step on each layer from
@@ -60,11 +60,16 @@ double spacing of the H-tree's rule ``clk_htree``. The four paths from the
 branch's start to the banks' pins must agree within 0.5 um, and the stage
 prints them.
 
-The rule's width (0.084 um) is read by the parasitic estimate alone. The
-estimator divides a clock net's resistance by the ratio of its rule's width to
-the layer's, which brings the clock estimate down to the resistance that the
-drawn M6 and M7 wires extract to. The wires keep the layer's width, and the
-global route stage takes the rule off.
+The rule's width (0.64 um) is read by the parasitic estimate alone. The
+estimator has one resistance and one capacitance for every clock net that
+drives buffers or gates, and these are set from the top's routed clock nets
+(37.9 ohm/um and 0.208 fF/um). The drawn M6 and M7 wires have about a third of
+that resistance and half that capacitance. The estimator divides a net's
+resistance by the ratio of its rule's width to the layer's, and a ratio of 20
+puts the estimated taps 13.7 ps after the taps on the extracted H-tree at SS
+and 9.8 ps before them at FF (run top-clock-1). The wires keep the layer's width, and the global
+route stage takes the rule off. Every estimate in the flow then agrees, repair
+included, which estimates every net again when it starts.
 
 The top's own registers
 -----------------------

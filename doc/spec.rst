@@ -886,8 +886,8 @@ scan shift, from the same root pin at the middle of the south edge. A scripted
 H-tree runs north on M7 in the vertical channel to the centre, on M6 in the
 horizontal channel to the two bank columns, and on M7 over the banks to one tap
 per bank, the bank's clock pin at the bank's centre. The top's own
-flip-flops and macros hang on the trunk and are balanced to the banks'
-insertion delay.
+flip-flops and macros hang on the trunk at the centre and are balanced to the
+banks' registers.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -906,6 +906,28 @@ insertion delay.
      - at most 100 ps
    * - registers on the two sides of a bank boundary
      - within 30 ps of each other at every corner
+
+The tree stage draws every wire of the H-tree itself, as fixed wires that the
+router keeps, so every tap sees the same cells, the same 177.2 um of wire and
+the same vias from the branch's start. Signal wires keep one free track from
+each run. A root buffer stands at the clock pin and a repeater halfway up the
+trunk. At the centre one BUFx24 drives both halves of the M6 branch, and in
+each column one BUFx24 for each bank drives its 87.5 um of M7. The top's own
+registers hang on ``clk_top_root`` (BUFx24) beside the centre buffer, one root
+buffer (BUFx16f) for each arm of the cross, and their branches are delayed to
+the latest one. Where the own registers then arrive later than the banks'
+registers, delay buffers ahead of the branch's driver delay the four taps
+alike. The tree script and its checks are described in the clock tree
+integration notes.
+
+The insertion budget follows from the bank. The routed bank's view (run
+bank-route-5) places its registers 147.5 to 221.0 ps behind its clock pin at
+SS, so a bank register stands at most 221 ps behind its tap, and the taps may
+arrive up to 374 ps after the root pin. The top's own registers must stand in
+the same window as the banks' registers, 74 ps wide at SS, to keep the skew
+over the design under 100 ps, which leaves 26 ps for the own registers' spread
+beyond the bank's and for the difference between the estimate and the
+extracted wires.
 
 ``rst_n`` is synchronous and active low. The top registers it once and sends it
 to the miss path and to the banks, which register it again. The minimum reset

@@ -199,3 +199,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 21,764
      - 40,440
      - 7,385
+   * - :doc:`top-clock-1`
+     - top
+     - a4279df
+     - drawn H-tree; repair and global route (detailed route stopped for memory)
+     - -671.9 (global routes)
+     - -642
+     - -52.2 (SS), -53.7 (FF)
+     - 21,846
+     -
+     - 7,369

@@ -262,8 +262,6 @@ proc tree_buffer {name cell x y input stairs} {
 
 # Choose the H-tree's tracks
 # The trunk runs on M7 up the vertical channel on the clock pin's own track, the branch on M6 along the horizontal channel nearest the centre, and each column on the M7 track over its banks' clock pins.
-set m7_pitch 64
-set m6_pitch 64
 set trunk_x [track M7 [dbu $root_x]]
 set branch_y [track M6 [dbu $centre_y]]
 set columns [dict create]
@@ -272,7 +270,6 @@ dict for {name tap} $taps {
 }
 set column_west [dict get $columns west]
 set column_east [dict get $columns east]
-set south_y [dbu [expr {2 * $centre_y - [lindex [dict get $taps [lindex [dict keys $taps] 0]] 2]}]]
 set tap_reach [expr {abs([dbu [lindex [dict get $taps [lindex [dict keys $taps] 0]] 2]] - $branch_y)}]
 foreach {layer axis coord low high} [list M7 x $trunk_x 500 $branch_y M6 y $branch_y $column_west $column_east \
     M7 x $column_west [expr {$branch_y - $tap_reach}] [expr {$branch_y + $tap_reach}] \
@@ -424,7 +421,7 @@ foreach iterm $macro_clocks { $iterm disconnect }
 
 # Give the H-tree's nets a rule of their own
 # The rule's spacing is the double spacing that the obstructions beside each run keep. Its width serves the estimate alone: the estimator divides a clock net's resistance by the ratio of the rule's width to the layer's.
-# The clock estimate is that of the own registers' routed nets, and the H-tree's drawn wires have half its capacitance, which no resistance can offset in full. A ratio of 20 brought the estimated taps to 11 ps after the taps on the H-tree's extracted wires (run top-clock-1), against 58 ps at the true ratio of 2.6.
+# The clock estimate is that of the own registers' routed nets, and the H-tree's drawn wires have half its capacitance, which no resistance can offset in full. A ratio of 20 brings the estimated taps within 14 ps of the taps on the H-tree's extracted wires at SS and within 10 ps at FF (run top-clock-1), against 58 ps at SS at the true ratio of 2.6.
 # The wires keep the layer's width, and the route stage takes the rule off.
 set tree_nets [list [$clock_net getName] [$root_net getName] [$middle_net getName] [$centre_net getName] \
   {*}[lmap net [dict values $tap_nets] {$net getName}]]
