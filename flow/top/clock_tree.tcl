@@ -2,7 +2,12 @@
 
 source flow/top/load.tcl
 read_top_corners
-read_db $top_build/3_repair.odb
+
+# Read the placed top
+# TREE_INPUT names another placed top, for a run of this stage on its own.
+set tree_input [expr {[info exists ::env(TREE_INPUT)] ? $::env(TREE_INPUT) : "$top_build/3_repair.odb"}]
+if {![file exists $tree_input]} { stop_stage "missing input $tree_input" }
+read_db $tree_input
 set db [ord::get_db]
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
@@ -17,6 +22,27 @@ find_cross
 set bank_insertion [bank_insertion_ps $bank_views/tl1_bank_SS.lib]
 set bank_insertion_fast [bank_insertion_ps $bank_views/tl1_bank_FF.lib]
 puts [format "Tree: bank insertion delay %.1f ps at SS, %.1f ps at FF" $bank_insertion $bank_insertion_fast]
+
+# Read half the spread of the bank's registers from its slow view
+# A view without the bank's clock tree paths gives none, and TOP_BANK_INSERTION_PS then stands for the bank's latest register too.
+proc bank_half_spread_ps {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set delays {}
+  if {[regexp {pin\s*\(\s*"?clk"?\s*\)(.*)} $text -> rest]} {
+    foreach kind {min max} {
+      if {[regexp "${kind}_clock_tree_path.*?values\\s*\\((\[^)\]*)\\)" $rest -> values]} {
+        lappend delays [tcl::mathfunc::max {*}[regexp -all -inline {[0-9.eE+-]+} $values]]
+      }
+    }
+  }
+  if {[llength $delays] == 2} { return [expr {([lindex $delays 1] - [lindex $delays 0]) / 2}] }
+  if {[info exists ::env(TOP_BANK_INSERTION_PS)]} { return 0.0 }
+  stop_stage "$lib_file gives no clock tree paths on clk"
+}
+set bank_half_spread [bank_half_spread_ps $bank_views/tl1_bank_SS.lib]
+puts [format "Tree: bank registers within %.1f ps either side of that at SS" $bank_half_spread]
 
 # Find the root, the taps and the channels
 set clock_port [$block findBTerm clk]
@@ -58,31 +84,257 @@ proc trunk_buffer {name cell x y input} {
 }
 set trunk_cell BUFx12f_ASAP7_75t_R
 
-# Build the trunk north in the vertical channel
-# The register files stand against the channel's east wall, so the trunk runs straight north from the clock pin in the strip west of them.
-# The root buffer stands at the clock pin and one repeater halves the run to the centre.
-set strip_x $root_x
-set south_net [trunk_buffer clk_trunk_root $trunk_cell $strip_x 1.0 $clock_net]
-set centre_net [trunk_buffer clk_trunk_middle $trunk_cell $strip_x [expr {$centre_y / 2}] $south_net]
+# Check that the four clock pins mirror each other about the centre
+# The H-tree gives every tap the same wires only when the pins do, so a bank moved off its place stops the stage here.
+set pin_offsets {}
+dict for {name tap} $taps {
+  lappend pin_offsets [format %.3f [expr {abs([lindex $tap 1] - $centre_x)}]] [format %.3f [expr {abs([lindex $tap 2] - $centre_y)}]]
+}
+if {[llength [lsort -unique $pin_offsets]] > 2 || abs([lindex $pin_offsets 0] - [lindex $pin_offsets 1]) > 0.1} {
+  stop_stage "the banks' clock pins are not mirrored about the centre (offsets $pin_offsets um)"
+}
 
-# Split west and east in the horizontal channel, then north and south over the banks
-# Each bank has a tap buffer of its own, with its output where its column's clock pins line up, so every tap sees one equal M7 run.
-set branch_net [trunk_buffer clk_trunk_centre $trunk_cell $strip_x $centre_y $centre_net]
-foreach column {west east} {
-  set column_taps [dict filter $taps script {name tap} {
-    expr {($column eq "west") == ([lindex $tap 1] < $centre_x)}
-  }]
-  set column_x [lindex [dict get $column_taps [lindex [dict keys $column_taps] 0]] 1]
-  set tap_master [$db findMaster BUFx24_ASAP7_75t_R]
-  set output_box [[$tap_master findMTerm Y] getBBox]
-  set tap_x [expr {$column_x - [um [expr {([$output_box xMin] + [$output_box xMax]) / 2}]]}]
-  dict for {name tap} $column_taps {
-    set tap_net [trunk_buffer clk_tap_$name BUFx24_ASAP7_75t_R $tap_x $centre_y $branch_net]
-    set iterm [lindex $tap 0]
-    $iterm disconnect
-    $iterm connect $tap_net
+# Collect the supply shapes by layer, in 2 um bins
+# A via counts on both of its metal layers.
+set tech [ord::get_db_tech]
+set supply_bins [dict create]
+proc bin_box {layer x1 y1 x2 y2} {
+  global supply_bins
+  for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000} {incr i} {
+    for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000} {incr j} {
+      dict lappend supply_bins "$layer,$i,$j" [list $x1 $y1 $x2 $y2]
+    }
   }
-  puts [format "Tree: %s column at x %.2f um feeds %s" $column $column_x [join [dict keys $column_taps]]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+          bin_box $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      } else {
+        bin_box [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      }
+    }
+  }
+}
+
+# Return whether a box on a layer keeps a margin from every supply shape, in dbu
+proc supply_clear {layer x1 y1 x2 y2 margin} {
+  global supply_bins
+  set x1 [expr {min($x1, $x2) - $margin}]
+  set x2 [expr {max($x1 + $margin, $x2) + $margin}]
+  set y1 [expr {min($y1, $y2) - $margin}]
+  set y2 [expr {max($y1 + $margin, $y2) + $margin}]
+  for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000} {incr i} {
+    for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000} {incr j} {
+      if {![dict exists $supply_bins "$layer,$i,$j"]} continue
+      foreach box [dict get $supply_bins "$layer,$i,$j"] {
+        lassign $box a b c d
+        if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+# Return the track of a layer nearest to a coordinate, or the first one beyond it in a direction
+# Vertical layers have their tracks in x and horizontal layers in y.
+proc track {layer value {sense 0}} {
+  global block tech
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set index [expr {($value - $origin) / double($step)}]
+  if {$sense > 0} {
+    set index [expr {int(ceil($index))}]
+  } elseif {$sense < 0} {
+    set index [expr {int(floor($index))}]
+  } else {
+    set index [expr {int(round($index))}]
+  }
+  return [expr {$origin + $index * $step}]
+}
+
+# Return the landing point of a buffer pin on M1
+# The input lands on the bar at the cell's west edge and the output on the bar at its east edge, both at mid-row.
+proc landing {iterm} {
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$iterm isOutputSignal]} { return [list [expr {[$box xMax] - 9}] $y] }
+  return [list [expr {[$box xMin] + 9}] $y]
+}
+
+# Return the points of a staircase from a pin up to a run on M6 or M7
+# Each step is on a track of its layer and long enough for the layer's minimum area. ysense points from the pin to the run's level, and xsense is the side the steps go to.
+proc stair {iterm run_layer run_coord ysense xsense} {
+  lassign [landing $iterm] xp yp
+  if {$run_layer eq "M7" && abs($run_coord - $xp) >= 300} { set xsense [expr {$run_coord > $xp ? 1 : -1}] }
+  if {$run_layer eq "M7" && abs($run_coord - $xp) < 300} { set xsense [expr {$run_coord > $xp ? -1 : 1}] }
+  set x3 [track M3 [expr {$xp + $xsense * 36}] $xsense]
+  set y4 [track M4 [expr {$yp + $ysense * 48}] $ysense]
+  set x5 [track M5 [expr {$x3 + $xsense * 96}] $xsense]
+  set points [list [list $xp $yp] [list $x3 $yp] [list $x3 $y4] [list $x5 $y4]]
+  if {$run_layer eq "M6"} {
+    return [concat $points [list [list $x5 $run_coord]]]
+  }
+  set y6 [track M6 [expr {$y4 + $ysense * 96}] $ysense]
+  return [concat $points [list [list $x5 $y6] [list $run_coord $y6]]]
+}
+
+# Return whether a staircase keeps clear of the supply shapes
+set stair_layers {M1 M2 M3 M4 M5 M6 M7}
+proc stair_clear {points} {
+  global stair_layers
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x1 y1
+    lassign [lindex $points $i] x2 y2
+    set layer [lindex $stair_layers $i]
+    if {![supply_clear $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] 80]} { return 0 }
+    if {![supply_clear [lindex $stair_layers [expr {$i - 1}]] $x1 $y1 $x1 $y1 80]} { return 0 }
+  }
+  return 1
+}
+
+# Find the fixed cells, so that tree buffers stand clear of them
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Place an H-tree buffer on the free site nearest a point, whose staircases are clear
+# stairs lists the staircases the buffer needs, each as its pin and the stair's arguments. The buffer is fixed where it stands.
+proc tree_buffer {name cell x y input stairs} {
+  global db block fixed_boxes trunk_buffers
+  set master [$db findMaster $cell]
+  set width [$master getWidth]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  set target_x [dbu $x]
+  set target_y [dbu $y]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $target_y) > 2000 || $target_x < [$box xMin] || $target_x > [$box xMax] - $width} continue
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+    for {set step -40} {$step <= 40} {incr step} {
+      set site_x [expr {$first + $step * $site}]
+      lappend candidates [list [expr {abs($site_x - $target_x) + abs([$box yMin] - $target_y)}] $site_x [$box yMin] [$row getOrient] [$box yMax]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance site_x site_y orient top
+    set overlap 0
+    foreach box $fixed_boxes {
+      lassign $box a b c d
+      if {$a < $site_x + $width && $c > $site_x && $b < $top && $d > $site_y} { set overlap 1; break }
+    }
+    if {$overlap} continue
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    set clear 1
+    foreach stair $stairs {
+      lassign $stair pin run_layer run_coord ysense xsense
+      if {![stair_clear [stair [$inst findITerm $pin] $run_layer $run_coord $ysense $xsense]]} { set clear 0; break }
+    }
+    if {!$clear} continue
+    $inst setPlacementStatus FIRM
+    lappend fixed_boxes [list [expr {$site_x - 400}] $site_y [expr {$site_x + $width + 400}] $top]
+    lappend trunk_buffers $inst
+    return $net
+  }
+  stop_stage "no free site with clear staircases for $name near ($x, $y) um"
+}
+
+# Choose the H-tree's tracks
+# The trunk runs on M7 up the vertical channel on the clock pin's own track, the branch on M6 along the horizontal channel nearest the centre, and each column on the M7 track over its banks' clock pins.
+set trunk_x [track M7 [dbu $root_x]]
+set branch_y [track M6 [dbu $centre_y]]
+set columns [dict create]
+dict for {name tap} $taps {
+  dict set columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}] [track M7 [dbu [lindex $tap 1]]]
+}
+set column_west [dict get $columns west]
+set column_east [dict get $columns east]
+set tap_reach [expr {abs([dbu [lindex [dict get $taps [lindex [dict keys $taps] 0]] 2]] - $branch_y)}]
+foreach {layer axis coord low high} [list M7 x $trunk_x 500 $branch_y M6 y $branch_y $column_west $column_east \
+    M7 x $column_west [expr {$branch_y - $tap_reach}] [expr {$branch_y + $tap_reach}] \
+    M7 x $column_east [expr {$branch_y - $tap_reach}] [expr {$branch_y + $tap_reach}]] {
+  set box [expr {$axis eq "x" ? [list $coord $low $coord $high] : [list $low $coord $high $coord]}]
+  if {![supply_clear $layer {*}$box 120]} { stop_stage "the H-tree's $layer track at $axis [um $coord] um crosses a supply strap" }
+}
+puts [format "Tree: trunk on M7 at x %.3f um, branch on M6 at y %.3f um, columns on M7 at x %.3f and %.3f um" \
+  [um $trunk_x] [um $branch_y] [um $column_west] [um $column_east]]
+
+# Place the trunk buffers on the trunk's track
+# The root buffer stands at the clock pin and one repeater halves the run to the centre. Each buffer's input comes down from the south and its output climbs to the north.
+set root_net [tree_buffer clk_trunk_root $trunk_cell [um $trunk_x] 1.2 $clock_net \
+  [list [list A M7 $trunk_x -1 1] [list Y M7 $trunk_x 1 1]]]
+set middle_net [tree_buffer clk_trunk_middle $trunk_cell [um $trunk_x] [expr {[um $branch_y] / 2}] $root_net \
+  [list [list A M7 $trunk_x -1 1] [list Y M7 $trunk_x 1 1]]]
+
+# Place the centre buffers just south of the branch
+# One drives the branch and one, clk_top_root, the top's own registers. Both inputs come down from the trunk.
+set centre_net [tree_buffer clk_trunk_centre BUFx24_ASAP7_75t_R [expr {[um $trunk_x] - 1.6}] [expr {[um $branch_y] - 1.4}] $middle_net \
+  [list [list A M7 $trunk_x 1 1] [list Y M6 $branch_y 1 1]]]
+set top_net [tree_buffer clk_top_root BUFx24_ASAP7_75t_R [expr {[um $trunk_x] + 1.0}] [expr {[um $branch_y] - 1.4}] $middle_net \
+  [list [list A M7 $trunk_x -1 -1]]]
+
+# Place the tap buffers two rows either side of the branch, in each column
+# A south tap climbs north to the branch's level and then runs south, and a north tap the other way. Both take their input from the branch on the side facing the centre.
+set tap_cell BUFx24_ASAP7_75t_R
+set tap_nets [dict create]
+set centre_stair [stair [[$block findInst clk_trunk_centre] findITerm Y] M6 $branch_y 1 1]
+set branch_start [lindex $centre_stair end 0]
+set west_end ""
+foreach name [lsort -command {apply {{a b} {
+    global taps
+    expr {[lindex [dict get $taps $a] 1] < [lindex [dict get $taps $b] 1] ? -1 : 1}
+  }}} [dict keys $taps]] {
+  set tap [dict get $taps $name]
+  set column [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]
+  set column_x [dict get $columns $column]
+  set inward [expr {$column eq "west" ? 1 : -1}]
+  set north [expr {[lindex $tap 2] > $centre_y}]
+  set row_y [expr {[um $branch_y] + ($north ? 0.6 : -0.85)}]
+  set toward [expr {$north ? -1 : 1}]
+  # The east taps mirror the west ones about the branch's start, so that both halves of the branch are equally long.
+  if {$column eq "west"} {
+    set tap_x [expr {[um $column_x] - 1.6}]
+  } else {
+    set tap_x [expr {[um [expr {2 * $branch_start - $west_end}]] + 0.132 - 0.027}]
+  }
+  dict set tap_nets $name [tree_buffer clk_tap_$name $tap_cell $tap_x $row_y $centre_net \
+    [list [list A M6 $branch_y $toward $inward] [list Y M7 $column_x $toward $inward]]]
+  if {$column eq "west" && $west_end eq ""} {
+    set west_end [lindex [stair [[$block findInst clk_tap_$name] findITerm A] M6 $branch_y $toward $inward] end 0]
+  }
+  set iterm [lindex $tap 0]
+  $iterm disconnect
+  $iterm connect [dict get $tap_nets $name]
+}
+
+# Clear the cells around the H-tree buffers
+# Neighbours keep two sites away, so that the staircases leave their pins reachable.
+set_placement_padding -instances [lmap inst $trunk_buffers {$inst getName}] -left 2 -right 2
+detailed_placement -max_displacement {2000 400}
+foreach inst $trunk_buffers {
+  lassign [$inst getLocation] x y
+  puts [format "Tree: %-18s at (%.3f, %.3f) um, %s" [$inst getName] [um $x] [um $y] [$inst getOrient]]
 }
 
 # Find the arm of the cross that holds a pin
@@ -140,7 +392,7 @@ foreach iterm $top_sinks {
 
 # Hang the top's own registers on the trunk at the centre, with one root buffer for each arm
 # The own sinks stand in a cross whose bounding box is the whole die. One tree over that box ran its branches to the middle of the banks and back, and took 280 ps from the centre to the east arm's gates.
-set top_net [trunk_buffer clk_top_root $trunk_cell [expr {$strip_x + 1.0}] $centre_y $centre_net]
+# clk_top_root is a BUFx24 and each arm root a BUFx16f, because with BUFx12f the net to the five arm roots took 62 ps and each arm root 57 ps (run top-clock-1).
 set arm_sinks [dict create]
 foreach iterm $top_sinks { dict lappend arm_sinks [arm_of $iterm] $iterm }
 set clock_nets {}
@@ -154,7 +406,7 @@ dict for {arm sinks} $arm_sinks {
   }
   set arm_x [um [expr {$sum_x / [llength $sinks]}]]
   set arm_y [um [expr {$sum_y / [llength $sinks]}]]
-  set arm_net [trunk_buffer clk_arm_$arm $trunk_cell $arm_x $arm_y $top_net]
+  set arm_net [trunk_buffer clk_arm_$arm BUFx16f_ASAP7_75t_R $arm_x $arm_y $top_net]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $arm_net
@@ -166,6 +418,26 @@ dict for {arm sinks} $arm_sinks {
 # Keep the register files off the tree builder
 # The tree builder balances macros apart from registers, so each register file gets a branch of its own afterwards.
 foreach iterm $macro_clocks { $iterm disconnect }
+
+# Give the H-tree's nets a rule of their own
+# The rule's spacing is the double spacing that the obstructions beside each run keep. Its width serves the estimate alone: the estimator divides a clock net's resistance by the ratio of the rule's width to the layer's.
+# The clock estimate is that of the own registers' routed nets, and the H-tree's drawn wires have half its capacitance, which no resistance can offset in full. A ratio of 20 brings the estimated taps within 14 ps of the taps on the H-tree's extracted wires at SS and within 10 ps at FF (run top-clock-1), against 58 ps at SS at the true ratio of 2.6.
+# The wires keep the layer's width, and the route stage takes the rule off.
+set tree_nets [list [$clock_net getName] [$root_net getName] [$middle_net getName] [$centre_net getName] \
+  {*}[lmap net [dict values $tap_nets] {$net getName}]]
+set tree_rule [$block findNonDefaultRule clk_htree]
+if {$tree_rule eq "NULL"} {
+  set tree_rule [odb::dbTechNonDefaultRule_create $block clk_htree]
+  foreach layer {M6 M7} {
+    set layer_rule [odb::dbTechLayerRule_create $tree_rule [$tech findLayer $layer]]
+    $layer_rule setWidth 640
+    $layer_rule setSpacing 64
+  }
+}
+foreach name $tree_nets { [$block findNet $name] setNonDefaultRule $tree_rule }
+
+# Keep the tree builder's net repair off the H-tree
+set_dont_touch [get_nets $tree_nets]
 
 # Legalise the trunk and fix it
 detailed_placement -max_displacement {2000 400}
@@ -182,7 +454,9 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
 }
-set_wire_rc -clock -layer M5
+# Estimate the clock's wires from the extracted clock nets of run top-route-5
+# The clock estimate serves the nets that drive buffers and gates, and leaf nets take the signal estimate. Those 558 nets averaged 37.9 ohm/um and 0.208 fF/um, vias included, mostly on M4 and M5, against 19.3 ohm/um and 0.172 fF/um for plain M5.
+set_wire_rc -clock -resistance 3.79e-2 -capacitance 2.08e-1
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 8 -repair_clock_nets
 
@@ -361,11 +635,13 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Balance the own registers to the banks' registers at both corners
-# Delay buffers go between the trunk and clk_top_root while half the sum of the two offsets is open, but never past the insertion limit.
-# The first round adds one buffer to measure its delay, and later rounds add as many as the remaining gap needs.
+# When the own registers are early, delay buffers go between clk_top_root and the arm roots, because clk_top_root's input stands on the H-tree. When they are late, delay buffers go ahead of the branch's driver at the centre, which delays the four taps alike.
+# Either way half the sum of the two offsets is closed while it is over 20 ps, and no register passes 5 ps under the insertion limit. The first round counts 38 ps a buffer at SS, and later rounds the delay measured in the round before.
 set delay_count 0
+set tap_delay_count 0
 set added 0
-set buffer_delay 0.0
+set buffer_delay 38.0
+unset_dont_touch [get_nets $tree_nets]
 for {set round 0} {1} {incr round} {
   set taps_now [tap_arrivals]
   set tap_mean [expr {[tcl::mathop::+ {*}[dict values $taps_now]] / 4.0}]
@@ -377,41 +653,216 @@ for {set round 0} {1} {incr round} {
   set mean_fast [expr {[tcl::mathop::+ {*}$times_fast] / [llength $times_fast]}]
   set offset [expr {$mean - $tap_mean - $bank_insertion}]
   set offset_fast [expr {$mean_fast - $tap_mean_fast - $bank_insertion_fast}]
-  if {$added} { set buffer_delay [expr {max(1.0, ($mean - $previous_mean) / $added)}] }
-  set gap [expr {min(-($offset + $offset_fast) / 2, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}$times])}]
-  set target [expr {$mean + $gap}]
-  puts [format "Balance: round %d, own registers %+.1f ps from the banks' at SS and %+.1f ps at FF, gap %.1f ps, %d delay buffers" \
-    $round $offset $offset_fast $gap $delay_count]
+  if {$added} {
+    set moved [expr {$side eq "own" ? $mean - $previous : $tap_mean - $previous}]
+    set buffer_delay [expr {max(1.0, $moved / $added)}]
+  }
+  set gap [expr {-($offset + $offset_fast) / 2}]
+  if {$round == 0} { set side [expr {$gap >= 0 ? "own" : "taps"}] }
+  if {$side eq "own"} {
+    set gap [expr {min($gap, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}$times])}]
+  } else {
+    set gap [expr {min(-$gap, $insertion_limit - 5.0 - [tcl::mathfunc::max {*}[dict values $taps_now]] - $bank_insertion - $bank_half_spread)}]
+  }
+  puts [format "Balance: round %d, own registers %+.1f ps from the banks' at SS and %+.1f ps at FF, %.1f ps to close on the %s side, %d own and %d tap delay buffers" \
+    $round $offset $offset_fast $gap $side $delay_count $tap_delay_count]
   if {$gap < 20.0 || ($added && $gap < $buffer_delay / 2) || $round == 7} break
-  set added [expr {$buffer_delay > 0 ? max(1, int(round($gap / $buffer_delay))) : 1}]
-  set previous_mean $mean
-  set root [$block findInst clk_top_root]
-  lassign [$root getLocation] x y
-  for {set i 0} {$i < $added} {incr i} {
-    set feed [[$root findITerm A] getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$feed getName]] -load_pins [get_pins clk_top_root/A] \
-      -location [list [um $x] [um $y]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
-    incr delay_count
+  set added [expr {max(1, int(round($gap / $buffer_delay)))}]
+  if {$side eq "own"} {
+    set previous $mean
+    set root [$block findInst clk_top_root]
+    lassign [$root getLocation] x y
+    set arm_pins [get_pins clk_arm_*/A]
+    for {set i 0} {$i < $added} {incr i} {
+      set feed [[[[$block findInst [get_property [lindex [get_cells -of_objects $arm_pins] 0] name]] findITerm A] getNet] getName]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $feed] -load_pins $arm_pins \
+        -location [list [um $x] [expr {[um $y] + 0.54}]] -buffer_name clk_top_delay_$delay_count -net_name clk_top_delay_net
+      incr delay_count
+    }
+  } else {
+    set previous $tap_mean
+    set centre_input [[$block findInst clk_trunk_centre] findITerm A]
+    for {set i 0} {$i < $added} {incr i} {
+      set stairs [expr {$tap_delay_count ? {} : [list [list A M7 $trunk_x 1 1]]}]
+      set output [tree_buffer clk_tap_delay_$tap_delay_count BUFx4_ASAP7_75t_R [expr {[um $trunk_x] - 3.0 - 0.8 * $tap_delay_count}] \
+        [expr {[um $branch_y] - 1.4}] [$centre_input getNet] $stairs]
+      $centre_input disconnect
+      $centre_input connect $output
+      incr tap_delay_count
+    }
   }
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement
 }
+puts "Balance: $delay_count delay buffers ahead of the arms, $tap_delay_count ahead of the branch"
 
-# Check that each tap lands at its bank's clock pin
-# Both banks of a column must have their clock pins on one vertical line with their tap buffers, at the bank's centre.
-dict for {name tap} $taps {
-  set buffer [$block findInst clk_tap_$name]
-  lassign [[$buffer findITerm Y] getAvgXY] found tap_x tap_y
-  set iterm [lindex $tap 0]
-  if {[$iterm getNet] ne [[$buffer findITerm Y] getNet]} { stop_stage "clk_tap_$name does not drive $name/clk" }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set box [[$iterm getInst] getBBox]
-  set off_centre [expr {abs([um $pin_x] - [um [expr {([$box xMin] + [$box xMax]) / 2}]]) + abs([um $pin_y] - [um [expr {([$box yMin] + [$box yMax]) / 2}]])}]
-  set off_line [expr {abs([um $pin_x] - [um $tap_x])}]
-  puts [format "Tap: %-10s clock pin at (%.3f, %.3f) um, %.3f um from the bank's centre, %.3f um off its tap's line, %.2f um run" \
-    $name [um $pin_x] [um $pin_y] $off_centre $off_line [expr {abs([um $pin_y] - [um $tap_y])}]]
-  if {$off_centre > 1.0 || $off_line > 0.5} { stop_stage "the tap does not land at $name/clk" }
+# Draw the H-tree's wires
+# They are drawn last, once the delay ahead of the branch is known.
+
+# Climb a staircase from its pin to the run, or descend it from the run to its pin
+proc ascend {encoder iterm points} {
+  global tech
+  set vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
+  $encoder newPath [$tech findLayer M1] FIXED
+  $encoder addPoint {*}[lindex $points 0]
+  $encoder addITerm $iterm
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias [expr {$i - 1}]]]
+    $encoder addPoint {*}[lindex $points $i]
+  }
+  return [$encoder addTechVia [$tech findVia [lindex $vias [expr {[llength $points] - 1}]]]]
 }
+proc descend {encoder iterm points} {
+  global tech
+  set vias [lreverse [lrange {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} 0 [expr {[llength $points] - 1}]]]
+  set steps [lreverse [lrange $points 0 end-1]]
+  for {set i 0} {$i < [llength $steps]} {incr i} {
+    $encoder addTechVia [$tech findVia [lindex $vias $i]]
+    $encoder addPoint {*}[lindex $steps $i]
+  }
+  $encoder addTechVia [$tech findVia VIA12]
+  $encoder addITerm $iterm
+}
+
+# Start a fixed wire on a net
+# The wire is FIXED, so that the router keeps it, and the net is marked the same way.
+proc start_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net setWireType FIXED
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  return $encoder
+}
+
+# Keep the tracks on either side of a run free
+# Each run gets an obstruction on the next track either side, so that no signal wire runs at minimum spacing beside the clock.
+set keepouts 0
+proc keep_spacing {layer x1 y1 x2 y2} {
+  global block tech keepouts
+  set layer_object [$tech findLayer $layer]
+  set width [$layer_object getWidth]
+  set pitch [$layer_object getPitch]
+  foreach side {-1 1} {
+    if {$x1 == $x2} {
+      set x [expr {$x1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {$x - $width / 2}] [expr {min($y1, $y2)}] [expr {$x + $width / 2}] [expr {max($y1, $y2)}]
+    } else {
+      set y [expr {$y1 + $side * $pitch}]
+      odb::dbObstruction_create $block $layer_object [expr {min($x1, $x2)}] [expr {$y - $width / 2}] [expr {max($x1, $x2)}] [expr {$y + $width / 2}]
+    }
+    incr keepouts
+  }
+}
+
+# Return a tree buffer's staircase
+proc tree_stair {name pin run_layer run_coord ysense xsense} {
+  global block
+  return [stair [[$block findInst $name] findITerm $pin] $run_layer $run_coord $ysense $xsense]
+}
+proc tree_pin {name pin} {
+  global block
+  return [[$block findInst $name] findITerm $pin]
+}
+
+# Draw the trunk from the clock pin to the centre
+set root_stair [tree_stair clk_trunk_root A M7 $trunk_x -1 1]
+set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+set encoder [start_wire $clock_net]
+$encoder newPath [$tech findLayer M7] FIXED
+$encoder addPoint $trunk_x $pin_y
+$encoder addBTerm $clock_port
+$encoder addPoint {*}[lindex $root_stair end]
+descend $encoder [tree_pin clk_trunk_root A] $root_stair
+$encoder end
+
+set up_stair [tree_stair clk_trunk_root Y M7 $trunk_x 1 1]
+set down_stair [tree_stair clk_trunk_middle A M7 $trunk_x -1 1]
+set encoder [start_wire $root_net]
+ascend $encoder [tree_pin clk_trunk_root Y] $up_stair
+$encoder addPoint {*}[lindex $down_stair end]
+descend $encoder [tree_pin clk_trunk_middle A] $down_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $down_stair end 1]
+
+set up_stair [tree_stair clk_trunk_middle Y M7 $trunk_x 1 1]
+set own_stair [tree_stair clk_top_root A M7 $trunk_x -1 -1]
+set centre_input [expr {$tap_delay_count ? "clk_tap_delay_0" : "clk_trunk_centre"}]
+set centre_stair [tree_stair $centre_input A M7 $trunk_x 1 1]
+set encoder [start_wire $middle_net]
+ascend $encoder [tree_pin clk_trunk_middle Y] $up_stair
+set junction [$encoder addPoint {*}[lindex $own_stair end]]
+$encoder addPoint {*}[lindex $centre_stair end]
+descend $encoder [tree_pin $centre_input A] $centre_stair
+$encoder newPath $junction
+descend $encoder [tree_pin clk_top_root A] $own_stair
+$encoder end
+keep_spacing M7 $trunk_x [lindex $up_stair end 1] $trunk_x [lindex $own_stair end 1]
+
+# Draw the branch from the centre to the four tap buffers
+# Each half of the branch runs on M6 to the nearer of its column's two tap inputs, and on to the farther.
+set branch_stair [tree_stair clk_trunk_centre Y M6 $branch_y 1 1]
+set encoder [start_wire $centre_net]
+set start [ascend $encoder [tree_pin clk_trunk_centre Y] $branch_stair]
+set branch_lengths {}
+foreach column {west east} {
+  set column_stairs {}
+  dict for {name tap} $taps {
+    if {($column eq "west") != ([lindex $tap 1] < $centre_x)} continue
+    set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+    set points [tree_stair clk_tap_$name A M6 $branch_y $toward [expr {$column eq "west" ? 1 : -1}]]
+    lappend column_stairs [list [expr {abs([lindex $points end 0] - [lindex $branch_stair end 0])}] $name $points]
+  }
+  set column_stairs [lsort -integer -index 0 $column_stairs]
+  $encoder newPath $start
+  lassign [lindex $column_stairs 0] near_length near_name near_points
+  lassign [lindex $column_stairs 1] far_length far_name far_points
+  set junction [$encoder addPoint {*}[lindex $near_points end]]
+  if {$far_length != $near_length} { $encoder addPoint {*}[lindex $far_points end] }
+  descend $encoder [tree_pin clk_tap_$far_name A] $far_points
+  $encoder newPath $junction
+  descend $encoder [tree_pin clk_tap_$near_name A] $near_points
+  keep_spacing M6 [lindex $branch_stair end 0] $branch_y [lindex $far_points end 0] $branch_y
+  dict set branch_lengths $near_name $near_length
+  dict set branch_lengths $far_name $far_length
+}
+$encoder end
+
+# Draw each tap's run over its bank to the clock pin
+# The run ends on the pin's own M6 shape, through one M6 to M7 via.
+set tap_lengths {}
+dict for {name tap} $taps {
+  set toward [expr {[lindex $tap 2] > $centre_y ? -1 : 1}]
+  set column_x [dict get $columns [expr {[lindex $tap 1] < $centre_x ? "west" : "east"}]]
+  set points [tree_stair clk_tap_$name Y M7 $column_x $toward [expr {[lindex $tap 1] < $centre_x ? 1 : -1}]]
+  set pin_y [track M6 [dbu [lindex $tap 2]]]
+  set encoder [start_wire [dict get $tap_nets $name]]
+  ascend $encoder [tree_pin clk_tap_$name Y] $points
+  $encoder addPoint $column_x $pin_y
+  $encoder addTechVia [$tech findVia VIA67]
+  $encoder addITerm [lindex $tap 0]
+  $encoder end
+  keep_spacing M7 $column_x [lindex $points end 1] $column_x $pin_y
+  dict set tap_lengths $name [expr {abs($pin_y - [lindex $points end 1])}]
+  puts [format "Tree: %-10s M6 branch %.3f um, M7 run %.3f um" $name [um [dict get $branch_lengths $name]] [um [dict get $tap_lengths $name]]]
+}
+puts "Tree: $keepouts spacing obstructions beside the H-tree's runs"
+set_dont_touch [get_nets $tree_nets]
+
+
+# Check that every tap sees the same wire
+# The four paths from the branch's start to the clock pins must agree within 0.5 um.
+set path_lengths {}
+dict for {name tap} $taps {
+  if {[[lindex $tap 0] getNet] ne [[[$block findInst clk_tap_$name] findITerm Y] getNet]} { stop_stage "clk_tap_$name does not drive $name/clk" }
+  foreach net [list [[[$block findInst clk_tap_$name] findITerm A] getNet] [[lindex $tap 0] getNet]] {
+    if {[$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} { stop_stage "[$net getName] has no fixed wire" }
+  }
+  lappend path_lengths [um [expr {[dict get $branch_lengths $name] + [dict get $tap_lengths $name]}]]
+}
+set path_spread [expr {[tcl::mathfunc::max {*}$path_lengths] - [tcl::mathfunc::min {*}$path_lengths]}]
+puts [format "Tap: paths from the branch's start %s um, within %.3f um" [join $path_lengths " "] $path_spread]
+if {$path_spread > 0.5} { stop_stage "the H-tree's four paths differ by $path_spread um" }
 
 # Report the taps and the own registers
 set tap_values [dict values $taps_now]
@@ -420,12 +871,12 @@ dict for {name time} $taps_now {
   puts [format "Tap: %-10s %6.1f ps at the clock pin, %6.1f ps at its registers" $name $time [expr {$time + $bank_insertion}]]
 }
 puts [format "Tap: spread %.1f ps between the four taps" $spread]
-puts [format "Own registers: %d clock pins, %.1f to %.1f ps, mean %.1f ps, aimed at %.1f ps, banks' registers at %.1f ps, %d delay buffers" \
-  [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $target [expr {$tap_mean + $bank_insertion}] $delay_count]
+puts [format "Own registers: %d clock pins, %.1f to %.1f ps, mean %.1f ps, banks' registers at %.1f ps" \
+  [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean [expr {$tap_mean + $bank_insertion}]]
 puts [format "Own registers: at FF %.1f to %.1f ps, mean %.1f ps, banks' registers at %.1f ps, taps within %.1f ps" \
   [tcl::mathfunc::min {*}$times_fast] [tcl::mathfunc::max {*}$times_fast] $mean_fast [expr {$tap_mean_fast + $bank_insertion_fast}] \
   [expr {[tcl::mathfunc::max {*}[dict values $taps_fast]] - [tcl::mathfunc::min {*}[dict values $taps_fast]]}]]
-set worst [expr {max([tcl::mathfunc::max {*}$times], [tcl::mathfunc::max {*}$tap_values] + $bank_insertion)}]
+set worst [expr {max([tcl::mathfunc::max {*}$times], [tcl::mathfunc::max {*}$tap_values] + $bank_insertion + $bank_half_spread)}]
 puts [format "Insertion: %.1f ps at most, limit %.0f ps" $worst $insertion_limit]
 if {$spread > 10.0} { puts "WARNING: tap spread over 10 ps" }
 if {$worst > $insertion_limit} { puts "WARNING: insertion delay over the limit" }
