@@ -16,4 +16,9 @@ set markers [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "Route: $markers DRC markers after detailed routing"
 
+# Check antennas on the routed wires
+# The H-tree's wires are drawn before global routing and get no guides, so the check on global routes
+# stops there (ANT-0008). The kit's LEFs give no antenna areas, and no diode cell exists for a repair.
+check_antennas -report_file $top_build/5_2_antenna.rpt
+
 write_db $top_build/5_2_route.odb

@@ -114,10 +114,6 @@ if {$congested} {
   puts "WARNING: global route ends with $congested congested regions, handed on to the detailed router"
 }
 
-# Check antennas
-# The kit's LEFs give no antenna areas, so this check finds nothing to repair and no diode cell exists for it.
-check_antennas -report_file $top_build/5_1_antenna.rpt
-
 # Time the global routes
 estimate_parasitics -global_routing
 report_top_slack groute
