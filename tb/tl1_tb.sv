@@ -1166,6 +1166,13 @@ module tl1_tb;
       pending_fills[i].release_now = 1;
   endfunction
 
+  // return every held fill, then wait for the traffic to drain
+  task automatic return_fills(int limit, string what);
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(limit, what);
+  endtask
+
   function automatic bit read_pending(logic [31:0] line, logic [3:0] mip);
     foreach (pending_fills[i])
       if (pending_fills[i].line == line && pending_fills[i].mip == mip)
@@ -1202,6 +1209,17 @@ module tl1_tb;
     latency_probe = 0;
     credit_percent = 70;
     credit_every_cycle = 0;
+  endfunction
+
+  // hits only, with a credit in every cycle
+  function automatic void hit_traffic();
+    traffic_defaults();
+    hot_percent = 100;
+    fresh_percent = 0;
+    offer_percent = 100;
+    pair_percent = 0;
+    change_percent = 0;
+    credit_every_cycle = 1;
   endfunction
 
   // count quads over a window
@@ -1741,6 +1759,51 @@ module tl1_tb;
     wait_quiet(4000, what);
   endtask
 
+  // R2-5: a pair that waits on a miss holds a join slot and a credit on both ports until its
+  // fill, so trilinear hits on the same port pair slow down as more pairs wait, and stop once
+  // all the port pair's slots are held. The window ends before the fabric's forced fills
+  // (940 cycles after a read) would let the waiting pairs go.
+  localparam int PAIR_WINDOW = 600;
+
+  task automatic pair_hits_waiting(int waiting);
+    string  what;
+    longint reads_before;
+    longint start_quads;
+    longint start_cycle;
+    int     rate;
+    what = $sformatf("R2-5, %0d pairs waiting", waiting);
+    $display("[%0d] phase %s: trilinear hits on ports 0 and 1", cycle, what);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+    for (int i = 0; i < waiting; i++)
+      send_pair(0, hot_line(i % 4, i), fresh_line((i + 1) % 4), 0, 0, 0, 0);
+    wait_taken(200);
+    wait_reads(reads_before + waiting, 300, what);
+
+    // hit pairs on ports 0 and 1, in any bank
+    hit_traffic();
+    pair_percent = 100;
+    for (int p = 0; p < 2; p++) begin
+      generate_on[p] = 1;
+      generate_bank[p] = -1;
+      generate_period[p] = 1;
+      generate_phase[p] = 0;
+    end
+    step(100);
+    start_quads = quads_sent[0] + quads_sent[1];
+    start_cycle = cycle;
+    step(PAIR_WINDOW);
+    rate = int'(((quads_sent[0] + quads_sent[1] - start_quads) * 1000) / (cycle - start_cycle));
+    traffic_off();
+    $display("[%0d] %s: %0d quads per 1,000 cycles on ports 0 and 1", cycle, what, rate);
+    $display("FIGURE r2_5_pair_quads_per_kcycle_%0d_waiting %0d", waiting, rate);
+    if (waiting < JOIN_SLOTS && rate == 0)
+      fail($sformatf("%s: no trilinear hit left while a join slot was free", what));
+    return_fills(4000, what);
+  endtask
+
   task automatic run_pairs();
     int fine [2];
     int coarse [2];
@@ -1772,6 +1835,10 @@ module tl1_tb;
     fine = '{0, 1};
     coarse = '{1, 0};
     measure_pairs("DR-1 crossed pairs", fine, coarse, 2000);
+
+    // R2-5: trilinear hits while pairs of the same port pair wait on misses
+    for (int waiting = 0; waiting <= JOIN_SLOTS; waiting += 2)
+      pair_hits_waiting(waiting);
 
     // pairs while the filter holds its credits
     $display("[%0d] phase pairs with credits held by the filter", cycle);
@@ -1901,6 +1968,90 @@ module tl1_tb;
   // ---------------------------------------------------------------------------
   // Misses: DR-2 parking, DR-3 merge at the fill, DR-4 re-issue, DR-5 aliasing
 
+  // The fabric refuses line reads until the miss table is full, so that every bank holds its
+  // miss offer. Bank b offers a second request for a line whose read is already out, and that
+  // line's fill comes while the table is still full, so the bank withdraws the offer and
+  // re-issues the request as a hit. In round 1 the second requests are the fine quads of pairs.
+  task automatic held_offers(int round);
+    string       what;
+    logic [31:0] first [4];
+    logic [31:0] parked [$];
+    longint      reads_before;
+    longint      start;
+    what = $sformatf("held miss offers, round %0d", round);
+    $display("[%0d] phase %s: line reads refused until every bank holds its miss offer", cycle, what);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+
+    // one line per bank with its read out and its fill held
+    for (int b = 0; b < 4; b++) begin
+      first[b] = fresh_line(b);
+      send(b, first[b], 0, 0);
+    end
+    wait_reads(reads_before + 4, 300, what);
+
+    // fill the rest of the table with reads that the fabric refuses
+    miss_ready_percent = 0;
+    parked.delete();
+    for (int i = 0; i < MISS_ENTRIES - 4; i++) begin
+      parked.push_back(fresh_line(i % 4));
+      send((i + round) % 4, parked[i], 0, 0);
+    end
+    wait_taken(500);
+    step(60);
+
+    // a second request for each first line becomes its bank's offer, and two misses wait behind it
+    for (int b = 0; b < 4; b++)
+      if (round == 0)
+        send((b + 1) % 4, first[b], 0, 0);
+      else
+        send_pair(b % 2, first[b], hot_line((b + 1) % 4, b + 8), 0, 0, 0, 0);
+    wait_taken(100);
+    step(10);
+    for (int i = 0; i < 8; i++) begin
+      parked.push_back(fresh_line(i % 4));
+      send((i + 2) % 4, parked[MISS_ENTRIES - 4 + i], 0, 0);
+    end
+    wait_taken(100);
+
+    // hits go on while the offers wait
+    hit_traffic();
+    latency_probe = 10;
+    traffic_on(1);
+    step(40);
+    latency_probe = 0;
+    step(12);
+
+    // the first lines fill, and their second requests leave without another read
+    for (int b = 0; b < 4; b++)
+      release_fill(first[b], 0);
+    start = cycle;
+    while (waiting_for(first[0]) + waiting_for(first[1]) + waiting_for(first[2]) + waiting_for(first[3]) > 0) begin
+      if (cycle - start > 200)
+        fail($sformatf("%s: a request for a filled line still waits while the miss table is full", what));
+      step(1);
+    end
+    $display("[%0d] %s: second requests answered %0d cycles after the fills, %0d line reads refused meanwhile",
+             cycle, what, cycle - start, MISS_ENTRIES - 4 + 8);
+    traffic_off();
+    step(20);
+
+    // accept the reads, then every parked miss is read once and answered
+    miss_ready_percent = 100;
+    return_fills(4000, what);
+    if (read_total != reads_before + MISS_ENTRIES + 8)
+      fail($sformatf("%s: %0d line reads for %0d lines", what, read_total - reads_before, MISS_ENTRIES + 8));
+    foreach (parked[i])
+      if (reads_of(parked[i], 0) != 1)
+        fail($sformatf("%s: line %08h read %0d times", what, parked[i], reads_of(parked[i], 0)));
+    for (int b = 0; b < 4; b++)
+      if (reads_of(first[b], 0) != 1)
+        fail($sformatf("%s: line %08h read %0d times", what, first[b], reads_of(first[b], 0)));
+    fabric_defaults();
+  endtask
+
   task automatic run_misses();
     logic [31:0] lines [$];
     longint      reads_before;
@@ -1956,6 +2107,10 @@ module tl1_tb;
     wait_quiet(4000, "DR-2");
     if (read_total != reads_before + 16)
       fail($sformatf("DR-2: %0d line reads for 16 lines", read_total - reads_before));
+
+    // miss offers held by a full table
+    for (int round = 0; round < 2; round++)
+      held_offers(round);
 
     // park 104 requests on four lines, so that every list record is used
     $display("[%0d] phase list capacity: 104 requests wait on four held fills", cycle);
@@ -2751,6 +2906,14 @@ module tl1_tb;
   // ---------------------------------------------------------------------------
   // Model counterexamples: closed entry, reads before the answer, packet before the answer
 
+  function automatic int waiting_for(logic [31:0] line);
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++)
+      count += waiting_on(p, line);
+    return count;
+  endfunction
+
   function automatic int waiting_on(int port, logic [31:0] line);
     int count;
     count = 0;
@@ -3096,3 +3259,145 @@ module tl1_tb;
   end
 
 endmodule
+
+// Bank miss port check
+
+// Bound to every bank, so that it watches the partition's own miss port. The rules are those
+// of the bank's hit-under-miss queue: an offer holds miss_data until it is taken, and
+// miss_valid falls before a transfer only at a reset or when the offer's line has just been
+// installed by a fill beat 1 (a withdrawal).
+module tl1_bank_miss_check
+  import tl1_pkg::*;
+(
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  miss_valid,
+  input logic [BANK_REQ_W-1:0] miss_data,
+  input logic                  miss_ready,
+  input logic                  fill_valid,
+  input logic                  fill_beat,
+  input logic [29:0]           fill_line,
+  input logic [3:0]            fill_mip
+);
+
+  localparam int LINE_W = 30;
+  localparam int MIP_W = 4;
+  localparam int BEAT_MEMORY = 16;
+
+  // A withdrawn offer was made at most a few cycles before its beat 1, so a beat 1 earlier
+  // than this many cycles before the offer's first cycle never excuses it.
+  localparam int MARK_LEAD = 4;
+
+  typedef struct {
+    logic [LINE_W-1:0] line;
+    logic [MIP_W-1:0]  mip;
+    longint            cycle;
+  } beat_t;
+
+  longint                cycle;
+  bit                    seen_reset;
+  int                    high_run;
+  bit                    last_valid;
+  bit                    last_taken;
+  logic [BANK_REQ_W-1:0] last_data;
+  longint                offer_start;
+  longint                held_longest;
+  int                    withdrawals;
+  beat_t                 beats [$];
+  bit                    verbose;
+  string                 where;
+
+  initial begin
+    where = $sformatf("%m");
+    cycle = 0;
+    seen_reset = 0;
+    high_run = 0;
+    last_valid = 0;
+    last_taken = 0;
+    last_data = '0;
+    offer_start = 0;
+    held_longest = 0;
+    withdrawals = 0;
+    verbose = $test$plusargs("verbose");
+  end
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s: %s (cycle %0d)", where, reason, cycle);
+    $finish;
+  endfunction
+
+  function automatic bit beat_excuses(logic [BANK_REQ_W-1:0] offer, longint first_cycle);
+    foreach (beats[i])
+      if (beats[i].line == offer[BANK_REQ_LINE_LSB +: LINE_W] && beats[i].mip == offer[BANK_REQ_MIP_LSB +: MIP_W] &&
+          beats[i].cycle >= first_cycle - MARK_LEAD)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    bit live;
+    cycle++;
+
+    // judge only cycles whose offer and whose update both follow a finished reset
+    live = seen_reset && high_run >= 3;
+    if (rst_n === 1'b0)
+      seen_reset = 1;
+    high_run = (rst_n === 1'b1) ? high_run + 1 : 0;
+
+    if (live) begin
+      if ($isunknown(miss_valid))
+        fail("miss_valid unknown");
+
+      // an untaken offer holds its data, or falls only as a withdrawal
+      if (last_valid && !last_taken) begin
+        if (miss_valid && miss_data !== last_data)
+          fail($sformatf("miss_data changed from %019h to %019h while its offer waited", last_data, miss_data));
+        if (!miss_valid) begin
+          if (!beat_excuses(last_data, offer_start))
+            fail($sformatf("miss_valid fell before the offer for line [31:2] %08h level %0d was taken, with no fill of that line",
+                           last_data[BANK_REQ_LINE_LSB +: LINE_W], last_data[BANK_REQ_MIP_LSB +: MIP_W]));
+          withdrawals++;
+          if (verbose || withdrawals <= 4)
+            $display("[%0d] %s: offer for line [31:2] %08h level %0d withdrawn after its fill, %0d withdrawals",
+                     cycle, where, last_data[BANK_REQ_LINE_LSB +: LINE_W], last_data[BANK_REQ_MIP_LSB +: MIP_W],
+                     withdrawals);
+        end
+      end
+
+      // report each new longest wait once its offer ends
+      if (last_valid && (last_taken || !miss_valid) && cycle - 1 - offer_start > held_longest) begin
+        held_longest = cycle - 1 - offer_start;
+        if (verbose || held_longest >= 32)
+          $display("[%0d] %s: offer for line [31:2] %08h %s after waiting %0d cycles", cycle, where,
+                   last_data[BANK_REQ_LINE_LSB +: LINE_W], last_taken ? "taken" : "withdrawn", held_longest);
+      end
+
+      // a new offer starts after a transfer, a withdrawal or an idle cycle
+      if (miss_valid && !(last_valid && !last_taken))
+        offer_start = cycle;
+    end
+
+    // fill beats 1 seen on the port
+    while (beats.size() > 0 && beats[0].cycle < cycle - BEAT_MEMORY)
+      void'(beats.pop_front());
+    if (rst_n === 1'b1 && fill_valid === 1'b1 && fill_beat === 1'b1)
+      beats.push_back('{line: fill_line, mip: fill_mip, cycle: cycle});
+
+    last_valid = live && miss_valid === 1'b1;
+    last_taken = miss_valid === 1'b1 && miss_ready === 1'b1;
+    last_data = miss_data;
+  end
+
+endmodule
+
+bind tl1_bank tl1_bank_miss_check u_miss_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .miss_valid (miss_valid),
+  .miss_data  (miss_data),
+  .miss_ready (miss_ready),
+  .fill_valid (fill_valid),
+  .fill_beat  (fill_beat),
+  .fill_line  (fill_line),
+  .fill_mip   (fill_mip)
+);
