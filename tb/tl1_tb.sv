@@ -1052,12 +1052,8 @@ module tl1_tb;
   endfunction
 
   function automatic void traffic_on(int bank_mode);
-    for (int p = 0; p < 4; p++) begin
-      generate_on[p] = 1;
-      generate_bank[p] = (bank_mode == 1) ? p : -1;
-      generate_period[p] = 1;
-      generate_phase[p] = 0;
-    end
+    for (int p = 0; p < 4; p++)
+      stream_port(p, (bank_mode == 1) ? p : -1, 1, 0);
   endfunction
 
   function automatic void send(int port, logic [31:0] line, int texture, logic [3:0] mip);
@@ -1173,6 +1169,38 @@ module tl1_tb;
     wait_quiet(limit, what);
   endtask
 
+  // hold the fabric's fills, send one miss and wait for its line read
+  task automatic park_miss(int port, logic [31:0] line, int texture, logic [3:0] mip, int limit, string what);
+    longint reads_before;
+    fabric_hold = 1;
+    reads_before = read_total;
+    send(port, line, texture, mip);
+    wait_reads(reads_before + 1, limit, what);
+  endtask
+
+  // return the fill of one held read, and give the cycle in which it was sent
+  task automatic return_fill(logic [31:0] line, logic [11:0] texture, logic [3:0] mip, string what,
+                             output longint fill_cycle);
+    longint unsigned key;
+    longint          start;
+    key = miss_key(line, texture, mip);
+    release_fill(line, mip);
+    start = cycle;
+    while (!(last_fill.exists(key) && last_fill[key] > start)) begin
+      if (cycle - start > 10)
+        fail($sformatf("bench: %s, fill not sent", what));
+      step(1);
+    end
+    fill_cycle = last_fill[key];
+  endtask
+
+  // wait for the traffic to drain, then count the line reads since a cycle's total
+  task automatic expect_reads(longint since, longint count, int limit, string what, string meaning);
+    wait_quiet(limit, what);
+    if (read_total != since + count)
+      fail($sformatf("%s: %s (%0d line reads, expected %0d)", what, meaning, read_total - since, count));
+  endtask
+
   function automatic bit read_pending(logic [31:0] line, logic [3:0] mip);
     foreach (pending_fills[i])
       if (pending_fills[i].line == line && pending_fills[i].mip == mip)
@@ -1222,6 +1250,14 @@ module tl1_tb;
     credit_every_cycle = 1;
   endfunction
 
+  // one request in every cycle on a port, to one bank (-1 for any)
+  function automatic void stream_port(int port, int bank, int period, int phase);
+    generate_on[port] = 1;
+    generate_bank[port] = bank;
+    generate_period[port] = period;
+    generate_phase[port] = phase;
+  endfunction
+
   // count quads over a window
   function automatic longint quads_total();
     return quads_sent[0] + quads_sent[1] + quads_sent[2] + quads_sent[3];
@@ -1248,9 +1284,7 @@ module tl1_tb;
     for (int b = 0; b < 4; b++)
       for (int i = 0; i < HOT_SETS; i += 4)
         send_probe(b, hot_line(b, i), random_below(6), 4'(random_below(2)), 10, 0);
-    wait_quiet(5000, what);
-    if (read_total != reads_before)
-      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before));
+    expect_reads(reads_before, 0, 5000, what, "warmed lines missed");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1403,41 +1437,18 @@ module tl1_tb;
   // up to 13 cycles after the fill issue before the hold and keep the 10-cycle limit.
   task automatic replay_aging(int port);
     logic [31:0]     line;
-    longint unsigned key;
-    longint          reads_before;
-    longint          start;
     longint          fill_cycle;
     line = fresh_line((port + 1) % 4);
-    key = miss_key(line, texture_id(0), 4'd0);
-    traffic_defaults();
-    hot_percent = 100;
-    fresh_percent = 0;
-    offer_percent = 100;
-    pair_percent = 0;
-    change_percent = 0;
-    credit_every_cycle = 1;
-    fabric_hold = 1;
-    reads_before = read_total;
-    send(port, line, 0, 0);
-    wait_reads(reads_before + 1, 300, "replay aging");
+    hit_traffic();
+    park_miss(port, line, 0, 0, 300, "replay aging");
     $display("[%0d] phase replay aging: port %0d streams hits to bank %0d, its replay waits", cycle, port,
              (port + 2) % 4);
 
     // stream hits, then return the fill
     latency_probe = 10;
-    generate_on[port] = 1;
-    generate_bank[port] = (port + 2) % 4;
-    generate_period[port] = 1;
-    generate_phase[port] = 0;
+    stream_port(port, (port + 2) % 4, 1, 0);
     step(30);
-    release_fill(line, 0);
-    start = cycle;
-    while (!(last_fill.exists(key) && last_fill[key] > start)) begin
-      if (cycle - start > 10)
-        fail("bench: replay aging fill not sent");
-      step(1);
-    end
-    fill_cycle = last_fill[key];
+    return_fill(line, texture_id(0), 0, "replay aging", fill_cycle);
     while (cycle < fill_cycle + 13)
       step(1);
     latency_probe = 0;
@@ -1558,9 +1569,7 @@ module tl1_tb;
       check_reserve(4'b1 << port, base, RSP_CREDITS + i, $sformatf("%s, credit %0d", what, i));
     end
     credit_held[port] = 0;
-    wait_quiet(2000, what);
-    if (read_total != reads_before)
-      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before));
+    expect_reads(reads_before, 0, 2000, what, "warmed lines missed");
     $display("[%0d] phase %s: %0d responses before the first credit, then one per credit, at most %0d cycles after it",
              cycle, what, RSP_CREDITS, reserve_latency);
   endtask
@@ -1616,9 +1625,7 @@ module tl1_tb;
     end
     credit_held[2 * port_pair] = 0;
     credit_held[2 * port_pair + 1] = 0;
-    wait_quiet(2000, what);
-    if (read_total != reads_before)
-      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before));
+    expect_reads(reads_before, 0, 2000, what, "warmed lines missed");
     $display("[%0d] phase %s: %0d pairs before the first credit, then one per credit pair, at most %0d cycles after it",
              cycle, what, RSP_CREDITS, reserve_latency);
   endtask
@@ -1629,7 +1636,6 @@ module tl1_tb;
   task automatic credit_reserve_replay(int port, int spare);
     string           what;
     logic [31:0]     line;
-    longint unsigned key;
     longint          reads_before;
     longint          start;
     longint          fill_cycle;
@@ -1642,7 +1648,6 @@ module tl1_tb;
     // park one miss with its fill held
     fabric_hold = 1;
     line = fresh_line((port + 1) % 4);
-    key = miss_key(line, texture_id(0), 4'd0);
     send_probe(port, line, 0, 0, 0, 8);
     wait_reads(reads_before + 1, 300, what);
 
@@ -1659,14 +1664,7 @@ module tl1_tb;
     step(CREDIT_SETTLE);
 
     // return the fill, then the replay must leave
-    release_fill(line, 0);
-    start = cycle;
-    while (!(last_fill.exists(key) && last_fill[key] > start)) begin
-      if (cycle - start > 10)
-        fail($sformatf("bench: %s, fill not sent", what));
-      step(1);
-    end
-    fill_cycle = last_fill[key];
+    return_fill(line, texture_id(0), 0, what, fill_cycle);
     while (board.outstanding(port) > 0) begin
       if (cycle - fill_cycle > 8)
         fail($sformatf("%s: replay of line %08h not sent within 8 cycles of its fill", what, line));
@@ -1675,9 +1673,7 @@ module tl1_tb;
     $display("[%0d] %s: replay left %0d cycles after its fill", cycle, what, cycle - fill_cycle);
     credit_held[port] = 0;
     fabric_hold = 0;
-    wait_quiet(2000, what);
-    if (read_total != reads_before + 1)
-      fail($sformatf("%s: warmed lines missed (%0d line reads)", what, read_total - reads_before - 1));
+    expect_reads(reads_before, 1, 2000, what, "warmed lines missed");
   endtask
 
   // The fine quad of a pair parks in bank 2's queue behind a full miss table, next after an
@@ -1754,9 +1750,7 @@ module tl1_tb;
         fail($sformatf("%s: pair left %0d cycles after the port 1 response, before its fine quad could land",
                        what, pair_left - marker_left));
     end
-    release_all();
-    fabric_hold = 0;
-    wait_quiet(4000, what);
+    return_fills(4000, what);
   endtask
 
   // R2-5: a pair that waits on a miss holds a join slot and a credit on both ports until its
@@ -1785,12 +1779,8 @@ module tl1_tb;
     // hit pairs on ports 0 and 1, in any bank
     hit_traffic();
     pair_percent = 100;
-    for (int p = 0; p < 2; p++) begin
-      generate_on[p] = 1;
-      generate_bank[p] = -1;
-      generate_period[p] = 1;
-      generate_phase[p] = 0;
-    end
+    for (int p = 0; p < 2; p++)
+      stream_port(p, -1, 1, 0);
     step(100);
     start_quads = quads_sent[0] + quads_sent[1];
     start_cycle = cycle;
@@ -1813,13 +1803,8 @@ module tl1_tb;
 
     // both quads of every pair in one bank
     $display("[%0d] phase DR-1: every pair in one bank", cycle);
-    traffic_defaults();
-    offer_percent = 100;
+    hit_traffic();
     pair_percent = 100;
-    hot_percent = 100;
-    fresh_percent = 0;
-    change_percent = 0;
-    credit_every_cycle = 1;
     traffic_on(0);
     fine = '{0, 1};
     coarse = '{0, 1};
@@ -1880,22 +1865,10 @@ module tl1_tb;
 
     // second quad's port busy with other hits
     $display("[%0d] phase partner busy: port 1 and port 3 stream hits, pairs arrive behind them", cycle);
-    traffic_defaults();
-    hot_percent = 100;
-    fresh_percent = 0;
-    offer_percent = 100;
-    pair_percent = 0;
-    change_percent = 0;
-    credit_every_cycle = 1;
+    hit_traffic();
     for (int round = 0; round < 40; round++) begin
-      generate_on[1] = 1;
-      generate_bank[1] = round % 4;
-      generate_period[1] = 1;
-      generate_phase[1] = 0;
-      generate_on[3] = 1;
-      generate_bank[3] = (round + 1) % 4;
-      generate_period[3] = 1;
-      generate_phase[3] = 0;
+      stream_port(1, round % 4, 1, 0);
+      stream_port(3, (round + 1) % 4, 1, 0);
       step(random_range(1, 6));
       generate_on[1] = 0;
       generate_on[3] = 0;
@@ -1928,25 +1901,15 @@ module tl1_tb;
 
     // joined pair starved by alternating hits on its two ports
     $display("[%0d] phase starved join: alternating hits on ports 2 and 3", cycle);
-    traffic_defaults();
-    hot_percent = 100;
-    fresh_percent = 0;
-    pair_percent = 0;
-    change_percent = 0;
-    credit_every_cycle = 1;
+    hit_traffic();
     for (int round = 0; round < 6; round++) begin
       logic [31:0] line;
       line = fresh_line(3);
       fabric_hold = 1;
       send_pair(1, hot_line(2, round), line, 2, 0, 0, 200);
       wait_taken(100);
-      for (int p = 2; p < 4; p++) begin
-        generate_on[p] = 1;
-        generate_bank[p] = p - 2;
-        generate_period[p] = (round < 3) ? 2 : 1;
-        generate_phase[p] = (round < 3) ? p - 2 : 0;
-      end
-      offer_percent = 100;
+      for (int p = 2; p < 4; p++)
+        stream_port(p, p - 2, (round < 3) ? 2 : 1, (round < 3) ? p - 2 : 0);
       step(60);
       release_fill(line, 1);
       fabric_hold = 0;
@@ -2040,9 +2003,9 @@ module tl1_tb;
 
     // accept the reads, then every parked miss is read once and answered
     miss_ready_percent = 100;
-    return_fills(4000, what);
-    if (read_total != reads_before + MISS_ENTRIES + 8)
-      fail($sformatf("%s: %0d line reads for %0d lines", what, read_total - reads_before, MISS_ENTRIES + 8));
+    release_all();
+    fabric_hold = 0;
+    expect_reads(reads_before, MISS_ENTRIES + 8, 4000, what, "line reads for as many lines");
     foreach (parked[i])
       if (reads_of(parked[i], 0) != 1)
         fail($sformatf("%s: line %08h read %0d times", what, parked[i], reads_of(parked[i], 0)));
@@ -2079,12 +2042,8 @@ module tl1_tb;
     step(40);
     for (int p = 0; p < 4; p++)
       under[p] = 0;
+    hit_traffic();
     latency_probe = 10;
-    hot_percent = 100;
-    fresh_percent = 0;
-    offer_percent = 100;
-    pair_percent = 0;
-    change_percent = 0;
     traffic_on(1);
     for (int c = 0; c < 400; c++) begin
       step(1);
@@ -2104,9 +2063,7 @@ module tl1_tb;
     end
     release_all();
     fabric_hold = 0;
-    wait_quiet(4000, "DR-2");
-    if (read_total != reads_before + 16)
-      fail($sformatf("DR-2: %0d line reads for 16 lines", read_total - reads_before));
+    expect_reads(reads_before, 16, 4000, "DR-2", "line reads for 16 lines");
 
     // miss offers held by a full table
     for (int round = 0; round < 2; round++)
@@ -2128,9 +2085,7 @@ module tl1_tb;
     $display("[%0d] list capacity: %0d requests waiting", cycle, board.total_outstanding());
     release_all();
     fabric_hold = 0;
-    wait_quiet(4000, "list capacity");
-    if (read_total != reads_before + 4)
-      fail($sformatf("list capacity: %0d line reads for four lines", read_total - reads_before));
+    expect_reads(reads_before, 4, 4000, "list capacity", "line reads for four lines");
 
     // send line reads with every entry waiting
     for (int round = 0; round < 3; round++) begin
@@ -2152,9 +2107,7 @@ module tl1_tb;
           fail($sformatf("read order: line read %0d has miss tag %0d after tag %0d, not round robin from tag %0d",
                          i, read_tags[i], read_tags[i - 1], first));
       $display("[%0d] read order: %0d line reads round robin from miss tag %0d", cycle, MISS_ENTRIES, first);
-      release_all();
-      fabric_hold = 0;
-      wait_quiet(4000, "read order");
+      return_fills(4000, "read order");
     end
     fabric_defaults();
 
@@ -2163,10 +2116,8 @@ module tl1_tb;
     for (int lead = 0; lead < 8; lead++) begin
       logic [31:0] line;
       line = fresh_line(lead % 4);
-      fabric_hold = 1;
       reads_before = read_total;
-      send(0, line, 0, 2);
-      wait_reads(reads_before + 1, 300, "DR-3");
+      park_miss(0, line, 0, 2, 300, "DR-3");
       step(20 + lead);
       for (int c = 0; c < 24; c++) begin
         if (c == lead)
@@ -2177,9 +2128,7 @@ module tl1_tb;
         step(1);
       end
       fabric_hold = 0;
-      wait_quiet(2000, "DR-3");
-      if (read_total != reads_before + 1)
-        fail($sformatf("DR-3: %0d line reads for one line", read_total - reads_before));
+      expect_reads(reads_before, 1, 2000, "DR-3", "line reads for one line");
     end
 
     // DR-3: back-to-back fills to one column and one bank
@@ -2205,9 +2154,7 @@ module tl1_tb;
       reads_before = read_total;
       for (int i = 0; i < 8; i++)
         send(i % 4, lines[i], 3, 0);
-      wait_quiet(2000, "DR-3 column");
-      if (read_total != reads_before)
-        fail("DR-3: lines written by back-to-back fills missed afterwards");
+      expect_reads(reads_before, 0, 2000, "DR-3 column", "lines written by back-to-back fills missed afterwards");
     end
     $display("[%0d] phase DR-3: done", cycle);
 
@@ -2217,11 +2164,9 @@ module tl1_tb;
       logic [31:0] target;
       logic [31:0] blocker;
       longint      answered;
-      fabric_hold = 1;
       reads_before = read_total;
       target = fresh_line(1);
-      send(1, target, 0, 0);
-      wait_reads(reads_before + 1, 300, "DR-4");
+      park_miss(1, target, 0, 0, 300, "DR-4");
 
       // fill the miss table
       for (int i = 0; i < MISS_ENTRIES - 1; i++)
@@ -2243,10 +2188,7 @@ module tl1_tb;
       answered = board.answered_count[0];
 
       // stream hits on port 0 and let the target fill
-      generate_on[0] = 1;
-      generate_bank[0] = 2;
-      generate_period[0] = 1;
-      generate_phase[0] = 0;
+      stream_port(0, 2, 1, 0);
       hot_percent = 100;
       fresh_percent = 0;
       offer_percent = 100;
@@ -2264,9 +2206,7 @@ module tl1_tb;
       release_fill(target, 0);
       step(150);
       traffic_off();
-      release_all();
-      fabric_hold = 0;
-      wait_quiet(4000, "DR-4");
+      return_fills(4000, "DR-4");
       $display("[%0d] DR-4: round %0d, port 0 answered %0d quads", cycle, round,
                board.answered_count[0] - answered);
     end
@@ -2308,9 +2248,7 @@ module tl1_tb;
       send(2, line, 1, 0);
       for (int i = 0; i < 3; i++)
         send(3, others[i], 2, 0);
-      wait_quiet(2000, "DR-5");
-      if (read_total != reads_before)
-        fail("DR-5: the set did not hold the aliased line and three others at once");
+      expect_reads(reads_before, 0, 2000, "DR-5", "the set did not hold the aliased line and three others at once");
     end
     $display("[%0d] phase DR-5: done", cycle);
   endtask
@@ -2347,10 +2285,7 @@ module tl1_tb;
     for (int lead = 0; lead < 10; lead++) begin
       logic [31:0] line;
       line = fresh_line(lead % 4);
-      fabric_hold = 1;
-      reads_before = read_total;
-      send(lead % 4, line, 0, 0);
-      wait_reads(reads_before + 1, 300, "DR-6 install");
+      park_miss(lead % 4, line, 0, 0, 300, "DR-6 install");
       release_fill(line, 0);
       fabric_hold = 0;
       step(lead);
@@ -2358,17 +2293,13 @@ module tl1_tb;
       wait_quiet(2000, "DR-6 install");
       reads_before = read_total;
       send((lead + 1) % 4, line, 1, 0);
-      wait_quiet(2000, "DR-6 install");
-      if (read_total != reads_before + 1)
-        fail("DR-6: a line installed around an invalidate was still valid after its answer");
+      expect_reads(reads_before, 1, 2000, "DR-6 install", "a line installed around an invalidate was still valid after its answer");
     end
 
     // warmed lines are gone after an invalidate
     reads_before = read_total;
     send(0, hot_line(0, 5), 0, 0);
-    wait_quiet(2000, "DR-6 hot");
-    if (read_total != reads_before + 1)
-      fail("DR-6: a line from before the invalidate hit after its answer");
+    expect_reads(reads_before, 1, 2000, "DR-6 hot", "a line from before the invalidate hit after its answer");
 
     // empty way mask: class 1 allocates nothing
     $display("[%0d] phase DR-6: empty way mask for class 1", cycle);
@@ -2381,17 +2312,13 @@ module tl1_tb;
         send(round, line, 1, 0);
         wait_quiet(2000, "DR-6 empty mask");
       end
-      if (read_total != reads_before + 3)
-        fail($sformatf("DR-6: class with way mask 0000 hit (%0d reads for 3 requests)",
-                       read_total - reads_before));
+      expect_reads(reads_before, 3, 2000, "DR-6 empty mask", "class with way mask 0000 hit");
       send(round, line, 0, 0);
       wait_quiet(2000, "DR-6 empty mask");
       reads_before = read_total;
       send(round, line, 1, 0);
       send((round + 1) % 4, line, 5, 0);
-      wait_quiet(2000, "DR-6 empty mask");
-      if (read_total != reads_before)
-        fail("DR-6: class 1 missed on a line installed by class 0");
+      expect_reads(reads_before, 0, 2000, "DR-6 empty mask", "class 1 missed on a line installed by class 0");
     end
 
     // many misses of the empty class at once
@@ -2421,9 +2348,7 @@ module tl1_tb;
       wait_quiet(2000, "partition");
       reads_before = read_total;
       send(2, first, 2, 0);
-      wait_quiet(2000, "partition");
-      if (read_total != reads_before + 1)
-        fail("partition: a class 2 line survived another class 2 fill with a one-way mask");
+      expect_reads(reads_before, 1, 2000, "partition", "a class 2 line survived another class 2 fill with a one-way mask");
       for (int i = 0; i < 3; i++) begin
         send(3, others[i], 0, 0);
         wait_quiet(2000, "partition");
@@ -2432,9 +2357,7 @@ module tl1_tb;
       send(0, first, 2, 0);
       for (int i = 0; i < 3; i++)
         send(1, others[i], 4, 0);
-      wait_quiet(2000, "partition");
-      if (read_total != reads_before)
-        fail("partition: class 0 fills replaced the class 2 way");
+      expect_reads(reads_before, 0, 2000, "partition", "class 0 fills replaced the class 2 way");
     end
 
     // masks in force when the read was sent
@@ -2443,21 +2366,15 @@ module tl1_tb;
     for (int round = 0; round < 2; round++) begin
       logic [31:0] line;
       line = fresh_line(round);
-      fabric_hold = 1;
-      reads_before = read_total;
-      send(round, line, 3, 0);
-      wait_reads(reads_before + 1, 300, "partition in flight");
+      park_miss(round, line, 3, 0, 300, "partition in flight");
       configure(CONFIG_OP_PARTITION, (round == 0) ? 16'hffff : 16'h0fff);
-      release_all();
-      fabric_hold = 0;
-      wait_quiet(2000, "partition in flight");
+      return_fills(2000, "partition in flight");
       reads_before = read_total;
       send(round, line, 3, 0);
-      wait_quiet(2000, "partition in flight");
-      if (round == 0 && read_total != reads_before + 1)
-        fail("partition: a fill read under an empty mask was installed");
-      if (round == 1 && read_total != reads_before)
-        fail("partition: a fill read under a full mask was not installed");
+      if (round == 0)
+        expect_reads(reads_before, 1, 2000, "partition in flight", "a fill read under an empty mask was installed");
+      else
+        expect_reads(reads_before, 0, 2000, "partition in flight", "a fill read under a full mask was not installed");
     end
     configure(CONFIG_OP_PARTITION, 16'hffff);
     $display("[%0d] phase partition: done", cycle);
@@ -2613,21 +2530,9 @@ module tl1_tb;
 
       // ask for the line of way 0 while the sixth line is written over it
       for (int b = 0; b < 4; b++) begin
-        longint unsigned key;
-        longint          reads_before;
-        longint          start;
-        key = miss_key(way_line(b, s, 5), texture_id(0), 4'd0);
-        fabric_hold = 1;
-        reads_before = read_total;
-        send(b, way_line(b, s, 5), 0, 0);
-        wait_reads(reads_before + 1, 200, "replacement");
-        release_fill(way_line(b, s, 5), 0);
-        start = cycle;
-        while (!last_fill.exists(key)) begin
-          if (cycle - start > 10)
-            fail("bench: replacement fill not sent");
-          step(1);
-        end
+        longint fill_cycle;
+        park_miss(b, way_line(b, s, 5), 0, 0, 200, "replacement");
+        return_fill(way_line(b, s, 5), texture_id(0), 0, "replacement", fill_cycle);
         step(1);
         send_columns(b, way_line(b, s, 4));
         step(1);
@@ -2763,15 +2668,11 @@ module tl1_tb;
         logic [31:0] touched;
         logic [31:0] other;
         logic [31:0] line;
-        longint      reads_before;
         set_number = FORWARD_SET + half;
         touched = forward_line(b, set_number, 2 * half);
         other = forward_line(b, set_number, 2 * half + 1);
         line = forward_line(b, set_number, 4);
-        fabric_hold = 1;
-        reads_before = read_total;
-        send((b + 1) % 4, line, 1 + half, 0);
-        wait_reads(reads_before + 1, 300, "tree forward");
+        park_miss((b + 1) % 4, line, 1 + half, 0, 300, "tree forward");
 
         // hit the touched way in every cycle while the fill is installed
         for (int i = 0; i < 48; i++)
@@ -2999,9 +2900,7 @@ module tl1_tb;
       fail($sformatf("closed entry: first request for %08h not answered within 8 cycles of its fill", target));
 
     // return every held fill
-    release_all();
-    fabric_hold = 0;
-    wait_quiet(4000, "closed entry");
+    return_fills(4000, "closed entry");
     if (answered_total() - answered_before != MISS_ENTRIES + 1)
       fail($sformatf("closed entry: %0d responses, expected %0d", answered_total() - answered_before,
                      MISS_ENTRIES + 1));
@@ -3114,10 +3013,8 @@ module tl1_tb;
       wait_quiet(2000, "packet before the answer");
       reads_before = read_total;
       send(2, first, 0, 0);
-      wait_quiet(2000, "packet before the answer");
-      if (read_total != reads_before + 1)
-        fail($sformatf("packet before the answer: line %08h hit after a second class 0 line in its set, so the one-way mask did not take effect",
-                       first));
+      expect_reads(reads_before, 1, 2000, "packet before the answer",
+                   $sformatf("line %08h hit after a second class 0 line in its set, so the one-way mask did not take effect", first));
     end
     configure(CONFIG_OP_PARTITION, 16'hffff);
     $display("[%0d] phase packet before the answer: mask took effect", cycle);
