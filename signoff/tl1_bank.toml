@@ -58,3 +58,10 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# The bank's own bench drives its ports as the top does, holds its miss offers with
+# miss_ready low for long stretches, and checks the miss port.
+[[extra_bench]]
+top = "tl1_bank_tb"
+files = ["tb/tl1_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
