@@ -183,7 +183,11 @@ Second review
      - Open. Larger join slots and credit counts cost flip-flops in the cross
        that the floorplan has not confirmed. The hit-phase throughput goal is
        not affected.
-     - none yet. Listed in the pending list as review_r2_5.
+     - ``+test=pairs`` measures hit quads on ports 0 and 1 while pairs wait
+       on misses on that port pair: 1,586, 1,606, 1,236, 633 and 0 quads per
+       1,000 cycles with 0, 2, 4, 6 and 8 pairs waiting (``FIGURE`` lines of
+       the bench at commit 45fd299). Open, listed in the pending list as
+       review_r2_5.
    * - R2-6
      - A configuration packet lost in reset is never answered, so the fabric
        waits forever and the way partition can't be set again.
