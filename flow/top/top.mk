@@ -143,3 +143,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/7_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/7_gds.log; rm -f $@; exit 1; }
 	@grep -i "error\|warning" $(TOP_BUILD)/7_gds.log | head -20 || true
+
+# Cut-line table and congestion map of a global route
+# The congested database is read when the stage stopped on overflow, since the stage then writes no other.
+TOP_CUT_ODB ?= $(firstword $(wildcard $(TOP_BUILD)/5_1_groute.odb $(TOP_BUILD)/5_1_groute_congested.odb))
+TOP_CUT_PICTURE ?= doc/images/tl1_top_congestion.png
+TOP_CUT_TITLE ?= $(TOP_BUILD)
+
+.PHONY: top-cuts
+top-cuts:
+	@test -n "$(TOP_CUT_ODB)" || { echo "cuts: no global-routed database in $(TOP_BUILD)"; exit 1; }
+	@$(TOP_ENV) CUT_ODB=$(TOP_CUT_ODB) CUT_TABLE=$(TOP_BUILD)/5_1_cuts.tsv CUT_GCELLS=$(TOP_BUILD)/5_1_gcells.tsv \
+	  $(TOP_OPENROAD) scripts/cut_lines.tcl > $(TOP_BUILD)/5_1_cuts.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/5_1_cuts.log; exit 1; }
+	@grep "^cut" $(TOP_BUILD)/5_1_cuts.log
+	$(PYTHON_EXE) scripts/congestion_picture.py $(TOP_BUILD)/5_1_gcells.tsv $(TOP_CUT_PICTURE) "$(TOP_CUT_TITLE)"
