@@ -72,28 +72,34 @@ if {[llength $staging] != 8 || [llength $list_macro] != 1} {
 }
 set staging [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $staging]
 
-# Place the list macro at the centre
-# Register files stand against the east wall of the vertical channel, so that their west-facing pins get the 3.6 um strip beside them.
+# Place the list macro in the north arm against the west wall, facing east
+# It stood at the centre in front of the east wall, where its M1 to M4 shapes closed 33.6 um of the horizontal channel's
+# height to everything but M6 (run top-congestion-1). Mirrored, its pins face the vertical channel, and it stands above the
+# north-west bank's corridor, so that the corridor's mouth stays open.
 set channel_east [expr {$bank_width + $channel}]
-set centre_y [expr {$bank_height + $channel / 2}]
+set channel_north [expr {$bank_height + $channel}]
 proc snap {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
-set list_master [$list_macro getMaster]
-set list_width [um [$list_master getWidth]]
-set list_height [um [$list_master getHeight]]
-set macro_x [snap [expr {$channel_east - $list_width}] 0.054]
-set list_y [snap [expr {$centre_y - $list_height / 2}] 0.048]
-$list_macro setOrient R0
-$list_macro setLocation [dbu $macro_x] [dbu $list_y]
+set corridor_top 0.0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "clk"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] { set corridor_top [expr {max($corridor_top, [um [$box yMax]])}] }
+  }
+}
+set list_x [snap [expr {$bank_width + 0.5}] 0.054]
+set list_y [snap [expr {$channel_north + $corridor_top + 1.0}] 0.048]
+$list_macro setOrient MY
+$list_macro setLocation [dbu $list_x] [dbu $list_y]
 $list_macro setPlacementStatus FIRM
-puts [format "  %-24s R0 at (%.3f, %.3f)" [$list_macro getName] $macro_x $list_y]
+set box [$list_macro getBBox]
+puts [format "  %-24s MY at (%.3f, %.3f) to (%.3f, %.3f)" [$list_macro getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
-# Stack the staging macros in the south and north arms
+# Stack the staging macros in the south and north arms against the east wall
 # Macros 0 to 3 hold bytes 0 to 31 and stand in the south arm next to the fill pins, 4 to 7 in the north arm, with equal gaps.
-set stage_height [um [[[lindex $staging 0] getMaster] getHeight]]
-set south_room [expr {$list_y}]
-set north_room [expr {2 * $bank_height + $channel - ($list_y + $list_height)}]
-set gap [expr {min($south_room, $north_room) - 4 * $stage_height}]
-set gap [expr {$gap / 5}]
+set stage_master [[lindex $staging 0] getMaster]
+set stage_height [um [$stage_master getHeight]]
+set macro_x [snap [expr {$channel_east - [um [$stage_master getWidth]]}] 0.054]
+set gap [expr {($bank_height - 4 * $stage_height) / 5}]
 if {$gap < 1.0} { stop_stage [format "staging macros leave %.2f um gaps in the vertical arms" $gap] }
 foreach inst $staging position {0 1 2 3 0 1 2 3} arm {south south south south north north north north} {
   if {$arm eq "south"} {

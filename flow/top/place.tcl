@@ -11,7 +11,7 @@ set_asap7_dont_use
 # Stop on a dead constraint, a bad macro or a loose supply
 if {[catch {
   read_sdc_strict constraints/tl1_top_func.sdc
-  check_macros {R0}
+  check_macros {R0 MY}
   check_supplies
 } message]} { stop_stage $message }
 
