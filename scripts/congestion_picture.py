@@ -14,6 +14,7 @@ PANELS = [("horizontal layers", ["M2", "M4", "M6"]), ("vertical layers", ["M3", 
 die = None
 macros = []
 gcells = []
+wrapped = []
 with open(gcells_file) as handle:
     header = handle.readline().rstrip("\n").split("\t")
     if header[:5] != ["kind", "x0_um", "y0_um", "x1_um", "y1_um"] or header[5:] != LAYERS:
@@ -27,11 +28,13 @@ with open(gcells_file) as handle:
             macros.append(box)
         elif kind == "gcell":
             gcells.append((box, dict(zip(LAYERS, (int(value) for value in fields[4:])))))
+        elif kind == "wrapped":
+            wrapped.append((box, dict(zip(LAYERS, (int(value) for value in fields[4:])))))
         else:
             sys.exit(f"picture: unknown line kind {kind}")
 if die is None:
     sys.exit(f"picture: {gcells_file} gives no die")
-print(f"picture: {len(macros)} macros, {len(gcells)} congested gcells")
+print(f"picture: {len(macros)} macros, {len(gcells)} congested gcells, {len(wrapped)} with a wrapped capacity")
 
 # draw each panel on one canvas
 panel_width = int(die[2] * SCALE) + 1
@@ -75,6 +78,10 @@ for number, (name, layers) in enumerate(PANELS):
         if amount:
             fill(left, *box, shade(amount))
             total += amount
+    # mark in violet the gcells whose capacity wrapped round, where the overflow is unknown
+    for box, wires in wrapped:
+        if any(wires[layer] for layer in layers):
+            fill(left, *box, (120, 40, 200))
     frame(left, *die, (0, 0, 0))
     print(f"picture: {name} overflow {total}")
 

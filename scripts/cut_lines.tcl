@@ -50,8 +50,8 @@ set layers(y) {M3 M5 M7}
 set reserve [dict create M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10]
 
 # Collect the fixed shapes on each routing layer
-# Macro obstructions and pins, supply wires and the die's own pins block a track. Every instance must be R0,
-# so that a master's shapes only move by the instance's origin.
+# Macro obstructions and pins, supply wires and the die's own pins block a track. A macro is R0 or MY, where the
+# master's shapes run west from the instance's origin.
 foreach name {M2 M3 M4 M5 M6 M7} { set shapes($name) {} }
 proc add_shape {name x0 y0 x1 y1} {
   global shapes
@@ -60,8 +60,9 @@ proc add_shape {name x0 y0 x1 y1} {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
-  if {[$inst getOrient] ne "R0"} { stop_stage "[$inst getName] is [$inst getOrient], not R0" }
-  lassign [$inst getLocation] origin_x origin_y
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} { stop_stage "[$inst getName] is $orient, not R0 or MY" }
+  lassign [$inst getOrigin] origin_x origin_y
   set boxes [$master getObstructions]
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
@@ -69,8 +70,14 @@ foreach inst [$block getInsts] {
   foreach box $boxes {
     set layer [$box getTechLayer]
     if {$layer eq "NULL"} continue
-    add_shape [$layer getName] [um [expr {$origin_x + [$box xMin]}]] [um [expr {$origin_y + [$box yMin]}]] \
-      [um [expr {$origin_x + [$box xMax]}]] [um [expr {$origin_y + [$box yMax]}]]
+    if {$orient eq "R0"} {
+      set x0 [expr {$origin_x + [$box xMin]}]
+      set x1 [expr {$origin_x + [$box xMax]}]
+    } else {
+      set x0 [expr {$origin_x - [$box xMax]}]
+      set x1 [expr {$origin_x - [$box xMin]}]
+    }
+    add_shape [$layer getName] [um $x0] [um [expr {$origin_y + [$box yMin]}]] [um $x1] [um [expr {$origin_y + [$box yMax]}]]
   }
 }
 foreach net [$block getNets] {
@@ -281,23 +288,41 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $map [join [list macro [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] "\t"]
 }
+# A gcell whose capacity exceeds the tracks that cross it is written as wrapped, with the wires on each such layer,
+# because the router's capacity has wrapped round there and its overflow is unknown.
 set layer_objects [lmap name {M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
 set total [dict create M2 0 M3 0 M4 0 M5 0 M6 0 M7 0]
+set wrapped [dict create M2 0 M3 0 M4 0 M5 0 M6 0 M7 0]
 for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
   for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
     set overflows {}
+    set wires {}
     set any 0
+    set wrap 0
+    set size [um [expr {max([lindex $grid_x [expr {$i + 1}]] - [lindex $grid_x $i], [lindex $grid_y [expr {$j + 1}]] - [lindex $grid_y $j])}]]
     foreach layer $layer_objects {
-      set over [expr {max(0, int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]))}]
+      set tracks [expr {int(ceil($size / [um [$layer getPitch]])) + 1}]
+      set capacity [$grid getCapacity $layer $i $j]
+      set usage [$grid getUsage $layer $i $j]
+      if {$capacity > $tracks} {
+        set wrap 1
+        dict incr wrapped [$layer getName]
+        lappend wires [expr {int($usage)}]
+        lappend overflows 0
+        continue
+      }
+      lappend wires 0
+      set over [expr {max(0, int($usage - $capacity))}]
       lappend overflows $over
       dict incr total [$layer getName] $over
       if {$over} { set any 1 }
     }
-    if {!$any} continue
-    puts $map [join [list gcell [um [lindex $grid_x $i]] [um [lindex $grid_y $j]] \
-      [um [lindex $grid_x [expr {$i + 1}]]] [um [lindex $grid_y [expr {$j + 1}]]] {*}$overflows] "\t"]
+    set box [list [um [lindex $grid_x $i]] [um [lindex $grid_y $j]] [um [lindex $grid_x [expr {$i + 1}]]] [um [lindex $grid_y [expr {$j + 1}]]]]
+    if {$any} { puts $map [join [list gcell {*}$box {*}$overflows] "\t"] }
+    if {$wrap} { puts $map [join [list wrapped {*}$box {*}$wires] "\t"] }
   }
 }
 close $map
 puts "cuts: overflow by layer $total, [tcl::mathop::+ {*}[dict values $total]] in all"
+puts "cuts: gcells with a wrapped capacity by layer $wrapped"
 puts "cuts: wrote $gcell_file"

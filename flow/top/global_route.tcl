@@ -105,6 +105,35 @@ if {[file exists $report]} {
   close $file
 }
 puts "Congestion: $congested congested regions in $report"
+
+# Count the gcells whose capacity exceeds the tracks that cross them
+# With the routed bank's abstract the router's capacity wraps round in the gcells that straddle the east banks' west
+# edge and the north banks' south edge (249 tracks where 9 cross), so wires there count no overflow (run
+# top-congestion-1). Such gcells count as congested.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} { stop_stage "the router stored no congestion" }
+set die [$block getDieArea]
+set edges_x [concat [$grid getGridX] [$die xMax]]
+set edges_y [concat [$grid getGridY] [$die yMax]]
+set wrapped 0
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set pitch [um [$layer getPitch]]
+  set count 0
+  set wires 0
+  for {set i 0} {$i < [llength $edges_x] - 1} {incr i} {
+    for {set j 0} {$j < [llength $edges_y] - 1} {incr j} {
+      set size [um [expr {max([lindex $edges_x [expr {$i + 1}]] - [lindex $edges_x $i], [lindex $edges_y [expr {$j + 1}]] - [lindex $edges_y $j])}]]
+      if {[$grid getCapacity $layer $i $j] > ceil($size / $pitch) + 1} {
+        incr count
+        incr wires [expr {int([$grid getUsage $layer $i $j])}]
+      }
+    }
+  }
+  if {$count} { puts "Congestion: $count gcells on $name hold more tracks than cross them, with $wires wires on them" }
+  incr wrapped $count
+}
+incr congested $wrapped
 # TOP_ALLOW_OVERFLOW=1 hands a congested route on to the detailed router, which clears small overflows itself.
 if {$congested} {
   write_db $top_build/5_1_groute_congested.odb
