@@ -183,14 +183,21 @@ place_on_slots south clk [list [lrange $clock_slot 0 1]]
 set clock_x [lindex $clock_slot 1]
 
 # L2 fabric, reset and scan on the south edge
-# M5 slots at the mouth of the vertical channel and M7 slots along the edge, nearest to the clock pin first.
+# M5, M7 and then M3 slots at the mouth of the vertical channel, nearest to the clock pin first, and M7 slots along
+# the edge only when the mouth is full. A pin under a south bank must reach the vertical channel through the bank's
+# corridor, and such pins crowded the south corridors' mouths (run top-congestion-1).
 set south_names [ports {rst_n scan_en scan_in* miss_ready miss_valid miss_data* fill_valid fill_data* scan_out*}]
 set south_slots {}
-foreach slot [concat [edge_slots M5 south $vertical_low $vertical_high] [edge_slots M7 south 0 $die_width]] {
-  set distance [expr {abs([lindex $slot 1] - $clock_x)}]
-  if {$distance > 1.5} { lappend south_slots [list {*}$slot $distance] }
+foreach group [list [concat [edge_slots M5 south $vertical_low $vertical_high] [edge_slots M7 south $vertical_low $vertical_high]] \
+  [edge_slots M3 south $vertical_low $vertical_high] \
+  [concat [edge_slots M7 south 0 $vertical_low] [edge_slots M7 south $vertical_high $die_width]]] {
+  set sorted {}
+  foreach slot $group {
+    set distance [expr {abs([lindex $slot 1] - $clock_x)}]
+    if {$distance > 1.5} { lappend sorted [list {*}$slot $distance] }
+  }
+  lappend south_slots {*}[lmap slot [lsort -real -index 2 $sorted] {lrange $slot 0 1}]
 }
-set south_slots [lmap slot [lsort -real -index 2 $south_slots] {lrange $slot 0 1}]
 place_on_slots south $south_names $south_slots
 
 # Check that every port has a place
