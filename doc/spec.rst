@@ -939,7 +939,7 @@ Floorplan
 
 The die is a rectangle with the four banks in a 2x2 grid, all in orientation
 R0, and a central cross of two channels, each 39.096 um wide against the
-specification's 12 um (see Capacity of the cross). ``u_bank0`` is
+specification's 12 um (see Channel width). ``u_bank0`` is
 placed south-west, ``u_bank1`` south-east, ``u_bank2`` north-west and
 ``u_bank3`` north-east. The banks route M1 to M6, and the top routes M1 to M7.
 
@@ -950,7 +950,9 @@ macros over the core, measured on the routed bank) needs a core of about
 18,600 um2, so the outline is 137.16 um square (508 rows, one row kept free at
 the south and north edges) and the die is 2 x 137.16 + 39.096 = 313.416 um
 wide. The east and north banks start at 176.256 um, a whole number of sites
-and of M4 to M7 pitches (102 times 1.728 um).
+and of M4 to M7 pitches (102 times 1.728 um). The die is 313.416 x 313.470 um,
+98,247 um2, against the 82,100 um2 of the limits, which channels of 11.448 um
+would meet (81,710 um2).
 
 Because every bank is R0, no bank edge faces the cross in all four places.
 The bank's signal pins are therefore placed inside the bank, on M6, along a
@@ -976,11 +978,20 @@ bank had no horizontal layer left (run bank-route-1).
 The top's logic and its nine macros stand in the cross. Request inputs and the
 crossbar sit in the west arm, the join and the response registers in the east
 arm, the fill register, the staging macros, the replay and the miss link in the
-south and north arms, and the miss table and the list macro at the centre.
-Request pins are on the west edge and response pins on the east edge (M4 and M6
-at the mouths of the horizontal channel and the corridors). Miss, fill, reset,
-scan and clock pins are on the south edge (M7 along the edge and M5 at the
-mouth of the vertical channel).
+south and north arms, and the miss table at the centre. The staging macros
+stand in R0 against the vertical channel's east wall, 0 to 3 in the south arm
+and 4 to 7 in the north arm, with their pins facing west. The list macro stands
+in MY against the west wall of the north arm, above ``u_bank2``'s corridor,
+with its pins facing east. No macro stands in the horizontal channel, because
+a macro there closes M1 to M4 over its height, and the list macro at the
+centre left only M6 across 33.6 um of the channel (run top-congestion-1).
+
+Request pins are on the west edge and response pins on the east edge (M4 and
+M6 at the mouths of the horizontal channel and the corridors). Miss, fill,
+reset, scan and clock pins are on the south edge at the mouth of the vertical
+channel, on M5 and M7 and then on M3, nearest to the clock pin first, and on M7
+beyond the mouth only when the mouth is full. A pin under a south bank must
+reach the vertical channel through that bank's corridor.
 
 Capacity of the cross
 ~~~~~~~~~~~~~~~~~~~~~
@@ -993,52 +1004,97 @@ scan, buffering and the tree, and rows filled to 65%, the cross needs about
 11,700 um2. Channels of 21.816 um give a cross of about 12,400 um2, in which
 the top places at 66.9% of the free rows (run top-route-1), but the global
 route then overflows inside the cross (251,156 after three passes, run
-top-route-3). Channels of 39.096 um give a cross of 23,000 um2, in which the
-cells fill 29.7% of the rows and the same probe left 17,058. The 12 um channel
-stays the specification's target and is listed as missed.
+top-route-3). Area therefore sets a floor of about 21 um, and routing sets the
+width.
+
+Channel width
+~~~~~~~~~~~~~
+
+The channel width is taken from cut lines across the die. For each line, the
+placed netlist gives the nets with pins on both sides (D), and the global
+route gives the router's tracks in the bank rows or columns that the line
+crosses (F) and in the channel per micron of width (g). A line needs a
+channel of (1.15 D - F) / g, where the margin of 15% covers the route's
+detours (11% at the west wall) and the denser rows of a narrower cross. From
+the placed netlist at 39.096 um (run top-congestion-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - D
+     - F
+     - g (per um)
+     - Width needed
+   * - vertical channel, west wall
+     - 1,819
+     - 381
+     - 48.3
+     - 35.4 um
+   * - vertical channel, east wall
+     - 1,548
+     - 380
+     - 45.3
+     - 30.9 um
+   * - horizontal channel, south wall
+     - 2,463
+     - 1,615
+     - 49.5
+     - 24.6 um
+   * - east arm
+     - 1,139
+     - 380
+     - 45.1
+     - 20.6 um
+
+The west wall needs the most, and 35.64 um is the next width on the grid. At
+that width the global route overflowed by 15,924, against 9,603 at 39.096 um,
+most of it over the south banks, where the south arm's nets enter them from
+the side (run top-channels). The channel therefore stays at 39.096 um. At 12 um the west
+wall offers 961 tracks against 1,819 nets, and the 834 of them that join a
+bank or a port to the rest of the top need 959 with the margin, so the 12 um
+channel stays missed by area and by routing.
 
 Track budget
 ~~~~~~~~~~~~
 
-ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
+ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7. The global
+router halves M6 and M7 wherever a macro obstructs the layer below, because
+their default vias are wider than 0.8 pitch. The bank obstructs M5 everywhere
+and M6 outside its corridor, so the router sees far fewer tracks over the
+banks than the detailed router will find. Figures are from the placed
+netlist and global route at 39.096 um (runs top-congestion-1 and -2).
 
 .. list-table::
    :header-rows: 1
 
    * - Cut
      - Layers
-     - Tracks
-     - Wires that cross it
-   * - horizontal channel, 39.096 um
-     - M4, M6
-     - 814 + 610 = 1,424
-     - requests to the east banks and quads from the west banks, split with
-       the corridors
+     - Free tracks after the reserve
+     - Tracks in the global router
    * - one corridor, 36 um of M6
      - M6
-     - 562, about 510 between the straps and the pin rows
-     - a bank row's share of the requests and responses
-   * - vertical channel, 39.096 um
-     - M5, M7
-     - 814 + 610 = 1,424
-     - the fill path north and south
+     - 426
+     - 134 to 203
    * - M7 over one bank, 137 um
      - M7
-     - 2,140
-     - fill and request pins landing on the bank
-   * - east wall of the vertical channel
-     - M4 and M6 in the channel, M6 in two corridors
-     - 1,424 + 2 x 510 = 2,444
-     - about 1,120: the east beat bus (256), quads from the west banks
-       (2 x 143), the replay quad (141), requests to and misses from the east
-       banks (2 x 75 and 2 x 77), and fill control (about 80)
+     - 1,703
+     - 608 to 809
+   * - horizontal channel, 39.096 um
+     - M2, M4, M6
+     - 1,775
+     - 1,730
+   * - vertical channel, 39.096 um
+     - M3, M5, M7
+     - 1,836
+     - 1,815
 
-The top's global routes found between 1,585 and 2,285 nets crossing each
-channel wall (run top-route-3), more than this estimate, because the placer
-spreads the top's own logic over the arms. Over the banks the global router
-closes M7 wherever the bank blocks M6, although the bank leaves M7 free, so
-the top's global route stage gives the router M8 as its top layer at no
-capacity (run top-route-3). The detailed router routes M2 to M7 only.
+Over the banks the global router closes M7 wherever the bank blocks M6 unless
+M7 is below its top layer, so the top's global route stage gives the router
+M8 as its top layer at no capacity (run top-route-3). The detailed router
+routes M2 to M7 only. With the routed bank's abstract the router's capacity
+also wraps round in some gcells along macro edges (249 tracks where 9 cross),
+and the stage counts those gcells as congested (run top-congestion-1).
 
 Budgets
 -------

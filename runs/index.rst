@@ -199,3 +199,33 @@ detailed routing. Areas are standard cells only, without macros.
      - 21,764
      - 40,440
      - 7,385
+   * - :doc:`top-congestion-1`
+     - top
+     - a62ccef
+     - global route (six passes) with the routed bank's views; cut lines and congestion map
+     - -597.4 (global route)
+     - -628
+     - -78.3 (SS), -72.1 (FF)
+     - 12,181 (and 646 gcells whose capacity wrapped)
+     -
+     - 7,394
+   * - :doc:`top-congestion-2`
+     - top
+     - 1b1da00
+     - global route (30 passes), list macro moved, south ports at the channel's mouth
+     - -719.4 (global route)
+     - -881
+     - -52.7 (SS), -70.2 (FF)
+     - 9,603
+     -
+     - 7,510
+   * - :doc:`top-channels`
+     - top
+     - 1b1da00
+     - global route (30 passes) at 35.64 um channels, not kept
+     - -745.6 (global route)
+     - -768
+     - -40.9 (SS), -62.6 (FF)
+     - 15,924
+     -
+     - 7,484
