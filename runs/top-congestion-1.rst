@@ -35,8 +35,8 @@ capacity wrapped round in 646 gcells: 380 on M6 in the gcell column that
 straddles the east banks' west edge, 232 on M4 along the staging macros' pin
 edge and 34 on M7 along the north banks' south edge. Those gcells offer 249
 tracks where at most 10 cross, so the 3,723 wires that the router put on M6
-along the east wall count no overflow. The tree-stage abstract of top-route-5
-gave no such gcell. The global route stage now counts these gcells as
+along the east wall count no overflow. With the tree-stage abstract,
+top-route-5's route had the same 232 on M4 but none on M6 or M7. The global route stage now counts these gcells as
 congested, and the map marks them in violet.
 
 .. image:: ../doc/images/tl1_top_congestion.png
