@@ -107,9 +107,9 @@ if {[file exists $report]} {
 puts "Congestion: $congested congested regions in $report"
 
 # Count the gcells whose capacity exceeds the tracks that cross them
-# With the routed bank's abstract the router's capacity wraps round in the gcells that straddle the east banks' west
-# edge and the north banks' south edge (249 tracks where 9 cross), so wires there count no overflow (run
-# top-congestion-1). Such gcells count as congested.
+# The router's capacity wraps round in some gcells on macro edges (249 tracks where 9 cross), on M4 along the staging
+# macros' pin edge and, with the routed bank's abstract, on M6 along the east banks' west edge and M7 along the north
+# banks' south edge, so wires there count no overflow (run top-congestion-1). Such gcells count as congested.
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { stop_stage "the router stored no congestion" }
 set die [$block getDieArea]
