@@ -67,6 +67,12 @@ open. No step of this run moved that logic. Where it must sit, so that its
 nets reach the south banks from the horizontal channel on M7, is the next
 fix.
 
+The other global router was tried once as a diagnostic on the second step's
+database (``global_route -use_cugr``, four threads). It ran in 26 seconds and
+ended with 28,758 nets and 26,684 wire units in overflow by its own count. It
+writes no congestion report, so the stage's overflow check cannot judge its
+route, and it was not taken further.
+
 Before and after
 ----------------
 
