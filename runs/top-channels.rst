@@ -21,7 +21,8 @@ The attempts
      - 12 um
      - the plan's estimate of 17,000 cells at the top
      - placement stopped at 163.2% of the free rows (GPL-0301): the top came
-       out at 40,896 cells and 6,436 um2, and the cross holds 3,943 um2 of rows
+       out at 40,896 cells, 6,436 um2 with scan and port buffers, and the cross
+       holds 3,943 um2 of rows
      - top-place-2, recorded in top-place-1
    * - the cross sized by area
      - 21.816 um
