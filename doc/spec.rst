@@ -1059,10 +1059,10 @@ Track budget
 ~~~~~~~~~~~~
 
 ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7. The global
-router halves M6 and M7 wherever a macro obstructs the layer below, because
-their default vias are wider than 0.8 pitch. The bank obstructs M5 everywhere
-and M6 outside its corridor, so the router sees far fewer tracks over the
-banks than the detailed router will find. Figures are from the placed
+router halves M6 and M7 wherever a macro obstructs the layer below, its rule
+for layers whose default via is wide against the pitch. The bank obstructs M5
+everywhere and M6 outside its corridor, so the router sees far fewer tracks
+over the banks than the detailed router will find. Figures are from the placed
 netlist and global route at 39.096 um (runs top-congestion-1 and -2).
 
 .. list-table::

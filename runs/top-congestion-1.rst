@@ -36,8 +36,9 @@ straddles the east banks' west edge, 232 on M4 along the staging macros' pin
 edge and 34 on M7 along the north banks' south edge. Those gcells offer 249
 tracks where at most 10 cross, so the 3,723 wires that the router put on M6
 along the east wall count no overflow. With the tree-stage abstract,
-top-route-5's route had the same 232 on M4 but none on M6 or M7. The global route stage now counts these gcells as
-congested, and the map marks them in violet.
+top-route-5's route had the same 232 on M4 but none on M6 or M7. The global
+route stage now counts these gcells as congested, and the map marks them in
+violet.
 
 .. image:: ../doc/images/tl1_top_congestion.png
 
@@ -48,9 +49,9 @@ capacity. Made by* ``make top-cuts`` *from this run.*
 The router's tracks
 -------------------
 
-The global router halves M6 and M7 wherever a macro obstructs the layer below,
-because ASAP7's default vias on those layers are wider than 0.8 pitch. The
-bank obstructs M5 everywhere and M6 outside its corridor, so each corridor
+The global router halves M6 and M7 wherever a macro obstructs the layer below.
+This is its rule for layers whose default via is wide against the pitch, and
+the stored capacities match it (4 tracks of 9 a gcell). The bank obstructs M5 everywhere and M6 outside its corridor, so each corridor
 keeps about 200 of its 474 free M6 tracks in the router, and M7 over a bank
 keeps 801 of 1,893. Over a bank the M6 and M7 reserve of 10% changes nothing,
 because the halving comes after it (a trial without the reserve there gave the
