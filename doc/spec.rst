@@ -1050,10 +1050,10 @@ the placed netlist at 39.096 um (run top-congestion-2):
 The west wall needs the most, and 35.64 um is the next width on the grid. At
 that width the global route overflowed by 15,924, against 9,603 at 39.096 um,
 most of it over the south banks, where the south arm's nets enter them from
-the side (run top-channels). The channel therefore stays at 39.096 um. At 12 um the west
-wall offers 961 tracks against 1,819 nets, and the 834 of them that join a
-bank or a port to the rest of the top need 959 with the margin, so the 12 um
-channel stays missed by area and by routing.
+the side (run top-channels). The channel therefore stays at 39.096 um. At
+12 um the west wall offers 961 tracks against 1,819 nets, and the 834 of them
+that join a bank or a port to the rest of the top alone need 959 with the
+margin, so the 12 um channel stays missed, by area and by routing.
 
 Track budget
 ~~~~~~~~~~~~
