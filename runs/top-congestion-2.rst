@@ -6,7 +6,8 @@ The three hotspots of top-congestion-1 were taken one at a time on the same
 130230b on. The first step was built from its floorplan to global route with
 six passes, as in top-congestion-1. The second was built from its pins with
 the stage's 30 passes, at two threads beside the 35.64 um build of
-top-channels.
+top-channels, and its tree database was then routed again with six passes at
+four threads.
 
 List macro out of the horizontal channel
 ----------------------------------------
@@ -41,10 +42,15 @@ From ``5_1_groute.log`` after 30 passes and 67 minutes::
    Timing: groute SS setup WNS -719.4 ps TNS -880850.7 ps, hold WNS -52.7 ps TNS -549.8 ps
    Timing: groute FF setup WNS -124.9 ps TNS -2721.1 ps, hold WNS -70.2 ps TNS -14533.9 ps
 
-The overflow of 9,603 cannot be set against the six-pass figures, because the
-M6 column along the east wall no longer wrapped round, so its wires now count.
-Why it wrapped in the earlier builds and not here is not known. The 228 gcells
-that still wrap lie along the staging macros' M4 pin edge.
+The same database routed again with six passes gave 14,340, of it 7,435 on
+M6. Neither figure can be set against the first step's 6,213, because the M6
+column along the east wall no longer wrapped round, so the wires along
+``u_bank1``'s west edge now count. Why it wrapped in the earlier builds and not
+here is not known. The 228 gcells that still wrap lie along the staging
+macros' M4 pin edge. At six passes the ports' move took ``u_bank0``'s corridor
+mouth from 421 to 363 routed nets, but the overflow counted in and around that
+corridor rose from 2,607 to 5,607, so the move is not shown to pay for itself
+yet.
 
 What is left
 ------------
@@ -82,46 +88,57 @@ Before and after
    * - Figure (global route, 39.096 um)
      - top-congestion-1
      - list macro moved (6 passes)
-     - and south ports at the mouth (30 passes)
+     - and south ports at the mouth (6 passes)
+     - the same (30 passes)
    * - overflow
      - 12,181
      - 6,213
+     - 14,340
      - 9,603
    * - of it on M6
      - 5,399
      - 3,214
+     - 7,435
      - 4,997
    * - gcells with a wrapped capacity
      - 646
      - 642
      - 228
+     - 228
    * - routed nets in ``u_bank0``'s corridor mouth
      - 458
      - 421
+     - 363
      - 391
    * - nets across the staging column in the horizontal channel, against free tracks
      - 694 of 692
      - 1,203 of 1,778
+     - 1,221 of 1,778
      - 1,258 of 1,778
    * - overflow in the strips below the north corridors
      - 2,318
      - 2,171
+     - 2,798
      - 1,348
    * - after repair on the tree, setup WNS at SS / FF
      - -535.2 / +1.0 ps
      - -489.0 / +52.5 ps
      - -483.2 / -39.4 ps
+     - -483.2 / -39.4 ps
    * - after repair on the tree, hold WNS at SS / FF
      - +17.5 / +2.1 ps
      - -35.9 / -44.3 ps
      - -10.4 / -34.6 ps
+     - -10.4 / -34.6 ps
    * - global route, setup WNS at SS / FF
      - -597.4 / -92.7 ps
      - -588.6 / -26.0 ps
+     - -630.5 / -88.0 ps
      - -719.4 / -124.9 ps
    * - global route, hold WNS at SS / FF
      - -78.3 / -72.1 ps
      - -66.1 / -79.4 ps
+     - -49.1 / -66.1 ps
      - -52.7 / -70.2 ps
 
 Not run
