@@ -3,8 +3,10 @@ top-channels: three attempts at the specification's 12 um channel
 
 The specification limits the top's channels to 12 um. Three well-founded
 attempts have now missed it. The channel stays at 39.096 um, where the global
-route of top-congestion-2 leaves 9,603 overflow, the best figure so far with
-the routed bank's views.
+route of top-congestion-2 leaves 9,603 overflow after 30 passes. That is the
+lowest figure with the routed bank's views in which no M6 or M7 gcell has a
+wrapped capacity (the six-pass 6,213 of the list macro's move alone leaves
+380 such gcells on M6 uncounted).
 
 The attempts
 ------------
