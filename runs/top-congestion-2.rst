@@ -45,8 +45,10 @@ From ``5_1_groute.log`` after 30 passes and 67 minutes::
 The same database routed again with six passes gave 14,340, of it 7,435 on
 M6. Neither figure can be set against the first step's 6,213, because the M6
 column along the east wall no longer wrapped round, so the wires along
-``u_bank1``'s west edge now count. Why it wrapped in the earlier builds and not
-here is not known. The 228 gcells that still wrap lie along the staging
+``u_bank1``'s west edge now count. In the builds where it wrapped, six south
+ports stood on M7 in that gcell column (``fill_data[562]`` to ``[567]``, x =
+176.06 to 176.74 um). Here none stands there, and the column kept its
+capacity. The router's code was not read to confirm the cause. The 228 gcells that still wrap lie along the staging
 macros' M4 pin edge. At six passes the ports' move took ``u_bank0``'s corridor
 mouth from 421 to 363 routed nets, but the overflow counted in and around that
 corridor rose from 2,607 to 5,607, so the move is not shown to pay for itself
