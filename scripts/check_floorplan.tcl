@@ -38,7 +38,7 @@ if {$level eq "bank"} {
   set max_utilization 100.0
   set halo_x 0.5
   set halo_y 0.27
-  set macro_orients {R0}
+  set macro_orients {R0 MY}
   set chains 9
   set max_chain 800
   set top_layer M7
