@@ -159,6 +159,13 @@ horizontal channel, and north and south on M7 over the banks to each bank's
 clock pin. The top's own registers hang on the trunk and are balanced to the
 banks' registers. In scan shift the same pin carries the 100 MHz shift clock.
 
+The H-tree is drawn by the tree stage itself, with one geometry on every
+branch, and ``make clock-tree`` runs that stage on its own against a placed
+top and prints each tap's insertion delay and the spread between the taps,
+estimated and, on a routed top, extracted. The :doc:`clock_tree` guide gives
+its settings, what it assumes of the floorplan and what the route stages must
+keep.
+
 .. list-table::
    :header-rows: 1
 
