@@ -124,6 +124,10 @@ It runs, in this order:
 | `check-floorplan-bank` | floorplan and scan targets of the placed bank, and the same check on a damaged copy |
 | `scan-shift`, `reset-x` | scan shift through every chain, and the four-state reset simulation (see the testbench guide) |
 | `flat-timing`, `targets` | flat timing across the hierarchy, and the targets that `signoff` does not measure; `-damage` variants run them on bad inputs |
+| `clock-tree`, `clock-tree-damage` | the top's tree stage on its own against a placed top, with each tap's insertion delay and the spread between the taps, estimated and (on a routed top) extracted; the same on a missing input and a moved bank, where it must fail |
+| `top-cuts` | the cut-line table and the congestion map of a globally routed top |
+| `handoff`, `handoff-damage` | the hand-off views of both levels from their routed databases into `build/handoff`, with a check of the port delays against the specification, a read-back and a manifest; the same on bad inputs, where it must fail |
+| `top-route-picture` | the README's picture of the routed top |
 | `signoff` | every level from the checkout to GDS, `signoff run` on each, then the scripts above |
 
 The sign-off configurations take each level's build folder from `[vars]`
