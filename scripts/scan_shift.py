@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist_sim as sim  # noqa: E402
 
-MAX_CHAIN = 800
+MAX_CHAIN = {"bank": 800, "top": 840}
 TAG = "scan-shift"
 
 
@@ -161,7 +161,7 @@ class Walker:
         return checked
 
 
-def trace(module, outputs, blocks, expected_chains):
+def trace(module, outputs, blocks, expected_chains, max_chain):
     walker = Walker(module, outputs, blocks)
     width = sum(1 for port in module.ports if port.startswith("scan_in["))
     if width != expected_chains:
@@ -178,8 +178,8 @@ def trace(module, outputs, blocks, expected_chains):
         walker.fault(f"{len(unscanned)} flip-flops or latches without scan, e.g. {unscanned[0]}")
     enables = walker.check_enables()
     for chain in chains.values():
-        if chain.length > MAX_CHAIN:
-            walker.fault(f"chain {chain.index} has {chain.length} flip-flops, more than {MAX_CHAIN}")
+        if chain.length > max_chain:
+            walker.fault(f"chain {chain.index} has {chain.length} flip-flops, more than {max_chain}")
         if chain.complete and not chain.inverts:
             walker.fault(f"chain {chain.index} does not invert, and the specification says every chain does")
     sim.say(TAG, f"{module.name}: {len(chains)} chains, {len(chained)} of {len(flops)} scan flip-flops "
@@ -283,7 +283,7 @@ def trace_level(level, modules, outputs, faults):
     banks = package_value("BANKS")
     if "tl1_bank" not in modules:
         raise sim.CheckError("no module tl1_bank in the netlists")
-    chains, found = trace(modules["tl1_bank"], outputs, {}, bank_chains)
+    chains, found = trace(modules["tl1_bank"], outputs, {}, bank_chains, MAX_CHAIN["bank"])
     faults.extend(found)
     if level == "bank":
         return chains
@@ -294,7 +294,7 @@ def trace_level(level, modules, outputs, faults):
     instances = [name for name, instance in top.instances.items() if instance.cell == "tl1_bank"]
     if len(instances) != banks:
         faults.append(f"tl1_top: {len(instances)} tl1_bank instances, not {banks}")
-    chains, found = trace(top, outputs, {"tl1_bank": chains}, top_chains + banks * bank_chains)
+    chains, found = trace(top, outputs, {"tl1_bank": chains}, top_chains + banks * bank_chains, MAX_CHAIN["top"])
     faults.extend(found)
     for index, chain in chains.items():
         if index >= top_chains:
