@@ -545,12 +545,26 @@ every condition in its row.
      - the bank's ``bank_busy`` low and no hold on either port of the pair. It
        takes no credit.
 
-Each bank picks one new request among the eligible heads, round robin. Its
-pointer moves past every pick, including a pick that a double blocks, because a
-pointer that stays on a blocked port can livelock the bank. Each port picks one
-of the re-issue offers for it, round robin over the banks, and its pointer moves
-when the pick is granted. When both ports of a pair request a double, a turn
-bit of the pair decides and then toggles.
+Each bank picks one of the valid heads that name it, round robin, and the pick
+issues when every condition of its row holds. The pick reads the head
+registers and the pointer alone, so the word on ``req_data`` comes from
+registers through the round robin and a four-way select, and the credits, the
+slots, the holds and the bank's ``req_ready`` gate only ``req_valid``. The
+earlier pick among the eligible heads put the credit test ahead of that select,
+and ``req_data`` missed its budget by 299.1 ps after repair at placement (run
+top-synth-3).
+The pointer moves past every pick while the bank is open, including a pick that
+is not granted, because a pointer that stays on a blocked port can livelock the
+bank. A head that cannot issue therefore costs its bank that cycle, and only
+when two or more ports wait on one bank.
+
+Each port picks one of the re-issue offers for it, round robin over the banks,
+from the offer registers alone, and the pick is granted when its row holds. Its
+pointer moves past every pick. A later quad asks for the double when it is at
+its head with no re-issue offer on its port and no hold on either port of its
+pair, whether or not its bank is open, so that ``req_ready`` stays off the
+double check. When both ports of a pair request a double, a turn bit of the
+pair decides and then toggles.
 
 The crossbar registers each bank's ``reissue_valid`` and ``reissue_info``, and
 every rule above that names a re-issue offer reads that register. An offer
@@ -583,9 +597,10 @@ Each port has a counter of the credits free for issue, from 0 to
 before it is counted. The conditions in the issue rules test the credits free
 at the start of the cycle.
 
-An issue's take is registered as two bits, an unpaired issue on the port and a
-first quad of its pair, and subtracted from the counter one cycle later. The
-credits free are the counter less that registered take. The counter also registers whether it holds at least 1, 2, 3,
+An issue's take is registered as two bits, whether the port took at least one
+credit and whether it took two (an unpaired issue and a first quad of its pair
+together), and subtracted from the counter one cycle later. The credits free are
+the counter less that registered take. The counter also registers whether it holds at least 1, 2, 3,
 4 and 5 credits, and the registered take selects the three flags that the rules
 test (one, two and three credits free). The rules therefore see the same count
 as if the take were subtracted at once, but the grant neither starts nor ends
@@ -637,6 +652,15 @@ is held. A held side has its 128 texel bits in the slot.
    * - a paired replay is taken
      - if the partner is held, the pair leaves and the slot is freed.
        Otherwise the replayed quad is held.
+
+The busy and in-flight bits take an issue one cycle late, from the first stage
+of the five-cycle record, because the crossbar's grant arrives late in the
+cycle. The lowest free slot and the replay's in-flight test add that stage's
+issue to the bits, so they see every issue up to the previous cycle, as before.
+No slot that the stage names can land, leave or be freed in that cycle, so the
+late write never meets a clear of the same bit. With the write in the issue
+cycle, the path from the credits through the grant into the busy bits missed
+setup by 318.4 ps after repair at placement (run top-synth-3).
 
 Replay take, priority and aging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,7 +829,9 @@ invalidate blocks installs, and none for another entry while the replay walk
 reads a staging line in W1. A bank is not open in the cycle after an install to
 it is picked, nor two cycles after an install to either bank of its column is
 picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
-therefore takes a new pick three cycles after its last one. The pick is
+therefore takes a new pick three cycles after its last one. The invalidate's
+block gates the arbiter's result and not its requests, because it comes late
+from the configuration state. The pick is
 registered, and the entry's header is read from the table with the registered
 entry number in the next cycle, because the arbiter and the 24-to-1 header
 select in one cycle missed setup by 680.4 ps (run top-signoff-2). With *s* the
@@ -863,7 +889,11 @@ A configuration packet is taken into the configuration register only when no
 other packet is being handled. Otherwise it is dropped. The configuration
 register loads the packet fields from the link in every cycle in which it could
 take a packet, whatever the link carries, and holds them from the cycle after a
-packet is taken, so that its enable comes from registers alone. Operations 2 and 3 are
+packet is taken, so that its enable comes from registers alone. The flag that a
+packet was taken is the AND of two registers, one set from ``fill_valid`` and
+the kind alone, so that it can stand near the fill pins, and one set when the
+receiver could take a packet. A single register behind the whole decode missed
+setup by 162.3 ps after repair at placement (run top-synth-3). Operations 2 and 3 are
 answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send.
@@ -1004,9 +1034,11 @@ Scan
 Scan is muxed-D with the kit's SDFH flip-flops, which have no asynchronous
 reset, so every reset in the design is synchronous. The flow swaps each
 flip-flop for its scan twin after the floorplan and stitches the chains by
-location after global placement, at most 800 flip-flops each. Each bank has
-six chains of its own (4,027 scan flip-flops), brought out through the top as their own ports, and
-the top has nine. Clock gates use the kit's ICG cell with its test enable tied
+location after global placement. Each bank has six chains of its own (4,027
+scan flip-flops) of at most 800 flip-flops, brought out through the top as
+their own ports. The top has nine chains of at most 840, for its 7,207
+flip-flops. At 100 MHz a chain of 840 shifts in 8.4 us against 8.0 us for 800,
+and a tenth chain would need another scan port pair at the south edge. Clock gates use the kit's ICG cell with its test enable tied
 to ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
 
 Power

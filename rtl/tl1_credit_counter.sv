@@ -19,8 +19,8 @@ module tl1_credit_counter
   localparam int COUNT_W = $clog2(RSP_CREDITS + 1);
 
   logic               returned_q;
-  logic               unpaired_q;
-  logic               first_q;
+  logic               take_any_q;
+  logic               take_two_q;
   logic [1:0]         last_take;
   logic [COUNT_W-1:0] count_q;
   logic [5:1]         at_least_q;
@@ -38,18 +38,21 @@ module tl1_credit_counter
 
   // The issue's take is decided late in the crossbar's grant, so it is registered
   // and subtracted one cycle later. The flags below take it off the count again,
-  // so that they see every credit taken up to the previous cycle.
+  // so that they see every credit taken up to the previous cycle. The take is kept
+  // as "one or more" and "two", so that the flag select needs no adder and the
+  // registers differ from the join's copy of issue_unpaired, which is placed far
+  // from the crossbar.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unpaired_q <= 1'b0;
-      first_q <= 1'b0;
+      take_any_q <= 1'b0;
+      take_two_q <= 1'b0;
     end else begin
-      unpaired_q <= issue_unpaired;
-      first_q <= issue_first;
+      take_any_q <= issue_unpaired | issue_first;
+      take_two_q <= issue_unpaired & issue_first;
     end
   end
 
-  assign last_take = 2'(unpaired_q) + 2'(first_q);
+  assign last_take = {take_two_q, take_any_q & !take_two_q};
 
   // add the terms known early in the cycle
   assign early = count_q - COUNT_W'(last_take) + COUNT_W'(returned_q);
@@ -85,11 +88,12 @@ module tl1_credit_counter
 
   // test the credits free for issue from registered thresholds
   always_comb begin
-    case (last_take)
-      2'd0: {has_three, has_two, has_one} = at_least_q[3:1];
-      2'd1: {has_three, has_two, has_one} = at_least_q[4:2];
-      default: {has_three, has_two, has_one} = at_least_q[5:3];
-    endcase
+    if (take_two_q)
+      {has_three, has_two, has_one} = at_least_q[5:3];
+    else if (take_any_q)
+      {has_three, has_two, has_one} = at_least_q[4:2];
+    else
+      {has_three, has_two, has_one} = at_least_q[3:1];
   end
 
   // check the credit bounds

@@ -82,13 +82,12 @@ module tl1_crossbar
   logic [3:0]            head_later;
   logic [3:0]            credit_spend;
   logic [3:0]            first_credit;
-  logic [3:0]            bank_open;
   logic [3:0]            head_ready;
-  logic [3:0]            head_eligible;
   logic [3:0]            double_request;
   logic [3:0]            double_win;
   logic [3:0]            blocked;
   logic [3:0][BANKS-1:0] offer_pick;
+  logic [3:0]            offer_any;
   logic [BANKS-1:0]      reissue_grant;
   logic [BANKS-1:0][3:0] head_pick;
   logic [BANKS-1:0][3:0] head_grant;
@@ -152,18 +151,21 @@ module tl1_crossbar
     // may spend one of its own in the same cycle.
     assign credit_spend[p] = any_offer[p] | (head_valid[p] & head_unpaired[p]);
     assign first_credit[p] = credit_one[p] & (credit_spend[Q] ? credit_two[Q] : credit_one[Q]);
-    assign bank_open[p] = |(head_bank[p] & new_open);
 
     // A port with a re-issue offer sends no new request.
     assign head_ready[p] = head_valid[p] & !any_offer[p] & !hold[p]
                          & ((head_unpaired[p] & credit_one[p])
                           | (head_first[p] & slot_free[K] & !hold[Q] & first_credit[p])
                           | (head_later[p] & !hold[Q]));
-    assign head_eligible[p] = head_ready[p] & bank_open[p];
 
     // A later quad or a paired re-issue takes both ports of the pair, so that
-    // the pair can leave on both when it lands.
-    assign double_request[p] = (head_eligible[p] & head_later[p]) | |(offer_for[p] & offer_eligible & offer_pair);
+    // the pair can leave on both when it lands. A later quad claims the pair
+    // whatever its bank's req_ready, so that the bank's late output stays off the
+    // double check. It never claims while its bank shows a re-issue offer, which
+    // may be the partner's and would then wait on the claim.
+    assign double_request[p] = (head_valid[p] & head_later[p] & !any_offer[p] & !hold[p] & !hold[Q]
+                              & |(head_bank[p] & ~bank_busy & ~offer_valid_q))
+                             | |(offer_for[p] & offer_eligible & offer_pair);
   end
 
   // settle doubles within each pair
@@ -176,31 +178,36 @@ module tl1_crossbar
   end
 
   // choose one re-issue per port
+  // The pick reads the offer registers alone and the grant then checks the picked
+  // offer, so that the credit test stays off the round robin before req_reissue.
   for (genvar p = 0; p < 4; p++) begin : g_reissue_pick
-    assign offer_pick[p] = round_robin(offer_for[p] & offer_eligible, offer_pointer_q[p]);
+    assign offer_pick[p] = round_robin(offer_for[p], offer_pointer_q[p]);
+    assign offer_any[p] = |offer_for[p];
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_reissue_grant
     always_comb begin
       reissue_grant[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        reissue_grant[b] = reissue_grant[b] | (offer_pick[p][b] & !blocked[p]);
+        reissue_grant[b] = reissue_grant[b] | (offer_pick[p][b] & offer_eligible[b] & !blocked[p]);
       end
     end
   end
 
   // choose one new request per bank
+  // The pick reads the head registers alone, and the grant then checks the picked
+  // head. The word to the bank then follows registers through the round robin and
+  // its select, and the credits, the slots and the bank's req_ready gate only the
+  // grant.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_pick
     logic [3:0] request;
 
     for (genvar p = 0; p < 4; p++) begin : g_request
-      assign request[p] = head_ready[p] & head_bank[p][b];
+      assign request[p] = head_valid[p] & head_bank[p][b];
     end
 
-    // The bank's ready and busy bits apply to every request for the bank, so they
-    // gate the pick last and stay off the round robin.
-    assign head_pick[b] = round_robin(request, bank_pointer_q[b]) & {4{new_open[b]}};
-    assign head_grant[b] = head_pick[b] & ~blocked;
+    assign head_pick[b] = round_robin(request, bank_pointer_q[b]);
+    assign head_grant[b] = head_pick[b] & head_ready & ~blocked & {4{new_open[b]}};
   end
 
   // select the slot carried to the bank
@@ -210,8 +217,8 @@ module tl1_crossbar
 
   // drive the banks
   for (genvar b = 0; b < BANKS; b++) begin : g_drive
-    // The word follows the pick, not the grant, so that the double check stays
-    // off the data select. The bank ignores it while req_valid is low.
+    // The word follows the pick, not the grant. The bank ignores it while
+    // req_valid is low.
     always_comb begin
       bank_req_data[b] = '0;
       for (int p = 0; p < 4; p++) begin
@@ -304,14 +311,14 @@ module tl1_crossbar
       end
       turn_q <= '0;
     end else begin
-      // Move past a pick that a double blocked as well, or the bank would
+      // Move past a pick that was not granted as well, or the bank would
       // offer the same blocked port again and again.
       for (int b = 0; b < BANKS; b++) begin
-        if (|head_pick[b])
+        if (|head_pick[b] && new_open[b])
           bank_pointer_q[b] <= {head_pick[b][2:0], head_pick[b][3]};
       end
       for (int p = 0; p < 4; p++) begin
-        if (reissue_issue[p])
+        if (offer_any[p])
           offer_pointer_q[p] <= {offer_pick[p][2:0], offer_pick[p][3]};
       end
       for (int k = 0; k < 2; k++) begin

@@ -40,14 +40,14 @@ module tl1_fill_receiver
 
   logic [1:0]    kind;
   logic          take_line;
-  logic          take_config;
+  logic          config_seen;
+  logic          config_accepting;
   logic          config_fresh;
   logic          config_open;
   config_state_t state;
 
   assign kind = fill_data[FILL_W-1 -: 2];
   assign take_line = rst_n && fill_valid && synced && kind == FILL_KIND_LINE;
-  assign take_config = rst_n && fill_valid && synced && kind == FILL_KIND_CONFIG && config_open;
 
   // Drop fills and packets until the resynchronization answer, because anything before
   // it answers a message sent before the reset.
@@ -85,13 +85,19 @@ module tl1_fill_receiver
   // The configuration register loads the packet fields in every cycle in which it could
   // take a packet, whatever the link carries, and holds them once a packet is taken.
   // Its enable then comes from registers alone.
+  assign config_fresh = config_seen && config_accepting;
   assign config_open = state == CONFIG_IDLE && !config_fresh;
 
+  // Split the packet's take into the link's half and the receiver's half, each in a
+  // register of its own, because the link's half arrives 516 ps into the cycle and
+  // its register is then placed near the fill pins (run top-synth-3).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_fresh <= 1'b0;
+      config_seen <= 1'b0;
+      config_accepting <= 1'b0;
     end else begin
-      config_fresh <= take_config;
+      config_seen <= fill_valid && kind == FILL_KIND_CONFIG;
+      config_accepting <= synced && config_open;
     end
     if (config_open) begin
       answer_masks <= fill_data[543:528];

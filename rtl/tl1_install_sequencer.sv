@@ -50,6 +50,7 @@ module tl1_install_sequencer
   logic [3:1][1:0]                  stage_bank;
   logic [BANKS-1:0]                 bank_open;
   logic [MISS_ENTRIES-1:0]          eligible;
+  logic                             pick_valid;
   logic [1:0]                       pick_bank;
   logic [37:0]                      start_header;
   logic [1:0]                       column_half_b;
@@ -57,13 +58,15 @@ module tl1_install_sequencer
   // A bank takes a new install three cycles after the last pick, and a column takes no
   // beat 0 in the cycle of another bank's beat 1. An install of another line waits while
   // the replay walk reads staging, which keeps most walks clear of half A one cycle later.
+  // The invalidate's block comes from the configuration state late in the cycle, so it
+  // gates the arbiter's result and not its requests.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_open[b] = !(stage_valid[1] && stage_bank[1] == b[1:0])
                      && !(stage_valid[2] && stage_bank[2][0] == b[0]);
     end
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      eligible[e] = entry_install_pending[e] && bank_open[entry_bank[e]] && !block_installs
+      eligible[e] = entry_install_pending[e] && bank_open[entry_bank[e]]
                     && !(walk_read_enable && walk_read_entry != e[MISS_TAG_W-1:0]);
     end
   end
@@ -74,8 +77,10 @@ module tl1_install_sequencer
     .request     (eligible),
     .advance     (install_start),
     .grant_index (install_entry),
-    .grant_valid (install_start)
+    .grant_valid (pick_valid)
   );
+
+  assign install_start = pick_valid && !block_installs;
 
   assign pick_bank = entry_bank[install_entry];
 

@@ -69,6 +69,15 @@ module tl1_join
   logic [JOIN_SLOTS-1:0][1:0]   flight_next;
   logic [JOIN_SLOTS-1:0][1:0]   held_next;
 
+  logic                         issued_valid;
+  logic [1:0]                   issued_kind;
+  logic                         issued_side;
+  logic [2:0]                   issued_slot;
+  logic [1:0]                   issued_sides;
+  logic [JOIN_SLOTS-1:0]        issued_busy;
+  logic [JOIN_SLOTS-1:0][1:0]   issued_flight;
+  logic [JOIN_SLOTS-1:0]        busy_seen;
+
   logic [1:0]                   arrival_unpaired;
   logic [1:0]                   arrival_reserve;
   logic [1:0][1:0]              arrival_bank;
@@ -135,6 +144,22 @@ module tl1_join
   assign arrival_side = event_side_q[LATENCY-1];
   assign arrival_slot = event_slot_q[LATENCY-1];
 
+  // The crossbar's grant arrives late in the cycle, so the slot state takes an issue one
+  // cycle later from the first record stage. The slot view and the replay's flight test
+  // add that stage's issue, so they see every issue up to the previous cycle.
+  assign issued_valid = event_valid_q[0];
+  assign issued_kind = event_kind_q[0];
+  assign issued_side = event_side_q[0];
+  assign issued_slot = event_slot_q[0];
+  assign issued_sides = (issued_kind == EVENT_BOTH) ? 2'b11 : (2'b01 << issued_side);
+
+  for (genvar s = 0; s < JOIN_SLOTS; s++) begin : g_issued
+    assign issued_busy[s] = issued_valid & (issued_kind != EVENT_LATER) & (issued_slot == 3'(s));
+    assign issued_flight[s] = {2{issued_valid & (issued_slot == 3'(s))}} & issued_sides;
+  end
+
+  assign busy_seen = busy_q | issued_busy;
+
   // select each port's bank from the issue record
   for (genvar side = 0; side < 2; side++) begin : g_arrival
     assign arrival_hit[side] = quad_valid[arrival_bank[side]] & quad_hit[arrival_bank[side]];
@@ -162,7 +187,7 @@ module tl1_join
   assign replay_pair = replay_info[7];
   assign replay_mine = replay_valid & (replay_info[9] == 1'(PAIR));
   assign replay_partner_held = held_q[replay_slot][!replay_side];
-  assign replay_partner_flight = flight_q[replay_slot][!replay_side];
+  assign replay_partner_flight = flight_q[replay_slot][!replay_side] | issued_flight[replay_slot][!replay_side];
 
   // A replay may only use a port on which no issued quad lands this cycle.
   assign take_unpaired = replay_mine & !replay_pair & !arrival_reserve[replay_side] & credit_three[replay_side];
@@ -199,14 +224,8 @@ module tl1_join
       held_next[replay_slot] = '0;
     end
 
-    if (event_valid) begin
-      if (event_kind != EVENT_LATER)
-        busy_next[event_slot] = 1'b1;
-      if (event_kind == EVENT_BOTH)
-        flight_next[event_slot] = 2'b11;
-      else
-        flight_next[event_slot][event_side] = 1'b1;
-    end
+    busy_next = busy_next | issued_busy;
+    flight_next = flight_next | issued_flight;
   end
 
   always_ff @(posedge clk) begin
@@ -225,12 +244,12 @@ module tl1_join
   always_comb begin
     alloc_slot = '0;
     for (int s = JOIN_SLOTS - 1; s >= 0; s--) begin
-      if (!busy_q[s])
+      if (!busy_seen[s])
         alloc_slot = 3'(s);
     end
   end
 
-  assign slot_free = !(&busy_q);
+  assign slot_free = !(&busy_seen);
 
   // hold the replay's ports after 16 cycles of waiting
   assign replay_waiting = replay_mine & !replay_take;
