@@ -77,7 +77,7 @@ module tl1_miss_path
   // miss link
   logic                               read_sent;
   logic [MISS_TAG_W-1:0]              read_entry;
-  logic [3:0]                         read_mask;
+  logic [3:0][3:0]                    class_mask;
   logic                               answer_request;
   logic [1:0]                         answer_op;
   logic [7:0]                         answer_id;
@@ -118,7 +118,7 @@ module tl1_miss_path
     .consume_next          (consume_next),
     .read_sent             (read_sent),
     .read_entry            (read_entry),
-    .read_mask             (read_mask),
+    .class_mask            (class_mask),
     .install_start         (install_start),
     .install_entry         (install_entry),
     .install_close         (install_close),
@@ -179,7 +179,7 @@ module tl1_miss_path
     .entry_key       (entry_key),
     .read_sent       (read_sent),
     .read_entry      (read_entry),
-    .read_mask       (read_mask)
+    .class_mask      (class_mask)
   );
 
   tl1_staging_buffer u_staging (

@@ -28,7 +28,7 @@ module tl1_miss_sender
   input  logic [MISS_ENTRIES-1:0][KEY_W-1:0] entry_key,
   output logic                               read_sent,
   output logic [MISS_TAG_W-1:0]              read_entry,
-  output logic [3:0]                         read_mask
+  output logic [3:0][3:0]                    class_mask
 );
 
   logic                          resync_due;
@@ -37,7 +37,6 @@ module tl1_miss_sender
   logic [MISS_W-1:0]             spare_data;
   logic                          out_free;
   logic                          out_load;
-  logic [3:0][3:0]               class_mask;
   logic                          load;
   logic [MISS_W-1:0]             message;
   logic                          read_available;
@@ -54,7 +53,6 @@ module tl1_miss_sender
   );
 
   assign read_key = entry_key[read_entry];
-  assign read_mask = class_mask[read_key[KEY_W-1 -: 2]];
 
   // A message is loaded whenever the spare entry is empty, so miss_ready reaches only
   // the output and spare registers (run top-signoff-2). The resynchronization goes

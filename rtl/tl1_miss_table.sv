@@ -33,7 +33,7 @@ module tl1_miss_table
   // line reads loaded on the miss link
   input  logic                                  read_sent,
   input  logic [MISS_TAG_W-1:0]                 read_entry,
-  input  logic [3:0]                            read_mask,
+  input  logic [3:0][3:0]                       class_mask,
 
   // bank installs
   input  logic                                  install_start,
@@ -145,10 +145,16 @@ module tl1_miss_table
 
   // Offer the next cycle only when every request already taken, and one more, can allocate
   // an entry and a record. Releases are not counted, so the check is conservative.
+  // The bank's miss_valid arrives late, so the check is made with and without a
+  // transfer now, and the transfer selects the result.
   always_comb begin
     logic [6:0] need;
-    need = 7'd1 + {6'd0, m2_valid} + {6'd0, m1_valid} + {6'd0, transfer};
-    room = ({2'b00, entries_free} >= need) && (records_free >= need);
+    logic       room_idle;
+    logic       room_busy;
+    need = 7'd1 + {6'd0, m2_valid} + {6'd0, m1_valid};
+    room_idle = ({2'b00, entries_free} >= need) && (records_free >= need);
+    room_busy = ({2'b00, entries_free} > need) && (records_free > need);
+    room = transfer ? room_busy : room_idle;
   end
 
   always_ff @(posedge clk) begin
@@ -381,12 +387,18 @@ module tl1_miss_table
     end
   end
 
-  // class masks captured with the read
+  // Follow the class mask while the entry's read waits, so that the mask held is the
+  // one in force when the read was loaded. Capturing it at the load put the read
+  // arbiter and the key select ahead of 96 enables (run top-synth-3).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask <= {N{4'b1111}};
-    end else if (read_sent) begin
-      mask[read_entry] <= read_mask;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (read_wait[e]) begin
+          mask[e] <= class_mask[entry_key_q[e][KEY_W-1 -: 2]];
+        end
+      end
     end
   end
 

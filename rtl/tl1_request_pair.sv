@@ -82,8 +82,10 @@ module tl1_request_pair
       .gated_clk   (next_clk)
     );
 
+    // Whenever the head loads with a valid next entry, it loads from that entry, so the
+    // next entry's valid bit selects the word and the late issue only opens the gate.
     always_ff @(posedge head_clk) begin
-      if (load_head_from_next) begin
+      if (next_valid_q) begin
         head_data_q <= next_data_q;
         head_bank_q <= next_bank_q;
       end else begin
