@@ -908,8 +908,11 @@ with 516 ps of input delay the port left no time for the load decision
 (run top-signoff-2). Messages leave in the order in which they were loaded.
 
 A partition packet changes the class masks at the end of the cycle in which its
-answer is loaded. Each line read captures its class's mask when it is loaded,
-so reads loaded earlier leave ahead of the answer with the old masks.
+answer is loaded. Each line read keeps its class's mask as it was when the read
+was loaded, so reads loaded earlier leave ahead of the answer with the old
+masks. The entry's mask register follows its class's mask in every cycle in
+which its read waits and holds once the read is loaded, so that its enable
+comes from the entry's own state and not from the read arbiter.
 
 An invalidate on the link in cycle *f* runs this sequence.
 
@@ -1173,7 +1176,8 @@ the table of port delays below.
    * - hit latency
      - 7 cycles, at most 10
      - input buffer, crossbar, B0 to B3, bank output register, response
-       register
+       register. The join's late slot write and the crossbar's pick from
+       registers add no cycle (run top-synth-3).
    * - a pair's last fill to its quads
      - 5 cycles for the entry's first record, at most 8
      - fill register and list read, staging read, texel select, replay output

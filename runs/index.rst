@@ -209,3 +209,13 @@ detailed routing. Areas are standard cells only, without macros.
      -
      -
      - 5,245
+   * - :doc:`top-synth-3`
+     - top
+     - 7abd0c6
+     - placement with setup repair
+     - -279.0
+     - -31.7
+     -
+     -
+     -
+     - 5,344 (synthesis)
