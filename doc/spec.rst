@@ -552,8 +552,7 @@ registers through the round robin and a four-way select, and the credits, the
 slots, the holds and the bank's ``req_ready`` gate only ``req_valid``. The
 earlier pick among the eligible heads put the credit test ahead of that select,
 and ``req_data`` missed its budget by 299.1 ps after repair at placement (run
-top-synth-3).
-The pointer moves past every pick while the bank is open, including a pick that
+top-synth-3). The pointer moves past every pick while the bank is open, including a pick that
 is not granted, because a pointer that stays on a blocked port can livelock the
 bank. A head that cannot issue therefore costs its bank that cycle, and only
 when two or more ports wait on one bank.
@@ -561,10 +560,13 @@ when two or more ports wait on one bank.
 Each port picks one of the re-issue offers for it, round robin over the banks,
 from the offer registers alone, and the pick is granted when its row holds. Its
 pointer moves past every pick. A later quad asks for the double when it is at
-its head with no re-issue offer on its port and no hold on either port of its
-pair, whether or not its bank is open, so that ``req_ready`` stays off the
-double check. When both ports of a pair request a double, a turn bit of the
-pair decides and then toggles.
+its head with no re-issue offer on its port, no hold on either port of its
+pair, and its bank neither busy with a fill beat nor showing a re-issue offer.
+``req_ready`` is left out, so that the bank's late output stays off the double
+check. The offer must not be left out: the bank's offer can be for the partner
+port, whose re-issue would then wait on the claim while the claim waits on the
+bank. When both ports of a pair request a double, a turn bit of the pair
+decides and then toggles.
 
 The crossbar registers each bank's ``reissue_valid`` and ``reissue_info``, and
 every rule above that names a re-issue offer reads that register. An offer
@@ -575,7 +577,7 @@ the registered offer is still live when it is granted. The bank's outputs
 arrive late in the cycle, and through the grant to the credit counters they
 made the top's worst path (run top-route-1), so the copy keeps them off the
 grant. Of the bank's outputs only ``req_ready`` still enters the grant in the
-same cycle, and it gates each bank's pick after the round robin, as
+same cycle, and it gates each bank's grant after the round robin, as
 ``bank_busy`` does.
 
 The first quad takes the lowest free join slot. The slot is written into the
