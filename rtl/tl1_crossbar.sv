@@ -70,8 +70,8 @@ module tl1_crossbar
   logic [BANKS-1:0]      offer_valid_q;
   logic [BANKS-1:0][QUAD_INFO_W-1:0] offer_info_q;
   logic [3:0][BANKS-1:0] offer_for;
+  logic [3:0][BANKS-1:0] offer_for_q;
   logic [3:0]            any_offer;
-  logic [BANKS-1:0][1:0] offer_port;
   logic [BANKS-1:0]      offer_pair;
   logic [BANKS-1:0][2:0] offer_slot;
   logic [BANKS-1:0]      offer_eligible;
@@ -114,25 +114,44 @@ module tl1_crossbar
       offer_valid_q <= reissue_valid & ~reissue_grant;
   end
 
+  // Keep each offer's port decoded in registers as well, so that the port tests below
+  // start from a register placed beside the crossbar, not from the copy of the bank's
+  // info, which stands near the bank (run top-synth-3).
+  for (genvar p = 0; p < 4; p++) begin : g_offer_port
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!rst_n)
+          offer_for_q[p][b] <= 1'b0;
+        else
+          offer_for_q[p][b] <= reissue_valid[b] & !reissue_grant[b] & (reissue_info[b][9:8] == 2'(p));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     offer_info_q <= reissue_info;
   end
 
   // sort re-issue offers by port
   for (genvar b = 0; b < BANKS; b++) begin : g_offer
-    assign offer_port[b] = offer_info_q[b][9:8];
     assign offer_pair[b] = offer_info_q[b][7];
     assign offer_slot[b] = offer_info_q[b][12:10];
     assign new_open[b] = bank_req_ready[b] & !bank_busy[b] & !offer_valid_q[b];
 
     // A paired re-issue needs its partner port, and an unpaired one needs a credit.
-    assign offer_eligible[b] = offer_valid_q[b] & !bank_busy[b] & !hold[offer_port[b]]
-                             & (offer_pair[b] ? !hold[offer_port[b] ^ 2'd1] : credit_one[offer_port[b]]);
+    always_comb begin
+      offer_eligible[b] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        offer_eligible[b] = offer_eligible[b]
+                          | (offer_for_q[p][b] & !hold[p] & (offer_pair[b] ? !hold[p ^ 1] : credit_one[p]));
+      end
+      offer_eligible[b] = offer_eligible[b] & !bank_busy[b];
+    end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_port_offer
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign offer_for[p][b] = offer_valid_q[b] & (offer_port[b] == 2'(p));
+      assign offer_for[p][b] = offer_for_q[p][b];
     end
     assign any_offer[p] = |offer_for[p];
   end
