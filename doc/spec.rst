@@ -573,7 +573,10 @@ every rule above that names a re-issue offer reads that register. An offer
 therefore takes part in the issue from the cycle after the bank raises it, and
 the register drops it in the cycle after its grant, in which the bank may
 already show its next offer. Because a bank holds its offer until the grant,
-the registered offer is still live when it is granted. The bank's outputs
+the registered offer is still live when it is granted. The crossbar also keeps
+each offer's port decoded in registers of its own, so that the port tests start
+beside the crossbar and not at the copy of the info, which is placed near its
+bank (run top-synth-3). The bank's outputs
 arrive late in the cycle, and through the grant to the credit counters they
 made the top's worst path (run top-route-1), so the copy keeps them off the
 grant. Of the bank's outputs only ``req_ready`` still enters the grant in the

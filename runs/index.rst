@@ -211,11 +211,11 @@ detailed routing. Areas are standard cells only, without macros.
      - 5,245
    * - :doc:`top-synth-3`
      - top
-     - 7abd0c6
+     - 959bde9
      - placement with setup repair
-     - -279.0
-     - -31.7
+     - -162.0
+     - -22.9
      -
      -
      -
-     - 5,344 (synthesis)
+     - 5,355 (synthesis)

@@ -3,7 +3,7 @@ top-synth-3: the crossbar's grant, the slot state and the miss path at placement
 
 The top of top-synth-2 (commit 8e857ad) placed and repaired with the bank views
 of bank-route-5 missed setup at SS by 318.4 ps, with a TNS of -178.8 ns. This
-run moves the logic that missed into registers or out of the late paths, in two
+run moves the logic that missed into registers or out of the late paths, in three
 steps, and places each step again::
 
    make top-repair TOP_BANK_VIEWS=/var/cache/tl1/build/bank_fill TOP_THREADS=3
@@ -63,9 +63,15 @@ Commit 7abd0c6:
 * a request head loads from the next entry whenever that entry is valid, so the
   issue only opens the head's clock gate.
 
-The top has 7,207 flip-flops after both commits, 7 more than before, so its nine
-chains now take up to 840 each (commit 4a42672). Placement stitched chains of
-800 and 801.
+Commit 959bde9:
+
+* the crossbar keeps each re-issue offer's port decoded in registers of its own,
+  so that the port tests start beside the crossbar. The copy of the bank's info
+  stands near the bank in the placement of 7abd0c6 (see Result).
+
+The top has 7,207 flip-flops after the first two commits and 7,215 after the
+third, so its nine chains now take up to 840 each (commit 4a42672). Placement
+stitched chains of 800 and 801 for 7abd0c6.
 
 Result
 ------
@@ -77,40 +83,54 @@ Result
      - 8e857ad
      - 23505eb
      - 7abd0c6
+     - 959bde9
    * - cells after synthesis
      - 40,889
      - 41,532
      - 42,626
+     - 42,573
    * - flip-flops
      - 7,200
      - 7,207
      - 7,207
+     - 7,215
    * - WNS (ps)
      - -318.4
      - -205.4
      - -279.0
+     - -162.0
    * - TNS (ns)
      - -178.8
      - -58.1
      - -31.7
+     - -22.9
    * - inputs to registers, WNS (ps)
      - -162.3
      - -40.2
      - met
+     - -19.6
    * - into the banks, WNS (ps) and endpoints below -46.9 ps
      - -303.5, 309
      - -142.1, 23
      - -279.0, 13
+     - -136.1, 15
    * - out of the banks, WNS (ps) and endpoints below -46.9 ps
      - -318.4, 458
      - -137.5, 11
      - -22.9, 0
+     - -95.6, 12
    * - between registers, WNS (ps) and endpoints below -46.9 ps
      - -315.6, 796
      - -205.4, 358
      - -265.9, 211
+     - -162.0, 170
 
-The outputs meet their budgets in all three runs. The second step changed
+``make function`` passed at 7abd0c6 and at 959bde9: the bench's 14 runs (4,000
+hit quads per 1,000 cycles), 99.8% of lines and 99.4% of branches, and the
+mutants with survivor 2 at 7abd0c6 and survivors 2 and 110 at 959bde9, all in
+the bank's queue and lookup.
+
+The outputs meet their budgets in all four runs. The second step changed
 nothing in the crossbar, yet its worst paths moved from -142.1 to -279.0 ps into
 the banks and from -135.1 to -265.9 ps into the join's first record stage. In
 the new placement the crossbar's copy of the banks' re-issue offers stands near
@@ -125,23 +145,26 @@ buffers::
 What still misses
 -----------------
 
-These paths miss by more than 46.9 ps (5% of the period) after 7abd0c6:
+These paths miss by more than 46.9 ps (5% of the period) after 959bde9:
 
-* the crossbar's grant, from the offer registers, the credit flags and
-  ``req_ready``, into ``req_valid`` (-155.7 to -279.0 ps), ``req_reissue``
-  (-105.9 to -161.4 ps), ``req_data`` (-122.6 ps), the join's first record stage
-  (-85.8 to -265.9 ps), the credit counters' take (-211.5 ps), the crossbar's
-  offer register (-156.6 ps) and the request buffers' marks, slots, valid bits
-  and gates (-53.8 to -174.0 ps). The grant gathers the state of
-  four banks spread over the die and drives both arms in one cycle.
-* the miss sender's message and spare registers (-163.4 and -148.1 ps), behind
+* the crossbar's grant into ``req_reissue`` (-95.5 and -136.1 ps), ``req_data``
+  (-51.1 and -94.8 ps) and ``req_valid`` (-80.4 ps) of the east banks, the
+  join's first record stage (-49.4 to -162.0 ps), the credit counters' take
+  (-89.7 and -106.2 ps) and the request buffers' slots (-47.0 to -56.2 ps). The
+  grant gathers the state of four banks spread over the die and drives both
+  arms in one cycle. The bank accepts a request only in the cycle of its
+  ``req_ready``, so the top cannot register its request without a change to
+  the bank's ready rule.
+* the credit counts behind the banks' ``quad_valid`` and ``quad_hit``
+  (-53.4 to -75.8 ps), and the miss table's M1 request register behind the
+  bank's ``miss_valid`` (-95.6 ps).
+* the miss sender's message and spare registers (-143.7 and -132.4 ps), behind
   the 24-entry read arbiter and the 24-to-1 key select, and that arbiter's
-  pointer and class masks (-89.0 and -57.8 ps).
-* the replay walk's tail flag, output queue and pick arbiter (-143.6 to
-  -80.1 ps).
-* the miss table's read-wait bits, free counts, live and closed bits (-57.5 to
-  -79.8 ps), the sequencer's fill header (-55.8 ps) and one response register
-  bit (-54.3 ps).
+  pointer (-76.6 ps).
+* the replay walk's tail flag, pick arbiter, output queue gates and occupancy
+  (-52.5 to -116.6 ps).
+* the miss table's free counts, install and read-wait bits (-58.2 to -83.7 ps)
+  and the sequencer's stage bank (-70.9 ps).
 
 What was not run
 ----------------
