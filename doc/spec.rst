@@ -1044,7 +1044,7 @@ reset, so every reset in the design is synchronous. The flow swaps each
 flip-flop for its scan twin after the floorplan and stitches the chains by
 location after global placement. Each bank has six chains of its own (4,027
 scan flip-flops) of at most 800 flip-flops, brought out through the top as
-their own ports. The top has nine chains of at most 840, for its 7,207
+their own ports. The top has nine chains of at most 840, for its 7,215
 flip-flops. At 100 MHz a chain of 840 shifts in 8.4 us against 8.0 us for 800,
 and a tenth chain would need another scan port pair at the south edge. Clock gates use the kit's ICG cell with its test enable tied
 to ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
