@@ -1196,7 +1196,7 @@ the table of port delays below.
        between are answered from staging.
    * - cells
      - below 22,000 per bank (18,358 after synthesis at 24 entries), about
-       41,000 at the top (40,889 after synthesis, run top-synth-2)
+       42,600 at the top (42,573 after synthesis, run top-synth-3)
      - the queue depth moves the bank's count most and is already at the top
        of its range, so the estimate is corrected and no logic is added to
        reach it. At the top the first estimate of 17,000 counted the
