@@ -259,3 +259,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 15,924
      -
      - 7,484
+   * - :doc:`top-synth-3`
+     - top
+     - 959bde9
+     - placement with setup repair
+     - -162.0
+     - -22.9
+     -
+     -
+     -
+     - 5,355 (synthesis)
