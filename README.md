@@ -45,6 +45,9 @@ from a report, a review or a failing test, named in its commit message.
 | 79567d1 | a spare entry behind the miss link's output register, and the miss offer cleared by the `rst_n` port | `miss_ready` missed setup by 72.1 ps at FF, and `miss_valid` output setup by 321.9 ps (top-signoff-2) |
 | 57f5630 | one head and tail compare and one head read shared in the miss path | 40,896 synthesized cells at the top against 17,000 planned (top-synth-1) |
 | 4bd3c5d, 9042376 | the fill and configuration registers load without decoding the link | L2 inputs must meet a register within a few cells: the fill link missed by 366.6 ps at placement |
+| 23505eb | the crossbar picks among registered heads, the join writes its slot bits from its first record stage, the credit take is registered as one-or-more and two, the configuration flag is split over two registers, and the invalidate block gates the install arbiter's result | placement with repair at commit 8e857ad missed setup by 318.4 ps (top-synth-3) |
+| 7abd0c6 | the miss table's room check is computed for both transfer outcomes, class masks follow a waiting read, and a request head loads from a valid next entry | class masks at -205.4 ps and `miss_valid` at -137.5 ps at commit 23505eb (top-synth-3) |
+| 959bde9 | each re-issue offer's port kept decoded in registers beside the grant | `req_valid` at -279.0 ps at commit 7abd0c6 (top-synth-3) |
 
 ## Targets and results
 
