@@ -124,10 +124,10 @@ pair ID[7:0]}, with the pair ID in the low bits. *slot* is the join slot of a pa
      - in, in, out
      - the bank's scan chains
 
-``miss_ready`` goes straight into a register, and the miss offer is kept ready
-in two registers (see Miss offer). ``miss_valid`` and ``miss_data`` are
-therefore the only outputs that pass logic after their registers, a two-way
-select driven by the registered ``miss_ready``. The earlier design took
+``miss_ready`` passes one OR gate into the miss offer's select register, and
+the miss offer is kept ready in two registers (see Miss offer). ``miss_valid``
+and ``miss_data`` are therefore the only outputs that pass logic after their
+registers, a two-way select driven by that register. The earlier design took
 ``miss_ready`` through the offer's hold select into the enable of its data
 register, and that path missed setup at SS by 45.8 ps (run bank-signoff-2).
 
@@ -347,8 +347,8 @@ Miss offer
 The bank sees ``miss_ready`` only through its register, so it learns of a
 transfer in cycle t during t + 1, when the port must already show the next
 offer. It therefore keeps two offers in registers, each a valid bit, an entry
-and the request word, and the registered ``miss_ready`` selects which of them
-is on the port.
+and the request word, and a select register chooses which of them is on the
+port.
 
 .. list-table::
    :header-rows: 1
@@ -357,40 +357,44 @@ is on the port.
      - Loaded at the end of cycle t with
      - On the port in t + 1 when
    * - held offer
-     - the offer on the port in t, or the oldest waiting entry if there was
-       none. Its valid bit is cleared when the offer's entry is marked in t,
-       which gives the withdrawal under Re-issue marking.
-     - ``miss_ready`` was low in t
+     - the offer on the port in t, with its entry. Its valid bit is cleared
+       when the offer's entry is marked in t, which gives the withdrawal under
+       Re-issue marking, and valid bit and entry are cleared when no offer was
+       on the port.
+     - the select is low
    * - next offer
      - the oldest waiting entry other than the one on the port in t
-     - ``miss_ready`` was high in t
-   * - registered ``miss_ready``
-     - ``miss_ready``
+     - the select is high
+   * - select
+     - ``miss_ready`` high, or ``miss_valid`` low
      -
-   * - shown
-     - ``miss_valid``
+   * - transfer
+     - ``miss_valid`` and ``miss_ready`` both high
+     -
+   * - miss candidates
+     - the entries that wait in t + 1 and are in neither offer of t + 1
      -
 
-A transfer in t is known in t + 1 from the registered ``miss_ready`` and the
-shown bit, and it frees the held offer's entry at the end of t + 1. While no
-offer was shown, both offers hold the same pick, so the select has no effect
-and the registered ``miss_ready`` needs no reset. What the port shows is the
-same, cycle for cycle, as with the earlier single offer register: an offer
-holds until it is taken or withdrawn, and the next oldest waiting entry follows
-a transfer in the next cycle.
+A transfer in t is known in t + 1 from the transfer register, and it frees the
+held offer's entry at the end of t + 1. After a cycle without an offer the
+port shows the next offer, so the held offer is loaded from the port alone.
+What the port shows is the same, cycle for cycle, as with the earlier single
+offer register: an offer holds until it is taken or withdrawn, and the next
+oldest waiting entry follows a transfer in the next cycle.
 
-The registered ``miss_ready`` is kept in 39 copies, one for the queue and one
-for every two bits of ``miss_data`` and ``miss_valid``, so that the port's
-select needs no buffer tree. The flow uses only the smallest scan flip-flop
-(``SDFHx1``), so each copy drives few loads. Both offers' valid bits have a
-second copy for the port as well.
+The select is kept in 20 copies, one for the queue and one for every four bits
+of ``miss_data`` and ``miss_valid``, so that the port's select needs no buffer
+tree. Both offers' valid bits have a second copy for the port as well.
 
-The queue also keeps the registered ``miss_ready`` off its long paths. The
-miss candidates leave out the entries of both offers, and the next offer's
-entry is picked again only when ``miss_ready`` was low, the entry still waits
-and no candidate is older. The re-issue offer's oldest candidate is found once
-for each value of the registered ``miss_ready``, and that register selects
-between the two.
+The oldest-entry pick for the next offer starts at the registered miss
+candidates, which are loaded from the entries' next state and the next
+offers' entries, so that the pick and the request word's select fit in one
+cycle. The next offer's entry is picked again only when the select is low,
+the entry still waits and no candidate is older. The re-issue offer's oldest
+candidate is found once. Its candidates leave out the held offer's entry while
+the select is low and that offer is valid, and both offers' entries while the
+select is high. The earlier design loaded the held offer from the pick as well,
+and that path missed setup at SS by 95 ps at global route.
 
 Invalidate
 ~~~~~~~~~~
@@ -413,13 +417,15 @@ Every clock gate is held open while the bank is in reset.
 
    * - Cleared in reset
      - Not reset
-   * - pipeline valid flags, queue entry states, the re-issue offer, the
-       valid bits and entries of both miss offers, the shown bit, the
+   * - pipeline valid flags, queue entry states, the miss candidates, the
+       re-issue offer, the valid bits and entries of both miss offers, the
        registered invalidate, the valid bits and the tree bits
      - request words, the arrival order, the victim register, the fill stage
        register and the beat registers, none of which decides a valid or a
-       ready. The registered ``miss_ready`` is not reset, because it selects
-       between two miss offers that are equal in reset. The two beat enables
+       ready. The select and transfer registers of the miss offer are not
+       reset, because both miss offers are invalid in reset and the held
+       offer's entry is cleared, so neither register decides a valid or
+       frees an entry. The two beat enables
        are loaded high while the bank is in reset and follow ``fill_valid``
        after it.
 

@@ -146,95 +146,125 @@ module tl1_bank_queue
   end
 
   // update the entry state
-  always_ff @(posedge clk) begin
+  logic [HUM_DEPTH-1:0] valid_next;
+  logic [HUM_DEPTH-1:0] mark_next;
+  logic [HUM_DEPTH-1:0] flight_next;
+
+  always_comb begin
+    valid_next = entry_valid;
+    mark_next = entry_mark;
+    flight_next = entry_flight;
     for (int i = 0; i < HUM_DEPTH; i++) begin
-      if (!bank_rst_n) begin
-        entry_valid[i] <= 1'b0;
-        entry_mark[i] <= 1'b0;
-        entry_flight[i] <= 1'b0;
-      end else if (allocate[i]) begin
-        entry_valid[i] <= 1'b1;
-        entry_mark[i] <= s2_late_mark;
-        entry_flight[i] <= 1'b0;
+      if (allocate[i]) begin
+        valid_next[i] = 1'b1;
+        mark_next[i] = s2_late_mark;
+        flight_next[i] = 1'b0;
       end else if (taken[i]) begin
-        entry_valid[i] <= 1'b0;
-        entry_mark[i] <= 1'b0;
-        entry_flight[i] <= 1'b0;
+        valid_next[i] = 1'b0;
+        mark_next[i] = 1'b0;
+        flight_next[i] = 1'b0;
       end else if (returned[i]) begin
-        entry_valid[i] <= !s2_hit;
-        entry_mark[i] <= s2_late_mark && !s2_hit;
-        entry_flight[i] <= 1'b0;
+        valid_next[i] = !s2_hit;
+        mark_next[i] = s2_late_mark && !s2_hit;
+        flight_next[i] = 1'b0;
       end else if (granted[i]) begin
-        entry_mark[i] <= 1'b0;
-        entry_flight[i] <= 1'b1;
+        mark_next[i] = 1'b0;
+        flight_next[i] = 1'b1;
       end else if (install_match[i]) begin
-        entry_mark[i] <= 1'b1;
+        mark_next[i] = 1'b1;
       end
     end
   end
 
-  // Register miss_ready straight from its port. A transfer is then seen one
-  // cycle late, so two miss offers are kept ready and the registered ready
-  // chooses between them. The held offer repeats last cycle's offer, and the
-  // next offer is the oldest waiting entry after it. While no offer was shown,
-  // both hold the same pick, so the choice does not matter and the register
-  // needs no reset.
-  localparam int BITS_PER_COPY = 2;
-  localparam int READY_COPIES = 1 + (BANK_REQ_W + BITS_PER_COPY - 1) / BITS_PER_COPY;
-
-  logic                    ready_q;
-  logic [READY_COPIES-1:0] ready_copy;
-  logic                    shown_valid;
-  logic [1:0]              held_valid;
-  logic [HUM_DEPTH-1:0]    held_entry;
-  logic [BANK_REQ_W-1:0]   held_data;
-  logic [1:0]              next_valid;
-  logic [HUM_DEPTH-1:0]    next_entry;
-  logic [BANK_REQ_W-1:0]   next_data;
-
-  // The port's select runs after the registers, inside the port's budget. Keep
-  // a copy of the ready register for every two output bits, so that the
-  // select needs no buffer tree, and copy 0 for the queue itself. Without the
-  // keep, synthesis merges the copies.
-  for (genvar c = 0; c < READY_COPIES; c++) begin : g_ready
-    (* keep *)
-    always_ff @(posedge clk) begin
-      ready_copy[c] <= miss_ready;
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      entry_valid <= '0;
+      entry_mark <= '0;
+      entry_flight <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_mark <= mark_next;
+      entry_flight <= flight_next;
     end
   end
 
-  assign ready_q = ready_copy[0];
+  // Register miss_ready straight from its port. A transfer is then seen one
+  // cycle late, so two miss offers are kept ready and a registered select
+  // chooses between them. The held offer repeats last cycle's offer, and the
+  // next offer is the oldest waiting entry after it. The select also turns to
+  // the next offer after a cycle without an offer, so that the held offer is
+  // loaded from the port alone and never from the pick.
+  localparam int BITS_PER_COPY = 4;
+  localparam int SELECT_COPIES = 1 + (BANK_REQ_W + BITS_PER_COPY - 1) / BITS_PER_COPY;
 
-  // Find the oldest candidate for each offer. Which miss offer is on the port,
-  // and so which entry the candidates leave out, is known only from ready_q.
-  // To keep ready_q off these long paths, the candidates are found for both
-  // cases, and ready_q selects the result.
-  logic [HUM_DEPTH-1:0] miss_waiting;
+  logic                     offer_valid;
+  logic [SELECT_COPIES-1:0] select_copy;
+  logic                     select_next;
+  logic                     take_q;
+  logic [1:0]               held_valid;
+  logic [HUM_DEPTH-1:0]     held_entry;
+  logic [BANK_REQ_W-1:0]    held_data;
+  logic [1:0]               next_valid;
+  logic [HUM_DEPTH-1:0]     next_entry;
+  logic [BANK_REQ_W-1:0]    next_data;
+
+  // The port's select runs after the registers, inside the port's budget. Keep
+  // a copy of the select register for every four output bits, so that the
+  // select needs no buffer tree, and copy 0 for the queue itself. Without the
+  // keep, synthesis merges the copies.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_copy[c] <= miss_ready || !offer_valid;
+    end
+  end
+
+  assign select_next = select_copy[0];
+
+  // register a transfer of the offer on the port
+  always_ff @(posedge clk) begin
+    take_q <= miss_ready && offer_valid;
+  end
+
+  // Register the miss candidates from the entries' next state, so that the
+  // oldest-entry pick starts at a register. A candidate waits and is in
+  // neither miss offer of the next cycle.
+  logic [HUM_DEPTH-1:0] held_entry_next;
+  logic [HUM_DEPTH-1:0] pick_entry;
   logic [HUM_DEPTH-1:0] miss_candidate;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      miss_candidate <= '0;
+    end else begin
+      miss_candidate <= valid_next & ~mark_next & ~flight_next & ~held_entry_next & ~pick_entry;
+    end
+  end
+
+  // Find the oldest candidate for each offer. The re-issue candidates leave
+  // out the miss offer on the port and the held offer's entry while it can
+  // still transfer.
+  logic [HUM_DEPTH-1:0] miss_waiting;
   logic [HUM_DEPTH-1:0] miss_blocked;
   logic [HUM_DEPTH-1:0] miss_pick;
   logic                 next_first;
   logic [HUM_DEPTH-1:0] reissue_waiting;
-  logic [HUM_DEPTH-1:0] reissue_candidate_next;
-  logic [HUM_DEPTH-1:0] reissue_candidate_held;
-  logic [HUM_DEPTH-1:0] reissue_pick_next;
-  logic [HUM_DEPTH-1:0] reissue_pick_held;
+  logic [HUM_DEPTH-1:0] reissue_candidate;
   logic [HUM_DEPTH-1:0] reissue_pick;
 
   assign miss_waiting = entry_valid & ~entry_mark & ~entry_flight;
-  assign miss_candidate = miss_waiting & ~held_entry & ~next_entry;
   // Last cycle's offer stands in for the granted entry, which it equals after a grant.
   // Without a grant it is the offer still held or no offer at all, so either way the
   // re-issue candidates do not wait for the B0 register.
   assign reissue_waiting = entry_valid & entry_mark & ~entry_flight & ~reissue_offer & ~offer_last;
-  assign reissue_candidate_next = reissue_waiting & ~held_entry & ~next_entry;
-  assign reissue_candidate_held = reissue_waiting & ~(held_entry & {HUM_DEPTH{held_valid[0]}});
+  assign reissue_candidate = reissue_waiting
+                             & ~(held_entry & {HUM_DEPTH{select_next || held_valid[0]}})
+                             & ~(next_entry & {HUM_DEPTH{select_next}});
 
   for (genvar i = 0; i < HUM_DEPTH; i++) begin : g_pick
     assign miss_blocked[i] = |(miss_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]);
     assign miss_pick[i] = miss_candidate[i] && !miss_blocked[i];
-    assign reissue_pick_next[i] = reissue_candidate_next[i] && !(|(reissue_candidate_next & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
-    assign reissue_pick_held[i] = reissue_candidate_held[i] && !(|(reissue_candidate_held & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
+    assign reissue_pick[i] = reissue_candidate[i] && !(|(reissue_candidate & earlier[HUM_DEPTH*i +: HUM_DEPTH]));
   end
 
   // While the held offer stays on the port, the next offer's entry is a
@@ -244,56 +274,49 @@ module tl1_bank_queue
   // select the picked requests
   logic [BANK_REQ_W-1:0]  miss_next;
   logic [BANK_REQ_W-1:0]  reissue_next;
-  logic [BANK_REQ_W-1:0]  reissue_held;
   logic [QUAD_INFO_W-1:0] reissue_info_next;
 
   always_comb begin
     miss_next = '0;
     reissue_next = '0;
-    reissue_held = '0;
     s0_payload = '0;
     s0_entry = '0;
     for (int i = 0; i < HUM_DEPTH; i++) begin
       miss_next = miss_next | (entry_payload[i] & {BANK_REQ_W{miss_pick[i]}});
-      reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick_next[i]}});
-      reissue_held = reissue_held | (entry_payload[i] & {BANK_REQ_W{reissue_pick_held[i]}});
+      reissue_next = reissue_next | (entry_payload[i] & {BANK_REQ_W{reissue_pick[i]}});
       s0_payload = s0_payload | (entry_payload[i] & {BANK_REQ_W{offer_last[i]}});
       s0_entry = s0_entry | (ENTRY_W'(i) & {ENTRY_W{offer_last[i]}});
     end
   end
 
-  assign reissue_pick = ready_q ? reissue_pick_next : reissue_pick_held;
-  assign reissue_info_next = ready_q ? {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]}
-                                     : {reissue_held[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_held[BANK_REQ_PAIR_LSB +: 8]};
+  assign reissue_info_next = {reissue_next[BANK_REQ_W-1:BANK_REQ_PORT_LSB], reissue_next[BANK_REQ_PAIR_LSB +: 8]};
 
   // select the miss offer on the port
   for (genvar i = 0; i < BANK_REQ_W; i++) begin : g_miss_data
-    assign miss_data[i] = ready_copy[1 + i / BITS_PER_COPY] ? next_data[i] : held_data[i];
+    assign miss_data[i] = select_copy[1 + i / BITS_PER_COPY] ? next_data[i] : held_data[i];
   end
 
-  assign miss_valid = ready_copy[READY_COPIES-1] ? next_valid[1] : held_valid[1];
+  assign miss_valid = select_copy[SELECT_COPIES-1] ? next_valid[1] : held_valid[1];
 
   // select the same offer for the queue
-  logic                  offer_valid;
   logic [HUM_DEPTH-1:0]  offer_entry;
   logic [BANK_REQ_W-1:0] offer_data;
 
-  assign offer_valid = ready_q ? next_valid[0] : held_valid[0];
-  assign offer_data = ready_q ? next_data : held_data;
-  assign offer_entry = ready_q ? next_entry : held_entry;
+  assign offer_valid = select_next ? next_valid[0] : held_valid[0];
+  assign offer_data = select_next ? next_data : held_data;
+  assign offer_entry = select_next ? next_entry : held_entry;
   assign miss_offer = offer_entry & {HUM_DEPTH{offer_valid}};
 
   // Free the entry of last cycle's offer when it was taken. It stays out of
   // both offers until it is free.
-  assign taken = held_entry & {HUM_DEPTH{ready_q && shown_valid}};
+  assign taken = held_entry & {HUM_DEPTH{take_q}};
 
-  // choose the oldest waiting entry for the port
+  // choose the oldest waiting entry for the next offer
   logic                  keep_next;
   logic                  pick_valid;
-  logic [HUM_DEPTH-1:0]  pick_entry;
   logic [BANK_REQ_W-1:0] pick_data;
 
-  assign keep_next = !ready_q && next_first;
+  assign keep_next = !select_next && next_first;
   assign pick_valid = keep_next || |miss_pick;
   assign pick_entry = keep_next ? next_entry : miss_pick;
   assign pick_data = keep_next ? next_data : miss_next;
@@ -302,27 +325,24 @@ module tl1_bank_queue
   // installed meanwhile is withdrawn for a cycle instead, so that the entry can
   // be re-issued.
   logic offer_marked;
+  logic held_load;
 
   assign offer_marked = |(miss_offer & entry_mark);
+  assign held_load = offer_valid && !offer_marked;
+  assign held_entry_next = miss_offer;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      shown_valid <= 1'b0;
       held_entry <= '0;
       next_entry <= '0;
     end else begin
-      shown_valid <= offer_valid;
+      held_entry <= held_entry_next;
       next_entry <= pick_entry;
-      held_entry <= offer_valid ? offer_entry : pick_entry;
     end
   end
 
   // Keep a copy of each valid bit for the port, so that the queue's own loads
   // stay off the port's path. Without the keep, synthesis merges the copies.
-  logic held_load;
-
-  assign held_load = offer_valid ? !offer_marked : pick_valid;
-
   for (genvar c = 0; c < 2; c++) begin : g_valid
     (* keep *)
     always_ff @(posedge clk) begin
@@ -338,7 +358,7 @@ module tl1_bank_queue
 
   always_ff @(posedge clk) begin
     next_data <= pick_data;
-    held_data <= offer_valid ? offer_data : pick_data;
+    held_data <= offer_data;
   end
 
   // hold the re-issue offer until it is granted
