@@ -53,29 +53,48 @@ if {$repair} {
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -verbose
-  # Hold in both modes: with scan_en at 1 the shift paths between queue entries get their
-  # repair (185 scan inputs missed hold at FF in run bank-route-3). Flat timing reads hold
-  # inside a block a few ps worse than the block alone, hence the margin.
+
+  # Setup repair only sizes cells and swaps flavours here. New nets are estimated without
+  # wires (EST-0027), and a gate that repair cloned in run bank-route-5 left an OR5x1
+  # driving 9.7 fF at 102 ps of slew once routed.
+  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffering -verbose
+
+  # Repair hold in both modes at once, with scan_en free. Held at 1 it would also stop the
+  # queue entries' gated clocks. Flat timing reads hold inside a block a few ps worse than
+  # the block alone, hence the margin.
+  stage_step {read_sdc_strict constraints/tl1_bank_hold.sdc}
+  set_propagated_clock [all_clocks]
   repair_timing -hold -hold_margin 8 -verbose
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin 8 -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
+  set_propagated_clock [all_clocks]
 
   # Legalize only the new and resized cells: every cell that kept its master and place
   # is locked, so that no wire that stays is left on a moved pin (run bank-route-3's
-  # ECO broke 1,275 nets so).
+  # ECO broke 1,275 nets so). The moved cells keep one free site on each side, because a
+  # new buffer placed flush against a flip-flop took the access points of its pins and
+  # stopped the route (DRT-1231 in run bank-route-5).
   set locked {}
+  set placed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend placed $inst
+    }
+  }
+  if {[llength $placed]} {
+    set_placement_padding -instances [lmap inst $placed {sta::find_instance [$inst getName]}] -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {[llength $placed]} {
+    set_placement_padding -instances [lmap inst $placed {sta::find_instance [$inst getName]}] -left 0 -right 0
   }
   puts "eco: [llength $locked] cells held in place during legalization"
   stage_step {check_placement -verbose}
