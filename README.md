@@ -48,6 +48,7 @@ from a report, a review or a failing test, named in its commit message.
 | 23505eb | the crossbar picks among registered heads, the join writes its slot bits from its first record stage, the credit take is registered as one-or-more and two, the configuration flag is split over two registers, and the invalidate block gates the install arbiter's result | placement with repair at commit 8e857ad missed setup by 318.4 ps (top-synth-3) |
 | 7abd0c6 | the miss table's room check is computed for both transfer outcomes, class masks follow a waiting read, and a request head loads from a valid next entry | class masks at -205.4 ps and `miss_valid` at -137.5 ps at commit 23505eb (top-synth-3) |
 | 959bde9 | each re-issue offer's port kept decoded in registers beside the grant | `req_valid` at -279.0 ps at commit 7abd0c6 (top-synth-3) |
+| 35e491b | the held miss offer loads from the port alone, the pick starts at registered miss candidates, one re-issue pick, one select copy per four port bits | setup at SS missed by 95 ps at global route, `u_queue.entry_flight` through the oldest-entry pick into `u_queue.held_data`, after the first change |
 
 ## Targets and results
 
