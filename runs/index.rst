@@ -199,3 +199,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 21,764
      - 40,440
      - 7,385
+   * - :doc:`bank-route-6`
+     - bank
+     - 31374c8
+     - detailed route (7 passes), ECO with repair (0 markers), GDS; whole sign-off run
+     - -59.9 (sign-off)
+     - -2.83
+     - +2.8 (FF)
+     - 0
+     - 0 (deck: 0)
+     - 3,663
