@@ -50,6 +50,39 @@ if {$repair} {
   # bank-route-2). Setup is repaired in the function mode only, since with scan_en free
   # its input budget reaches every flip-flop's scan enable, a path that neither mode times.
   global_route -start_incremental
+
+  # Upsize the clock buffers whose flip-flops see too much slew
+  # Leaves of about 40 flip-flops on a BUFx8 reached 75.8 ps of clock slew at TT on the
+  # routed wires (run bank-route-6), against 60 ps, while the tree stage's estimate showed
+  # none. Their slew at SS was 1.26 to 1.43 times that at TT, so each buffer whose sinks
+  # pass 75 ps at SS is made one size larger.
+  set larger {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
+  set worst_slew [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock" */CLK] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $driver]
+    if {![dict exists $worst_slew $name] || [dict get $worst_slew $name] < $slew} {
+      dict set worst_slew $name $slew
+    }
+  }
+  set upsized 0
+  dict for {name slew} $worst_slew {
+    if {$slew <= 75.0} continue
+    set cell [get_cells -of_objects [get_pins $name]]
+    regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] match size flavour
+    if {![info exists size] || ![dict exists $larger $size]} {
+      puts "eco: clock slew [format %.1f $slew] ps behind [get_full_name $cell], which is not a buffer that can grow"
+      unset -nocomplain size
+      continue
+    }
+    replace_cell $cell [dict get $larger $size]_ASAP7_75t_$flavour
+    unset size
+    incr upsized
+  }
+  puts "eco: $upsized clock buffers upsized for slew"
+
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
