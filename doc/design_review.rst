@@ -293,7 +293,13 @@ the hit and fill latencies, the column-bus spacing and the scan chain lengths.
      - Measure the crossings of the real netlist against the free tracks on
        each layer, fix the hotspots where they arise, and size the channel
        from that demand with a margin.
-     - R4COVER1
+     - the cut-line table of the placed netlist (``make top-cuts``, run
+       top-congestion-2): 1,819 nets cross the vertical channel's west wall,
+       which at a 15% margin needs 35.4 um. The list macro moved to the north
+       arm's west wall and the south pins moved to the vertical channel's
+       mouth. At 39.096 um the global route still ends at 9,603 after 30
+       passes, and at 35.64 um at 15,924 (top-channels). Open, listed as
+       top_floorplan and top_channels.
    * - R4-2
      - Skew misses 100 ps by the measured figures: the top's own registers
        span 195.2 ps, and a 40.7 ps tap spread is more than the 32.4 ps that
@@ -301,7 +307,11 @@ the hit and fill latencies, the column-bus spacing and the scan chain lengths.
      - serious
      - Draw the H-tree's wires by script with one geometry on every branch,
        and balance the top's registers to the banks' registers.
-     - R4COVER2
+     - the tree stage draws the H-tree's wires with one geometry on every
+       branch (top-clock-1). On top-route-6's extracted wires the taps spread
+       by 3.4 ps (``make clock-tree``), but the top's own registers arrive at
+       539.0 to 668.4 ps, so insertion delay and skew stay open (top_insertion,
+       flat_timing).
    * - R4-3
      - Static IR drop at the top is 72.1 mV on VDD and 127.1 mV on VSS against
        its 12.6 mV share. The register-file column draws 104.6 mA on
@@ -309,7 +319,12 @@ the hit and fill latencies, the column-bus spacing and the scan chain lengths.
      - serious
      - Straps of the register files' own, M8 and M9 at a pitch set by the
        bump pitch and the current, and VSS straps in the south band.
-     - R4COVER3
+     - the top's grid was rebuilt (top-ir-1): M8 and M9 at a 6 um pitch a
+       rail, straps of the register files' own, 36 bumps a rail, and VSS
+       straps over the south band. The VSS excess came from the bump array,
+       which gave VSS 25 bumps against 36 for VDD. Sign-off's IR check reads
+       1.29% on VDD and 1.31% on VSS on top-route-5's route with the new grid
+       (top-ir-1). Top-route-6 is built with it.
    * - R4-4
      - The bank's insertion delay is given twice from one run, 174.1 to
        241.7 ps over the flip-flops and 147.5 to 221.0 ps in the timing view,
@@ -318,24 +333,32 @@ the hit and fill latencies, the column-bus spacing and the scan chain lengths.
      - One definition, at the flip-flop and macro clock pins, used by the
        view and by the top's tree, and the boundary window judged in flat
        timing.
-     - R4COVER4
+     - not changed: the top's tree balances its registers to each tap's
+       arrival plus the insertion delay in the bank's view, and flat timing
+       judges the boundary. Open.
    * - R4-5
      - The outline gives 50.9% utilization at the stated 15% growth, not
        52%.
      - minor
      - State the growth that was measured.
-     - R4COVER5
+     - ``make targets`` judges the routed bank by cells, taps and macros over
+       the core: 52.03% in bank-route-6, after the registered ``miss_ready``
+       added about 1,100 cells. Open where it misses.
    * - R4-6
      - The north banks' origin (176.256 um) is 652.8 rows, so their rows sit
        0.216 um off the top's row grid, and a flow that snaps the bank to
        rows puts its pins off the M6 track grid.
      - minor
      - Place the banks unsnapped on the track grid, and check it.
-     - R4COVER6
+     - the banks are placed unsnapped at 0 and 176.256 um, and the top's rows
+       lie only in the cross (top-route-5, top-route-6). Sign-off's placement
+       check passes on both. Done.
    * - R4-7
      - Edge pins on M4 at the corridors' mouths would lie on the bank's own
        M4, because the banks are flush with the die edge.
      - minor
      - M6 only at the corridors' mouths, or every edge pin in the
        horizontal channel's mouth.
-     - R4COVER7
+     - in top-route-5 all 296 west and 558 east signal pins lie in the
+       horizontal channel's mouth on M4 and M6, and the specification now says
+       so. Done.

@@ -1270,8 +1270,10 @@ with its pins facing east. No macro stands in the horizontal channel, because
 a macro there closes M1 to M4 over its height, and the list macro at the
 centre left only M6 across 33.6 um of the channel (run top-congestion-1).
 
-Request pins are on the west edge and response pins on the east edge (M4 and
-M6 at the mouths of the horizontal channel and the corridors). Miss, fill,
+Request pins are on the west edge and response pins on the east edge, on M4
+and M6 in the mouth of the horizontal channel. None stands at a corridor's
+mouth, because the banks are flush with the die edge and a top pin there would
+lie on the bank's own M4. Miss, fill,
 reset, scan and clock pins are on the south edge at the mouth of the vertical
 channel, on M5 and M7 and then on M3, nearest to the clock pin first, and on M7
 beyond the mouth only when the mouth is full. A pin under a south bank must
