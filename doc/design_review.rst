@@ -321,8 +321,8 @@ the hit and fill latencies, the column-bus spacing and the scan chain lengths.
        bump pitch and the current, and VSS straps in the south band.
      - the top's grid was rebuilt (top-ir-1): M8 and M9 at a 6 um pitch a
        rail, straps of the register files' own, 36 bumps a rail, and VSS
-       straps over the south band. The VSS excess came from the bump array,
-       which gave VSS 25 bumps against 36 for VDD. Sign-off's IR check reads
+       straps over the south band. The old grid gave VSS 25 bumps against 36
+       for VDD and no M8 strap in the south 56 um. Sign-off's IR check reads
        1.29% on VDD and 1.31% on VSS on top-route-5's route with the new grid
        (top-ir-1). Top-route-6 is built with it.
    * - R4-4
