@@ -279,3 +279,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0
      - 0 (deck: 0)
      - 3,663
+   * - :doc:`top-route-6`
+     - top
+     - eb460ed
+     - detailed route (one pass) and final stage, extracted; second RTL round to global route
+     - -424.5 (final); -247.0 (second round, global route)
+     - -575.0
+     - -97.1 (SS), -75.0 (FF)
+     - 16,201; 23,279 (second round)
+     - 36,632
+     - 7,412
