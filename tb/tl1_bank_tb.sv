@@ -97,6 +97,23 @@ module tl1_bank_tb;
   bit     beat1_next;
   fill_t  beat1_fill;
 
+  // Each request's word, its place in the queue's order and the cycles that decide whether
+  // it waits: the last request or re-issue on the port, and the last miss on quad_*.
+  logic [BANK_REQ_W-1:0] words [TAGS];
+  longint arrival [TAGS];
+  longint issued [TAGS];
+  longint missed [TAGS];
+  bit     returning [TAGS];
+  longint arrivals;
+
+  // fill beats 1 on the port, with their cycle in due
+  fill_t  beats [$];
+
+  bit     offer_before;
+  bit     taken_before;
+  int     offers_judged;
+  int     older_passed;
+
   int     requests;
   int     hits;
   int     misses;
@@ -139,6 +156,45 @@ module tl1_bank_tb;
     return 0;
   endfunction
 
+  // marked: a beat 1 of the request's line and level came after its last issue, no later than a cycle
+  function automatic bit marked_by(int tag, longint last);
+    foreach (beats[i])
+      if (beats[i].line == words[tag][BANK_REQ_LINE_LSB +: 30] && beats[i].mip == words[tag][BANK_REQ_MIP_LSB +: 4] &&
+          beats[i].due > issued[tag] && beats[i].due <= last)
+        return 1;
+    return 0;
+  endfunction
+
+  // Check the offer on the miss port against the request that it names. A new offer must be
+  // the oldest waiting request: every request that missed earlier and still waits, unmarked,
+  // since the cycle before must already have left. Its own line may have been installed by a
+  // beat 1 up to two cycles before, because the offer was picked before the mark.
+  function automatic void check_offer();
+    logic [QUAD_INFO_W-1:0] tag;
+    bit                     fresh;
+    tag = {miss_data[BANK_REQ_W-1:BANK_REQ_PORT_LSB], miss_data[BANK_REQ_PAIR_LSB +: 8]};
+    fresh = !offer_before || taken_before;
+    if (!queued[tag])
+      fail($sformatf("miss port: offer %04h names no request in the queue", tag));
+    if (miss_data !== words[tag])
+      fail($sformatf("miss port: offer %019h differs from the word %019h of request %04h", miss_data, words[tag],
+                     tag));
+    if (!fresh)
+      return;
+    offers_judged++;
+    if (marked_by(tag, cycle - 3))
+      fail($sformatf("miss port: request %04h offered after a fill installed its line", tag));
+    for (int i = 0; i < TAGS; i++)
+      if (queued[i] && i != tag && arrival[i] < arrival[tag] && missed[i] < cycle && !marked_by(i, cycle))
+        fail($sformatf("miss port: request %04h (miss %0d) offered while request %04h (miss %0d) still waits",
+                       tag, arrival[tag], i, arrival[i]));
+    for (int i = 0; i < TAGS; i++)
+      if (queued[i] && arrival[i] > arrival[tag]) begin
+        older_passed++;
+        break;
+      end
+  endfunction
+
   function automatic bit fill_owed(logic [29:0] line, logic [3:0] mip);
     foreach (owed_fills[i])
       if (owed_fills[i].line == line && owed_fills[i].mip == mip)
@@ -164,6 +220,9 @@ module tl1_bank_tb;
         misses++;
         queued[tag] = 1;
         queued_count++;
+        missed[tag] = cycle;
+        if (!returning[tag])
+          arrival[tag] = arrivals++;
       end
     end
 
@@ -172,8 +231,14 @@ module tl1_bank_tb;
     fill_valid = 0;
     cfg_invalidate = 0;
     fill_data = {8{32'($urandom)}};
-    if (!rst_n)
+    if (!rst_n) begin
+      offer_before = 0;
       return;
+    end
+
+    // the offer of this cycle
+    if (miss_valid === 1'b1)
+      check_offer();
 
     // the miss table takes the offer, and owes one fill for its line and level
     miss_ready = 1'($urandom_range(99, 0) < ready_percent);
@@ -182,6 +247,8 @@ module tl1_bank_tb;
       tag = {miss_data[BANK_REQ_W-1:BANK_REQ_PORT_LSB], miss_data[BANK_REQ_PAIR_LSB +: 8]};
       if (!queued[tag])
         fail($sformatf("miss offer %04h names no request in the queue", tag));
+      if (marked_by(tag, cycle - 3))
+        fail($sformatf("miss port: request %04h taken more than two cycles after a fill installed its line", tag));
       queued[tag] = 0;
       queued_count--;
       transfers++;
@@ -191,6 +258,8 @@ module tl1_bank_tb;
       if (!fill_owed(fill.line, fill.mip))
         owed_fills.push_back(fill);
     end
+    offer_before = miss_valid === 1'b1;
+    taken_before = miss_valid === 1'b1 && miss_ready;
 
     // beat 1 two cycles after beat 0, and the next beat 0 three cycles after the last
     if (beat1_next && cycle == last_beat0 + 2) begin
@@ -199,6 +268,7 @@ module tl1_bank_tb;
       fill_line = beat1_fill.line;
       fill_mip = beat1_fill.mip;
       beat1_next = 0;
+      beats.push_back('{line: beat1_fill.line, mip: beat1_fill.mip, due: cycle});
       return;
     end
     if (cycle >= last_beat0 + 3 && cycle >= last_invalidate + 2)
@@ -232,6 +302,8 @@ module tl1_bank_tb;
       queued[tag] = 0;
       queued_count--;
       running[tag] = 1;
+      returning[tag] = 1;
+      issued[tag] = cycle;
       req_reissue = 1;
       reissues++;
       return;
@@ -240,7 +312,10 @@ module tl1_bank_tb;
       int new_tag;
       new_tag = free_tag();
       running[new_tag] = 1;
+      returning[new_tag] = 0;
+      issued[new_tag] = cycle;
       req_data = new_request(new_tag);
+      words[new_tag] = req_data;
       req_valid = 1;
       requests++;
     end
@@ -271,9 +346,19 @@ module tl1_bank_tb;
     for (int i = 0; i < TAGS; i++) begin
       queued[i] = 0;
       running[i] = 0;
+      returning[i] = 0;
+      words[i] = '0;
+      arrival[i] = 0;
+      issued[i] = 0;
+      missed[i] = 0;
     end
     queued_count = 0;
     next_tag = 0;
+    arrivals = 0;
+    offer_before = 0;
+    taken_before = 0;
+    offers_judged = 0;
+    older_passed = 0;
     last_beat0 = -10;
     last_invalidate = -10;
     beat1_next = 0;
@@ -327,8 +412,11 @@ module tl1_bank_tb;
     $display("[%0d] done: %0d requests, %0d hits, %0d misses, %0d offers taken, %0d re-issues, %0d fills, %0d invalidates, %0d withdrawals, longest offer %0d cycles",
              cycle, requests, hits, misses, transfers, reissues, fills, invalidates, u_check.withdrawals,
              u_check.held_longest);
-    if (u_check.withdrawals == 0 || u_check.held_longest < 30 || reissues == 0 || invalidates == 0)
-      fail("bench: the traffic reached no withdrawal, no long-held offer, no re-issue or no invalidate");
+    $display("[%0d] done: %0d new offers judged for order, %0d with a younger request waiting", cycle, offers_judged,
+             older_passed);
+    if (u_check.withdrawals == 0 || u_check.held_longest < 30 || reissues == 0 || invalidates == 0 ||
+        older_passed < 100)
+      fail("bench: the traffic reached no withdrawal, no long-held offer, no re-issue, no invalidate or too few offers with younger requests waiting");
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     finished = 1;
