@@ -146,15 +146,16 @@ module tl1_tb;
   int       fresh_counter;
   logic [7:0] unpaired_id;
 
-  // texture IDs: classes 0 to 3, then a second ID in classes 0 and 1
+  // Texture IDs: classes 0 to 3, then a second ID in classes 0 and 1. Each of bits
+  // [9:0] is high in some ID and low in another, so that a stuck bit of the field shows.
   function automatic logic [11:0] texture_id(int index);
     case (index)
-      0: return 12'h011;
-      1: return 12'h422;
-      2: return 12'h833;
-      3: return 12'hc44;
-      4: return 12'h055;
-      default: return 12'h466;
+      0: return 12'h019;
+      1: return 12'h68a;
+      2: return 12'h9b3;
+      3: return 12'hf4c;
+      4: return 12'h3d5;
+      default: return 12'h76e;
     endcase
   endfunction
 
@@ -261,9 +262,10 @@ module tl1_tb;
   int            tag_epoch [32];
   int            read_count [longint unsigned];
   int            line_read_count [longint unsigned];
-  bit            line_seen [longint unsigned];
+  bit            key_seen [longint unsigned];
   longint        last_fill [longint unsigned];
   longint        read_total;
+  logic [31:0]   last_read_line;
   int            read_tags [$];
 
   int            miss_ready_percent;
@@ -734,7 +736,7 @@ module tl1_tb;
         if (verbose)
           $display("[%0d] port %0d took pair %02h line %08h level %0d texture %03h", cycle, p, offer[p].pair,
                    offer[p].line, offer[p].mip, offer[p].texture);
-        line_seen[{28'h0, offer[p].mip, offer[p].line}] = 1;
+        key_seen[miss_key(offer[p].line, offer[p].texture, offer[p].mip)] = 1;
         if (inject == "lost" && board.taken_count[p] == 1)
           board.add(offer[p]);
       end
@@ -797,8 +799,9 @@ module tl1_tb;
       fail($sformatf("line read for line %08h sent before the resynchronization answer", line));
     if (tag_busy[tag])
       fail($sformatf("miss tag %0d reused while its read is in flight", tag));
-    if (!line_seen.exists(line_key))
-      fail($sformatf("line read for line %08h level %0d that no request asked for", line, mip));
+    if (!key_seen.exists(key))
+      fail($sformatf("line read for line %08h level %0d texture %03h that no request asked for", line, mip,
+                     texture));
     // an entry can predate its read, so an invalidate since its oldest request excuses a second read
     foreach (key_in_flight[t])
       if (key_in_flight[t] == key && tag_epoch[t] == invalidate_sent)
@@ -819,6 +822,7 @@ module tl1_tb;
     else
       line_read_count[line_key] = 1;
     read_total++;
+    last_read_line = line;
     entry.tag = tag;
     entry.line = line;
     entry.texture = texture;
@@ -2015,6 +2019,133 @@ module tl1_tb;
     fabric_defaults();
   endtask
 
+  // Queue order: a bank offers its oldest waiting miss (Hit-under-miss queue in the
+  // Amarante-TL1 specification). The table is kept full, so each fill let go frees one
+  // entry, which takes exactly one offer, and the line reads then leave in the bank's
+  // offer order. Second requests for four lines in the table take queue entries 4, 9, 14
+  // and 19 and leave them by re-issue, so new misses refill those entries while older
+  // neighbours still wait. The other entries then rotate through the queue.
+  logic [31:0] order_expected [$];
+
+  // let the oldest held fill go
+  function automatic void release_oldest();
+    foreach (pending_fills[i])
+      if (!pending_fills[i].release_now) begin
+        pending_fills[i].release_now = 1;
+        return;
+      end
+    fail("bench: no held fill to let go");
+  endfunction
+
+  // queue one more miss behind the others
+  function automatic void order_send(int port, int bank, int texture);
+    order_expected.push_back(fresh_line(bank));
+    send(port, order_expected[$], texture % 6, 0);
+  endfunction
+
+  // wait for the one line read that a fill let go allows, and check that it is the oldest miss
+  task automatic read_in_order(string what);
+    longint count;
+    longint start;
+    count = read_total + 1;
+    start = cycle;
+    while (read_total < count) begin
+      if (cycle - start > 100)
+        fail($sformatf("%s: no line read within 100 cycles of a free miss-table entry, the oldest queued miss is line %08h",
+                       what, order_expected[0]));
+      step(1);
+    end
+    if (last_read_line != order_expected[0])
+      fail($sformatf("%s: line read for line %08h while line %08h, queued earlier, still waits", what,
+                     last_read_line, order_expected[0]));
+    void'(order_expected.pop_front());
+  endtask
+
+  task automatic queue_order(int bank);
+    string       what;
+    logic [31:0] first [4];
+    logic [31:0] lines [$];
+    longint      reads_before;
+    longint      start;
+    int          texture;
+    int          in_order;
+    what = $sformatf("queue order, bank %0d", bank);
+    $display("[%0d] phase %s: the miss table is full and 24 misses wait in the bank", cycle, what);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+
+    // fill the table, with four lines of this bank
+    for (int k = 0; k < 4; k++) begin
+      first[k] = fresh_line(bank);
+      send((bank + 1 + k) % 4, first[k], k, 0);
+    end
+    for (int i = 0; i < MISS_ENTRIES - 4; i++)
+      send(i % 4, fresh_line((bank + 1 + i % 3) % 4), i % 6, 0);
+    wait_taken(500);
+    wait_reads(reads_before + MISS_ENTRIES, 500, what);
+
+    // fill the queue from one port
+    order_expected.delete();
+    texture = 0;
+    for (int i = 0; i < HUM_DEPTH; i++)
+      if (i % 5 == 4)
+        send(bank, first[i / 5], i / 5, 0);
+      else begin
+        order_send(bank, bank, texture);
+        texture++;
+      end
+    wait_taken(500);
+    step(20);
+    lines = order_expected;
+
+    // fill each first line: one offer transfers, the second request re-issues, two misses follow
+    in_order = 0;
+    for (int k = 0; k < 4; k++) begin
+      release_fill(first[k], 0);
+      read_in_order(what);
+      in_order++;
+      start = cycle;
+      while (waiting_for(first[k]) > 0) begin
+        if (cycle - start > 200)
+          fail($sformatf("%s: second request for line %08h not answered after its fill", what, first[k]));
+        step(1);
+      end
+      for (int n = 0; n < 2; n++) begin
+        order_send(bank, bank, texture);
+        texture++;
+        lines.push_back(order_expected[$]);
+      end
+      wait_taken(100);
+    end
+
+    // rotate: each fill let go takes the oldest offer, and a new miss takes its entry
+    for (int i = 0; i < 40; i++) begin
+      release_oldest();
+      read_in_order(what);
+      in_order++;
+      order_send(bank, bank, texture);
+      texture++;
+      lines.push_back(order_expected[$]);
+      wait_taken(100);
+    end
+    $display("[%0d] %s: %0d line reads in arrival order", cycle, what, in_order);
+
+    // drain, and every line of the phase is read once
+    order_expected.delete();
+    release_all();
+    fabric_hold = 0;
+    wait_quiet(4000, what);
+    foreach (lines[i])
+      if (reads_of(lines[i], 0) != 1)
+        fail($sformatf("%s: line %08h read %0d times", what, lines[i], reads_of(lines[i], 0)));
+    for (int k = 0; k < 4; k++)
+      if (reads_of(first[k], 0) != 1)
+        fail($sformatf("%s: line %08h read %0d times", what, first[k], reads_of(first[k], 0)));
+    fabric_defaults();
+  endtask
+
   task automatic run_misses();
     logic [31:0] lines [$];
     longint      reads_before;
@@ -2068,6 +2199,10 @@ module tl1_tb;
     // miss offers held by a full table
     for (int round = 0; round < 2; round++)
       held_offers(round);
+
+    // each bank's misses leave oldest first
+    for (int b = 0; b < 4; b++)
+      queue_order(b);
 
     // park 104 requests on four lines, so that every list record is used
     $display("[%0d] phase list capacity: 104 requests wait on four held fills", cycle);
