@@ -289,3 +289,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 16,201; 23,279 (second round)
      - 36,632
      - 7,412
+   * - :doc:`top-signoff-3`
+     - top
+     - eb460ed
+     - whole sign-off run of top-route-6
+     - -424.5
+     - -574.3
+     - -97.5 (SS), -73.6 (FF)
+     - 16,201
+     - 36,632
+     - 7,412
