@@ -10,27 +10,27 @@ trilinear pair together. The bank (`tl1_bank`) is one hardened partition placed
 four times; the top (`tl1_top`) holds the crossbar, the miss path, staging and
 the join.
 
-![The placed bank](doc/images/tl1_bank_place.png)
+![The routed top](doc/images/tl1_top_route.png)
 
-*The bank after placement (run bank-route-5): the four data macros stand in
-one row along the north edge, in two facing pairs, the tag macros at the west
-end, the logic spreads over the south band at a density of 0.45, and the
-signal pins (red) lie on M6 in two rows along the corridor's edges.*
+*The routed top (run top-route-6): four banks in a 2x2 grid, the cross with its
+cells and register files (the list macro against the north arm's west wall),
+the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
+four banks' clock pins, and the top's own clock branches (orange). Drawn by
+`make top-route-picture`.*
 
-**Status: not signed off.** The RTL is frozen at commit 69bb132, with one
-later change that holds the RTL's own checks off until `port_enable` (see RTL
-freeze below). Both levels have a routed database and GDS, and both have had a
-whole `signoff run` with its figures recorded (runs bank-signoff-2 and
-top-signoff-2). The bank now routes clean in seven passes, and its run ends SIGNOFF OPEN with
-24 checks passed, DRC, LVS, routing and gate-level simulation among them. Without a repair after
-routing it still misses setup by 45.8 ps, hold by 22.2 ps, slew on 25 pins and
-port skew. The top uses 39.096 um channels (against the specification's
-12 um). Its global route ends at 21,764 overflow and its detailed route has had
-one pass (40,440 markers), so its LVS, routing and DRC results are those of an
-unfinished route. Its worst setup path (-680.4 ps) is logic between the miss
-receiver and the install sequencer, which needs a pipeline register. Flat
-timing, scan shift and the four-state reset check have run on both levels. The
-misses stand in `signoff/pending`.
+**Status: not signed off.** The RTL was changed after freeze where the reports
+called for it (see RTL freeze below): the bank registers `miss_ready` on its
+side, and the top registers its install pick, its L2 inputs and every output.
+The top's last whole sign-off run (top-signoff-3, on top-route-6) passes IR
+drop (1.64% and 1.41%), clock slew and the macros check, and its four taps
+spread by 3.5 ps on extracted wires. It still misses setup (-424.5 ps at SS,
+on the RTL of the first timing round), hold (-97.5 ps, with hold repair at its
+buffer cap), slew and port skew, and its channels are 39.096 um against 12 um,
+where the global route still overflows, so its routing, DRC and LVS judge one
+detailed-route pass. The bank with the new RTL routes to 0 markers
+(bank-route-7) and has had no sign-off run yet; the last whole bank run
+(bank-route-6, the RTL before) meets hold, slew and port skew and misses setup
+by 59.9 ps. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -57,9 +57,9 @@ from a report, a review or a failing test, named in its commit message.
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
 | Bench | every run passes | 11 of 11 pass | F2 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: passes with one survivor, 29 (F4); bank: passes with six survivors that no port shows (bank-signoff-2) | F4, bank-signoff-2, testbench guide |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 at commit ccd8c3d with the new bench checks; bank: survivors argued in the testbench guide | `make function`, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 24,925 routed with taps and hold buffers | bank-route-5, `make targets` |
-| Cells at the top | about 17,000 (limit 34,000) | 52,720 routed | top-route-5, `make targets` |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 52,524 routed | top-route-6, `make targets` |
 | Bank setup at SS, routed and extracted | WNS 0 | -45.8 ps on 90 endpoints, `miss_ready` into the queue (no repair after routing) | bank-signoff-2 |
 | Bank hold at FF, routed and extracted | WNS 0 | -22.2 ps on 73 scan inputs | bank-signoff-2 |
 | Bank detailed route | no marker | 0 after 7 passes; sign-off's routing check and deck find none | bank-route-5, bank-signoff-2 |
@@ -71,21 +71,35 @@ from a report, a review or a failing test, named in its commit message.
 | Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 68 ps | bank-signoff-2, `make targets` |
 | Scan shift | every chain shifts | bank: 6 chains of at most 672; top: 33 chains of at most 792, with the banks' chains; all pass | bank-signoff-2, top-signoff-2 |
 | Four-state reset | no control output unknown | passes on the RTL and on the routed bank and top netlists | bank-signoff-2, top-signoff-2 |
-| Top channels | at most 12 um | 39.096 um | top-route-3 |
-| Tap spread | 10 ps | 40.7 ps (flat, routed; 1.7 ps on the tree's estimate) | top-signoff-2, `make flat-timing` |
-| Top insertion delay | at most 595 ps | 692.7 ps (flat, routed; 591.8 ps on the tree's estimate) | top-route-5, top-signoff-2 |
-| Top global route | no overflow | 21,764 after six passes | top-route-5 |
-| Top setup and hold (global route) | WNS 0 | -619.8 ps at SS, hold -76.7 ps at SS and -60.8 ps at FF | top-route-5 |
-| Flat timing | closes | function: setup -680.4 ps at SS, hold -42.9 ps at FF; shift: setup passes, hold -44.8 ps at FF; skew 195.3 ps | top-signoff-2, `make flat-timing` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94%; top 11.4% on VDD and 20.2% on VSS at the staging register files | bank-signoff-2, top-signoff-2 |
+| Top channels | at most 12 um | 39.096 um after three attempts (12, 21.816 and 35.64 um) | top-channels |
+| Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
+| Tap spread | 10 ps | 3.5 ps (flat, routed; 3.4 ps from `make clock-tree`) | top-route-6, `make flat-timing` |
+| Top insertion delay | at most 595 ps | 772.6 ps flat (own registers 539.0 to 668.4 ps) | top-route-6, `make flat-timing`, `make clock-tree` |
+| Top global route | no overflow | 16,201 after six passes (9,603 after 30 on the old grid, top-congestion-2) | top-route-6 |
+| Top setup and hold (global route) | WNS 0 | -453.5 ps at SS, hold -93.5 ps at SS and -63.7 ps at FF; second RTL round -247.0 ps at SS | top-route-6 |
+| Flat timing | closes | function: setup -597.8 ps at SS, hold -39.1 ps at SS and -38.7 ps at FF; shift: setup passes, hold -34.5 ps at FF; skew 224.0 ps | top-route-6, `make flat-timing` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94% (bank-signoff-2); top 1.64% on VDD and 1.41% on VSS | bank-signoff-2, top-signoff-3 |
 | Bank power (workload) | | 46.0 mW, 39.1 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-2 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, routing, LVS and DRC among them; slack, clocks and electrical open (all listed) | bank-signoff-2 |
-| Top sign-off | SIGNOFF PASS | 20 checks pass; slack, clocks, electrical, IR, LVS, routing, DRC, macros and levels open on the unfinished route (all listed) | top-signoff-2 |
+| Top sign-off | SIGNOFF PASS | 18 checks pass, IR and macros among them; slack, clocks, electrical, LVS, routing, DRC, levels and the die-area goal open (all listed) | top-signoff-3 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
 69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29); the others are the records in `runs/`. The figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
+
+## Hand-off
+
+`make handoff BANK_BUILD=... TOP_BUILD=...`, run after `make signoff`, writes
+into `build/handoff` the GDS of both levels, the bank's abstract and its timing
+views at SS, TT and FF, the netlists and SPEF of both levels, and the SDC of
+each mode, the bank's budgeted. It checks every port delay against the
+specification's table, reads each level back in a fresh timer, and lists each
+view with its hash, database, run and commit in `build/handoff/MANIFEST`.
+`make handoff-damage` shows that it fails on a missing database, a changed
+budget and a changed clock period. The integration notes (`doc/integration.rst`)
+describe the block for the engineer who places it. Nothing built is committed.
+No release has been made, because neither level is signed off.
 
 ## Test command
 
