@@ -175,34 +175,35 @@ keep.
      - Run
    * - insertion delay, root pin to any register at SS
      - 595 ps
-     - 692.7 ps *(closure)*
-     - top-signoff-2 (``make flat-timing``)
+     - 772.6 ps *(closure)*
+     - top-route-6 (``make flat-timing``)
    * - root pin to a bank clock pin at SS
      - 345 ps
-     - 284.3 to 324.9 ps *(closure)*
-     - top-signoff-2
+     - 400.4 to 403.8 ps *(closure)*
+     - top-route-6 (``make clock-tree``)
    * - spread of the four bank clock pins at SS
      - 10 ps
-     - 40.7 ps *(closure)*
-     - top-signoff-2
+     - 3.5 ps
+     - top-route-6 (``make flat-timing``)
    * - skew over every flip-flop at SS
      - 100 ps
-     - 195.3 ps *(closure)*
-     - top-signoff-2
+     - 224.0 ps *(closure)*
+     - top-route-6 (``make flat-timing``)
    * - insertion delay at FF
      -
-     - 436.3 ps
-     - top-signoff-2
+     - 449.4 ps
+     - top-route-6 (``make flat-timing``)
 
 The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
 the mean clock arrival. The limit is split at the bank's clock pin as 345 ps
 for the top's tree and 250 ps inside the bank (see Budgets in the
-Amarante-TL1 specification). The tap spread comes from the east banks' taps
-arriving 35 to 40 ps after the west ones on extracted wires. In the picture
-above, the routed wire from the centre to the east column winds through the
-channel, while the west one runs straight. The skew comes mostly from the
-top's own registers, which are clocked 497.5 to 692.7 ps after the root pin.
+Amarante-TL1 specification). The H-tree is drawn with one geometry on every branch, so the taps agree
+within 3.5 ps on extracted wires. The top's own registers set the insertion
+delay: the latest branch, behind the fill receiver's clock gate of 256
+registers, arrives at 668.4 ps, and the tree stage delays the taps to about
+400 ps to balance the banks' registers to it. With the bank's own 242 ps on
+top, the latest bank flip-flop is clocked 772.6 ps after the root pin.
 
 Port timing
 -----------
