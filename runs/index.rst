@@ -299,3 +299,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 16,201
      - 36,632
      - 7,412
+   * - :doc:`bank-route-7`
+     - bank
+     - ccd8c3d
+     - detailed route (0 markers), extraction; ECO not finished
+     - -43.8 (extracted, before the ECO)
+     - -0.41
+     - -6.4 (FF)
+     - 0
+     - 0
+     -
