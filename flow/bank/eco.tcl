@@ -55,7 +55,8 @@ if {$repair} {
   # Leaves of about 40 flip-flops on a BUFx8 reached 75.8 ps of clock slew at TT on the
   # routed wires (run bank-route-6), against 60 ps, while the tree stage's estimate showed
   # none. Their slew at SS was 1.26 to 1.43 times that at TT, so each buffer whose sinks
-  # pass 75 ps at SS is made one size larger.
+  # pass 68 ps at SS is made one size larger, and two sizes past 90 ps. With one size past
+  # 75 ps, 11 pins still read 71.0 ps at TT at sign-off (run bank-route-7).
   set larger {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
   set worst_slew [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock" */CLK] {
@@ -67,9 +68,12 @@ if {$repair} {
       dict set worst_slew $name $slew
     }
   }
+  # BANK_ECO_CLOCK_UPSIZE=0 leaves the tree's buffers as they are. With them upsized, the
+  # ECO route of run bank-route-7 kept 249 spacing markers beside the queue entries' gates.
+  set upsize [expr {[info exists ::env(BANK_ECO_CLOCK_UPSIZE)] ? $::env(BANK_ECO_CLOCK_UPSIZE) : 1}]
   set upsized 0
   dict for {name slew} $worst_slew {
-    if {$slew <= 75.0} continue
+    if {!$upsize || $slew <= 68.0} continue
     set cell [get_cells -of_objects [get_pins $name]]
     regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] match size flavour
     if {![info exists size] || ![dict exists $larger $size]} {
@@ -77,27 +81,36 @@ if {$repair} {
       unset -nocomplain size
       continue
     }
-    replace_cell $cell [dict get $larger $size]_ASAP7_75t_$flavour
+    set new_size [dict get $larger $size]
+    if {$slew > 90.0 && [dict exists $larger $new_size]} {
+      set new_size [dict get $larger $new_size]
+    }
+    replace_cell $cell ${new_size}_ASAP7_75t_$flavour
+    puts "eco: [get_full_name $cell] from $size to $new_size, clock slew [format %.1f $slew] ps at its sinks"
     unset size
     incr upsized
   }
   puts "eco: $upsized clock buffers upsized for slew"
 
+  # The slew margin covers sign-off's extraction, which read the queue entries' scan
+  # enables at 0.342 ns against 0.32 ns where this repair saw them pass (run bank-route-7).
   unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
   set_case_analysis 0 [get_ports scan_en]
 
   # Setup repair only sizes cells and swaps flavours here. New nets are estimated without
   # wires (EST-0027), and a gate that repair cloned in run bank-route-5 left an OR5x1
-  # driving 9.7 fF at 102 ps of slew once routed.
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffering -verbose
+  # driving 9.7 fF at 102 ps of slew once routed. The margin covers the rerouted nets,
+  # which took +0.5 ps to -10.9 ps in run bank-route-7.
+  repair_timing -setup -setup_margin 12 -skip_gate_cloning -skip_buffering -verbose
 
   # Repair hold in both modes at once, with scan_en free. Held at 1 it would also stop the
   # queue entries' gated clocks. Flat timing reads hold inside a block a few ps worse than
-  # the block alone, hence the margin.
+  # the block alone, hence the margin. A margin of 8 ps left -2.0 ps at FF once the
+  # touched nets were routed again (run bank-route-7).
   stage_step {read_sdc_strict constraints/tl1_bank_hold.sdc}
   set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
   stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
   set_propagated_clock [all_clocks]
 
@@ -151,6 +164,18 @@ if {$repair} {
       dict set touched $name $net
     }
   }
+  # Take the tree's double-spacing rule off the touched clock nets
+  # With the rule on, the nets of the upsized clock buffers kept 250 M1 and M2 spacing
+  # markers against the supply rails through ten passes of the ECO route (run bank-route-7).
+  set cleared 0
+  dict for {name net} $touched {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: double-spacing rule taken off $cleared touched clock nets"
+
   set dropped 0
   dict for {name net} $touched {
     set wire [$net getWire]
