@@ -329,7 +329,7 @@ def compile_and_run(tag, work, sources, top, defines, plusargs, timeout):
     need_tools("iverilog", "vvp")
     work = Path(work)
     image = work / f"{top}.vvp"
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", top]
+    command = ["iverilog", "-g2012", "-I", str(ROOT / "tb"), "-o", str(image), "-s", top]
     command += [f"-D{name}={value}" for name, value in defines.items()]
     command += [str(source) for source in sources]
     say(tag, f"compiling {len(sources)} files with Icarus")

@@ -4,18 +4,15 @@
 
 module tl1_bank_reset_tb;
 
-  localparam int RESET_CYCLES = 1024;
-  localparam int IDLE_CYCLES = 300;
   localparam int TRAFFIC_CYCLES = 700;
   localparam int DRAIN_CYCLES = 100;
   // The bank registers rst_n once, so its outputs are low from the second cycle
   // after rst_n is first sampled low.
   localparam int FIRST_CHECK = 1;
   localparam int FILLS = 64;
-  localparam real PERIOD_NS = 0.937;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  `include "tl1_reset_bench.svh"
+
   logic         req_valid = 1'b0;
   logic [74:0]  req_data = '0;
   logic         req_reissue = 1'b0;
@@ -37,35 +34,7 @@ module tl1_bank_reset_tb;
   logic [255:0] fill_data = '0;
   logic         cfg_invalidate = 1'b0;
 
-  tl1_bank dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .req_valid      (req_valid),
-    .req_data       (req_data),
-    .req_reissue    (req_reissue),
-    .req_ready      (req_ready),
-    .reissue_valid  (reissue_valid),
-    .reissue_info   (reissue_info),
-    .quad_valid     (quad_valid),
-    .quad_hit       (quad_hit),
-    .quad_data      (quad_data),
-    .quad_info      (quad_info),
-    .miss_valid     (miss_valid),
-    .miss_data      (miss_data),
-    .miss_ready     (miss_ready),
-    .fill_valid     (fill_valid),
-    .fill_beat      (fill_beat),
-    .fill_line      (fill_line),
-    .fill_mip       (fill_mip),
-    .fill_ways      (fill_ways),
-    .fill_data      (fill_data),
-    .cfg_invalidate (cfg_invalidate),
-    .scan_en        (1'b0),
-    .scan_in        ('0),
-    .scan_out       ()
-  );
-
-  always #(PERIOD_NS / 2) clk = ~clk;
+  `include "tl1_bank_dut.svh"
 
   // fills owed for misses taken
   logic        pending [FILLS];
@@ -73,37 +42,20 @@ module tl1_bank_reset_tb;
   logic [3:0]  pending_mip [FILLS];
   int          pending_due [FILLS];
 
-  int cycle = 0;
-  int faults = 0;
-  int requests = 0;
   int reissues = 0;
   int hits = 0;
   int misses = 0;
-  int fills = 0;
   int invalidates = 0;
   int last_beat0 = -100;
   int beat1_due = -1;
   logic [29:0] beat_line;
   logic [3:0]  beat_mip;
 
-  // count an unknown value
-  task automatic expect_known(input string name, input logic [255:0] value, input int width);
-    logic [255:0] mask;
-    mask = (width >= 256) ? '1 : ((256'b1 << width) - 1);
-    if (^(value & mask) === 1'bx) begin
-      faults++;
-      if (faults <= 20) begin
-        $display("error: cycle %0d (%s): %s is unknown", cycle, phase_name(), name);
-      end
+  initial begin
+    for (int i = 0; i < FILLS; i++) begin
+      pending[i] = 1'b0;
     end
-  endtask
-
-  function automatic string phase_name();
-    if (cycle < RESET_CYCLES) return "reset";
-    if (cycle < RESET_CYCLES + IDLE_CYCLES) return "idle";
-    if (cycle < RESET_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES) return "traffic";
-    return "drain";
-  endfunction
+  end
 
   // a request for one of twelve lines in two sets, so that a set overflows its four ways
   function automatic logic [74:0] random_request();
@@ -117,126 +69,101 @@ module tl1_bank_reset_tb;
     return {3'($urandom), 2'($urandom), line, 16'($urandom), 12'($urandom), 4'($urandom_range(1, 0)), 8'($urandom)};
   endfunction
 
-  initial begin
-    int total;
-    int seed;
+  task automatic check_outputs();
+    expect_known("req_ready", req_ready, 1);
+    expect_known("reissue_valid", reissue_valid, 1);
+    expect_known("quad_valid", quad_valid, 1);
+    expect_known("quad_hit", quad_hit, 1);
+    expect_known("miss_valid", miss_valid, 1);
+    if (reissue_valid === 1'b1) expect_known("reissue_info", reissue_info, 13);
+    if (quad_valid === 1'b1) expect_known("quad_info", quad_info, 13);
+    if (quad_valid === 1'b1 && quad_hit === 1'b1) expect_known("quad_data", quad_data, 128);
+    if (miss_valid === 1'b1) expect_known("miss_data", miss_data, 75);
+  endtask
 
-    total = RESET_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES + DRAIN_CYCLES;
-    if ($value$plusargs("seed=%d", seed)) begin
-      seed = $urandom(seed);
-    end
-    for (int i = 0; i < FILLS; i++) begin
-      pending[i] = 1'b0;
-    end
-    $display("progress: reset held for %0d cycles, every register starting unknown", RESET_CYCLES);
-    $fflush();
+  task automatic drive_inputs();
+    if (quad_valid === 1'b1 && quad_hit === 1'b1) hits++;
+    if (quad_valid === 1'b1 && quad_hit === 1'b0) misses++;
 
-    while (cycle < total) begin
-      @(negedge clk);
-
-      // control outputs in every cycle, data with its valid
-      if (cycle >= FIRST_CHECK) begin
-        expect_known("req_ready", req_ready, 1);
-        expect_known("reissue_valid", reissue_valid, 1);
-        expect_known("quad_valid", quad_valid, 1);
-        expect_known("quad_hit", quad_hit, 1);
-        expect_known("miss_valid", miss_valid, 1);
-        if (reissue_valid === 1'b1) expect_known("reissue_info", reissue_info, 13);
-        if (quad_valid === 1'b1) expect_known("quad_info", quad_info, 13);
-        if (quad_valid === 1'b1 && quad_hit === 1'b1) expect_known("quad_data", quad_data, 128);
-        if (miss_valid === 1'b1) expect_known("miss_data", miss_data, 75);
-      end
-      if (quad_valid === 1'b1 && quad_hit === 1'b1) hits++;
-      if (quad_valid === 1'b1 && quad_hit === 1'b0) misses++;
-
-      // hold reset for its minimum length
-      rst_n = cycle >= RESET_CYCLES - 1;
-
-      // inputs for the next edge, at most one of request, re-issue and fill beat
-      req_valid = 1'b0;
-      req_reissue = 1'b0;
-      fill_valid = 1'b0;
-      cfg_invalidate = 1'b0;
-      miss_ready = 1'b0;
-      if (phase_name() == "traffic" || phase_name() == "drain") begin
-        miss_ready = 1'($urandom_range(3, 0) != 0);
-        if (miss_valid === 1'b1 && miss_ready) begin
-          for (int i = 0; i < FILLS; i++) begin
-            if (!pending[i]) begin
-              pending[i] = 1'b1;
-              pending_line[i] = miss_data[69:40];
-              pending_mip[i] = miss_data[11:8];
-              pending_due[i] = cycle + $urandom_range(40, 8);
-              break;
-            end
+    // inputs for the next edge, at most one of request, re-issue and fill beat
+    req_valid = 1'b0;
+    req_reissue = 1'b0;
+    fill_valid = 1'b0;
+    cfg_invalidate = 1'b0;
+    miss_ready = 1'b0;
+    if (phase_name() == "traffic" || phase_name() == "drain") begin
+      miss_ready = 1'($urandom_range(3, 0) != 0);
+      if (miss_valid === 1'b1 && miss_ready) begin
+        for (int i = 0; i < FILLS; i++) begin
+          if (!pending[i]) begin
+            pending[i] = 1'b1;
+            pending_line[i] = miss_data[69:40];
+            pending_mip[i] = miss_data[11:8];
+            pending_due[i] = cycle + $urandom_range(40, 8);
+            break;
           end
         end
+      end
 
-        if (cycle == beat1_due) begin
-          fill_valid = 1'b1;
-          fill_beat = 1'b1;
-          fill_line = beat_line;
-          fill_mip = beat_mip;
-          fill_data = {8{32'($urandom)}};
-          beat1_due = -1;
-        end else if (cycle >= last_beat0 + 3) begin
-          for (int i = 0; i < FILLS; i++) begin
-            if (pending[i] && pending_due[i] <= cycle) begin
-              pending[i] = 1'b0;
-              fill_valid = 1'b1;
-              fill_beat = 1'b0;
-              beat_line = pending_line[i];
-              beat_mip = pending_mip[i];
-              fill_line = beat_line;
-              fill_mip = beat_mip;
-              fill_ways = ($urandom_range(3, 0) == 0) ? 4'b0011 : 4'b1111;
-              fill_data = {8{32'($urandom)}};
-              last_beat0 = cycle;
-              beat1_due = cycle + 2;
-              fills++;
-              break;
-            end
+      if (cycle == beat1_due) begin
+        fill_valid = 1'b1;
+        fill_beat = 1'b1;
+        fill_line = beat_line;
+        fill_mip = beat_mip;
+        fill_data = {8{32'($urandom)}};
+        beat1_due = -1;
+      end else if (cycle >= last_beat0 + 3) begin
+        for (int i = 0; i < FILLS; i++) begin
+          if (pending[i] && pending_due[i] <= cycle) begin
+            pending[i] = 1'b0;
+            fill_valid = 1'b1;
+            fill_beat = 1'b0;
+            beat_line = pending_line[i];
+            beat_mip = pending_mip[i];
+            fill_line = beat_line;
+            fill_mip = beat_mip;
+            fill_ways = ($urandom_range(3, 0) == 0) ? 4'b0011 : 4'b1111;
+            fill_data = {8{32'($urandom)}};
+            last_beat0 = cycle;
+            beat1_due = cycle + 2;
+            fills++;
+            break;
           end
         end
-
-        // the invalidate waits until no install is between its beats
-        if (!fill_valid && beat1_due < 0 && cycle >= last_beat0 + 3 && $urandom_range(199, 0) == 0) begin
-          cfg_invalidate = 1'b1;
-          invalidates++;
-        end
-
-        if (!fill_valid && reissue_valid === 1'b1 && $urandom_range(1, 0) == 0) begin
-          req_reissue = 1'b1;
-          reissues++;
-        end else if (!fill_valid && phase_name() == "traffic" && req_ready === 1'b1
-                     && $urandom_range(2, 0) != 0) begin
-          req_valid = 1'b1;
-          req_data = random_request();
-          requests++;
-        end
       end
 
-      @(posedge clk);
-      cycle++;
-      if (cycle % 256 == 0) begin
-        $display("progress: cycle %0d (%s), %0d requests, %0d hits, %0d misses, %0d fills, %0d unknown",
-                 cycle, phase_name(), requests, hits, misses, fills, faults);
-        $fflush();
+      // the invalidate waits until no install is between its beats
+      if (!fill_valid && beat1_due < 0 && cycle >= last_beat0 + 3 && $urandom_range(199, 0) == 0) begin
+        cfg_invalidate = 1'b1;
+        invalidates++;
+      end
+
+      if (!fill_valid && reissue_valid === 1'b1 && $urandom_range(1, 0) == 0) begin
+        req_reissue = 1'b1;
+        reissues++;
+      end else if (!fill_valid && phase_name() == "traffic" && req_ready === 1'b1
+                   && $urandom_range(2, 0) != 0) begin
+        req_valid = 1'b1;
+        req_data = random_request();
+        requests++;
       end
     end
+  endtask
 
-    if (requests == 0 || hits == 0 || misses == 0 || fills == 0 || reissues == 0) begin
-      $display("error: the traffic did not reach every path (%0d requests, %0d hits, %0d misses, %0d fills, %0d re-issues)",
-               requests, hits, misses, fills, reissues);
-      faults++;
-    end
-    if (faults == 0) begin
-      $display("result: PASS %0d cycles of reset, %0d idle, %0d with traffic: %0d requests, %0d hits, %0d misses, %0d fills, %0d re-issues, %0d invalidates",
-               RESET_CYCLES, IDLE_CYCLES, TRAFFIC_CYCLES + DRAIN_CYCLES, requests, hits, misses, fills, reissues, invalidates);
-    end else begin
-      $display("result: FAIL %0d unknown values or faults", faults);
-    end
-    $finish;
-  end
+  function automatic string progress_counts();
+    return $sformatf("%0d requests, %0d hits, %0d misses, %0d fills", requests, hits, misses, fills);
+  endfunction
+
+  function automatic string missed_paths();
+    if (requests == 0 || hits == 0 || misses == 0 || fills == 0 || reissues == 0)
+      return $sformatf("%0d requests, %0d hits, %0d misses, %0d fills, %0d re-issues", requests, hits, misses, fills,
+                       reissues);
+    return "";
+  endfunction
+
+  function automatic string result_counts();
+    return $sformatf("%0d requests, %0d hits, %0d misses, %0d fills, %0d re-issues, %0d invalidates", requests, hits,
+                     misses, fills, reissues, invalidates);
+  endfunction
 
 endmodule

@@ -25,46 +25,8 @@ module tl1_tb;
   logic [MISS_W-1:0]   miss_data;
   logic                fill_valid;
   logic [FILL_W-1:0]   fill_data;
-  logic                scan_en;
-  logic [SCAN_W-1:0]   scan_in;
-  logic [SCAN_W-1:0]   scan_out;
 
-  tl1_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .req0_valid  (req_valid[0]),
-    .req0_ready  (req_ready[0]),
-    .req0_data   (req_data[0]),
-    .req1_valid  (req_valid[1]),
-    .req1_ready  (req_ready[1]),
-    .req1_data   (req_data[1]),
-    .req2_valid  (req_valid[2]),
-    .req2_ready  (req_ready[2]),
-    .req2_data   (req_data[2]),
-    .req3_valid  (req_valid[3]),
-    .req3_ready  (req_ready[3]),
-    .req3_data   (req_data[3]),
-    .rsp0_valid  (rsp_valid[0]),
-    .rsp0_data   (rsp_data[0]),
-    .rsp0_credit (rsp_credit[0]),
-    .rsp1_valid  (rsp_valid[1]),
-    .rsp1_data   (rsp_data[1]),
-    .rsp1_credit (rsp_credit[1]),
-    .rsp2_valid  (rsp_valid[2]),
-    .rsp2_data   (rsp_data[2]),
-    .rsp2_credit (rsp_credit[2]),
-    .rsp3_valid  (rsp_valid[3]),
-    .rsp3_data   (rsp_data[3]),
-    .rsp3_credit (rsp_credit[3]),
-    .miss_valid  (miss_valid),
-    .miss_ready  (miss_ready),
-    .miss_data   (miss_data),
-    .fill_valid  (fill_valid),
-    .fill_data   (fill_data),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  `include "tl1_top_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Run state
@@ -586,8 +548,6 @@ module tl1_tb;
 
   function automatic void drive_all();
     rst_n = reset_level;
-    scan_en = 0;
-    scan_in = '0;
     drive_requests();
     drive_credits();
     drive_fabric();
@@ -3212,8 +3172,6 @@ module tl1_tb;
     miss_ready = 0;
     fill_valid = 0;
     fill_data = '0;
-    scan_en = 0;
-    scan_in = '0;
     for (int p = 0; p < 4; p++) begin
       offer_valid[p] = 0;
       offer_pair[p] = 0;

@@ -4,17 +4,14 @@
 
 module tl1_top_reset_tb;
 
-  localparam int RESET_CYCLES = 1024;
-  localparam int IDLE_CYCLES = 300;
   localparam int TRAFFIC_CYCLES = 900;
   localparam int DRAIN_CYCLES = 300;
   // Ready and valid outputs are low from the first cycle after rst_n is sampled low.
   localparam int FIRST_CHECK = 0;
   localparam int MESSAGES = 64;
-  localparam real PERIOD_NS = 0.937;
 
-  logic              clk = 1'b0;
-  logic              rst_n = 1'b0;
+  `include "tl1_reset_bench.svh"
+
   logic [3:0]        req_valid = '0;
   logic [3:0][71:0]  req_data = '0;
   wire  [3:0]        req_ready;
@@ -27,81 +24,27 @@ module tl1_top_reset_tb;
   logic              fill_valid = 1'b0;
   logic [575:0]      fill_data = '0;
 
-  tl1_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .req0_valid  (req_valid[0]),
-    .req0_ready  (req_ready[0]),
-    .req0_data   (req_data[0]),
-    .req1_valid  (req_valid[1]),
-    .req1_ready  (req_ready[1]),
-    .req1_data   (req_data[1]),
-    .req2_valid  (req_valid[2]),
-    .req2_ready  (req_ready[2]),
-    .req2_data   (req_data[2]),
-    .req3_valid  (req_valid[3]),
-    .req3_ready  (req_ready[3]),
-    .req3_data   (req_data[3]),
-    .rsp0_valid  (rsp_valid[0]),
-    .rsp0_data   (rsp_data[0]),
-    .rsp0_credit (rsp_credit[0]),
-    .rsp1_valid  (rsp_valid[1]),
-    .rsp1_data   (rsp_data[1]),
-    .rsp1_credit (rsp_credit[1]),
-    .rsp2_valid  (rsp_valid[2]),
-    .rsp2_data   (rsp_data[2]),
-    .rsp2_credit (rsp_credit[2]),
-    .rsp3_valid  (rsp_valid[3]),
-    .rsp3_data   (rsp_data[3]),
-    .rsp3_credit (rsp_credit[3]),
-    .miss_valid  (miss_valid),
-    .miss_ready  (miss_ready),
-    .miss_data   (miss_data),
-    .fill_valid  (fill_valid),
-    .fill_data   (fill_data),
-    .scan_en     (1'b0),
-    .scan_in     ('0),
-    .scan_out    ()
-  );
-
-  always #(PERIOD_NS / 2) clk = ~clk;
+  `include "tl1_top_dut.svh"
 
   // messages owed by the fabric on the fill link
   logic         owed [MESSAGES];
   int           owed_due [MESSAGES];
   logic [575:0] owed_data [MESSAGES];
 
-  int cycle = 0;
-  int faults = 0;
-  int requests = 0;
   int pairs = 0;
   int responses = 0;
   int reads = 0;
-  int fills = 0;
   int answers = 0;
   int packets = 0;
   int pair_id = 0;
   int unreturned [4] = '{0, 0, 0, 0};
   logic packet_open = 1'b0;
 
-  // count an unknown value
-  task automatic expect_known(input string name, input logic [255:0] value, input int width);
-    logic [255:0] mask;
-    mask = (width >= 256) ? '1 : ((256'b1 << width) - 1);
-    if (^(value & mask) === 1'bx) begin
-      faults++;
-      if (faults <= 20) begin
-        $display("error: cycle %0d (%s): %s is unknown", cycle, phase_name(), name);
-      end
+  initial begin
+    for (int i = 0; i < MESSAGES; i++) begin
+      owed[i] = 1'b0;
     end
-  endtask
-
-  function automatic string phase_name();
-    if (cycle < RESET_CYCLES) return "reset";
-    if (cycle < RESET_CYCLES + IDLE_CYCLES) return "idle";
-    if (cycle < RESET_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES) return "traffic";
-    return "drain";
-  endfunction
+  end
 
   // a request for one of 96 lines, six in each of two sets of every bank
   function automatic logic [71:0] random_request(input logic [7:0] pair, input logic [3:0] level);
@@ -125,132 +68,107 @@ module tl1_top_reset_tb;
     faults++;
   endtask
 
-  initial begin
-    int total;
-    int seed;
+  task automatic check_outputs();
+    for (int p = 0; p < 4; p++) begin
+      expect_known($sformatf("req%0d_ready", p), req_ready[p], 1);
+      expect_known($sformatf("rsp%0d_valid", p), rsp_valid[p], 1);
+      if (rsp_valid[p] === 1'b1) expect_known($sformatf("rsp%0d_data", p), rsp_data[p], 136);
+    end
+    expect_known("miss_valid", miss_valid, 1);
+    if (miss_valid === 1'b1) expect_known("miss_data", miss_data, 64);
+  endtask
+
+  task automatic drive_inputs();
     int next;
     logic [511:0] line;
 
-    total = RESET_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES + DRAIN_CYCLES;
-    if ($value$plusargs("seed=%d", seed)) begin
-      seed = $urandom(seed);
+    // the filter returns one credit a cycle for what it has received
+    for (int p = 0; p < 4; p++) begin
+      if (rsp_valid[p] === 1'b1) begin
+        responses++;
+        unreturned[p]++;
+      end
     end
+    for (int p = 0; p < 4; p++) begin
+      rsp_credit[p] = unreturned[p] > 0 && $urandom_range(3, 0) != 0;
+      if (rsp_credit[p]) unreturned[p]--;
+    end
+
+    // the fabric answers every message that it takes
+    miss_ready = phase_name() != "reset" && $urandom_range(3, 0) != 0;
+    if (miss_valid === 1'b1 && miss_ready) begin
+      case (miss_data[63:62])
+        2'd0: begin
+          reads++;
+          for (int word = 0; word < 16; word++) line[32 * word +: 32] = $urandom;
+          owe(cycle + $urandom_range(60, 10), {2'd0, miss_data[61:57], 57'd0, line});
+        end
+        2'd1: owe(cycle + $urandom_range(40, 20), {2'd1, 574'd0});
+        default: begin
+          answers++;
+          packet_open = 1'b0;
+        end
+      endcase
+    end
+
+    // one configuration packet at a time: invalidates and partitions
+    if (phase_name() == "traffic" && !packet_open && $urandom_range(149, 0) == 0) begin
+      packet_open = 1'b1;
+      packets++;
+      if (packets % 2) owe(cycle, {2'd2, 30'd0, 16'hffff, 6'd0, 2'd1, 8'(packets), 512'd0});
+      else owe(cycle, {2'd2, 30'd0, 16'h3cf7, 6'd0, 2'd0, 8'(packets), 512'd0});
+    end
+
+    // the fill link carries the earliest message that is due
+    fill_valid = 1'b0;
+    next = -1;
     for (int i = 0; i < MESSAGES; i++) begin
-      owed[i] = 1'b0;
+      if (owed[i] && owed_due[i] <= cycle && (next < 0 || owed_due[i] < owed_due[next])) next = i;
     end
-    $display("progress: reset held for %0d cycles, every register starting unknown", RESET_CYCLES);
-    $fflush();
+    if (next >= 0) begin
+      owed[next] = 1'b0;
+      fill_valid = 1'b1;
+      fill_data = owed_data[next];
+      if (owed_data[next][575:574] == 2'd0) fills++;
+    end
 
-    while (cycle < total) begin
-      @(negedge clk);
-
-      // control outputs in every cycle, data with its valid
-      if (cycle >= FIRST_CHECK) begin
-        for (int p = 0; p < 4; p++) begin
-          expect_known($sformatf("req%0d_ready", p), req_ready[p], 1);
-          expect_known($sformatf("rsp%0d_valid", p), rsp_valid[p], 1);
-          if (rsp_valid[p] === 1'b1) expect_known($sformatf("rsp%0d_data", p), rsp_data[p], 136);
-        end
-        expect_known("miss_valid", miss_valid, 1);
-        if (miss_valid === 1'b1) expect_known("miss_data", miss_data, 64);
-      end
-
-      // hold reset for its minimum length
-      rst_n = cycle >= RESET_CYCLES - 1;
-
-      // the filter returns one credit a cycle for what it has received
-      for (int p = 0; p < 4; p++) begin
-        if (rsp_valid[p] === 1'b1) begin
-          responses++;
-          unreturned[p]++;
+    // requests on every port, and pairs on each port pair
+    req_valid = '0;
+    if (phase_name() == "traffic") begin
+      for (int k = 0; k < 2; k++) begin
+        if ($urandom_range(3, 0) == 0) begin
+          pair_id = (pair_id + 1) % 128;
+          req_valid[2 * k +: 2] = 2'b11;
+          req_data[2 * k] = random_request({1'b1, 7'(pair_id)}, 4'd0);
+          req_data[2 * k + 1] = random_request({1'b1, 7'(pair_id)}, 4'd1);
+          if (req_ready[2 * k] === 1'b1) pairs++;
+        end else begin
+          for (int side = 0; side < 2; side++) begin
+            req_valid[2 * k + side] = $urandom_range(1, 0);
+            req_data[2 * k + side] = random_request({1'b0, 7'($urandom)}, 4'($urandom_range(1, 0)));
+          end
         end
       end
       for (int p = 0; p < 4; p++) begin
-        rsp_credit[p] = unreturned[p] > 0 && $urandom_range(3, 0) != 0;
-        if (rsp_credit[p]) unreturned[p]--;
-      end
-
-      // the fabric answers every message that it takes
-      miss_ready = phase_name() != "reset" && $urandom_range(3, 0) != 0;
-      if (miss_valid === 1'b1 && miss_ready) begin
-        case (miss_data[63:62])
-          2'd0: begin
-            reads++;
-            for (int word = 0; word < 16; word++) line[32 * word +: 32] = $urandom;
-            owe(cycle + $urandom_range(60, 10), {2'd0, miss_data[61:57], 57'd0, line});
-          end
-          2'd1: owe(cycle + $urandom_range(40, 20), {2'd1, 574'd0});
-          default: begin
-            answers++;
-            packet_open = 1'b0;
-          end
-        endcase
-      end
-
-      // one configuration packet at a time: invalidates and partitions
-      if (phase_name() == "traffic" && !packet_open && $urandom_range(149, 0) == 0) begin
-        packet_open = 1'b1;
-        packets++;
-        if (packets % 2) owe(cycle, {2'd2, 30'd0, 16'hffff, 6'd0, 2'd1, 8'(packets), 512'd0});
-        else owe(cycle, {2'd2, 30'd0, 16'h3cf7, 6'd0, 2'd0, 8'(packets), 512'd0});
-      end
-
-      // the fill link carries the earliest message that is due
-      fill_valid = 1'b0;
-      next = -1;
-      for (int i = 0; i < MESSAGES; i++) begin
-        if (owed[i] && owed_due[i] <= cycle && (next < 0 || owed_due[i] < owed_due[next])) next = i;
-      end
-      if (next >= 0) begin
-        owed[next] = 1'b0;
-        fill_valid = 1'b1;
-        fill_data = owed_data[next];
-        if (owed_data[next][575:574] == 2'd0) fills++;
-      end
-
-      // requests on every port, and pairs on each port pair
-      req_valid = '0;
-      if (phase_name() == "traffic") begin
-        for (int k = 0; k < 2; k++) begin
-          if ($urandom_range(3, 0) == 0) begin
-            pair_id = (pair_id + 1) % 128;
-            req_valid[2 * k +: 2] = 2'b11;
-            req_data[2 * k] = random_request({1'b1, 7'(pair_id)}, 4'd0);
-            req_data[2 * k + 1] = random_request({1'b1, 7'(pair_id)}, 4'd1);
-            if (req_ready[2 * k] === 1'b1) pairs++;
-          end else begin
-            for (int side = 0; side < 2; side++) begin
-              req_valid[2 * k + side] = $urandom_range(1, 0);
-              req_data[2 * k + side] = random_request({1'b0, 7'($urandom)}, 4'($urandom_range(1, 0)));
-            end
-          end
-        end
-        for (int p = 0; p < 4; p++) begin
-          if (req_valid[p] && req_ready[p] === 1'b1) requests++;
-        end
-      end
-
-      @(posedge clk);
-      cycle++;
-      if (cycle % 256 == 0) begin
-        $display("progress: cycle %0d (%s), %0d requests, %0d responses, %0d line reads, %0d fills, %0d unknown",
-                 cycle, phase_name(), requests, responses, reads, fills, faults);
-        $fflush();
+        if (req_valid[p] && req_ready[p] === 1'b1) requests++;
       end
     end
+  endtask
 
-    if (requests == 0 || pairs == 0 || responses == 0 || reads == 0 || fills == 0 || answers == 0) begin
-      $display("error: the traffic did not reach every path (%0d requests, %0d pairs, %0d responses, %0d line reads, %0d fills, %0d answers)",
-               requests, pairs, responses, reads, fills, answers);
-      faults++;
-    end
-    if (faults == 0) begin
-      $display("result: PASS %0d cycles of reset, %0d idle, %0d with traffic: %0d requests (%0d pairs), %0d responses, %0d line reads, %0d fills, %0d of %0d packets answered",
-               RESET_CYCLES, IDLE_CYCLES, TRAFFIC_CYCLES + DRAIN_CYCLES, requests, pairs, responses, reads, fills, answers, packets);
-    end else begin
-      $display("result: FAIL %0d unknown values or faults", faults);
-    end
-    $finish;
-  end
+  function automatic string progress_counts();
+    return $sformatf("%0d requests, %0d responses, %0d line reads, %0d fills", requests, responses, reads, fills);
+  endfunction
+
+  function automatic string missed_paths();
+    if (requests == 0 || pairs == 0 || responses == 0 || reads == 0 || fills == 0 || answers == 0)
+      return $sformatf("%0d requests, %0d pairs, %0d responses, %0d line reads, %0d fills, %0d answers", requests, pairs,
+                       responses, reads, fills, answers);
+    return "";
+  endfunction
+
+  function automatic string result_counts();
+    return $sformatf("%0d requests (%0d pairs), %0d responses, %0d line reads, %0d fills, %0d of %0d packets answered",
+                     requests, pairs, responses, reads, fills, answers, packets);
+  endfunction
 
 endmodule
