@@ -3,17 +3,14 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_view import new_canvas, save_picture
 
 boxes_file, picture = sys.argv[1], sys.argv[2]
 
 # one layer a kind of box
-layout = db.Layout()
-layout.dbu = 0.001
-canvas = layout.create_cell("picture")
 kinds = ["die", "cell", "macro", "pin"]
-layers = {kind: layout.layer(number + 1, 0, kind) for number, kind in enumerate(kinds)}
-counts = dict.fromkeys(kinds, 0)
+layout, canvas, layers, counts = new_canvas(kinds)
 with open(boxes_file) as handle:
     for line in handle:
         kind, *values = line.split()
@@ -31,21 +28,4 @@ styles = {
     "macro": (0x1f4e8c, 0x4f7fc0, 0),
     "pin": (0xc03030, 0xe04040, 0),
 }
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = view.cellview(index).layout().cell("picture")
-for number, kind in enumerate(kinds):
-    props = lay.LayerPropertiesNode()
-    props.source = f"{number + 1}/0@{index + 1}"
-    frame, fill, hollow = styles[kind]
-    props.frame_color = frame
-    props.fill_color = fill
-    props.dither_pattern = 1 if hollow else 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier()
-view.zoom_fit()
-view.save_image(picture, 600, 600)
-print(f"picture: wrote {picture}")
+save_picture(layout, kinds, styles, picture, 600)

@@ -3,7 +3,8 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_view import new_canvas, save_picture
 
 boxes_file, picture = sys.argv[1], sys.argv[2]
 
@@ -20,11 +21,7 @@ styles = {
     "branch": (0xe0a040, 0xe0a040, False),
     "tree": (0xc02020, 0xd03030, False),
 }
-layout = db.Layout()
-layout.dbu = 0.001
-canvas = layout.create_cell("picture")
-layers = {kind: layout.layer(number + 1, 0, kind) for number, kind in enumerate(kinds)}
-counts = dict.fromkeys(kinds, 0)
+layout, canvas, layers, counts = new_canvas(kinds)
 
 # read the boxes
 with open(boxes_file) as handle:
@@ -44,21 +41,4 @@ if missing or counts["bank"] != 4:
     sys.exit(f"picture: ERROR expected four banks and every kind of box, missing {missing}, {counts['bank']} banks")
 
 # draw
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = view.cellview(index).layout().cell("picture")
-for number, kind in enumerate(kinds):
-    props = lay.LayerPropertiesNode()
-    props.source = f"{number + 1}/0@{index + 1}"
-    frame, fill, hollow = styles[kind]
-    props.frame_color = frame
-    props.fill_color = fill
-    props.dither_pattern = 1 if hollow else 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier()
-view.zoom_fit()
-view.save_image(picture, 640, 640)
-print(f"picture: wrote {picture}")
+save_picture(layout, kinds, styles, picture, 640)
