@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/checks.tcl
+source scripts/timing_common.tcl
 set level $::env(TARGETS_LEVEL)
 set odb $::env(TARGETS_ODB)
 set misses 0
@@ -166,19 +167,7 @@ if {$level eq "bank"} {
   set times {}
   foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set latest ""
-    foreach vertex [$pin vertices] {
-      set paths [$vertex path_iterator rise max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![string match "*^ (clock prop*" [$path tag]]} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
-          set latest $time
-        }
-      }
-      $paths finish
-    }
+    set latest [clock_arrival $pin]
     if {$latest eq ""} {
       stop "no propagated clock arrival at [get_full_name $pin]"
     }

@@ -57,15 +57,9 @@ if {![llength $flavours]} {
 }
 
 # Read the corner's Liberty and the macros' one view
+source scripts/timing_common.tcl
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour $flavours {
-  lappend libraries $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-}
+set libraries [asap7_liberty_files $corner $flavours]
 set macros {fakeram7_64x28 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 foreach macro $macros {
   lappend libraries $lib_dir/$macro.lib
@@ -186,24 +180,6 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns]
-
-# Return the latest rising clock arrival at a pin, in ps.
-proc clock_arrival {pin} {
-  set latest ""
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![string match "*^ (clock prop*" [$path tag]]} continue
-      set time [sta::time_sta_ui [$path arrival]]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
-    $paths finish
-  }
-  return $latest
-}
 
 # Measure each tap at the cells that the bank's clock pin drives
 set taps {}

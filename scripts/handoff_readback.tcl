@@ -1,5 +1,7 @@
 # Hand-off views read back at SS
 
+source scripts/timing_common.tcl
+
 set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_OUT)
 set design tl1_$level
@@ -7,12 +9,8 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set flavours [expr {[info exists ::env(ASAP7_USE_VT)] ? $::env(ASAP7_USE_VT) : "RVT"}]
 
 # Read the kit's slow Liberty, the macros and, at the top, the bank's own view
-foreach flavour $flavours {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+foreach library [asap7_liberty_files SS $flavours] {
+  read_liberty $library
 }
 if {$level eq "bank"} {
   read_liberty $lib_dir/fakeram7_64x28.lib

@@ -21,6 +21,7 @@ proc step {body} {
 }
 
 # Read every corner's Liberty, with the bank's own views at the top
+source scripts/timing_common.tcl
 set macros {fakeram7_64x28 fakeram_256x128}
 set bank_views {}
 if {$level eq "top"} {
@@ -37,12 +38,8 @@ foreach file $inputs {
 define_corners {*}$corners
 set lib_dir $asap7_dir/lib/NLDM
 foreach corner $corners {
-  foreach flavour $asap7_flavours {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+  foreach library [asap7_liberty_files $corner $asap7_flavours] {
+    read_liberty -corner $corner $library
   }
   foreach macro $macros {
     read_liberty -corner $corner $lib_dir/$macro.lib
