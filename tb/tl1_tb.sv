@@ -288,6 +288,16 @@ module tl1_tb;
   // ---------------------------------------------------------------------------
   // Drive, at the falling edge
 
+  // both ports of port pair k offer the pair now in offer
+  function automatic void offer_both(int k, bit directed);
+    for (int p = 2 * k; p <= 2 * k + 1; p++) begin
+      offer_valid[p] = 1;
+      offer_pair[p] = 1;
+      offer_directed[p] = directed;
+    end
+    pair_busy[k][offer[2 * k].pair[6:0]] = 1;
+  endfunction
+
   function automatic void drive_requests();
     for (int k = 0; k < 2; k++) begin
       int a;
@@ -321,13 +331,7 @@ module tl1_tb;
       if (!offer_valid[a] && !offer_valid[b] && directed_pair[k].size() > 0) begin
         offer[a] = directed_pair[k].pop_front();
         offer[b] = directed_pair[k].pop_front();
-        offer_valid[a] = 1;
-        offer_valid[b] = 1;
-        offer_pair[a] = 1;
-        offer_pair[b] = 1;
-        offer_directed[a] = 1;
-        offer_directed[b] = 1;
-        pair_busy[k][offer[a].pair[6:0]] = 1;
+        offer_both(k, 1);
       end
 
       // random pair
@@ -350,13 +354,7 @@ module tl1_tb;
           texture = texture_id(random_below(6));
           offer[a] = new_request(a, line_a, texture, mip_a, {1'b1, 7'(id)});
           offer[b] = new_request(b, line_b, texture, mip_b, {1'b1, 7'(id)});
-          offer_valid[a] = 1;
-          offer_valid[b] = 1;
-          offer_pair[a] = 1;
-          offer_pair[b] = 1;
-          offer_directed[a] = 0;
-          offer_directed[b] = 0;
-          pair_busy[k][id] = 1;
+          offer_both(k, 0);
         end
       end
 
@@ -1133,6 +1131,14 @@ module tl1_tb;
     wait_quiet(limit, what);
   endtask
 
+  // default traffic, a credit every cycle and every fill held, from the read count returned
+  function automatic void hold_fills(output longint reads_before);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_hold = 1;
+    reads_before = read_total;
+  endfunction
+
   // hold the fabric's fills, send one miss and wait for its line read
   task automatic park_miss(int port, logic [31:0] line, int texture, logic [3:0] mip, int limit, string what);
     longint reads_before;
@@ -1184,11 +1190,23 @@ module tl1_tb;
 
   function automatic void fabric_defaults();
     miss_ready_percent = 100;
-    latency_min = 20;
-    latency_max = 80;
+    fill_latency(20, 80);
     fabric_hold = 0;
     resync_delay_min = 5;
     resync_delay_max = 60;
+  endfunction
+
+  function automatic void fill_latency(int low, int high);
+    latency_min = low;
+    latency_max = high;
+  endfunction
+
+  // random traffic with its own shares of offers, warmed lines and new lines
+  function automatic void traffic_mix(int offer, int hot, int fresh);
+    traffic_defaults();
+    offer_percent = offer;
+    hot_percent = hot;
+    fresh_percent = fresh;
   endfunction
 
   function automatic void traffic_defaults();
@@ -1263,8 +1281,7 @@ module tl1_tb;
     int     figure;
 
     $display("[%0d] phase warm-up", cycle);
-    latency_min = 10;
-    latency_max = 40;
+    fill_latency(10, 40);
     warm_hot_lines();
 
     $display("[%0d] phase hit: four ports, each on its own bank", cycle);
@@ -1294,14 +1311,10 @@ module tl1_tb;
     wait_quiet(2000, "hit phase");
 
     $display("[%0d] phase miss: mixed traffic with misses and pairs", cycle);
-    traffic_defaults();
-    offer_percent = 80;
-    hot_percent = 50;
-    fresh_percent = 25;
+    traffic_mix(80, 50, 25);
     pair_percent = 25;
     miss_ready_percent = 90;
-    latency_min = 20;
-    latency_max = 200;
+    fill_latency(20, 200);
     traffic_on(0);
     step(2500);
     push_config(CONFIG_OP_INVALIDATE, 16'h0);
@@ -1499,13 +1512,8 @@ module tl1_tb;
     end
   endtask
 
-  // unpaired hits on one port, taken gap cycles apart while the port has credits
-  task automatic credit_reserve_unpaired(int port, int gap);
-    string  what;
-    longint base [4];
-    longint reads_before;
-    longint taken_before;
-    what = $sformatf("credit reserve, port %0d, gap %0d", port, gap);
+  // announce a credit reserve phase once every credit is home, and note the counts it starts from
+  task automatic reserve_start(string what, output longint base [4], output longint reads_before);
     $display("[%0d] phase %s", cycle, what);
     credit_every_cycle = 1;
     reserve_latency = 0;
@@ -1513,6 +1521,16 @@ module tl1_tb;
     for (int p = 0; p < 4; p++)
       base[p] = quads_sent[p];
     reads_before = read_total;
+  endtask
+
+  // unpaired hits on one port, taken gap cycles apart while the port has credits
+  task automatic credit_reserve_unpaired(int port, int gap);
+    string  what;
+    longint base [4];
+    longint reads_before;
+    longint taken_before;
+    what = $sformatf("credit reserve, port %0d, gap %0d", port, gap);
+    reserve_start(what, base, reads_before);
     taken_before = board.taken_count[port];
     credit_held[port] = 1;
 
@@ -1549,13 +1567,7 @@ module tl1_tb;
     logic [3:0] coarse;
     what = $sformatf("credit reserve, pairs on ports %0d and %0d, gap %0d", 2 * port_pair,
                      2 * port_pair + 1, gap);
-    $display("[%0d] phase %s", cycle, what);
-    credit_every_cycle = 1;
-    reserve_latency = 0;
-    wait_credits_home(what);
-    for (int p = 0; p < 4; p++)
-      base[p] = quads_sent[p];
-    reads_before = read_total;
+    reserve_start(what, base, reads_before);
     taken_before = board.taken_count[2 * port_pair];
     fine = 4'b1 << (2 * port_pair);
     coarse = 4'b1 << (2 * port_pair + 1);
@@ -1731,10 +1743,7 @@ module tl1_tb;
     int     rate;
     what = $sformatf("R2-5, %0d pairs waiting", waiting);
     $display("[%0d] phase %s: trilinear hits on ports 0 and 1", cycle, what);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_hold = 1;
-    reads_before = read_total;
+    hold_fills(reads_before);
     for (int i = 0; i < waiting; i++)
       send_pair(0, hot_line(i % 4, i), fresh_line((i + 1) % 4), 0, 0, 0, 0);
     wait_taken(200);
@@ -1816,13 +1825,9 @@ module tl1_tb;
 
     // pairs with misses, random banks
     $display("[%0d] phase pairs with misses", cycle);
-    traffic_defaults();
+    traffic_mix(70, 60, 20);
     pair_percent = 60;
-    offer_percent = 70;
-    hot_percent = 60;
-    fresh_percent = 20;
-    latency_min = 10;
-    latency_max = 300;
+    fill_latency(10, 300);
     traffic_on(0);
     step(2000);
     wait_quiet(8000, "pairs with misses");
@@ -1907,10 +1912,7 @@ module tl1_tb;
     longint      start;
     what = $sformatf("held miss offers, round %0d", round);
     $display("[%0d] phase %s: line reads refused until every bank holds its miss offer", cycle, what);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_hold = 1;
-    reads_before = read_total;
+    hold_fills(reads_before);
 
     // one line per bank with its read out and its fill held
     for (int b = 0; b < 4; b++) begin
@@ -2031,10 +2033,7 @@ module tl1_tb;
     int          in_order;
     what = $sformatf("queue order, bank %0d", bank);
     $display("[%0d] phase %s: the miss table is full and 24 misses wait in the bank", cycle, what);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_hold = 1;
-    reads_before = read_total;
+    hold_fills(reads_before);
 
     // fill the table, with four lines of this bank
     for (int k = 0; k < 4; k++) begin
@@ -2364,6 +2363,19 @@ module tl1_tb;
   // ---------------------------------------------------------------------------
   // Configuration: DR-6 invalidate and partition
 
+  // With a one-way mask for its class, a second line of the set evicts the first, which must
+  // then miss. The three requests come from ports 0, 1 and 2.
+  task automatic expect_evicted(logic [31:0] first, logic [31:0] second, int texture, string what, string reason);
+    longint reads_before;
+    send(0, first, texture, 0);
+    wait_quiet(2000, what);
+    send(1, second, texture, 0);
+    wait_quiet(2000, what);
+    reads_before = read_total;
+    send(2, first, texture, 0);
+    expect_reads(reads_before, 1, 2000, what, reason);
+  endtask
+
   task automatic run_config();
     longint reads_before;
 
@@ -2373,12 +2385,8 @@ module tl1_tb;
     // invalidate while fills are in flight
     $display("[%0d] phase DR-6: invalidate while fills are in flight", cycle);
     for (int round = 0; round < 4; round++) begin
-      traffic_defaults();
-      offer_percent = 70;
-      hot_percent = 40;
-      fresh_percent = 30;
-      latency_min = 30;
-      latency_max = 400;
+      traffic_mix(70, 40, 30);
+      fill_latency(30, 400);
       traffic_on(0);
       step(random_range(100, 400));
       $display("[%0d] DR-6: invalidate with %0d fills in flight", cycle, pending_fills.size());
@@ -2430,10 +2438,7 @@ module tl1_tb;
     end
 
     // many misses of the empty class at once
-    traffic_defaults();
-    offer_percent = 80;
-    hot_percent = 0;
-    fresh_percent = 50;
+    traffic_mix(80, 0, 50);
     traffic_on(0);
     step(800);
     wait_quiet(6000, "DR-6 empty mask traffic");
@@ -2450,13 +2455,7 @@ module tl1_tb;
       second = {24'h700000 + 24'(fresh_counter), first[7:0]};
       for (int i = 0; i < 3; i++)
         others[i] = {24'h710000 + 24'(fresh_counter * 4 + i), first[7:0]};
-      send(0, first, 2, 0);
-      wait_quiet(2000, "partition");
-      send(1, second, 2, 0);
-      wait_quiet(2000, "partition");
-      reads_before = read_total;
-      send(2, first, 2, 0);
-      expect_reads(reads_before, 1, 2000, "partition", "a class 2 line survived another class 2 fill with a one-way mask");
+      expect_evicted(first, second, 2, "partition", "a class 2 line survived another class 2 fill with a one-way mask");
       for (int i = 0; i < 3; i++) begin
         send(3, others[i], 0, 0);
         wait_quiet(2000, "partition");
@@ -2585,36 +2584,39 @@ module tl1_tb;
         end
   endtask
 
+  // send every way's line of every set, in way order, and check the line reads
+  task automatic way_order_pass(string step_name, string check_name);
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < SETS; s++)
+        for (int b = 0; b < 4; b++)
+          send(b, way_line(b, s, w), 0, 0);
+      wait_quiet(4000, {"replacement ", step_name});
+      check_way_reads(check_name, w, 0, SETS - 1, 1);
+    end
+  endtask
+
+  // every line invalidated, a credit every cycle and fills that return within a few cycles
+  task automatic start_empty();
+    configure(CONFIG_OP_INVALIDATE, 16'h0);
+    traffic_defaults();
+    credit_every_cycle = 1;
+    fabric_defaults();
+    fill_latency(2, 6);
+  endtask
+
   // Filled and then hit in way order, a set's pseudo-LRU way is way 0, so the fifth line
   // replaces the first. After hits on ways 1 and 3, way 0 is the victim again, and its line
   // is asked for around the beats of the sixth fill, which must never return a half-written
   // line.
   task automatic run_replacement();
     $display("[%0d] phase replacement: four lines in every set, in way order", cycle);
-    configure(CONFIG_OP_INVALIDATE, 16'h0);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_defaults();
-    latency_min = 2;
-    latency_max = 6;
+    start_empty();
 
     // fill each set in way order
-    for (int w = 0; w < 4; w++) begin
-      for (int s = 0; s < SETS; s++)
-        for (int b = 0; b < 4; b++)
-          send(b, way_line(b, s, w), 0, 0);
-      wait_quiet(4000, "replacement fill");
-      check_way_reads("fill", w, 0, SETS - 1, 1);
-    end
+    way_order_pass("fill", "fill");
 
     // hit every way, in way order
-    for (int w = 0; w < 4; w++) begin
-      for (int s = 0; s < SETS; s++)
-        for (int b = 0; b < 4; b++)
-          send(b, way_line(b, s, w), 0, 0);
-      wait_quiet(4000, "replacement hits");
-      check_way_reads("hit", w, 0, SETS - 1, 1);
-    end
+    way_order_pass("hits", "hit");
     $display("[%0d] replacement: every set of every bank holds four lines", cycle);
 
     for (int s = 0; s < SETS; s++) begin
@@ -2753,12 +2755,7 @@ module tl1_tb;
   // 0 hitting, and the next set class 2 in ways 2 and 3 with way 2 hitting.
   task automatic run_tree_forward();
     $display("[%0d] phase tree forward: fills held to one half of a set while a way of that half hits", cycle);
-    configure(CONFIG_OP_INVALIDATE, 16'h0);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_defaults();
-    latency_min = 2;
-    latency_max = 6;
+    start_empty();
 
     // fill lines 0 to 3 into ways 0 to 3
     for (int w = 0; w < 4; w++) begin
@@ -2815,19 +2812,14 @@ module tl1_tb;
     // reset in mid-traffic with old fills still coming back
     for (int round = 0; round < 3; round++) begin
       $display("[%0d] phase DR-7 round %0d: reset with fills in flight", cycle, round);
-      traffic_defaults();
-      offer_percent = 80;
+      traffic_mix(80, 50, 30);
       pair_percent = 30;
-      hot_percent = 50;
-      fresh_percent = 30;
-      latency_min = 300;
-      latency_max = 940;
+      fill_latency(300, 940);
       miss_ready_percent = random_range(50, 100);
       traffic_on(0);
       step(random_range(200, 900));
       hold_reset();
-      latency_min = 10;
-      latency_max = 100;
+      fill_latency(10, 100);
       step(random_range(200, 600));
     end
     wait_quiet(6000, "DR-7");
@@ -2868,10 +2860,7 @@ module tl1_tb;
 
     // second reset before the first resynchronization answer
     $display("[%0d] phase second reset before the resynchronization answer", cycle);
-    traffic_defaults();
-    offer_percent = 80;
-    hot_percent = 30;
-    fresh_percent = 40;
+    traffic_mix(80, 30, 40);
     resync_delay_min = 300;
     resync_delay_max = 400;
     traffic_on(0);
@@ -2895,10 +2884,7 @@ module tl1_tb;
     check_hot_hits("before reset");
 
     // keep other lines in flight across the reset
-    traffic_defaults();
-    offer_percent = 80;
-    hot_percent = 0;
-    fresh_percent = 100;
+    traffic_mix(80, 0, 100);
     traffic_on(0);
     step(200);
     hold_reset();
@@ -2963,10 +2949,7 @@ module tl1_tb;
 
     // closed entry: 23 entries wait on held fills, the 24th is closed by an invalidate
     $display("[%0d] phase closed entry: 23 misses with their fills held", cycle);
-    traffic_defaults();
-    credit_every_cycle = 1;
-    fabric_hold = 1;
-    reads_before = read_total;
+    hold_fills(reads_before);
     answered_before = answered_total();
     for (int i = 0; i < MISS_ENTRIES - 1; i++)
       send(i % 4, fresh_line(i % 4), 0, 0);
@@ -3115,14 +3098,8 @@ module tl1_tb;
       logic [31:0] second;
       first = fresh_line(2);
       second = {24'h720000 + 24'(fresh_counter), first[7:0]};
-      send(0, first, 0, 0);
-      wait_quiet(2000, "packet before the answer");
-      send(1, second, 0, 0);
-      wait_quiet(2000, "packet before the answer");
-      reads_before = read_total;
-      send(2, first, 0, 0);
-      expect_reads(reads_before, 1, 2000, "packet before the answer",
-                   $sformatf("line %08h hit after a second class 0 line in its set, so the one-way mask did not take effect", first));
+      expect_evicted(first, second, 0, "packet before the answer",
+                     $sformatf("line %08h hit after a second class 0 line in its set, so the one-way mask did not take effect", first));
     end
     configure(CONFIG_OP_PARTITION, 16'hffff);
     $display("[%0d] phase packet before the answer: mask took effect", cycle);
