@@ -8,11 +8,11 @@ module tl1_bank_tb;
   localparam int DRAIN_LIMIT = 3000;
   localparam int TAGS = 1 << QUAD_INFO_W;
 
-  logic                   clk;
-  logic                   rst_n;
-  logic                   req_valid;
-  logic [BANK_REQ_W-1:0]  req_data;
-  logic                   req_reissue;
+  logic                   clk = 0;
+  logic                   rst_n = 0;
+  logic                   req_valid = 0;
+  logic [BANK_REQ_W-1:0]  req_data = '0;
+  logic                   req_reissue = 0;
   logic                   req_ready;
   logic                   reissue_valid;
   logic [QUAD_INFO_W-1:0] reissue_info;
@@ -22,14 +22,14 @@ module tl1_bank_tb;
   logic [QUAD_INFO_W-1:0] quad_info;
   logic                   miss_valid;
   logic [BANK_REQ_W-1:0]  miss_data;
-  logic                   miss_ready;
-  logic                   fill_valid;
-  logic                   fill_beat;
-  logic [29:0]            fill_line;
-  logic [3:0]             fill_mip;
-  logic [3:0]             fill_ways;
-  logic [BEAT_W-1:0]      fill_data;
-  logic                   cfg_invalidate;
+  logic                   miss_ready = 0;
+  logic                   fill_valid = 0;
+  logic                   fill_beat = 0;
+  logic [29:0]            fill_line = '0;
+  logic [3:0]             fill_mip = '0;
+  logic [3:0]             fill_ways = 4'b1111;
+  logic [BEAT_W-1:0]      fill_data = '0;
+  logic                   cfg_invalidate = 0;
 
   `include "tl1_bank_dut.svh"
 
@@ -48,14 +48,14 @@ module tl1_bank_tb;
   // Run state
   real    period_ns;
   int     seed;
-  longint cycle;
-  bit     finished;
+  longint cycle = 0;
+  bit     finished = 0;
 
   // request tags ({slot, port, pair ID}) by state: missed and in the queue, or running again
   bit     queued [TAGS];
   bit     running [TAGS];
-  int     queued_count;
-  int     next_tag;
+  int     queued_count = 0;
+  int     next_tag = 0;
 
   // fills owed for misses taken, one per line and level
   typedef struct {
@@ -65,9 +65,9 @@ module tl1_bank_tb;
   } fill_t;
 
   fill_t  owed_fills [$];
-  longint last_beat0;
-  longint last_invalidate;
-  bit     beat1_next;
+  longint last_beat0 = -10;
+  longint last_invalidate = -10;
+  bit     beat1_next = 0;
   fill_t  beat1_fill;
 
   // Each request's word, its place in the queue's order and the cycles that decide whether
@@ -77,15 +77,15 @@ module tl1_bank_tb;
   longint issued [TAGS];
   longint missed [TAGS];
   bit     returning [TAGS];
-  longint arrivals;
+  longint arrivals = 0;
 
   // fill beats 1 on the port, with their cycle in due
   fill_t  beats [$];
 
-  bit     offer_before;
-  bit     taken_before;
-  int     offers_judged;
-  int     older_passed;
+  bit     offer_before = 0;
+  bit     taken_before = 0;
+  int     offers_judged = 0;
+  int     older_passed = 0;
 
   int     requests;
   int     hits;
@@ -94,8 +94,8 @@ module tl1_bank_tb;
   int     reissues;
   int     fills;
   int     invalidates;
-  int     ready_percent;
-  bit     traffic;
+  int     ready_percent = 75;
+  bit     traffic = 0;
 
   function automatic void fail(string reason);
     if (finished)
@@ -301,21 +301,6 @@ module tl1_bank_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    clk = 0;
-    rst_n = 0;
-    cycle = 0;
-    finished = 0;
-    req_valid = 0;
-    req_data = '0;
-    req_reissue = 0;
-    miss_ready = 0;
-    fill_valid = 0;
-    fill_beat = 0;
-    fill_line = '0;
-    fill_mip = '0;
-    fill_ways = 4'b1111;
-    fill_data = '0;
-    cfg_invalidate = 0;
     for (int i = 0; i < TAGS; i++) begin
       queued[i] = 0;
       running[i] = 0;
@@ -325,18 +310,6 @@ module tl1_bank_tb;
       issued[i] = 0;
       missed[i] = 0;
     end
-    queued_count = 0;
-    next_tag = 0;
-    arrivals = 0;
-    offer_before = 0;
-    taken_before = 0;
-    offers_judged = 0;
-    older_passed = 0;
-    last_beat0 = -10;
-    last_invalidate = -10;
-    beat1_next = 0;
-    ready_percent = 75;
-    traffic = 0;
     $display("tl1_bank_tb: seed %0d, clock period %0.3f ns", seed, period_ns);
 
     fork
@@ -428,30 +401,21 @@ module tl1_bank_miss_check
     longint            cycle;
   } beat_t;
 
-  longint                cycle;
-  bit                    seen_reset;
-  int                    high_run;
-  bit                    last_valid;
-  bit                    last_taken;
-  logic [BANK_REQ_W-1:0] last_data;
-  longint                offer_start;
-  longint                held_longest;
-  int                    withdrawals;
+  longint                cycle = 0;
+  bit                    seen_reset = 0;
+  int                    high_run = 0;
+  bit                    last_valid = 0;
+  bit                    last_taken = 0;
+  logic [BANK_REQ_W-1:0] last_data = '0;
+  longint                offer_start = 0;
+  longint                held_longest = 0;
+  int                    withdrawals = 0;
   beat_t                 beats [$];
   bit                    verbose;
   string                 where;
 
   initial begin
     where = $sformatf("%m");
-    cycle = 0;
-    seen_reset = 0;
-    high_run = 0;
-    last_valid = 0;
-    last_taken = 0;
-    last_data = '0;
-    offer_start = 0;
-    held_longest = 0;
-    withdrawals = 0;
     verbose = $test$plusargs("verbose");
   end
 
