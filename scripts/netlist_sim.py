@@ -70,6 +70,51 @@ def write_netlist(odb, netlist, tag):
     need_file(netlist, "netlist")
 
 
+def add_run_arguments(parser, required):
+    """The level, where its netlists come from (as level_netlists reads them), and the run's name, folder and seed."""
+    parser.add_argument("--level", choices=["bank", "top"], required=True)
+    source = parser.add_mutually_exclusive_group(required=required)
+    source.add_argument("--odb", help="database to write the netlist from")
+    source.add_argument("--netlist", help="netlist to simulate as it is")
+    bank = parser.add_mutually_exclusive_group()
+    bank.add_argument("--bank-odb", help="the bank's database, for a top netlist")
+    bank.add_argument("--bank-netlist", help="the bank's netlist, for a top netlist")
+    parser.add_argument("--label", help="name of the run in the result line")
+    parser.add_argument("--work", help="build folder")
+    parser.add_argument("--seed", type=int, default=1)
+
+
+def work_folder(work):
+    """The run's build folder, below the project's root unless absolute, created if missing."""
+    work = Path(work)
+    if not work.is_absolute():
+        work = ROOT / work
+    work.mkdir(parents=True, exist_ok=True)
+    return work
+
+
+def level_netlists(arguments, work, tag):
+    """Write or take the level's netlist, and at the top the bank's, and read their modules."""
+    netlist = Path(arguments.netlist) if arguments.netlist else work / f"tl1_{arguments.level}.v"
+    if arguments.odb:
+        write_netlist(arguments.odb, netlist, tag)
+    need_file(netlist, "netlist")
+    netlists = [netlist]
+    if arguments.level == "top":
+        bank_netlist = Path(arguments.bank_netlist) if arguments.bank_netlist else work / "tl1_bank.v"
+        if arguments.bank_odb:
+            write_netlist(arguments.bank_odb, bank_netlist, tag)
+        elif not arguments.bank_netlist:
+            raise CheckError("a top netlist needs --bank-odb or --bank-netlist")
+        need_file(bank_netlist, "bank netlist")
+        netlists.append(bank_netlist)
+    modules = {}
+    for path in netlists:
+        say(tag, f"reading {path}")
+        modules.update(parse_netlist(path))
+    return netlists, modules
+
+
 # Verilog netlist reader
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",

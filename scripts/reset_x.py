@@ -53,47 +53,21 @@ def elaborate(level, rtl_dir, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation")
-    parser.add_argument("--level", choices=["bank", "top"], required=True)
-    source = parser.add_mutually_exclusive_group()
-    source.add_argument("--odb", help="database whose netlist is simulated instead of the RTL")
-    source.add_argument("--netlist", help="netlist simulated instead of the RTL")
-    bank = parser.add_mutually_exclusive_group()
-    bank.add_argument("--bank-odb", help="the bank's database, for a top netlist")
-    bank.add_argument("--bank-netlist", help="the bank's netlist, for a top netlist")
+    # without --odb or --netlist the RTL is simulated
+    sim.add_run_arguments(parser, False)
     parser.add_argument("--rtl-dir", help="folder of RTL files that replace the project's own")
-    parser.add_argument("--label", help="name of the run in the result line")
-    parser.add_argument("--work", help="build folder")
-    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     gate_level = bool(arguments.odb or arguments.netlist)
     label = arguments.label or f"{arguments.level} {'netlist' if gate_level else 'RTL'}"
-    work = Path(arguments.work or f"build/sim_checks/reset_{label.replace(' ', '_')}")
-    if not work.is_absolute():
-        work = sim.ROOT / work
-    work.mkdir(parents=True, exist_ok=True)
+    work = sim.work_folder(arguments.work or f"build/sim_checks/reset_{label.replace(' ', '_')}")
     start = time.time()
     outcome = None
 
     try:
         sim.need_tools("iverilog", "vvp")
         if gate_level:
-            netlist = Path(arguments.netlist) if arguments.netlist else work / f"tl1_{arguments.level}.v"
-            if arguments.odb:
-                sim.write_netlist(arguments.odb, netlist, TAG)
-            sim.need_file(netlist, "netlist")
-            design = [netlist]
-            if arguments.level == "top":
-                bank_netlist = Path(arguments.bank_netlist) if arguments.bank_netlist else work / "tl1_bank.v"
-                if arguments.bank_odb:
-                    sim.write_netlist(arguments.bank_odb, bank_netlist, TAG)
-                elif not arguments.bank_netlist:
-                    raise sim.CheckError("a top netlist needs --bank-odb or --bank-netlist")
-                sim.need_file(bank_netlist, "bank netlist")
-                design.append(bank_netlist)
-            modules = {}
-            for path in design:
-                modules.update(sim.parse_netlist(path))
+            design, modules = sim.level_netlists(arguments, work, TAG)
         else:
             design = [elaborate(arguments.level, arguments.rtl_dir, work)]
             modules = {}

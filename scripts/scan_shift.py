@@ -252,23 +252,7 @@ def observed(sent, received, cycles):
 
 def load(arguments, work):
     """Write or take the netlists, read them, and build the cell models they need."""
-    netlist = Path(arguments.netlist) if arguments.netlist else work / f"tl1_{arguments.level}.v"
-    if arguments.odb:
-        sim.write_netlist(arguments.odb, netlist, TAG)
-    sim.need_file(netlist, "netlist")
-    netlists = [netlist]
-    if arguments.level == "top":
-        bank_netlist = Path(arguments.bank_netlist) if arguments.bank_netlist else work / "tl1_bank.v"
-        if arguments.bank_odb:
-            sim.write_netlist(arguments.bank_odb, bank_netlist, TAG)
-        elif not arguments.bank_netlist:
-            raise sim.CheckError("the top level needs --bank-odb or --bank-netlist")
-        sim.need_file(bank_netlist, "bank netlist")
-        netlists.append(bank_netlist)
-    modules = {}
-    for path in netlists:
-        sim.say(TAG, f"reading {path}")
-        modules.update(sim.parse_netlist(path))
+    netlists, modules = sim.level_netlists(arguments, work, TAG)
     cells = sim.build_cell_library(work / "cells", sim.flavours_of(modules), TAG)
     outputs = sim.kit_outputs()
     for path in netlists:
@@ -351,24 +335,12 @@ def shift(level, chains, sources, work, seed, recorded, faults):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain")
-    parser.add_argument("--level", choices=["bank", "top"], required=True)
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb", help="database to write the netlist from")
-    source.add_argument("--netlist", help="netlist to simulate as it is")
-    bank = parser.add_mutually_exclusive_group()
-    bank.add_argument("--bank-odb", help="the bank's database, for the top level")
-    bank.add_argument("--bank-netlist", help="the bank's netlist, for the top level")
+    sim.add_run_arguments(parser, True)
     parser.add_argument("--record", help="the flow's chain record (scan_chains.tsv) to compare with")
-    parser.add_argument("--label", help="name of the run in the result line")
-    parser.add_argument("--work", help="build folder")
-    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     label = arguments.label or arguments.level
-    work = Path(arguments.work or f"build/sim_checks/scan_{label.replace(' ', '_')}")
-    if not work.is_absolute():
-        work = sim.ROOT / work
-    work.mkdir(parents=True, exist_ok=True)
+    work = sim.work_folder(arguments.work or f"build/sim_checks/scan_{label.replace(' ', '_')}")
     start = time.time()
     faults = []
     summary = ""
