@@ -56,6 +56,8 @@ TOP_INPUTS_clock_tree = flow/top/clock_tree.tcl $(TOP_COMMON)
 TOP_INPUTS_cts_repair = flow/top/cts_repair.tcl $(TOP_COMMON)
 TOP_INPUTS_global_route = flow/top/global_route.tcl $(TOP_COMMON)
 TOP_INPUTS_detail_route = flow/top/detail_route.tcl $(TOP_COMMON)
+TOP_INPUTS_extract = flow/top/extract.tcl $(TOP_COMMON)
+TOP_INPUTS_eco = flow/top/eco.tcl $(TOP_COMMON) constraints/tl1_top_hold.sdc
 TOP_INPUTS_final = flow/top/final.tcl $(TOP_COMMON)
 
 $(TOP_STAMPS)/%.sha: FORCE
@@ -66,7 +68,7 @@ $(TOP_STAMPS)/channel.txt: FORCE
 	@mkdir -p $(TOP_STAMPS)
 	@echo "$(TOP_CHANNEL)" | cmp -s - $@ || { echo "$(TOP_CHANNEL)" > $@; echo "stamp: $@ changed"; }
 
-.PHONY: top-synth top-floorplan top-place top-repair top-cts top-groute top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-groute top-route top-eco top-final top-gds
 
 top-synth: $(TOP_SYNTH_DIR)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pins.odb
@@ -75,6 +77,7 @@ top-repair: $(TOP_BUILD)/3_repair.odb
 top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -116,8 +119,17 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_STAMPS)/globa
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb $(TOP_STAMPS)/detail_route.sha
 	$(call top_stage,detail_route,5_2_route)
 
+# Extraction in a session of its own, since it drops the router's patches from the database
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/extract.sha
+	$(call top_stage,extract,5_2_extract)
+
+# Slew, setup and hold repair on the extracted wires, the touched nets routed again
+# The ECO's detailed route stops after TOP_ECO_ROUTE_END_ITER passes (20 unless set).
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_STAMPS)/eco.sha
+	$(call top_stage,eco,5_3_eco)
+
 # Fill, final views, parasitics and the final report
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/final.sha
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_STAMPS)/final.sha
 	$(call top_stage,final,6_final)
 
 # Stream the routed DEF with the kit's cell layouts and the bank's GDS
@@ -158,3 +170,23 @@ top-cuts:
 	  || { tail -5 $(TOP_BUILD)/5_1_cuts.log; exit 1; }
 	@grep "^cut" $(TOP_BUILD)/5_1_cuts.log
 	$(PYTHON_EXE) scripts/congestion_picture.py $(TOP_BUILD)/5_1_gcells.tsv $(TOP_CUT_PICTURE) "$(TOP_CUT_TITLE)"
+
+# Show that the ECO stage stops on a missing SPEF and on the SPEF of another design
+# Each case runs the stage on a folder of its own and must end with an error that names the
+# SPEF. The stage checks its inputs before it reads them, so an empty database serves here.
+TOP_ECO_DAMAGE = $(TOP_BUILD)/eco_damage
+
+.PHONY: top-eco-damage
+top-eco-damage:
+	@rm -rf $(TOP_ECO_DAMAGE)
+	@mkdir -p $(TOP_ECO_DAMAGE)/missing $(TOP_ECO_DAMAGE)/foreign
+	@touch $(TOP_ECO_DAMAGE)/missing/5_2_route.odb $(TOP_ECO_DAMAGE)/foreign/5_2_route.odb
+	@printf '*SPEF "ieee 1481-1999"\n*DESIGN "tl1_bank"\n' > $(TOP_ECO_DAMAGE)/foreign/5_2_route.spef
+	@for case in missing foreign; do \
+	  echo "eco-damage: $$case SPEF"; \
+	  if $(TOP_ENV) TOP_BUILD=$(TOP_ECO_DAMAGE)/$$case $(TOP_OPENROAD) -threads 1 flow/top/eco.tcl > $(TOP_ECO_DAMAGE)/$$case.log 2>&1; then \
+	    echo "eco-damage: ERROR the stage passed with a $$case SPEF"; exit 1; fi; \
+	  grep "^ERROR: .*5_2_route.spef" $(TOP_ECO_DAMAGE)/$$case.log \
+	    || { echo "eco-damage: ERROR the stage failed without naming the SPEF"; tail -5 $(TOP_ECO_DAMAGE)/$$case.log; exit 1; }; \
+	done
+	@echo "eco-damage: the stage stops on both damaged inputs"
