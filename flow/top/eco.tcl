@@ -70,15 +70,22 @@ set_dont_touch [get_nets [dict keys $tree_wires]]
 puts "ECO: [dict size $tree_wires] drawn H-tree nets kept as they are"
 
 # Keep repair off the clock tree's cells
-# Clock buffers, the H-tree's buffers and every clock gate, copies included, as in the tree's own repair.
+# The clock and H-tree buffers are not to be touched. The clock gates, copies included, stay free,
+# because repair cannot put a buffer before a pin of such a cell and stops (RSZ-3006 on a gate's
+# enable, in run top-eco-1). The don't-use list bars every ICG from sizing, and the check after
+# repair stops the stage if any of these cells changed.
 set clock_cells {}
+set clock_gates 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_|clkbuf|clkload|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clk_|clkbuf|clkload|delaybuf)} [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend clock_cells $inst
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_cells $inst
+    incr clock_gates
   }
 }
-puts "ECO: [llength $clock_cells] clock tree cells kept as they are"
+puts "ECO: [llength $clock_cells] clock tree cells kept as they are, $clock_gates of them clock gates"
 
 # Note every cell's master and place, and every net's pins
 # A net whose pins change (a buffer added) counts as touched even where none of its cells moved.
@@ -137,7 +144,17 @@ if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -verbose} 
 report_top_slack hold_mode_repaired
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 set_propagated_clock [all_clocks]
-foreach inst $clock_cells { $inst setDoNotTouch 0 }
+
+# Check that repair left every clock tree cell as it was
+set changed 0
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+  if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    puts "ERROR: repair changed the clock tree cell [$inst getName]"
+    incr changed
+  }
+}
+if {$changed} { stop_stage "repair changed $changed clock tree cells" }
 report_top_slack eco
 report_electrical eco
 
