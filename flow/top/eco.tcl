@@ -271,8 +271,9 @@ for {set attempt 1} {1} {incr attempt} {
   set dropped 0
   foreach {line name} $failed {
     set slash [string last / $name]
-    set cell [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]
+    set cell [string range $name 0 [expr {$slash - 1}]]
     set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $cell]] }
     if {$inst eq "NULL"} { stop_stage "no cell for $name" }
     set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
     if {$net eq "NULL" || [dict exists $tree_wires [$net getName]]} continue
