@@ -309,3 +309,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0
      - 0
      -
+   * - :doc:`top-eco-1`
+     - top
+     - db2f45e
+     - ECO repair on top-route-6's routed database; its route stopped (DRT-1231)
+     - -384.6 (after repair, estimated)
+     - -467.4
+     - +8.0 (SS), +6.0 (FF)
+     - 16,201
+     - not routed
+     -
