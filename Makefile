@@ -35,10 +35,10 @@ clean:
 # scripts. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-bank signoff-top scan-shift reset-x flat-timing targets
 
-# The settings of the recorded runs bank-route-5 and top-route-5. The bank's ECO only fills,
-# because its repair and route take hours. The top's global route stops after six passes
-# with its overflow, and its detailed route after one pass, so the top's layout is a first one.
-SIGNOFF_BANK_SETTINGS = BANK_ECO_REPAIR=0
+# The bank's ECO repairs and routes again (about an hour, run bank-route-7). The top's global
+# route stops after six passes with its overflow, and its detailed route after one pass, so
+# the top's layout is a first one, and the top's ECO stays off (see top-eco-1).
+SIGNOFF_BANK_SETTINGS =
 SIGNOFF_TOP_SETTINGS = TOP_GROUTE_PASSES=6 TOP_ALLOW_OVERFLOW=1 TOP_ROUTE_END_ITER=0
 
 signoff:

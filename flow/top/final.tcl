@@ -2,7 +2,7 @@
 
 source flow/top/load.tcl
 read_top_corners
-read_db $top_build/5_3_eco.odb
+read_db $top_build/$::env(TOP_FINAL_SOURCE).odb
 set block [ord::get_db_block]
 set_top_rc
 

@@ -33,7 +33,7 @@ TOP_OPENROAD = openroad -no_init -exit
 define top_stage
 	@mkdir -p $(TOP_BUILD)
 	@echo "top: $(1)"
-	@$(TOP_ENV) /usr/bin/time -f "$(1): %e s" -a -o $(TOP_BUILD)/stage_times.log $(TOP_OPENROAD) -threads $(or $(TOP_THREADS_$(1)),$(TOP_THREADS)) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
+	@$(TOP_ENV) $(3) /usr/bin/time -f "$(1): %e s" -a -o $(TOP_BUILD)/stage_times.log $(TOP_OPENROAD) -threads $(or $(TOP_THREADS_$(1)),$(TOP_THREADS)) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/$(2).log; rm -f $@; exit 1; }
 endef
 
@@ -129,8 +129,14 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 	$(call top_stage,eco,5_3_eco)
 
 # Fill, final views, parasitics and the final report
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_STAMPS)/final.sha
-	$(call top_stage,final,6_final)
+# TOP_ECO=1 takes the ECO's database. The ECO's route stops on pins without access points
+# while the detailed route leaves thousands of markers (run top-eco-1), so it is off until
+# the top routes clean.
+TOP_ECO ?= 0
+TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_STAMPS)/final.sha
+	$(call top_stage,final,6_final,TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 # Stream the routed DEF with the kit's cell layouts and the bank's GDS
 # The register files have no layout in the kit, and the bank's cell stays empty too until build/bank/final.gds exists.
