@@ -50,5 +50,5 @@ clock gates arrive early.
 
 The ECO stage, with repair, upsized 11 clock buffers for slew (the rule added
 after bank-route-6) and touched 256 nets. It had not finished when this record
-was written, and the bank has had no sign-off run, so its final slack, slew,
-utilization and views are not known here.
+was first written. Its two rounds and the sign-off run that followed are
+recorded in bank-signoff-3.

@@ -21,10 +21,10 @@ The two ECO rounds
      - 11
    * - setup repair, sizing only
      - 29 cells, -44.0 to +0.5 ps
-     - see its log
+     - 56 cells, to +12.3 ps
    * - hold buffers inserted
      - 80
-     - see its log
+     - 183
    * - nets touched, wires dropped
      - 256, 174
      - 519, 334
@@ -44,8 +44,10 @@ nets (3 of them) did not change the count, so the rule of the untouched root
 nets is the likely cause. Sign-off holds nets with a non-default rule to the
 LEF's spacing ("nets with a non-default rule were held to the LEF's spacing,
 not to that rule's"), and its routing, DRC and LVS checks pass on this layout.
-A third round without the clock upsizing (``build/bank_e3``) was started to
-show whether the upsizing causes the markers.
+A third round without the clock upsizing (``build/bank_e3``) still had 260
+markers after six passes of its ECO route, against 252 and 250 in the two
+rounds above, so the upsized buffers do not cause them. That round was
+stopped there.
 
 Sign-off
 --------
@@ -125,6 +127,13 @@ Both changes run in ``build/bank_e5``.
 Not run
 -------
 
-Scan shift, the four-state reset check on the netlist and flat timing were not
+The four-state reset check on this bank's netlist fails: ``miss_valid`` stays
+unknown through the reset (1,325 unknown values), with the script of this
+commit and with that of commit c5912e2 alike. The miss port's select copies
+(``select_copy`` in the queue) have no reset, and in the netlist the select of
+two valid bits that are both reset stays unknown under an unknown select,
+where the RTL's conditional operator gives the common value. The RTL run
+passes. The fix is a reset of the select copies, an RTL change that needs the
+bank built again, and was not made here. Scan shift and flat timing were not
 run on this bank. Its timing views were not written, so the top was not built
 with it.

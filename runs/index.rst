@@ -302,7 +302,7 @@ detailed routing. Areas are standard cells only, without macros.
    * - :doc:`bank-route-7`
      - bank
      - ccd8c3d
-     - detailed route (0 markers), extraction; ECO not finished
+     - detailed route (0 markers), extraction; ECO in bank-signoff-3
      - -43.8 (extracted, before the ECO)
      - -0.41
      - -6.4 (FF)
@@ -319,3 +319,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 16,201
      - not routed
      -
+   * - :doc:`top-route-7`
+     - top
+     - 2b40f33
+     - detailed route of the second RTL round, stopped in pass 12
+     - -247.0 (global route)
+     - -97.2
+     - -39.4 (SS), -55.4 (FF)
+     - 23,279
+     - 8,249 (router, pass 11)
+     -
+   * - :doc:`bank-signoff-3`
+     - bank
+     - ccd8c3d
+     - ECO with repair (249 router markers, none at sign-off), GDS; whole sign-off run
+     - +7.1 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 249 (router); deck: 0
+     - 3,765
