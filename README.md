@@ -27,10 +27,13 @@ spread by 3.5 ps on extracted wires. It still misses setup (-424.5 ps at SS,
 on the RTL of the first timing round), hold (-97.5 ps, with hold repair at its
 buffer cap), slew and port skew, and its channels are 39.096 um against 12 um,
 where the global route still overflows, so its routing, DRC and LVS judge one
-detailed-route pass. The bank with the new RTL routes to 0 markers
-(bank-route-7) and has had no sign-off run yet; the last whole bank run
-(bank-route-6, the RTL before) meets hold, slew and port skew and misses setup
-by 59.9 ps. Every miss stands in `signoff/pending`.
+detailed-route pass. The second RTL round's detailed route still had 8,249
+markers after twelve passes (top-route-7), most of them in the banks'
+corridors. The bank with the new RTL meets setup (+7.1 ps), hold (+5.1 ps at
+FF), port skew, IR drop, routing, DRC and LVS at sign-off after its ECO
+(bank-signoff-3), and misses the slew limit on 44 scan enables and the clock
+slew limit on 11 clock pins; its netlist also fails the four-state reset
+check. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -60,27 +63,27 @@ from a report, a review or a failing test, named in its commit message.
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 at commit ccd8c3d with the new bench checks; bank: survivors argued in the testbench guide | `make function`, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 24,925 routed with taps and hold buffers | bank-route-5, `make targets` |
 | Cells at the top | about 41,000 after the size review (limit 34,000) | 52,524 routed | top-route-6, `make targets` |
-| Bank setup at SS, routed and extracted | WNS 0 | -45.8 ps on 90 endpoints, `miss_ready` into the queue (no repair after routing) | bank-signoff-2 |
-| Bank hold at FF, routed and extracted | WNS 0 | -22.2 ps on 73 scan inputs | bank-signoff-2 |
-| Bank detailed route | no marker | 0 after 7 passes; sign-off's routing check and deck find none | bank-route-5, bank-signoff-2 |
-| Bank LVS | clean | clean | bank-signoff-2 |
+| Bank setup at SS, routed and extracted | WNS 0 | +7.1 ps | bank-signoff-3 |
+| Bank hold at SS and FF, routed and extracted | WNS 0 | +5.3 ps and +5.1 ps | bank-signoff-3 |
+| Bank detailed route | no marker | 0 before the ECO; 249 after it, M1 and M2 spacing of tree nets with the double-spacing rule, none at sign-off's routing check and deck | bank-route-7, bank-signoff-3 |
+| Bank LVS | clean | clean | bank-signoff-3 |
 | Bank global route | no overflow | 0 | bank-route-5 |
-| Bank utilization | 52% | 51.7% routed | bank-signoff-2, `make targets` |
+| Bank utilization | 52% | 52.53% routed | bank-route-7 (first ECO round), `make targets` |
 | Bank hold buffers | under 10% of cell area | 6.2% (top: 5.1%) | bank-signoff-2, top-signoff-2, `make targets` |
 | SLVT share | at most 32% | 0% in the bank and at the top | `make targets` on bank-route-5 and top-route-5 |
-| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 242 ps and 68 ps | bank-signoff-2, `make targets` |
+| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 199.9 ps and 17.1 ps | bank-route-7 (first ECO round), `make targets` |
 | Scan shift | every chain shifts | bank: 6 chains of at most 672; top: 33 chains of at most 792, with the banks' chains; all pass | bank-signoff-2, top-signoff-2 |
-| Four-state reset | no control output unknown | passes on the RTL and on the routed bank and top netlists | bank-signoff-2, top-signoff-2 |
+| Four-state reset | no control output unknown | passes on the RTL; fails on bank-route-7's netlist (`miss_valid` unknown, the miss port's select copies have no reset) | bank-signoff-3 |
 | Top channels | at most 12 um | 39.096 um after three attempts (12, 21.816 and 35.64 um) | top-channels |
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
 | Tap spread | 10 ps | 3.5 ps (flat, routed; 3.4 ps from `make clock-tree`) | top-route-6, `make flat-timing` |
 | Top insertion delay | at most 595 ps | 772.6 ps flat (own registers 539.0 to 668.4 ps) | top-route-6, `make flat-timing`, `make clock-tree` |
-| Top global route | no overflow | 16,201 after six passes (9,603 after 30 on the old grid, top-congestion-2) | top-route-6 |
+| Top global route | no overflow | 16,201 after six passes (9,603 after 30 on the old grid, top-congestion-2); 23,279 with the second RTL round, whose detailed route kept 8,249 markers after twelve passes | top-route-6, top-route-7 |
 | Top setup and hold (global route) | WNS 0 | -453.5 ps at SS, hold -93.5 ps at SS and -63.7 ps at FF; second RTL round -247.0 ps at SS | top-route-6 |
 | Flat timing | closes | function: setup -597.8 ps at SS, hold -39.1 ps at SS and -38.7 ps at FF; shift: setup passes, hold -34.5 ps at FF; skew 224.0 ps | top-route-6, `make flat-timing` |
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.94% (bank-signoff-2); top 1.64% on VDD and 1.41% on VSS | bank-signoff-2, top-signoff-3 |
-| Bank power (workload) | | 46.0 mW, 39.1 mW of it in the macros (estimate: macro powers from the specification) | bank-signoff-2 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, routing, LVS and DRC among them; slack, clocks and electrical open (all listed) | bank-signoff-2 |
+| Bank power (workload) | | 44.7 mW (estimate: macro powers from the specification) | bank-signoff-3 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, routing, LVS, DRC and IR among them; electrical (44 scan enables up to 0.3425 ns) and clocks (11 pins up to 71.0 ps at TT) open, record not written | bank-signoff-3 |
 | Top sign-off | SIGNOFF PASS | 18 checks pass, IR and macros among them; slack, clocks, electrical, LVS, routing, DRC, levels and the die-area goal open (all listed) | top-signoff-3 |
 
 Figures name their run. F2 is `make function` (`signoff run
@@ -138,6 +141,7 @@ It runs, in this order:
 | `model` | the two Murphi models of the miss path (outside CI, about 4 minutes) |
 | `bank-synth`, `bank-floorplan`, `bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-abstract` | the bank's stages, each saving its database under `build/bank` |
 | `top-synth` to `top-gds` (`top-floorplan`, `top-place`, `top-repair`, `top-cts`, `top-groute`, `top-route`, `top-final`) | the top's stages under `build/top`; `TOP_CHANNEL` sets the channel width |
+| `top-eco`, `top-eco-damage` | slew, setup and hold repair on the routed and extracted top, with the touched nets routed again; `TOP_ECO=1` makes `top-final` read its database (off by default, see run top-eco-1); the damage target runs it on a missing and a foreign SPEF, where it must fail |
 | `early` | `signoff run --early` on the placed bank and the synthesized top |
 | `check-floorplan-bank` | floorplan and scan targets of the placed bank, and the same check on a damaged copy |
 | `scan-shift`, `reset-x` | scan shift through every chain, and the four-state reset simulation (see the testbench guide) |
