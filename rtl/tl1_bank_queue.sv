@@ -211,11 +211,13 @@ module tl1_bank_queue
   // The port's select runs after the registers, inside the port's budget. Keep
   // a copy of the select register for every four output bits, so that the
   // select needs no buffer tree, and copy 0 for the queue itself. Without the
-  // keep, synthesis merges the copies.
+  // keep, synthesis merges the copies. The reset sets the value that an empty
+  // offer gives, because an unknown select kept miss_valid unknown through the
+  // reset in the netlist's four-state simulation.
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      select_copy[c] <= miss_ready || !offer_valid;
+      select_copy[c] <= miss_ready || !offer_valid || !bank_rst_n;
     end
   end
 
