@@ -52,7 +52,7 @@ from a report, a review or a failing test, named in its commit message.
 | 7abd0c6 | the miss table's room check is computed for both transfer outcomes, class masks follow a waiting read, and a request head loads from a valid next entry | class masks at -205.4 ps and `miss_valid` at -137.5 ps at commit 23505eb (top-synth-3) |
 | 959bde9 | each re-issue offer's port kept decoded in registers beside the grant | `req_valid` at -279.0 ps at commit 7abd0c6 (top-synth-3) |
 | 35e491b | the held miss offer loads from the port alone, the pick starts at registered miss candidates, one re-issue pick, one select copy per four port bits | setup at SS missed by 95 ps at global route, `u_queue.entry_flight` through the oldest-entry pick into `u_queue.held_data`, after the first change |
-| this change | the miss port's select copies are set by the bank's reset | the four-state reset check failed on bank-route-7's netlist: `miss_valid` unknown through the reset behind the unreset select copies (bank-signoff-3) |
+| af193a5 | the miss port's select copies are set by the bank's reset | the four-state reset check failed on bank-route-7's netlist: `miss_valid` unknown through the reset behind the unreset select copies (bank-signoff-3) |
 
 ## Targets and results
 
