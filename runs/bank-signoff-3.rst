@@ -133,7 +133,8 @@ commit and with that of commit c5912e2 alike. The miss port's select copies
 (``select_copy`` in the queue) have no reset, and in the netlist the select of
 two valid bits that are both reset stays unknown under an unknown select,
 where the RTL's conditional operator gives the common value. The RTL run
-passes. The fix is a reset of the select copies, an RTL change that needs the
-bank built again, and was not made here. Scan shift and flat timing were not
+passes. Commit af193a5, after this run, sets the select copies by the reset,
+and the check then passes on the new RTL's netlist after the floorplan stage
+(``build/bank_rx``). The routed bank was not built again with it. Scan shift and flat timing were not
 run on this bank. Its timing views were not written, so the top was not built
 with it.
