@@ -124,6 +124,45 @@ capacitance). The 11 clock pins lie behind buffers that the ECO had already
 upsized once, so it now upsizes from 68 ps at SS and by two sizes above 90 ps.
 Both changes run in ``build/bank_e5``.
 
+ECO round 3
+-----------
+
+The ECO of commit 0794914 (slew margin 15 ps, clock buffers upsized from
+68 ps, two sizes above 90 ps) ran on the same routed bank in
+``build/bank_e5``. It buffered 14 slew nets (4 before), resized 67 cells,
+inserted 205 hold buffers and upsized 23 clock buffers, and its route ended
+with 282 router markers. A sign-off run on it from a checkout of commit
+8767ae1 (the RTL of this run, ``build/signoff/tl1_bank.e5``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO round 2 (this run)
+     - ECO round 3
+   * - setup at SS
+     - +7.1 ps
+     - -14.6 ps on 2 endpoints (``u_queue.offer_last`` into ``s1_payload``)
+   * - hold at FF
+     - +5.1 ps
+     - -3.4 ps on 1 endpoint (a scan input)
+   * - slew over 0.32 ns
+     - 44 pins at SS, up to 0.3425 ns
+     - none at SS and TT; 22 at FF, up to 0.3312 ns
+   * - clock-pin slew at TT over 60 ps
+     - 11 pins, up to 71.0 ps
+     - 7 pins, up to 70.8 ps
+   * - routing, LVS
+     - pass
+     - pass
+
+The slowest clock pins sit behind ``u_queue.g_entry[20]``'s leaf buffer, which
+is a BUFx16f in both rounds, so its slew comes from the leaf's wire and not
+from the buffer's size. The cure lies in the tree stage (smaller leaf clusters
+behind the entries' clock gates), not in the ECO. The setup and hold misses
+of round 3 come from nets that the larger repair touched and the router
+lengthened, within 20 ps of what the ECO estimated.
+
 Not run
 -------
 
