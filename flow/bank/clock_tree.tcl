@@ -12,10 +12,13 @@ stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
 # default of 51 ohm/um is two and a half times M5's.
 set_wire_rc -clock -layer M5
 
-# Build the tree from the clock pin at the bank's centre.
+# Build the tree from the clock pin at the bank's centre. A queue entry's flip-flops lie
+# along the data columns, so an entry's leaves span up to 37 um at a 60 um cluster limit,
+# and the far pins of such a leaf read 70 ps of slew at TT behind a 15 ps driver (the leaf's
+# own wire; bank-signoff-3, ECO round 3). Leaves of at most 30 um bound that wire.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion built
@@ -277,6 +280,9 @@ estimate_parasitics -placement
 report_insertion balanced
 report_port_skew balanced [dict values $port_flops]
 
+# Restitch the chains along the tree's leaves, and rewrite the chain record.
+stage_step {scan_reorder 6 scan_in scan_out $build/scan_chains.tsv}
+
 # Budget the ports from the tree's mean arrival.
 set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}
@@ -354,6 +360,55 @@ repair_timing -setup -setup_margin 10 -verbose
 # that its buffers reach every scan enable (SE pins missed the limit at sign-off in run
 # bank-signoff-2).
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Split the scan-enable nets into groups of at most 24 enables that lie together, each
+# behind a buffer of its own. The repair above buffers scan_en by load on placement
+# estimates and left 60 to 94 enables on one net; on the routed wires those nets' own
+# resistance gave 0.33 ns at their far pins (bank-signoff-3, ECO round 3). Each group is
+# cut at the median of its longer side until it holds 24 or fewer.
+proc split_groups {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lsort -real [lmap member $members {lindex $member 1}]]
+  set ys [lsort -real [lmap member $members {lindex $member 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_groups [lrange $sorted $half end] $limit]]
+}
+set crowded {}
+foreach net [$block getNets] {
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SE" || ![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  }
+  if {[llength $members] > 24} {
+    lappend crowded [list $net $members]
+  }
+}
+set split_buffers 0
+foreach entry $crowded {
+  lassign $entry net members
+  foreach group [split_groups $members 24] {
+    set pins [lmap member $group {
+      set iterm [lindex $member 0]
+      get_pins [sta::get_full_name [sta::find_instance [[$iterm getInst] getName]]]/SE
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name scanbuf_$split_buffers -net_name scanbuf_net_$split_buffers
+    incr split_buffers
+  }
+}
+puts "scan enables: [llength $crowded] nets over 24 enables split behind $split_buffers buffers"
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 stage_step {read_sdc_strict constraints/tl1_bank_func.sdc}

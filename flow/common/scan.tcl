@@ -166,3 +166,138 @@ proc scan_stitch {chains max_length in_port out_port buffer inverter report} {
   }
   close $out
 }
+
+# Walk one stitched chain from its scan-in port and return its flops in order.
+proc scan_chain_flops {block in_net} {
+  set flops {}
+  set net $in_net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    if {[llength $flops] > 100000} {
+      error "scan: chain from [$in_net getName] does not end"
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# Return the net that reaches the first scan input, past the port's input buffers.
+proc scan_start_net {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    set output [$inst findITerm Y]
+    if {[[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$output getNet]
+  }
+  return $net
+}
+
+# Restitch every chain after the clock tree so that neighbours on a chain share a leaf
+# of the tree. A hop between two leaves sees their skew at hold, and in run bank-route-8
+# such hops (2,974 of 4,144) carried all 1,919 of the hold buffers on scan inputs, while
+# hops within a leaf carried none. Each chain keeps its flops, its length and its ports.
+# The leaves are walked nearest first from the chain's first flop, and each leaf's flops
+# nearest first from where the walk enters it.
+proc scan_reorder {chains in_port out_port report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  puts $out "chain\tflops\tfirst\tlast\tdriver\tinverts"
+  set hops_before 0
+  set hops_after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_net [scan_start_net [port_net $block "$in_port\[$chain\]"]]
+    set flops [scan_chain_flops $block $in_net]
+    set driver [$block findInst "scan_out_driver_$chain"]
+    if {$driver eq "NULL" || ![llength $flops]} {
+      error "scan: chain $chain has no driver or no flops"
+    }
+    set last_net [[[lindex $flops end] findITerm QN] getNet]
+    if {[[$driver findITerm A] getNet] ne $last_net} {
+      error "scan: chain $chain does not end on scan_out_driver_$chain"
+    }
+
+    # group by leaf
+    set leaves [dict create]
+    set previous ""
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} { incr hops_before }
+      set previous $leaf
+      lassign [$flop getLocation] x y
+      dict lappend leaves $leaf [list $flop $x $y]
+    }
+
+    # walk leaves and flops nearest first
+    lassign [[lindex $flops 0] getLocation] at_x at_y
+    set order {}
+    while {[dict size $leaves]} {
+      set best ""
+      dict for {leaf members} $leaves {
+        foreach member $members {
+          lassign $member flop x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+          }
+        }
+      }
+      set leaf [lindex $best 1]
+      set members [dict get $leaves $leaf]
+      dict unset leaves $leaf
+      while {[llength $members]} {
+        set best_index 0
+        set best_distance ""
+        set index 0
+        foreach member $members {
+          lassign $member flop x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set best_index $index
+          }
+          incr index
+        }
+        lassign [lindex $members $best_index] flop at_x at_y
+        set members [lreplace $members $best_index $best_index]
+        lappend order $flop
+      }
+      incr hops_after
+    }
+    incr hops_after -1
+
+    # restitch
+    set driver_pin [$driver findITerm A]
+    $driver_pin disconnect
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+    }
+    set previous $in_net
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $driver_pin connect $previous
+    lassign [[lindex $order end] getLocation] x y
+    $driver setLocation $x $y
+    set cell [[$driver getMaster] getName]
+    puts $out "$chain\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]\t$cell\tyes"
+    puts "scan: chain $chain restitched, [llength $order] flops"
+  }
+  close $out
+  puts "scan: hops between leaves $hops_before before, $hops_after after"
+}
