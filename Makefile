@@ -49,11 +49,12 @@ signoff:
 	done; exit $$status
 
 .PHONY: signoff-bank signoff-top
+# Each level's figures go to runs/signoff.csv, which sign-off's record check reads.
 signoff-bank:
-	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/tl1_bank
+	signoff run signoff/tl1_bank.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/tl1_bank
 
 signoff-top:
-	signoff run signoff/tl1_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tl1_top
+	signoff run signoff/tl1_top.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/tl1_top
 
 # Floorplan and scan targets on a placed database, and the same check on a damaged copy
 CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl
