@@ -5,7 +5,7 @@ read_top_slow
 read_db $top_build/2_3_pins.odb
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
-set_asap7_rc
+set_top_rc
 set_asap7_dont_use
 
 # Stop on a dead constraint, a bad macro or a loose supply
@@ -18,97 +18,6 @@ if {[catch {
 # Buffer the ports
 buffer_ports -inputs -outputs
 global_connect
-
-# Give each cell the unit of its nearest register
-# Synthesis keeps the unit in register names only, so every other cell takes the unit of the first named cell that a
-# breadth-first walk over nets of at most 16 pins reaches from it. The clock and scan enable nets are too wide to count.
-proc unit_of {name} {
-  if {[regexp {^(u_miss_path\.[^.]+)\.} $name -> unit]} { return $unit }
-  if {[regexp {^([^.]+)\.} $name -> unit]} { return $unit }
-  return ""
-}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set unit [unit_of [$inst getName]]
-  if {$unit eq ""} continue
-  set cell_unit($inst) $unit
-  lappend queue $inst
-}
-set named [llength $queue]
-for {set next 0} {$next < [llength $queue]} {incr next} {
-  set inst [lindex $queue $next]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {[info exists cell_unit($neighbour)] || [[$neighbour getMaster] isBlock]} continue
-      set cell_unit($neighbour) $cell_unit($inst)
-      lappend queue $neighbour
-    }
-  }
-}
-puts "Place: [expr {[llength $queue] - $named}] cells take the unit of one of $named named cells"
-
-# Fence the miss table into the centre of the cross
-# Left free, the placer drew the table down the south arm towards the L2 pins, and its own nets then took most of the
-# arm's vertical tracks, with the staging read data and the south banks' miss data beside them (run top-congestion-3).
-# At the centre the table meets the banks' miss data where they leave the corridors on M7 into the horizontal channel.
-# The fence is the centre square with stubs into the west arm and into the north arm below the list macro, kept 1 um
-# clear of the staging column.
-set bank_master [[ord::get_db] findMaster tl1_bank]
-set channel_low [um [$bank_master getWidth]]
-set channel_high $channel_low
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $bank_master} continue
-  set channel_high [expr {max($channel_high, [um [lindex [$inst getLocation] 0]])}]
-}
-set channel [expr {$channel_high - $channel_low}]
-set staging_west $channel_high
-set list_south 1e9
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  switch [[$inst getMaster] getName] {
-    fakeregfile_64x64 { set staging_west [expr {min($staging_west, [um [$box xMin]])}] }
-    fakeregfile_128x64 { set list_south [um [$box yMin]] }
-  }
-}
-set stub [expr {0.8 * $channel}]
-set fence [list \
-  [list $channel_low $channel_low $channel_high $channel_high] \
-  [list [expr {$channel_low - $stub}] $channel_low $channel_low $channel_high] \
-  [list $channel_low $channel_high [expr {$staging_west - 1.0}] [expr {min($channel_high + $stub, $list_south - 1.0)}]]]
-set region [odb::dbRegion_create $block miss_table]
-set group [odb::dbGroup_create $region miss_table]
-foreach box $fence {
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-}
-set table_area 0.0
-set table_cells 0
-foreach inst [array names cell_unit] {
-  if {$cell_unit($inst) ne "u_miss_path.u_table"} continue
-  $group addInst $inst
-  set master [$inst getMaster]
-  set table_area [expr {$table_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  incr table_cells
-}
-set fence_rows 0.0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  foreach box $fence {
-    lassign $box x0 y0 x1 y1
-    set dx [expr {min($x1, [um [$row_box xMax]]) - max($x0, [um [$row_box xMin]])}]
-    set dy [expr {min($y1, [um [$row_box yMax]]) - max($y0, [um [$row_box yMin]])}]
-    if {$dx > 0 && $dy > 0} { set fence_rows [expr {$fence_rows + $dx * $dy}] }
-  }
-}
-if {!$table_cells || $fence_rows < $table_area / 0.7} {
-  stop_stage [format "miss table fence: %d cells, %.0f um2 in %.0f um2 of rows" $table_cells $table_area $fence_rows]
-}
-puts [format "Place: miss table fence, %d cells, %.0f um2 in %.0f um2 of rows, %.1f%%" $table_cells $table_area $fence_rows \
-  [expr {100 * $table_area / $fence_rows}]]
 
 # Place
 # The target density sits 4 points above the cross's utilisation, so that the placer spreads cells evenly over the arms.
@@ -126,13 +35,16 @@ foreach inst [$block getInsts] {
 set utilisation [expr {$cell_total / $row_total}]
 set target [expr {min(1.0, max(0.70, $utilisation + 0.04))}]
 puts [format "Place: %.0f um2 of cells in %.0f um2 of rows, %.1f%%, target density %.2f" $cell_total $row_total [expr {100 * $utilisation}] $target]
-global_placement -density $target
 
-# Release the fence for legalisation
-# The fence holds the table during global placement only. Kept through legalisation, it failed the legaliser's
-# region check on 112 cells (DPL-0008), and no later stage needs it.
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+# Place for routability
+# Placed for wire length alone, the miss table ran down the south arm at up to 70% density, and its own nets then took
+# most of the arm's vertical tracks, beside the staging read data and the south banks' quads and misses (run
+# top-congestion-3). The placer's routability mode inflates the cells of every bin whose estimated demand exceeds the
+# tracks left after the global route stage's reserve, so the table spreads into the centre and the empty arms. A fence
+# round the table at the centre was tried instead and moved the column fill select out of the centre (same run).
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_placement -density $target -routability_driven
 estimate_parasitics -placement
 
 # Stitch the top's own scan chains
