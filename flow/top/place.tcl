@@ -5,7 +5,7 @@ read_top_slow
 read_db $top_build/2_3_pins.odb
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
-set_top_rc
+set_asap7_rc
 set_asap7_dont_use
 
 # Stop on a dead constraint, a bad macro or a loose supply
@@ -35,16 +35,7 @@ foreach inst [$block getInsts] {
 set utilisation [expr {$cell_total / $row_total}]
 set target [expr {min(1.0, max(0.70, $utilisation + 0.04))}]
 puts [format "Place: %.0f um2 of cells in %.0f um2 of rows, %.1f%%, target density %.2f" $cell_total $row_total [expr {100 * $utilisation}] $target]
-
-# Place for routability
-# Placed for wire length alone, the miss table ran down the south arm at up to 70% density, and its own nets then took
-# most of the arm's vertical tracks, beside the staging read data and the south banks' quads and misses (run
-# top-congestion-3). The placer's routability mode inflates the cells of every bin whose estimated demand exceeds the
-# tracks left after the global route stage's reserve, so the table spreads into the centre and the empty arms. A fence
-# round the table at the centre was tried instead and moved the column fill select out of the centre (same run).
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-global_placement -density $target -routability_driven
+global_placement -density $target
 estimate_parasitics -placement
 
 # Stitch the top's own scan chains
