@@ -166,7 +166,24 @@ foreach net [$block getNets] {
 }
 puts "cuts: $signal_nets signal nets"
 
-# Count the nets whose route guides cross each stretch, by layer
+# Name the group of a net from its driver
+# The hotspot groups are the wires that leave a staging macro's read port and a bank's quad and miss ports, up to
+# their first buffer.
+proc net_group {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master getName] eq "fakeregfile_64x64" && [string match rdata_out* $pin]} { return "staging read data" }
+    if {[$master getName] eq "tl1_bank" && [string match quad_data* $pin]} { return "quad data" }
+    if {[$master getName] eq "tl1_bank" && [string match miss_data* $pin]} { return "miss data" }
+    return ""
+  }
+  return ""
+}
+set groups {"staging read data" "quad data" "miss data"}
+
+# Count the nets whose route guides cross each stretch, by layer and by hotspot group
 # A guide crosses a vertical line when its box reaches both sides of it.
 set guided 0
 foreach net [$block getNets] {
@@ -174,6 +191,8 @@ foreach net [$block getNets] {
   set guides [$net getGuides]
   if {![llength $guides]} continue
   incr guided
+  set group [net_group $net]
+  if {$group ne ""} { dict incr group_nets $group }
   set seen {}
   foreach guide $guides {
     set box [$guide getBox]
@@ -194,12 +213,17 @@ foreach net [$block getNets] {
         if {$along < $low || $along >= $high} continue
         dict set seen [list $name $stretch $layer_name] 1
         dict set seen [list $name $stretch all] 1
+        if {$group ne ""} { dict set seen [list $name $stretch $group] 1 }
       }
     }
   }
   foreach key [dict keys $seen] { dict incr routed $key }
 }
 if {!$guided} { stop_stage "$odb holds no route guides" }
+foreach group $groups {
+  if {![info exists group_nets] || ![dict exists $group_nets $group]} { stop_stage "no routed net of the $group group" }
+  puts "cuts: [dict get $group_nets $group] routed nets of the $group group"
+}
 puts "cuts: $guided nets with route guides"
 
 # Sum the tracks that the router left spare along a line between two coordinates
@@ -271,6 +295,14 @@ foreach {name axis position} $cuts {
     puts $table [join [list $name $axis [format %.3f $position] $stretch all $total_free $total_kept $total_router $count $netlist($name)] "\t"]
     puts [format "cut:     %-20s all %5d free, %5d after the reserve, %5d in the router, %5d routed nets" \
       $stretch $total_free $total_kept $total_router $count]
+    set shares {}
+    foreach group $groups {
+      set key [list $name $stretch $group]
+      set count [expr {[info exists routed] && [dict exists $routed $key] ? [dict get $routed $key] : 0}]
+      puts $table [join [list $name $axis [format %.3f $position] $stretch $group "" "" "" $count $netlist($name)] "\t"]
+      lappend shares "$count $group"
+    }
+    puts [format "cut:     %-20s of them %s" $stretch [join $shares ", "]]
   }
 }
 close $table
@@ -292,6 +324,26 @@ foreach inst [$block getInsts] {
 # because the router's capacity has wrapped round there and its overflow is unknown.
 set layer_objects [lmap name {M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
 set total [dict create M2 0 M3 0 M4 0 M5 0 M6 0 M7 0]
+
+# Name the region of a point: a bank, an arm of the vertical channel, or the horizontal channel
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tl1_bank"} continue
+  set box [$inst getBBox]
+  lappend bank_boxes [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc region_of {x y} {
+  global bank_boxes channel_south channel_north
+  foreach bank $bank_boxes {
+    lassign $bank name x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $name }
+  }
+  if {$y < $channel_south} { return "south arm" }
+  if {$y >= $channel_north} { return "north arm" }
+  return "horizontal channel"
+}
+set regions {"south arm" "horizontal channel" "north arm" u_bank0 u_bank1 u_bank2 u_bank3}
+foreach region $regions { set region_overflow($region) [dict create M2 0 M3 0 M4 0 M5 0 M6 0 M7 0] }
 set wrapped [dict create M2 0 M3 0 M4 0 M5 0 M6 0 M7 0]
 for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
   for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
@@ -318,11 +370,18 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
       if {$over} { set any 1 }
     }
     set box [list [um [lindex $grid_x $i]] [um [lindex $grid_y $j]] [um [lindex $grid_x [expr {$i + 1}]]] [um [lindex $grid_y [expr {$j + 1}]]]]
+    if {$any} {
+      set region [region_of [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+      foreach name {M2 M3 M4 M5 M6 M7} over $overflows { dict incr region_overflow($region) $name $over }
+    }
     if {$any} { puts $map [join [list gcell {*}$box {*}$overflows] "\t"] }
     if {$wrap} { puts $map [join [list wrapped {*}$box {*}$wires] "\t"] }
   }
 }
 close $map
 puts "cuts: overflow by layer $total, [tcl::mathop::+ {*}[dict values $total]] in all"
+foreach region $regions {
+  puts [format "cuts: overflow in %-18s %6d, by layer %s" $region [tcl::mathop::+ {*}[dict values $region_overflow($region)]] $region_overflow($region)]
+}
 puts "cuts: gcells with a wrapped capacity by layer $wrapped"
 puts "cuts: wrote $gcell_file"
