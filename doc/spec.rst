@@ -1261,8 +1261,15 @@ bank had no horizontal layer left (run bank-route-1).
 
 The top's logic and its nine macros stand in the cross. Request inputs and the
 crossbar sit in the west arm, the join and the response registers in the east
-arm, the fill register, the staging macros, the replay and the miss link in the
-south and north arms, and the miss table at the centre. The staging macros
+arm, and the fill register, the staging macros, the replay and the miss link in
+the south and north arms. The miss table is placed where its path into the miss
+sender pulls it, which is the south arm above the L2 pins (1,359 of its
+2,072 um2 of cells). There its own nets take about half of the arm's vertical
+tracks, and with the staging read data, the fill receiver's nets and
+``u_bank0``'s quads the arm overflows. Held out of the arm, the table leaves the
+arm clear, but its path into the sender then misses setup by about 100 ps more,
+because the wire is longer and the centre's clock branch is later than the
+sender's (run top-congestion-3). The staging macros
 stand in R0 against the vertical channel's east wall, 0 to 3 in the south arm
 and 4 to 7 in the north arm, with their pins facing west. The list macro stands
 in MY against the west wall of the north arm, above ``u_bank2``'s corridor,
@@ -1374,6 +1381,11 @@ netlist and global route at 39.096 um (runs top-congestion-1 and -2).
      - M3, M5, M7
      - 1,836
      - 1,815
+
+A bank's quad pins stand in the last 20 um of its corridor's east end. Over
+``u_bank1`` its 128 quads go north on M7 to the joins, and the router leaves M7
+about 4 to 5 tracks per micron for wires there, so the quads alone fill that
+strip of the bank (run top-congestion-3).
 
 Over the banks the global router closes M7 wherever the bank blocks M6 unless
 M7 is below its top layer, so the top's global route stage gives the router

@@ -339,3 +339,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0
      - 249 (router); deck: 0
      - 3,765
+   * - :doc:`top-congestion-3`
+     - top
+     - 7e2512f
+     - global route (six passes); density cap on the south arm, not kept (fence and routability mode also tried)
+     - -365.0 (global route)
+     - -270.0
+     - -44.1 (SS), -34.2 (FF)
+     - 14,050
+     -
+     - 7,625
