@@ -390,6 +390,79 @@ foreach iterm $top_sinks {
   }
 }
 
+# Split each gate whose enable is short into gates of at most 16 registers, each driving its registers directly
+# A gate that drives a tree stands 90 to 170 ps ahead of its registers, and an enable from a port or a long select then misses against that early edge (run top-timing-1).
+# Without the tree the gate stands one gate delay ahead, so the branch balancing below clocks it later. An enable with 200 ps or less on an ideal clock counts as short.
+# The registers are halved along the longer side of their box until each group holds 16 or fewer, and every group gets an ICGx2 at its middle, with the gate's enable and test enable.
+set split_master [$db findMaster ICGx2_ASAP7_75t_R]
+set split_size 16
+set direct_nets {}
+proc halve {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lmap item [lrange $sorted 0 $half-1] {lindex $item 0}] $size] \
+    [halve [lmap item [lrange $sorted $half end] {lindex $item 0}] $size]]
+}
+estimate_parasitics -placement
+set split_gates 0
+set split_copies 0
+foreach iterm $top_sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$slack > 200.0} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  set groups [halve $loads $split_size]
+  $gate swapMaster $split_master
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $split_master "[$gate getName]_split$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      [$copy findITerm GCLK] connect $net
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+      }
+      lappend top_sinks [$copy findITerm CLK]
+      incr split_copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    lappend direct_nets [$net getName]
+    incr index
+  }
+  incr split_gates
+  puts [format "Tree: %s enable slack %.1f ps on an ideal clock, %d registers in %d gates" [$gate getName] $slack [llength $loads] [llength $groups]]
+}
+puts "Tree: $split_gates gates split, $split_copies copies added"
+
 # Hang the top's own registers on the trunk at the centre, with one root buffer for each arm
 # The own sinks stand in a cross whose bounding box is the whole die. One tree over that box ran its branches to the middle of the banks and back, and took 280 ps from the centre to the east arm's gates.
 # clk_top_root is a BUFx24 and each arm root a BUFx16f, because with BUFx12f the net to the five arm roots took 62 ps and each arm root 57 ps (run top-clock-1).
@@ -447,12 +520,12 @@ foreach inst $trunk_buffers {
   puts [format "Tree: %-18s at (%.2f, %.2f) um" [$inst getName] [um $x] [um $y]]
 }
 
-# Build the register trees, gated branches included
+# Build the register trees, gated branches included, apart from the split gates' nets
 # The clock gates of one arm are clustered within 50 um, because the default clustering put gates up to 274 um apart on one leaf.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
+  if {$gated ne "NULL" && [$gated getName] ni $direct_nets} { lappend clock_nets [$gated getName] }
 }
 # Estimate the clock's wires from the extracted clock nets of run top-route-5
 # The clock estimate serves the nets that drive buffers and gates, and leaf nets take the signal estimate. Those 558 nets averaged 37.9 ohm/um and 0.208 fF/um, vias included, mostly on M4 and M5, against 19.3 ohm/um and 0.172 fF/um for plain M5.
@@ -633,6 +706,52 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement
 }
+
+# Clock each gate whose enable misses setup later
+# A gate stands 90 to 170 ps ahead of its registers, by the depth of the tree that it drives, so an enable that comes from a port or a long select misses against that early edge (run top-timing-1).
+# Delay buffers ahead of the gate, at 38 ps each, move it and its registers later by the miss and 15 ps. The move is cut to what the registers' own paths leave: setup from their outputs, and hold at their data inputs at either corner, each less 10 ps.
+set ::clock_tree_built 1
+stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_top_slack balanced
+set lag_gates 0
+set lag_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate [$inst getName]
+  set slack [get_property [get_pins $gate/ENA] slack_max]
+  if {$slack >= 0} continue
+  set output_room 1e6
+  set hold_room 1e6
+  foreach pin [lindex [sinks_below [[$inst findITerm GCLK] getNet]] 0] {
+    set register [file dirname $pin]
+    foreach output [get_pins -quiet [list $register/Q $register/QN]] {
+      set output_room [expr {min($output_room, [get_property $output slack_max] - 10.0)}]
+    }
+    set data [get_pins -quiet $register/D]
+    if {[llength $data]} {
+      set hold_room [expr {min($hold_room, [get_property $data slack_min] - 10.0)}]
+    }
+  }
+  set lag [expr {min(15.0 - $slack, $output_room, $hold_room)}]
+  set count [expr {int($lag / 38.0 + 0.5)}]
+  puts [format "Lag: %s enable slack %.1f ps, room %.1f ps on the outputs and %.1f ps for hold, %d delay buffers" \
+    $gate $slack $output_room $hold_room [expr {max(0, $count)}]]
+  if {$count < 1} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $branch_cell -net [get_nets [[$clock_pin getNet] getName]] -load_pins [get_pins $gate/CLK] \
+      -location [list [um $x] [um $y]] -buffer_name clk_gate_lag_$lag_buffers -net_name clk_gate_lag_net
+    incr lag_buffers
+  }
+  incr lag_gates
+}
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+puts "Lag: $lag_gates gates clocked later with $lag_buffers delay buffers"
+report_top_slack lagged
 
 # Balance the own registers to the banks' registers at both corners
 # When the own registers are early, delay buffers go between clk_top_root and the arm roots, because clk_top_root's input stands on the H-tree. When they are late, delay buffers go ahead of the branch's driver at the centre, which delays the four taps alike.

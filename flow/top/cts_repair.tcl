@@ -21,9 +21,10 @@ report_top_slack tree
 # Keep repair off the clock tree's cells
 # Setup repair swapped seven BUFx12f and four BUFx4 of the trunk and the arms to LVT (run top-clock-1), which moved the taps 18 ps and the own registers 38 ps apart from the balance that the tree stage had made.
 # The cells are freed again after repair, because global_connect skips a cell that is not to be touched.
+# The clock gates stay free, so that repair can buffer an enable that drives the split gates, and the list of cells that synthesis may not use keeps repair from resizing them.
 set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clk_|clkbuf|clkload|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clk_|clkbuf|clkload|delaybuf)} [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend clock_cells $inst
   }
