@@ -742,7 +742,11 @@ when the free entries and the free records both cover every request already
 taken and not yet decided (in M1, in M2 and in transfer now) plus one more. A
 merge is counted as if it allocated, and a release counts only once it has
 happened, so the check is conservative and a transfer never finds the table
-full.
+full. M1 takes the request of the bank that ``bank_miss_ready`` names, selected
+by that register alone, so a bank's ``miss_valid`` and the reset reach only the
+enables of the M1 registers. With the select behind the transfer decode, the
+reset and a bank's ``miss_valid`` missed setup by 182.0 and 103.7 ps into M1 at
+global route (run top-timing-1).
 
 List records
 ~~~~~~~~~~~~
@@ -907,7 +911,9 @@ receiver could take a packet. A single register behind the whole decode missed
 setup by 162.3 ps after repair at placement (run top-synth-3). Operations 2 and 3 are
 answered and have no effect. The miss link sends the resynchronization message
 first after reset, then a configuration answer ahead of any line read, and line
-reads round robin over the entries waiting to send.
+reads round robin over the entries waiting to send. The read's key and the
+install pick's bank are selected by the arbiter's one-hot grant, not by its
+encoded index (run top-timing-1).
 
 The miss link has an output register, which drives ``miss_valid`` and
 ``miss_data``, and a spare entry behind it. A message is loaded whenever the
@@ -1047,6 +1053,16 @@ the latest one. Where the own registers then arrive later than the banks'
 registers, delay buffers ahead of the branch's driver delay the four taps
 alike. The tree script and its checks are described in the clock tree
 integration notes.
+
+A clock gate whose enable has 200 ps or less of setup slack on an ideal clock
+drives its registers directly, in groups of at most 16 with an ICGx2 each, so
+that it stands one gate delay ahead of its registers instead of the depth of a
+tree. A gate whose enable still misses setup after the branches are balanced
+is clocked later by delay buffers ahead of it, as far as setup from its
+registers and hold at their inputs allow. Behind a tree of their own, the
+gates stood 90 to 170 ps ahead of their registers, and enables from
+``miss_ready``, ``fill_valid`` and the crossbar missed against that early edge
+(run top-timing-1).
 
 The insertion budget follows from the bank. The routed bank's view (run
 bank-route-5) places its registers 147.5 to 221.0 ps behind its clock pin at

@@ -51,6 +51,7 @@ module tl1_install_sequencer
   logic [BANKS-1:0]                 bank_open;
   logic [MISS_ENTRIES-1:0]          eligible;
   logic                             pick_valid;
+  logic [MISS_ENTRIES-1:0]          pick_grant;
   logic [1:0]                       pick_bank;
   logic [37:0]                      start_header;
   logic [1:0]                       column_half_b;
@@ -77,12 +78,19 @@ module tl1_install_sequencer
     .request     (eligible),
     .advance     (install_start),
     .grant_index (install_entry),
+    .grant       (pick_grant),
     .grant_valid (pick_valid)
   );
 
   assign install_start = pick_valid && !block_installs;
 
-  assign pick_bank = entry_bank[install_entry];
+  // select the picked entry's bank by the one-hot grant
+  always_comb begin
+    pick_bank = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      pick_bank = pick_bank | (entry_bank[e] & {2{pick_grant[e]}});
+    end
+  end
 
   // install pipeline
   always_ff @(posedge clk) begin

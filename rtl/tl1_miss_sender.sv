@@ -41,6 +41,7 @@ module tl1_miss_sender
   logic [MISS_W-1:0]             message;
   logic                          read_available;
   logic [KEY_W-1:0]              read_key;
+  logic [MISS_ENTRIES-1:0]       read_grant;
 
   // pick a waiting read
   tl1_round_robin #(.WIDTH(MISS_ENTRIES)) u_read_arbiter (
@@ -49,10 +50,18 @@ module tl1_miss_sender
     .request     (entry_read_wait),
     .advance     (read_sent),
     .grant_index (read_entry),
+    .grant       (read_grant),
     .grant_valid (read_available)
   );
 
-  assign read_key = entry_key[read_entry];
+  // Select the key by the one-hot grant, because the encoded index and its decode took
+  // the read pick 247 ps past the message register at global route (run top-timing-1).
+  always_comb begin
+    read_key = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      read_key = read_key | (entry_key[e] & {KEY_W{read_grant[e]}});
+    end
+  end
 
   // A message is loaded whenever the spare entry is empty, so miss_ready reaches only
   // the output and spare registers (run top-signoff-2). The resynchronization goes

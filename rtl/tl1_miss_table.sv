@@ -79,11 +79,12 @@ module tl1_miss_table
   logic [6:0]              records_free;
 
   // intake pipeline
-  logic [1:0]              bank_grant_index;
+  logic [BANKS-1:0]        bank_grant;
   logic                    bank_grant_valid;
   logic [BANKS-1:0]        offer_ready;
   logic                    transfer;
-  logic [1:0]              transfer_bank;
+  logic [1:0]              offer_bank;
+  logic [BANK_REQ_W-1:0]   offer_data;
   logic                    m1_valid;
   logic [BANK_REQ_W-1:0]   m1_request;
   logic [1:0]              m1_bank;
@@ -128,20 +129,12 @@ module tl1_miss_table
     .rst_n       (rst_n),
     .request     (bank_miss_valid),
     .advance     (room),
-    .grant_index (bank_grant_index),
+    .grant_index (),
+    .grant       (bank_grant),
     .grant_valid (bank_grant_valid)
   );
 
-  always_comb begin
-    transfer = 1'b0;
-    transfer_bank = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (bank_miss_valid[b] && bank_miss_ready[b]) begin
-        transfer = 1'b1;
-        transfer_bank = b[1:0];
-      end
-    end
-  end
+  assign transfer = |(bank_miss_valid & bank_miss_ready);
 
   // Offer the next cycle only when every request already taken, and one more, can allocate
   // an entry and a record. Releases are not counted, so the check is conservative.
@@ -161,10 +154,7 @@ module tl1_miss_table
     if (!rst_n) begin
       offer_ready <= '0;
     end else begin
-      offer_ready <= '0;
-      if (room && bank_grant_valid) begin
-        offer_ready[bank_grant_index] <= 1'b1;
-      end
+      offer_ready <= bank_grant & {BANKS{room}};
     end
   end
 
@@ -179,8 +169,22 @@ module tl1_miss_table
     end else begin
       m1_valid <= transfer;
       if (transfer) begin
-        m1_bank <= transfer_bank;
+        m1_bank <= offer_bank;
       end
+    end
+  end
+
+  // Select the offered bank by the registered offer alone, so that the banks' miss_valid
+  // and the reset reach only the enables of the M1 registers (run top-timing-1). At most
+  // one bank is offered, and a transfer comes only from that bank.
+  always_comb begin
+    offer_bank = '0;
+    offer_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (offer_ready[b]) begin
+        offer_bank = b[1:0];
+      end
+      offer_data = offer_data | (bank_miss_data[b] & {BANK_REQ_W{offer_ready[b]}});
     end
   end
 
@@ -189,7 +193,7 @@ module tl1_miss_table
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (transfer),
-    .d       (bank_miss_data[transfer_bank]),
+    .d       (offer_data),
     .q       (m1_request)
   );
 

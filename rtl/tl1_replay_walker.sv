@@ -233,6 +233,7 @@ module tl1_replay_walker
     .request     (pending),
     .advance     (use_pick),
     .grant_index (pick_next),
+    .grant       (),
     .grant_valid (pick_next_valid)
   );
 

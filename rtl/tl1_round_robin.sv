@@ -8,6 +8,7 @@ module tl1_round_robin #(
   input  logic [WIDTH-1:0]         request,
   input  logic                     advance,
   output logic [$clog2(WIDTH)-1:0] grant_index,
+  output logic [WIDTH-1:0]         grant,
   output logic                     grant_valid
 );
 
@@ -26,6 +27,16 @@ module tl1_round_robin #(
       if (chosen[i]) begin
         grant_index = i[$clog2(WIDTH)-1:0];
       end
+    end
+  end
+
+  // the same grant, one-hot
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int i = 0; i < WIDTH; i++) begin
+      grant[i] = chosen[i] && !lower;
+      lower = lower || chosen[i];
     end
   end
 
