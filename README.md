@@ -53,6 +53,7 @@ from a report, a review or a failing test, named in its commit message.
 | 959bde9 | each re-issue offer's port kept decoded in registers beside the grant | `req_valid` at -279.0 ps at commit 7abd0c6 (top-synth-3) |
 | 35e491b | the held miss offer loads from the port alone, the pick starts at registered miss candidates, one re-issue pick, one select copy per four port bits | setup at SS missed by 95 ps at global route, `u_queue.entry_flight` through the oldest-entry pick into `u_queue.held_data`, after the first change |
 | af193a5 | the miss port's select copies are set by the bank's reset | the four-state reset check failed on bank-route-7's netlist: `miss_valid` unknown through the reset behind the unreset select copies (bank-signoff-3) |
+| 14cb4ab | the miss table's M1 request register takes its bank's request by the registered offer alone, and the round robin's one-hot grant selects the miss sender's read key and the install pick's bank | at global route on top-route-7's build, the reset and a bank's `miss_valid` missed setup into the M1 request register by 182.0 and 103.7 ps, and the read pick into the miss sender's message by 247.0 ps (top-timing-1) |
 
 ## Targets and results
 
