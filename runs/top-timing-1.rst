@@ -1,5 +1,5 @@
 top-timing-1: clock gates and the miss path's selects at placement and global route
-==================================================================================
+===================================================================================
 
 The second RTL round (build folder ``top_r7``, run top-route-7) missed setup at
 SS by 247.0 ps on global routes. This run timed that build, grouped its failing
