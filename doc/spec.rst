@@ -1055,7 +1055,7 @@ alike. The tree script and its checks are described in the clock tree
 integration notes.
 
 A clock gate whose enable has 200 ps or less of setup slack on an ideal clock
-drives its registers directly, in groups of at most 16 with an ICGx2 each, so
+drives its registers directly, in groups of at most 12 with an ICGx4 each, so
 that it stands one gate delay ahead of its registers instead of the depth of a
 tree. A gate whose enable still misses setup after the branches are balanced
 is clocked later by delay buffers ahead of it, as far as setup from its

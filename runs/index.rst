@@ -342,7 +342,7 @@ detailed routing. Areas are standard cells only, without macros.
    * - :doc:`top-timing-1`
      - top
      - 14cb4ab
-     - global route (six passes), split and lagged clock gates, miss path selects
+     - global route (six passes), split and lagged clock gates, miss path selects; second tree round in the record
      - -214.1 (global route); -137.7 after the tree's repair
      - -138.2
      - -41.9 (SS), -40.9 (FF); +1.8 (SS), +3.5 (FF) after the tree's repair

@@ -102,8 +102,9 @@ Fixes
 Tree stage (``flow/top/clock_tree.tcl``, ``flow/top/cts_repair.tcl``):
 
 * a gate whose enable has 200 ps or less on an ideal clock drives its
-  registers directly, split into groups of at most 16 by halving their box,
-  with an ICGx2 at the middle of each group. Such a branch is one gate delay
+  registers directly, split into groups by halving their box, with a gate at
+  the middle of each group. The first round used groups of 16 and ICGx2, the
+  second (see Second round) groups of 12 and ICGx4. Such a branch is one gate delay
   deep, so the balancing puts its delay ahead of the gate.
 * after the balancing, a gate whose enable still misses is clocked later by
   BUFx4 delay buffers ahead of it, by the miss and 15 ps, cut to the setup slack
@@ -238,15 +239,63 @@ TNS. Hold closed after the tree's repair in both builds with the split, with
 fewer hold buffers than the cap, because the balancing aimed at 552 to 580 ps
 instead of 611 ps and the own registers came closer to the banks'.
 
+Second round
+------------
+
+The first round's split gates gave up to 150.6 ps of slew at their registers'
+clock pins, against 51.1 ps behind the trees of ``top_r7`` and a sign-off limit
+of 60 ps at TT. The tree stage was run again on ``top_t1``'s placement with
+groups of at most 12 and an ICGx4 for each (build ``top_t2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_t1 (16, ICGx2)
+     - top_t2 (12, ICGx4)
+   * - gate copies, branch delay buffers, lag buffers
+     - 319, 1,626, 163
+     - 484, 2,665, 208
+   * - worst clock-pin slew behind a split gate (SS, placement)
+     - 150.6 ps
+     - 75.6 ps
+   * - latest own register
+     - 714.4 ps
+     - 750.2 ps
+   * - setup WNS / TNS at SS after the tree's repair
+     - -137.7 ps / -116.4 ns
+     - -130.9 ps / -210.8 ns
+   * - hold WNS at SS / FF after the tree's repair
+     - +1.8 / +3.5 ps
+     - +3.2 / +2.9 ps
+   * - hold buffers
+     - 4,915
+     - 1,708
+   * - setup WNS / TNS at SS, global route
+     - -214.1 ps / -138.2 ns
+     - -186.1 ps / -226.6 ns
+   * - hold WNS at SS / FF, global route
+     - -41.9 / -40.9 ps
+     - -43.4 / -43.1 ps
+
+Its global route overflowed by 14,820 after six passes, with setup at FF at
++53.0 ps. The stronger gates load the arm trees more, so the latest branch
+moved from 579.6 to 595.2 ps and 573 branches took 2,665 delay buffers. WNS
+gained 6.8 ps after the tree's repair and 28.0 ps at global route, and TNS lost
+94 and 88 ns. The slew still lies over 60 ps at SS, so whether it meets the
+limit at TT is open. The stage keeps this second setting, because the first
+one's slew would fail sign-off's clock check.
+
 What failed or was not run
 --------------------------
 
-- TNS rose in both builds with the split (-53.9 to -116.4 ns after the tree's
-  repair, -97.2 to -138.2 ns at global route). The enable fan-out to the gate
+- TNS rose in every build with the split (-53.9 to -116.4 ns after the tree's
+  repair and -97.2 to -138.2 ns at global route in ``top_t1``, -210.8 and
+  -226.6 ns in ``top_t2``). The enable fan-out to the gate
   copies was not bounded, and no smaller split or stronger copy was tried.
-- The latest own register rose from 665.5 to 714.4 ps against the 595 ps limit,
-  from the lag and from delay buffers of 408 branches (1,789 delay buffers in
-  all, against 412).
+- The latest own register rose from 665.5 to 714.4 ps (``top_t1``) and 750.2 ps
+  (``top_t2``) against the 595 ps limit, from the lag and from the delay buffers
+  of 408 and 573 branches (1,789 and 2,873 delay buffers, against 412).
 - In ``top_t1`` the lag step left hold at SS at -189.7 ps before repair, from
   -116.8 ps after the balancing, although it keeps 10 ps of hold slack at the
   inputs of the registers it moves. Hold repair closed it, and the cause was
@@ -257,5 +306,7 @@ What failed or was not run
   table keys and the walker were not changed.
 - No detailed route, extraction, ECO or sign-off run was made, so no figure here
   is at sign-off.
-- The path groups were listed by a session script kept with the build, not in
-  the repository.
+- The path groups and the clock-pin slews were read by session scripts kept
+  with the build, not in the repository.
+- Clock-pin slew was read at SS and FF only, with placement parasitics, and not
+  at TT, where sign-off holds it to 60 ps.

@@ -390,12 +390,12 @@ foreach iterm $top_sinks {
   }
 }
 
-# Split each gate whose enable is short into gates of at most 16 registers, each driving its registers directly
+# Split each gate whose enable is short into gates of at most 12 registers, each driving its registers directly
 # A gate that drives a tree stands 90 to 170 ps ahead of its registers, and an enable from a port or a long select then misses against that early edge (run top-timing-1).
 # Without the tree the gate stands one gate delay ahead, so the branch balancing below clocks it later. An enable with 200 ps or less on an ideal clock counts as short.
-# The registers are halved along the longer side of their box until each group holds 16 or fewer, and every group gets an ICGx2 at its middle, with the gate's enable and test enable.
-set split_master [$db findMaster ICGx2_ASAP7_75t_R]
-set split_size 16
+# The registers are halved along the longer side of their box until each group holds 12 or fewer, and every group gets an ICGx4 at its middle, with the gate's enable and test enable. An ICGx2 for 16 registers gave 150.6 ps of slew at their clock pins (run top-timing-1).
+set split_master [$db findMaster ICGx4_ASAP7_75t_R]
+set split_size 12
 set direct_nets {}
 proc halve {loads size} {
   if {[llength $loads] <= $size} { return [list $loads] }
