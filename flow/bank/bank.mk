@@ -141,9 +141,14 @@ $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_groute.odb $(BANK_STAMPS)/detail_
 $(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/extract.sha
 	$(call bank_stage,extract)
 
-# timing repair on the extracted wires, the touched nets routed again, then fill
-$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route.spef $(BANK_STAMPS)/eco.sha
-	$(call bank_stage,eco)
+# timing repair on the extracted wires and the touched nets routed again, twice, because
+# the first round's rerouted nets took up to 23 ps of its setup margin (bank-route-8);
+# the second round fills
+$(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route.spef $(BANK_STAMPS)/eco.sha
+	$(call bank_stage,eco,BANK_ECO_INPUT=5_2_route BANK_ECO_OUTPUT=5_3_eco,_5_3_eco)
+
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_3_eco.odb $(BANK_STAMPS)/eco.sha
+	$(call bank_stage,eco,BANK_ECO_INPUT=5_3_eco BANK_ECO_OUTPUT=final,_final)
 
 # Stream the routed DEF with the kit's cell layouts. The fakeram macros have no layout
 # in the kit, so their cells stay empty in the GDS.

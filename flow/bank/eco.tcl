@@ -3,7 +3,13 @@
 source flow/bank/bank.tcl
 source flow/bank/corners.tcl
 read_bank_corners
-read_db $build/5_2_route.odb
+
+# The first round repairs the detailed route and the second its result, each from the
+# extraction of its input. Only the last round fills.
+set input [expr {[info exists ::env(BANK_ECO_INPUT)] ? $::env(BANK_ECO_INPUT) : "5_2_route"}]
+set output [expr {[info exists ::env(BANK_ECO_OUTPUT)] ? $::env(BANK_ECO_OUTPUT) : "final"}]
+read_db $build/$input.odb
+remove_fillers
 set_bank_rc
 set_asap7_dont_use
 set ::clock_tree_built 1
@@ -15,7 +21,7 @@ set_propagated_clock [all_clocks]
 # enclosure markers at sign-off in run bank-route-3).
 file mkdir $build/reports
 foreach corner $bank_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$input.spef
 }
 report_bank_slack routed
 
@@ -54,9 +60,9 @@ if {$repair} {
   # Upsize the clock buffers whose flip-flops see too much slew
   # Leaves of about 40 flip-flops on a BUFx8 reached 75.8 ps of clock slew at TT on the
   # routed wires (run bank-route-6), against 60 ps, while the tree stage's estimate showed
-  # none. Their slew at SS was 1.26 to 1.43 times that at TT, so each buffer whose sinks
-  # pass 68 ps at SS is made one size larger, and two sizes past 90 ps. With one size past
-  # 75 ps, 11 pins still read 71.0 ps at TT at sign-off (run bank-route-7).
+  # none. Each buffer whose sinks pass 62 ps at SS is made one size larger, and two sizes
+  # past 90 ps. Where the leaf's own wire sets the slew, TT reads 0.9 of SS (60.9 ps at TT
+  # behind a BUFx12 that read 67.7 ps at SS in bank-route-8, under the earlier 68 ps bound).
   set larger {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
   set worst_slew [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock" */CLK] {
@@ -73,7 +79,7 @@ if {$repair} {
   set upsize [expr {[info exists ::env(BANK_ECO_CLOCK_UPSIZE)] ? $::env(BANK_ECO_CLOCK_UPSIZE) : 1}]
   set upsized 0
   dict for {name slew} $worst_slew {
-    if {!$upsize || $slew <= 68.0} continue
+    if {!$upsize || $slew <= 62.0} continue
     set cell [get_cells -of_objects [get_pins $name]]
     regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] match size flavour
     if {![info exists size] || ![dict exists $larger $size]} {
@@ -102,7 +108,8 @@ if {$repair} {
   # wires (EST-0027), and a gate that repair cloned in run bank-route-5 left an OR5x1
   # driving 9.7 fF at 102 ps of slew once routed. The margin covers the rerouted nets,
   # which took +0.5 ps to -10.9 ps in run bank-route-7.
-  repair_timing -setup -setup_margin 12 -skip_gate_cloning -skip_buffering -verbose
+  set setup_margin [expr {[info exists ::env(BANK_ECO_SETUP_MARGIN)] ? $::env(BANK_ECO_SETUP_MARGIN) : 12}]
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
 
   # Repair hold in both modes at once, with scan_en free. Held at 1 it would also stop the
   # queue entries' gated clocks. Flat timing reads hold inside a block a few ps worse than
@@ -192,7 +199,7 @@ if {$repair} {
   # then stops (DRT-1231). The wires of each such pin's net are dropped from the router's
   # messages in this stage's log, and the route starts again.
   set end_iter [expr {[info exists ::env(BANK_ROUTE_END_ITER)] ? [list -droute_end_iter $::env(BANK_ROUTE_END_ITER)] : {}}]
-  set log_file $build/logs/stages/eco.log
+  set log_file $build/logs/stages/eco_$output.log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 {*}$end_iter} message]} break
     if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
@@ -224,13 +231,15 @@ if {$repair} {
 
 # Fill every free site with plain filler of each flavour in use, because decap cells
 # placed after routing can break spacing to the wires.
-set fillers {}
-foreach flavour $asap7_flavours {
-  set suffix [string index $flavour 0]
-  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+if {$output eq "final"} {
+  set fillers {}
+  foreach flavour $asap7_flavours {
+    set suffix [string index $flavour 0]
+    lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+  }
+  filler_placement $fillers
+  stage_step {check_placement -verbose}
 }
-filler_placement $fillers
-stage_step {check_placement -verbose}
 global_connect
 stage_step {check_supplies}
 report_design_area
@@ -247,15 +256,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $renamed nets renamed apart from cells"
 
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/$output.odb
+write_def $build/$output.def
 
 # timing on the extracted wires
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/$output.spef
 foreach corner $bank_corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$output.spef
 }
-report_bank_slack final
-report_insertion final
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+report_bank_slack $output
+report_insertion $output
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/$output.v
