@@ -106,3 +106,33 @@ The ECO now runs twice (``5_3_eco`` and then ``final``), the second round on the
 first's result and its extraction, because the first round's rerouted nets
 spent its margin. On this build the first round was the earlier single ECO,
 whose output held fill; the second round removes the fill before it repairs.
+
+The second round upsized five clock buffers (from 62 ps at SS), resized 35
+cells, inserted 16 hold buffers and touched 155 nets, and its route ended with
+0 markers. Its own timing read +13.0 ps of setup before the route and -5.1 ps
+after it. The sign-off run on it (``build/signoff/tl1_bank.r9b``, without
+``--record``)::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row tl1_bank:electrical: remove the row
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.005092 ns (at least 0), s0_fill_line[9]$_DFF_P_/QN to u_queue.miss_candidate[3]$_SDFF_PN0_/D; 2 of 9020 endpoints miss
+   FAIL  clocks       10 of 11 items passed
+         fail pending/*: nothing fails under the pending row tl1_bank:clocks: remove the row
+
+Every other check passes, among them routing, DRC, LVS, IR (0.94%), the
+bench, gate-level simulation and equivalence. Hold reads +13.4 ps at SS and
++1.4 ps at FF, port skew 38.9 ps. The pending rows for electrical and clocks
+were removed after this run. On the same database the four-state reset check
+passes on the netlist, scan shift passes through all six restitched chains
+(at most 692 flip-flops), and the target script reads 52.37% utilization,
+2,666 hold buffers (5.22% of cell area), insertion 209.7 ps and skew 23.3 ps
+at SS.
+
+A third round with a 25 ps setup margin stopped in its repair on RSZ-0074
+(no tree from the global routes for one net). A retry with 20 ps was running
+when this record was written.
+
+The make flow's two rounds (``5_3_eco`` without fill, then ``final``) were not
+run from the detailed route in this form. The first round of this build was the
+earlier single ECO, whose result held fill, and the second removed it.

@@ -359,3 +359,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 14,973
      - not routed
      -
+   * - :doc:`bank-route-8`
+     - bank
+     - 9e7f0a3
+     - leaves of 30 um, split scan enables, chains along the leaves; detailed route (0 markers), two ECO rounds
+     - -10.7 (sign-off, first ECO round)
+     - -0.02
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 3,724
+   * - :doc:`top-route-8`
+     - top
+     - 288065c
+     - global route (six passes) with bank-route-8's views
+     - -249.4 (global route); -143.7 after the tree's repair
+     - -232.2
+     - -43.6 (SS), -30.6 (FF); +6.9 (SS), +6.0 (FF) after the tree's repair
+     - 14,376
+     - not routed
+     -
