@@ -363,12 +363,12 @@ detailed routing. Areas are standard cells only, without macros.
      - bank
      - 9e7f0a3
      - leaves of 30 um, split scan enables, chains along the leaves; detailed route (0 markers), two ECO rounds
-     - -10.7 (sign-off, first ECO round)
-     - -0.02
-     - +2.0 (FF)
+     - -5.1 (sign-off, second ECO round)
+     - -0.006
+     - +1.4 (FF)
      - 0
      - 0
-     - 3,724
+     - 3,726
    * - :doc:`top-route-8`
      - top
      - 288065c
