@@ -129,9 +129,12 @@ passes on the netlist, scan shift passes through all six restitched chains
 2,666 hold buffers (5.22% of cell area), insertion 209.7 ps and skew 23.3 ps
 at SS.
 
-A third round with a 25 ps setup margin stopped in its repair on RSZ-0074
-(no tree from the global routes for one net). A retry with 20 ps was running
-when this record was written.
+Two further tries stopped in setup repair on RSZ-0074, where the resizer
+found a net whose global route does not reach all its pins: a third round on
+the second round's result (25 ps and then 20 ps margin, net ``net2659``), and
+a second round from the first round's result with a 20 ps margin at seven
+threads (net ``_10387_``). The 12 ps round did not meet the error. Its cause
+was not found, so the bank stays at the second round's -5.1 ps.
 
 The make flow's two rounds (``5_3_eco`` without fill, then ``final``) were not
 run from the detailed route in this form. The first round of this build was the
