@@ -1089,7 +1089,7 @@ flip-flop for its scan twin after the floorplan and stitches the chains by
 location after global placement. After its clock tree the bank restitches each
 chain within its own flip-flops so that neighbours share a leaf of the tree,
 because a hop between two leaves sees their skew at hold and needed most of the
-bank's hold buffers on scan inputs (bank-route-8). Each bank has six chains of its own (4,027
+bank's hold buffers on scan inputs (bank-route-8). Each bank has six chains of its own (4,150
 scan flip-flops) of at most 800 flip-flops, brought out through the top as
 their own ports. The top has nine chains of at most 840, for its 7,215
 flip-flops. At 100 MHz a chain of 840 shifts in 8.4 us against 8.0 us for 800,
