@@ -1,6 +1,7 @@
 # Top global route
 
 source flow/top/load.tcl
+source flow/top/route_banks.tcl
 read_top_corners
 read_db $top_build/4_2_cts_repair.odb
 set block [ord::get_db_block]
@@ -30,9 +31,11 @@ foreach net [$block getNets] {
   }
 }
 puts "Route: double-spacing rule taken off $cleared tree nets"
+hold_bank_blockages
 set passes [expr {[info exists ::env(TOP_GROUTE_PASSES)] ? $::env(TOP_GROUTE_PASSES) : 30}]
 stage_step {global_route -congestion_iterations $passes -allow_congestion -verbose -congestion_report_file $report}
 set_top_rc
+release_bank_blockages
 
 # Move the closed layer's guides down
 move_closed_guides
