@@ -1,6 +1,7 @@
 # Top timing ECO on the routed database
 
 source flow/top/load.tcl
+source flow/top/route_banks.tcl
 
 # Check the inputs before anything is read
 # The SPEF's header must name this design, so that a stale or foreign file stops the stage before the long read.
@@ -92,9 +93,14 @@ puts "ECO: [llength $clock_cells] clock tree cells kept as they are, $clock_gate
 
 # Note every cell's master and place, and every net's pins
 # A net whose pins change (a buffer added) counts as touched even where none of its cells moved.
+# A bank that stands as tl1_bank_route while the incremental route holds its blockages is unchanged.
+proc master_name {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {$name eq "tl1_bank_route" ? "tl1_bank" : $name}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [master_name $inst] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
@@ -111,8 +117,9 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Give the incremental route the route stage's layers and reserves
+# Give the incremental route the route stage's layers, reserves and held bank blockages
 set_groute_layers
+hold_bank_blockages
 stage_step {global_route -start_incremental}
 
 # Buffer scan_en and repair slew, capacitance and fanout with it free
@@ -148,7 +155,7 @@ set_propagated_clock [all_clocks]
 set changed 0
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
-  if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {[dict get $before [$inst getName]] ne [list [master_name $inst] {*}[$inst getLocation] [$inst getOrient]]} {
     puts "ERROR: repair changed the clock tree cell [$inst getName]"
     incr changed
   }
@@ -165,7 +172,7 @@ set locked {}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [master_name $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -201,7 +208,7 @@ stage_step {check_supplies}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [list [master_name $inst] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -232,6 +239,7 @@ puts "ECO: [dict size $touched] nets touched, $dropped wires dropped"
 set congestion [expr {[info exists ::env(TOP_ALLOW_OVERFLOW)] && $::env(TOP_ALLOW_OVERFLOW) ? "-allow_congestion" : ""}]
 stage_step {global_route -end_incremental {*}$congestion -congestion_report_file $top_build/reports/5_3_eco_congestion.rpt}
 set_top_rc
+release_bank_blockages
 
 # Move the closed layer's guides down, as the route stage does
 move_closed_guides
