@@ -1406,9 +1406,12 @@ Track budget
 ASAP7's pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7. The global
 router halves M6 and M7 wherever a macro obstructs the layer below, its rule
 for layers whose default via is wide against the pitch. The bank obstructs M5
-everywhere and M6 outside its corridor, so the router sees far fewer tracks
-over the banks than the detailed router will find. Figures are from the placed
-netlist and global route at 39.096 um (runs top-congestion-1 and -2).
+everywhere and M6 outside its corridor, so with the bank's abstract the router
+saw far fewer tracks over the banks than the detailed router finds. The global
+route stage therefore routes each bank as a copy without its M5 and M6
+blockages and holds those blockages as the top's own, which the router does
+not halve (run top-congestion-5). Figures are from the placed netlist and
+global route at 39.096 um.
 
 .. list-table::
    :header-rows: 1
@@ -1416,23 +1419,28 @@ netlist and global route at 39.096 um (runs top-congestion-1 and -2).
    * - Cut
      - Layers
      - Free tracks after the reserve
-     - Tracks in the global router
+     - Tracks in the global router, with the bank's abstract (top-congestion-1 and -2)
+     - Tracks in the global router, with held blockages (top-congestion-5)
    * - one corridor, 36 um of M6
      - M6
      - 426
      - 134 to 203
+     - 423
    * - M7 over one bank, 137 um
      - M7
-     - 1,703
+     - 1,693 to 1,703
      - 608 to 809
+     - 1,658 to 1,662
    * - horizontal channel, 39.096 um
      - M2, M4, M6
      - 1,775
      - 1,730
+     - 1,709
    * - vertical channel, 39.096 um
      - M3, M5, M7
      - 1,836
      - 1,815
+     - 1,814
 
 A bank's quad pins stand in the last 20 um of its corridor's east end. Over
 ``u_bank1`` its 128 quads go north on M7 to the joins, and the router leaves M7
