@@ -439,3 +439,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0
      - 0
      - 3,725
+   * - :doc:`top-congestion-5`
+     - top
+     - f3fdf40
+     - global route (six passes) with the banks' M5 and M6 blockages held by the top; 28.728 um channels tried
+     - -225.4 (global route); -103.4 after the tree's repair
+     - -54.4
+     - -32.0 (SS), -32.0 (FF)
+     - 1,653 (14,971 at 28.728 um)
+     - not routed
+     -

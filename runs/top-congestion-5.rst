@@ -86,19 +86,22 @@ logic in the south arm, which go north on M7 beside the arm.
 vertical layers right, coloured as in top-congestion-1. Made by*
 ``make top-cuts`` *from* ``top``.
 
-The worst setup path moved to the miss sender's read grant behind an INVx1
-that drives 36.4 fF with 575.6 ps of slew, a net that the route took round the
-crowded arm. TNS fell by half. Thirty passes took the overflow to 145, but
-setup to -689.4 ps and hold to -305.2 ps, because the extra passes detour the
-nets, so the stage keeps six passes and hands the rest to the detailed router.
+TNS fell by half, and the worst path got worse. A trial of the same change on
+``top_nocap``'s database read 1,630 and -247.6 ps after six passes, and there
+the worst setup path ran to the miss sender's read grant behind an INVx1 that
+drives 36.4 fF with 575.6 ps of slew, a net that the route took round the
+crowded arm. Thirty passes of that trial took the overflow to 145, but setup
+to -689.4 ps and hold to -305.2 ps, because the extra passes detour the nets,
+so the stage keeps six passes and hands the rest to the detailed router.
 
 Repair on the global routes
 ---------------------------
 
 Slew, setup and hold repair were tried inside the global route stage, with an
-incremental route after each legalisation, as the stock flow does. Slew repair
-found 31 violations and inserted 44 buffers, but the incremental route after
-the legalisation had not ended after 25 minutes, and the trial was stopped.
+incremental route after each legalisation, as the stock flow does, on the same
+trial database. Slew repair found 31 violations and inserted 44 buffers, but
+the incremental route after the legalisation had not ended after 25 minutes,
+and the trial was stopped.
 The repair stays in the ECO stage on the extracted route.
 
 A narrower channel

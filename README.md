@@ -24,15 +24,15 @@ with no routing marker, DRC or LVS error. Rebuilt from the checkout by
 `make bank-gds` and judged by `make signoff-bank`, it passes again with the
 same figures (bank-signoff-4). It misses only the utilization target, by
 67 um2. The top is not signed off. The RTL was changed after freeze
-where the reports called for it (see RTL freeze below). With main's RTL and
-the signed-off bank's views the top reads -155.4 ps of setup at SS on global
-routes, which still overflow by 20,951 over the banks and in the cross
-(top-route-9), so no detailed route was run on it. A density cap on the
-south arm takes the overflow to about 16,000 but costs setup and hold, and
-what is left lies at the south banks' corridor mouths and over the banks' pin
-rows, where M6 and M7 are the only layers open to the top. With M8 and M9
-opened to signals, outside the top's routing layer limit, the cross routes
-globally without overflow (top-congestion-4). The top's last whole
+where the reports called for it (see RTL freeze below). Most of the top's
+global-route overflow came from the router's own model: it halves M6 and M7
+over a macro's blockage on the layer below, which left a bank's corridor about
+170 of its 426 free tracks. The route stage now holds the banks' M5 and M6
+blockages as the top's own, and with main's RTL and the signed-off bank's views
+the overflow fell from 21,744 to 1,653 after six passes, at -225.4 ps of setup
+(TNS -54.4 ns) at SS on global routes (top-congestion-5). A narrower channel of
+28.728 um, which the cut lines now allow, overflowed by 14,971 and was not
+kept. The top's last whole
 sign-off run (top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%),
 clock slew and the macros check, and its four taps spread by 3.5 ps on
 extracted wires. Its channels are 39.096 um against 12 um. Every miss stands
@@ -80,12 +80,12 @@ from a report, a review or a failing test, named in its commit message.
 | Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 209.7 ps and 23.3 ps; port-register skew 30.7 ps (limit 46.9 ps) | bank-route-9, `make targets` script, sign-off |
 | Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves (bank-route-9); top: 33 chains of at most 792, with the banks' chains (top-signoff-2); all pass | bank-route-9, top-signoff-2 |
 | Four-state reset | no control output unknown | passes on the RTL of both levels and on bank-route-9's netlist | bank-route-9 |
-| Top channels | at most 12 um | 39.096 um after three attempts (12, 21.816 and 35.64 um) | top-channels |
+| Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
 | Tap spread | 10 ps | 3.5 ps (flat, routed; 3.4 ps from `make clock-tree`) | top-route-6, `make flat-timing` |
 | Top insertion delay | at most 595 ps | 772.6 ps flat (own registers 539.0 to 668.4 ps) | top-route-6, `make flat-timing`, `make clock-tree` |
-| Top global route | no overflow | 21,744 after six passes (20,951 in top-route-9); 15,461 to 16,352 with a density cap on the south arm, which costs setup and hold; 0 only with M8 and M9 opened to signals, outside the routing layer limit; top-route-7's detailed route kept 8,249 markers after twelve passes | top-congestion-4, top-route-9, top-route-7 |
-| Top setup and hold (global route) | WNS 0 | -194.5 ps (TNS -117.6 ns) at SS, hold -1.6 ps at SS and -11.2 ps at FF (top-route-9's build of the same RTL read -155.4 ps) | top-congestion-4 (`top_nocap`), top-route-9 |
+| Top global route | no overflow | 1,653 after six passes with the banks' M5 and M6 blockages held by the top (21,744 with the bank's abstract alone, top-congestion-4); 145 after 30 passes, at -689.4 ps of setup | top-congestion-5 |
+| Top setup and hold (global route) | WNS 0 | -225.4 ps (TNS -54.4 ns) at SS, hold -32.0 ps at SS and at FF | top-congestion-5 (`top`) |
 | Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-route-9 |
 | Flat timing | closes | function: setup -597.8 ps at SS, hold -39.1 ps at SS and -38.7 ps at FF; shift: setup passes, hold -34.5 ps at FF; skew 224.0 ps | top-route-6, `make flat-timing` |
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.41% on VSS | bank-route-9, top-signoff-3 |
