@@ -104,6 +104,17 @@ the incremental route after the legalisation had not ended after 25 minutes,
 and the trial was stopped.
 The repair stays in the ECO stage on the extracted route.
 
+A lower placement density
+-------------------------
+
+The placer's target density is held at 0.70 or more, although the cross's rows
+are 29.5% full, so the south arm's cells pack to 0.74 to 0.76 in 4 um bins
+(``3_place_density.tsv``). A build with a target of 0.45 (``top_d45``, a trial
+setting on a branch of its own) read -134.2 ps and -90.5 ns after the tree's
+repair, and 1,520 overflow with -256.8 ps, -173.1 ns and hold -96.8 ps at SS
+after global route. The spread cells lengthen the paths more than they relieve
+the route, so the density stays.
+
 A narrower channel
 ------------------
 
