@@ -94,6 +94,64 @@ crowded arm. Thirty passes of that trial took the overflow to 145, but setup
 to -689.4 ps and hold to -305.2 ps, because the extra passes detour the nets,
 so the stage keeps six passes and hands the rest to the detailed router.
 
+Detailed route
+--------------
+
+``top``'s global route went to the detailed router at five threads. A first run
+with the stage's 20 passes was stopped after two, because each pass took about
+30 minutes, and the stage was run again with ``TOP_ROUTE_END_ITER=3``, which
+repeated those passes to the marker and then ended after the fourth, in
+81 minutes (21.0 GB at its peak). The final
+stage then filled and extracted it (``TOP_ECO=0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+   * - markers, this run
+     - 31,838
+     - 7,628
+     - 5,091
+     - 2,867
+   * - markers, top-route-7
+     - 63,702
+     - 23,970
+     - 15,136
+     - 12,330
+   * - minutes, this run
+     - 25
+     - 32
+     - 15
+     - 8
+
+From ``5_2_route.log`` after pass 3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     34      0     15      0     14      0    140      0
+   Metal Spacing        7     10      0     71      0     62      0     18      0     68      0    165
+   Short                0     35      1     60      1     42      0     19      0   1351      4    324
+   eolKeepOut           0     93      0     48      0     94      0     45      0     37      0     12
+
+M2 to M5 keep about 700 markers. Of the 1,351 M6 shorts, 911 are between
+signal wires and 440 touch a supply. They lie where the global route left its
+overflow: 600 over ``u_bank0``'s east edge (x = 120 to 137 um, y = 60 to
+120 um) and about 380 along the register-file column and ``u_bank1``'s west
+edge (x = 170 to 180 um). There the guides jog on M6 inside the bank's M6
+blockage, so the detailed router has no legal way along them. The next fix is
+therefore at global route, to keep the router's vertical overflow off the
+banks' edges beside the south arm, before another detailed route.
+
+The filled and extracted route reads, at SS, setup -355.2 ps (TNS
+-245.9 ns), the miss receiver's line tag worst, and hold -49.3 ps, and at FF
+hold -60.7 ps at the receiver's line data (``6_final.log``). The ECO stage,
+which repairs slew and hold, was not run on it. The four taps spread by 3.0 ps
+at SS, and the top's own registers and register files are clocked 492.5 to
+722.5 ps after the root, the banks' registers 573.2 to 576.2 ps.
+
 Repair on the global routes
 ---------------------------
 

@@ -20,7 +20,8 @@ buffer_ports -inputs -outputs
 global_connect
 
 # Place
-# The target density sits 4 points above the cross's utilisation, so that the placer spreads cells evenly over the arms.
+# The target density sits 4 points above the cross's utilisation and never below 0.70. A target of 0.45 spread the
+# south arm's cells but cost 31 ps of setup at global route (run top-congestion-5).
 set row_total 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]

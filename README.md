@@ -12,7 +12,8 @@ the join.
 
 ![The routed top](doc/images/tl1_top_route.png)
 
-*The routed top (run top-route-6): four banks in a 2x2 grid, the cross with its
+*The routed top (run top-congestion-5, four detailed-route passes with 2,867
+markers left): four banks in a 2x2 grid, the cross with its
 cells and register files (the list macro against the north arm's west wall),
 the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
 four banks' clock pins, and the top's own clock branches (orange). Drawn by
@@ -32,7 +33,10 @@ blockages as the top's own, and with main's RTL and the signed-off bank's views
 the overflow fell from 21,744 to 1,653 after six passes, at -225.4 ps of setup
 (TNS -54.4 ns) at SS on global routes (top-congestion-5). A narrower channel of
 28.728 um, which the cut lines now allow, overflowed by 14,971 and was not
-kept. The top's last whole
+kept. Four detailed-route passes on that global route left 2,867 markers,
+against 12,330 after as many in top-route-7, most of them M6 shorts where the
+global route's overflow stands beside the south arm, and the filled, extracted
+route reads -355.2 ps of setup and -60.7 ps of hold before any ECO. The top's last whole
 sign-off run (top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%),
 clock slew and the macros check, and its four taps spread by 3.5 ps on
 extracted wires. Its channels are 39.096 um against 12 um. Every miss stands
@@ -85,6 +89,7 @@ from a report, a review or a failing test, named in its commit message.
 | Tap spread | 10 ps | 3.5 ps (flat, routed; 3.4 ps from `make clock-tree`) | top-route-6, `make flat-timing` |
 | Top insertion delay | at most 595 ps | 772.6 ps flat (own registers 539.0 to 668.4 ps) | top-route-6, `make flat-timing`, `make clock-tree` |
 | Top global route | no overflow | 1,653 after six passes with the banks' M5 and M6 blockages held by the top (21,744 with the bank's abstract alone, top-congestion-4); 145 after 30 passes, at -689.4 ps of setup | top-congestion-5 |
+| Top detailed route | no marker | 2,867 after four passes (1,351 M6 shorts beside the south arm, about 700 on M2 to M5); 12,330 after four passes in top-route-7 | top-congestion-5 |
 | Top setup and hold (global route) | WNS 0 | -225.4 ps (TNS -54.4 ns) at SS, hold -32.0 ps at SS and at FF | top-congestion-5 (`top`) |
 | Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-route-9 |
 | Flat timing | closes | function: setup -597.8 ps at SS, hold -39.1 ps at SS and -38.7 ps at FF; shift: setup passes, hold -34.5 ps at FF; skew 224.0 ps | top-route-6, `make flat-timing` |
