@@ -442,10 +442,10 @@ detailed routing. Areas are standard cells only, without macros.
    * - :doc:`top-congestion-5`
      - top
      - f3fdf40
-     - global route (six passes) with the banks' M5 and M6 blockages held by the top; 28.728 um channels tried
-     - -225.4 (global route); -103.4 after the tree's repair
-     - -54.4
-     - -32.0 (SS), -32.0 (FF)
+     - global route (six passes) with the banks' M5 and M6 blockages held by the top, then four detailed-route passes; 28.728 um channels tried
+     - -349.8 (routed, sign-off's slack check); -225.4 (global route)
+     - -244.5
+     - -56.8 (SS), -55.7 (FF) routed
      - 1,653 (14,971 at 28.728 um)
-     - not routed
-     -
+     - 2,867 router markers after four passes; sign-off's routing check 2,986, LVS 140 shorts
+     - 7,467

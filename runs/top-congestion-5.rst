@@ -152,6 +152,52 @@ which repairs slew and hold, was not run on it. The four taps spread by 3.0 ps
 at SS, and the top's own registers and register files are clocked 492.5 to
 722.5 ps after the root, the banks' registers 573.2 to 576.2 ps.
 
+Sign-off checks on the route
+----------------------------
+
+The checks of the layout and timing groups were run alone on this route
+(``signoff run signoff/tl1_top.toml --only placement,macros,grid,routing,antenna,lvs,corners,parasitics,slack,clocks,electrical``,
+into a folder of its own). DRC, IR, power and the function and logic checks
+were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-3 (one pass, older RTL)
+     - this route (four passes)
+   * - placement, grid, macros, parasitics, corners
+     - pass
+     - pass
+   * - routing
+     - 40 of 43 items fail
+     - 34 of 37 items fail, 2,986 violations
+   * - LVS
+     - 1,675 shorts
+     - 140 shorts
+   * - setup SS / TT
+     - -424.5 / -135.6 ps
+     - -349.8 ps (3,585 of 17,370 endpoints) / -104.9 ps (2 endpoints)
+   * - hold SS / FF
+     - -97.5 / -73.6 ps
+     - -56.8 / -55.7 ps
+   * - slew over 0.32 ns at SS / TT / FF
+     - 868 / 49 / 40 pins
+     - 186 / 34 / 8 pins
+   * - port registers from their mean at SS
+     - 67.5 ps
+     - 108.4 ps (802 of 1,809)
+
+The worst setup path runs from ``fill_valid`` into the miss receiver's line tag
+behind 0.74 ns of slew, and the worst hold paths from the fill link's data
+into the receiver's line register. Both are for the ECO stage's slew and hold
+repair, which was not run here. Flat timing (``scripts/flat_timing.tcl``, the
+function sessions at SS and FF, with bank-signoff-4's bank) reads setup
+-433.5 ps at SS and -20.1 ps at FF, hold -7.8 ps at SS and -45.6 ps at FF, a
+tap spread of 2.9 ps, an insertion delay of 749.1 ps and a skew of 256.6 ps
+over the flip-flops. ``make targets``' script on the route reads 2.92% of the
+cell area in hold buffers and no SLVT cell.
+
 Repair on the global routes
 ---------------------------
 

@@ -35,8 +35,9 @@ the overflow fell from 21,744 to 1,653 after six passes, at -225.4 ps of setup
 28.728 um, which the cut lines now allow, overflowed by 14,971 and was not
 kept. Four detailed-route passes on that global route left 2,867 markers,
 against 12,330 after as many in top-route-7, most of them M6 shorts where the
-global route's overflow stands beside the south arm, and the filled, extracted
-route reads -355.2 ps of setup and -60.7 ps of hold before any ECO. The top's last whole
+global route's overflow stands beside the south arm. Sign-off's layout and
+timing checks, run alone on that route before any ECO, read setup -349.8 ps at
+SS and hold -56.8 ps at SS and -55.7 ps at FF, with 140 shorts at LVS. The top's last whole
 sign-off run (top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%),
 clock slew and the macros check, and its four taps spread by 3.5 ps on
 extracted wires. Its channels are 39.096 um against 12 um. Every miss stands
@@ -72,7 +73,7 @@ from a report, a review or a failing test, named in its commit message.
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 at commit 0702fac (the install rounds of `+test=misses` catch survivor 8; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | `make function`, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,823 routed with taps and hold buffers | bank-route-9, `make targets` script |
-| Cells at the top | about 41,000 after the size review (limit 34,000) | 52,524 routed | top-route-6, `make targets` |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 51,646 routed, taps included (top-congestion-5's route) | top-congestion-5, `make targets` script |
 | Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps (output setup +16.4 ps) | bank-route-9 (sign-off) |
 | Bank hold at SS and FF, routed and extracted | WNS 0 | +12.9 ps and +10.1 ps in both modes | bank-route-9 (sign-off) |
 | Bank detailed route | no marker | 0 before and after each ECO round; sign-off's routing check and deck pass | bank-route-8, bank-route-9 |
@@ -86,17 +87,17 @@ from a report, a review or a failing test, named in its commit message.
 | Four-state reset | no control output unknown | passes on the RTL of both levels and on bank-route-9's netlist | bank-route-9 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
-| Tap spread | 10 ps | 3.5 ps (flat, routed; 3.4 ps from `make clock-tree`) | top-route-6, `make flat-timing` |
-| Top insertion delay | at most 595 ps | 772.6 ps flat (own registers 539.0 to 668.4 ps) | top-route-6, `make flat-timing`, `make clock-tree` |
+| Tap spread | 10 ps | 2.9 ps flat on extracted wires at SS (3.0 ps in the final stage's report) | top-congestion-5, `make flat-timing` script |
+| Top insertion delay | at most 595 ps | 749.1 ps flat over the flip-flops (own registers and register files 492.5 to 722.5 ps, banks' registers 573.2 to 576.2 ps) | top-congestion-5, `make flat-timing` script, final stage |
 | Top global route | no overflow | 1,653 after six passes with the banks' M5 and M6 blockages held by the top (21,744 with the bank's abstract alone, top-congestion-4); 145 after 30 passes, at -689.4 ps of setup | top-congestion-5 |
 | Top detailed route | no marker | 2,867 after four passes (1,351 M6 shorts beside the south arm, about 700 on M2 to M5); 12,330 after four passes in top-route-7 | top-congestion-5 |
 | Top setup and hold (global route) | WNS 0 | -225.4 ps (TNS -54.4 ns) at SS, hold -32.0 ps at SS and at FF | top-congestion-5 (`top`) |
-| Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-route-9 |
-| Flat timing | closes | function: setup -597.8 ps at SS, hold -39.1 ps at SS and -38.7 ps at FF; shift: setup passes, hold -34.5 ps at FF; skew 224.0 ps | top-route-6, `make flat-timing` |
+| Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-congestion-5, `make targets` script |
+| Flat timing | closes | function: setup -433.5 ps at SS and -20.1 ps at FF, hold -7.8 ps at SS and -45.6 ps at FF; skew 256.6 ps; shift sessions not run on this route | top-congestion-5 (no ECO), `make flat-timing` script |
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.41% on VSS | bank-route-9, top-signoff-3 |
 | Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; the same from a clean rebuild | bank-route-9, bank-signoff-4 |
-| Top sign-off | SIGNOFF PASS | 18 checks pass, IR and macros among them; slack, clocks, electrical, LVS, routing, DRC, levels and the die-area goal open (all listed) | top-signoff-3 |
+| Top sign-off | SIGNOFF PASS | on top-congestion-5's route, the layout and timing checks run alone: placement, grid, macros, parasitics and corners pass; routing (2,986 violations), LVS (140 shorts), slack (setup -349.8 ps at SS, hold -56.8 ps at SS and -55.7 ps at FF), clocks and electrical open; IR, DRC and the function and logic checks not run on it (top-signoff-3 passed IR) | top-congestion-5 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
