@@ -10,15 +10,16 @@ register files fill the cross between them.
 .. image:: images/tl1_top_route.png
    :width: 60%
 
-*The routed top of run top-route-5: the four banks (light blue), the cross's
+*The routed top of run top-congestion-5: the four banks (light blue), the cross's
 cells (grey), its nine register files in one column (dark blue), the H-tree
 from the root pin at the middle of the south edge to the four bank clock pins
 (red), and the top's own clock branches (orange). Made by* ``make
 top-route-picture``.
 
 The block is not signed off. Every figure below names the run that measured
-it. The top's layout is that of run top-route-5, whose detailed route had one
-pass, so its DRC and LVS fail (see Open items). The top's floorplan, grid,
+it. The picture is the top of run top-congestion-5, whose detailed route had
+four passes and still has 2,867 markers, so its routing and LVS checks fail
+(see Open items). Views and some figures below still come from top-route-5. The top's floorplan, grid,
 clock tree and route, and the bank's timing repair, are being changed in
 closure runs now. Figures that those runs will change are marked *(closure)*.
 
@@ -146,8 +147,8 @@ M1 and M2 rails. The banks join the top's M7 straps through their M6 straps.
 
 The specification allows a static drop of 3% on each rail, 2% in the top's
 grid and 1% in a bank (see Budgets in the Amarante-TL1 specification). The
-bank drops 0.94% (bank-signoff-2). The top drops 11.4% on ``VDD`` and 20.2%
-on ``VSS`` at the register files of the south arm (top-signoff-2)
+bank drops 0.87% on ``VDD`` and 0.94% on ``VSS`` (bank-route-9). The top
+drops 1.64% on ``VDD`` and 1.41% on ``VSS`` (top-signoff-3, on an older route)
 *(closure)*. Both rest on the macro power estimates described below.
 
 Clock
@@ -241,10 +242,9 @@ specification's table of port delays is the one that ``make handoff`` checks.
 
 Because the delays count from the mean arrival, a neighbour must count its
 own budget from the same mean, which is about 560 ps after the root pin at SS
-(top-signoff-2) *(closure)*. The top's port registers are up to 97.8 ps from
-that mean at SS, against the 46.9 ps that sign-off allows, and ``miss_valid``
-misses its output budget by 321.9 ps, because it is driven from the registered
-reset (top-signoff-2) *(closure)*.
+(top-signoff-2) *(closure)*. On the route of top-congestion-5 the top's port
+registers are up to 108.4 ps from that mean at SS, against the 46.9 ps that
+sign-off allows *(closure)*.
 
 Reset
 -----
@@ -326,37 +326,34 @@ first column is the key under which you find the figure there.
      - Miss
      - Run
    * - ``top_floorplan``, ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - the top's route is a first pass: global route overflow 21,764, 40,440
-       router markers, 22 DRC rules failing and 1,631 LVS shorts *(closure)*
-     - top-route-5, top-signoff-2
-   * - ``top_channels``
-     - channels 39.096 um wide against 12 um
-     - top-route-3
+     - the top's route is a first one: global route overflow 1,653, four
+       detailed-route passes leave 2,867 markers, sign-off's routing check
+       2,986 violations and LVS 140 shorts; DRC not run on it *(closure)*
+     - top-congestion-5
+   * - ``top_channels``, ``tl1_top:goals:die_area_um2``
+     - channels 39.096 um wide against 12 um, die 98,247 um2 against
+       82,100 um2
+     - top-channels, top-congestion-5
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -680.4 ps at SS (the miss receiver's answer into the install
-       sequencer needs a pipeline register), hold -42.9 ps at FF in flat
-       timing *(closure)*
-     - top-signoff-2
-   * - ``top_insertion``, ``top_tap_spread``, ``tl1_top:clocks``
-     - insertion delay 692.7 ps, tap spread 40.7 ps, port registers up to
-       97.8 ps from the mean *(closure)*
-     - top-route-5, top-signoff-2
-   * - ``tl1_top:ir``
-     - 11.4% on ``VDD`` and 20.2% on ``VSS`` against 2% *(closure)*
-     - top-signoff-2
+     - setup -349.8 ps and hold -56.8 ps at SS, hold -55.7 ps at FF, before
+       the ECO stage; flat timing -433.5 ps of setup at SS *(closure)*
+     - top-congestion-5
+   * - ``top_insertion``, ``tl1_top:clocks``
+     - insertion delay 749.1 ps flat against 595 ps; port registers up to
+       108.4 ps from the mean against 46.9 ps; the four taps spread by 2.9 ps,
+       within 10 ps *(closure)*
+     - top-congestion-5
    * - ``tl1_top:electrical``
-     - 822 pins over the 0.32 ns slew limit at SS *(closure)*
-     - top-signoff-2
-   * - ``tl1_top:macros``, ``tl1_top:levels``
-     - the top was routed with the bank's abstract from its tree stage, and
-       the bank has not passed a whole sign-off run of its own
-     - top-signoff-2, bank-signoff-2
-   * - ``bank_timing``, ``tl1_bank:slack``, ``tl1_bank:electrical``,
-       ``tl1_bank:clocks``
-     - the bank misses setup by 45.8 ps at SS and hold by 22.2 ps at FF,
-       slew on 25 pins and port skew, without a repair after routing
+     - 186 pins over the 0.32 ns slew limit at SS, before the ECO stage
        *(closure)*
-     - bank-signoff-2
+     - top-congestion-5
+   * - ``tl1_top:levels``
+     - the top with the signed-off bank's views has not had a whole sign-off
+       run
+     - top-congestion-5
+   * - ``bank_utilization``
+     - the bank's cells, taps and macros fill 52.36% of its core against 52%
+     - bank-route-9
    * - ``review_r2_5``
      - a pair that waits on a miss holds a join slot and two credits, so it
        slows trilinear hits on its port pair
