@@ -36,10 +36,10 @@ clean:
 SIGNOFF_STEPS = signoff-bank signoff-top scan-shift reset-x flat-timing targets
 
 # The bank's ECO repairs and routes again (about an hour, run bank-route-7). The top's global
-# route stops after six passes with its overflow, and its detailed route after one pass, so
-# the top's layout is a first one, and the top's ECO stays off (see top-eco-1).
+# route stops after fifteen passes and hands on what overflow is left, and its detailed route
+# stops after twelve passes (run top-congestion-6).
 SIGNOFF_BANK_SETTINGS =
-SIGNOFF_TOP_SETTINGS = TOP_GROUTE_PASSES=6 TOP_ALLOW_OVERFLOW=1 TOP_ROUTE_END_ITER=0
+SIGNOFF_TOP_SETTINGS = TOP_GROUTE_PASSES=15 TOP_ALLOW_OVERFLOW=1 TOP_ROUTE_END_ITER=11
 
 signoff:
 	$(MAKE) bank-gds bank-abstract BANK_ABSTRACT_SOURCE=final $(SIGNOFF_BANK_SETTINGS)

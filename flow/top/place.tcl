@@ -36,7 +36,34 @@ foreach inst [$block getInsts] {
 set utilisation [expr {$cell_total / $row_total}]
 set target [expr {min(1.0, max(0.70, $utilisation + 0.04))}]
 puts [format "Place: %.0f um2 of cells in %.0f um2 of rows, %.1f%%, target density %.2f" $cell_total $row_total [expr {100 * $utilisation}] $target]
+
+# Cap the cell density of the south arm above the corridors at 25%
+# Left free, the placer runs the miss table down the south arm, at 66 to 68% of the rows between 80 and 120 um up,
+# and there the arm's M3, M5 and M7 are full at global route, so that nets step onto M7 over the banks' edges by jogs
+# on M6 inside the banks' blockage: 1,653 of overflow after six passes (run top-congestion-5). With the cap, the table
+# moves to the centre and the west arm, and six passes leave 191, fifteen 11 (run top-congestion-6). A cap of 40%
+# left 462. Below the corridors' top the arm keeps its density for the fill register and the miss sender beside the
+# L2 pins. The cap is a partial blockage that holds during global placement only, so that legalisation and repair
+# may still use the arm. TOP_ARM_CAP sets another cap in percent for a trial, and "none" leaves the arm free.
+set cap_percent [expr {[info exists ::env(TOP_ARM_CAP)] ? $::env(TOP_ARM_CAP) : 25}]
+set cap ""
+if {$cap_percent ne "none"} {
+  set bank_master [[ord::get_db] findMaster tl1_bank]
+  set corridor_top 0.0
+  foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "clk"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { set corridor_top [expr {max($corridor_top, [um [$box yMax]])}] }
+    }
+  }
+  set arm_west [um [$bank_master getWidth]]
+  set arm_east [expr {[um [[$block getDieArea] dx]] - $arm_west}]
+  set arm_north [um [$bank_master getHeight]]
+  set cap [create_blockage -region [list $arm_west $corridor_top $arm_east $arm_north] -max_density $cap_percent]
+  puts [format "Place: south arm capped at %s%% from %.2f to %.2f um" $cap_percent $corridor_top $arm_north]
+}
 global_placement -density $target
+if {$cap ne ""} { odb::dbBlockage_destroy $cap }
 estimate_parasitics -placement
 
 # Stitch the top's own scan chains

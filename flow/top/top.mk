@@ -5,7 +5,7 @@ TOP_BUILD ?= build/top
 # Threads for every stage, and for the detailed route on its own. Results repeat only at
 # one count, so keep these fixed for a run.
 TOP_THREADS ?= 4
-TOP_THREADS_detail_route ?= 5
+TOP_THREADS_detail_route ?= 8
 TOP_BANK_VIEWS ?= $(BANK_BUILD)
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 
