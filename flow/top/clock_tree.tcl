@@ -468,24 +468,63 @@ puts "Tree: $split_gates gates split, $split_copies copies added"
 # clk_top_root is a BUFx24 and each arm root a BUFx16f, because with BUFx12f the net to the five arm roots took 62 ps and each arm root 57 ps (run top-clock-1).
 set arm_sinks [dict create]
 foreach iterm $top_sinks { dict lappend arm_sinks [arm_of $iterm] $iterm }
-set clock_nets {}
-dict for {arm sinks} $arm_sinks {
+
+# Return the middle of a list of pins, in dbu
+proc pin_middle {pins} {
   set sum_x 0
   set sum_y 0
-  foreach iterm $sinks {
+  foreach iterm $pins {
     lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
   }
-  set arm_x [um [expr {$sum_x / [llength $sinks]}]]
-  set arm_y [um [expr {$sum_y / [llength $sinks]}]]
-  set arm_net [trunk_buffer clk_arm_$arm BUFx16f_ASAP7_75t_R $arm_x $arm_y $top_net]
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Give each sink to the arm whose middle is nearest, twice over
+# A sink at the inner end of an arm lies nearer the centre's middle than its own arm's. The south arm's gates beside the centre were clocked 105 um out at the arm root and back, and were the latest branches at 568 ps before the balancing (run top-congestion-6).
+for {set pass 0} {$pass < 2} {incr pass} {
+  set middles [dict map {arm sinks} $arm_sinks {pin_middle $sinks}]
+  set arm_sinks [dict create]
+  foreach iterm $top_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    dict for {arm middle} $middles {
+      set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $arm
+        set best $distance
+      }
+    }
+    dict lappend arm_sinks $nearest $iterm
+  }
+}
+
+# Place each arm root at the middle of its sinks, with a repeater for every 100 um of its feed from clk_top_root
+# Unrepeated, the feed to the south root 123 um away reached it with 203 ps of slew, and the root then took 78 ps (run top-congestion-6).
+lassign [[$block findInst clk_top_root] getLocation] top_x top_y
+set feed_reach [dbu 100.0]
+set clock_nets {}
+set arm_inputs {}
+dict for {arm sinks} $arm_sinks {
+  lassign [pin_middle $sinks] middle_x middle_y
+  set repeaters [expr {(abs($middle_x - $top_x) + abs($middle_y - $top_y)) / $feed_reach}]
+  set feed $top_net
+  set first clk_arm_$arm
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    set feed [trunk_buffer clk_feed_${arm}_$i BUFx16f_ASAP7_75t_R [um [expr {int($top_x + ($middle_x - $top_x) * $fraction)}]] \
+      [um [expr {int($top_y + ($middle_y - $top_y) * $fraction)}]] $feed]
+    if {$i == 1} { set first clk_feed_${arm}_1 }
+  }
+  lappend arm_inputs $first
+  set arm_net [trunk_buffer clk_arm_$arm BUFx16f_ASAP7_75t_R [um $middle_x] [um $middle_y] $feed]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $arm_net
   }
   lappend clock_nets [$arm_net getName]
-  puts [format "Tree: %s arm has %d sinks around (%.1f, %.1f) um" $arm [llength $sinks] $arm_x $arm_y]
+  puts [format "Tree: %s arm has %d sinks around (%.1f, %.1f) um, feed repeaters %d" $arm [llength $sinks] [um $middle_x] [um $middle_y] $repeaters]
 }
 
 # Keep the register files off the tree builder
@@ -533,7 +572,7 @@ set_wire_rc -clock -resistance 3.79e-2 -capacitance 2.08e-1
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 8 -repair_clock_nets
 
-# Give each register file a clock buffer of its own, fed from the root of its arm
+# Give each register file a clock buffer of its own, fed from the nearest arm root
 # A register file loads 50 fF on its two clock pins. Three of them on one shared leaf put that leaf's registers 50 ps and the last macro 270 ps late.
 # The buffer stands at the clock pins and starts a branch of its own, which is delayed to the others below.
 set macro_pins [dict create]
@@ -541,9 +580,17 @@ foreach iterm $macro_clocks { dict lappend macro_pins [[$iterm getInst] getName]
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_R]
 set macro_index 0
 dict for {name pins} $macro_pins {
-  set arm_root [$block findInst clk_arm_[arm_of [lindex $pins 0]]]
-  if {$arm_root eq "NULL"} { stop_stage "no arm root for $name" }
   lassign [[lindex $pins 0] getAvgXY] found x y
+  set arm_root ""
+  foreach arm [dict keys $arm_sinks] {
+    set root [$block findInst clk_arm_$arm]
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$arm_root eq "" || $distance < $best} {
+      set arm_root $root
+      set best $distance
+    }
+  }
   set buffer [odb::dbInst_create $block $macro_buffer clk_macro_[incr macro_index]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -791,7 +838,7 @@ for {set round 0} {1} {incr round} {
     set previous $mean
     set root [$block findInst clk_top_root]
     lassign [$root getLocation] x y
-    set arm_pins [get_pins clk_arm_*/A]
+    set arm_pins [get_pins [lmap name $arm_inputs {string cat $name /A}]]
     for {set i 0} {$i < $added} {incr i} {
       set feed [[[[$block findInst [get_property [lindex [get_cells -of_objects $arm_pins] 0] name]] findITerm A] getNet] getName]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $feed] -load_pins $arm_pins \
