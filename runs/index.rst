@@ -449,3 +449,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 1,653 (14,971 at 28.728 um)
      - 2,867 router markers after four passes; sign-off's routing check 2,986, LVS 140 shorts
      - 7,467
+   * - :doc:`top-congestion-6`
+     - top
+     - 9221eb9
+     - south arm capped at 25%; global route of 6, 10 and 15 passes; detailed route stopped in its eleventh pass by the workplace's stop
+     - -270.9 (global route, 15 passes)
+     - -240.1
+     - -48.8 (SS), -45.1 (FF) global route
+     - 191 (6 passes), 11 (15 passes)
+     - 1,224 router markers after pass 9
+     - not read
+   * - :doc:`top-clock-2`
+     - top
+     - 5cec2d7
+     - tree with own sinks on the nearest arm root, repaired and legalised on top-congestion-6's placement
+     - -126.9 (placement wires)
+     - -53.0
+     - +9.6 (SS), +4.3 (FF)
+     -
+     -
+     - not read

@@ -37,7 +37,15 @@ kept. Four detailed-route passes on that global route left 2,867 markers,
 against 12,330 after as many in top-route-7, most of them M6 shorts where the
 global route's overflow stands beside the south arm. Sign-off's layout and
 timing checks, run alone on that route before any ECO, read setup -349.8 ps at
-SS and hold -56.8 ps at SS and -55.7 ps at FF, with 140 shorts at LVS. The top's last whole
+SS and hold -56.8 ps at SS and -55.7 ps at FF, with 140 shorts at LVS.
+The cause of the rest of the overflow was the miss table, which the placer
+packed into the south arm until every vertical layer there was full. With the
+arm's density capped at 25% during global placement the overflow fell to 191
+after six passes and to 11 after fifteen (top-congestion-6), and the detailed
+route was down to 1,224 markers after ten passes when the workplace's stop
+ended it. The tree now hangs each own register on the nearest arm root, which
+brought the estimated insertion from 657.0 to 596.4 ps and the tree's hold
+buffers from 5,301 to 4,072 on that placement (top-clock-2). The top's last whole
 sign-off run (top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%),
 clock slew and the macros check, and its four taps spread by 3.5 ps on
 extracted wires. Its channels are 39.096 um against 12 um. Every miss stands
@@ -89,8 +97,8 @@ from a report, a review or a failing test, named in its commit message.
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
 | Tap spread | 10 ps | 2.9 ps flat on extracted wires at SS (3.0 ps in the final stage's report) | top-congestion-5, `make flat-timing` script |
 | Top insertion delay | at most 595 ps | 749.1 ps flat over the flip-flops (own registers and register files 492.5 to 722.5 ps, banks' registers 573.2 to 576.2 ps) | top-congestion-5, `make flat-timing` script, final stage |
-| Top global route | no overflow | 1,653 after six passes with the banks' M5 and M6 blockages held by the top (21,744 with the bank's abstract alone, top-congestion-4); 145 after 30 passes, at -689.4 ps of setup | top-congestion-5 |
-| Top detailed route | no marker | 2,867 after four passes (1,351 M6 shorts beside the south arm, about 700 on M2 to M5); 12,330 after four passes in top-route-7 | top-congestion-5 |
+| Top global route | no overflow | 11 after fifteen passes with the south arm capped at 25% (191 after six), at -270.9 ps of setup (TNS -240.1 ns); 1,653 after six passes without the cap (top-congestion-5) | top-congestion-6 |
+| Top detailed route | no marker | 1,224 after ten passes, stopped in the next by the workplace's stop (2,502 after four, against 2,867 in top-congestion-5) | top-congestion-6 |
 | Top setup and hold (global route) | WNS 0 | -225.4 ps (TNS -54.4 ns) at SS, hold -32.0 ps at SS and at FF | top-congestion-5 (`top`) |
 | Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-congestion-5, `make targets` script |
 | Flat timing | closes | function: setup -433.5 ps at SS and -20.1 ps at FF, hold -7.8 ps at SS and -45.6 ps at FF; skew 256.6 ps; shift sessions not run on this route | top-congestion-5 (no ECO), `make flat-timing` script |
