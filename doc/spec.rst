@@ -475,9 +475,9 @@ links). The two meet at these signals.
      - front
      - the front takes the replayed quad in this cycle
    * - ``core_rst_n``
-     - 1
+     - 5
      - front
-     - the registered reset, to the miss path and the banks
+     - the registered reset, one copy for each unit of the miss path
    * - ``rst_n``
      - 1
      - port
@@ -498,12 +498,19 @@ Front
 Reset and request ready
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The front registers ``rst_n`` once as ``core_rst_n`` and again as its own
-reset, which is then in step with the banks' reset register, so ``reqN_ready``
-rises only after the banks have left reset. The ready and
-``rspN_valid`` registers are also gated by the ``rst_n`` port itself, so they
-fall in the cycle after ``rst_n`` is first sampled low. The timing seen at the
-ports is given under Reset in the interface document.
+The front registers ``rst_n`` once and again as its own reset, which is then
+in step with the banks' reset register, so ``reqN_ready`` rises only after the
+banks have left reset. Each stage is kept in copies that load in the same
+cycle, and synthesis keeps them apart. The first stage has one copy for each
+bank, one for each unit of the miss path (``core_rst_n``) and one that feeds
+the second stage. The second stage has one copy for each front unit group (the
+request buffers, the credit counters, the crossbar and each port pair's join)
+and one for ``port_enable``. A single register for the banks and the miss path
+missed setup by up to 257 ps on the routed top (run top-congestion-5).
+
+The ready and ``rspN_valid`` registers are also gated by the ``rst_n`` port
+itself, so they fall in the cycle after ``rst_n`` is first sampled low. The
+timing seen at the ports is given under Reset in the interface document.
 
 The RTL's own assertions in the front, the join and the replay walk are held
 off by the same gated enable (``port_enable``), not by the registered reset
@@ -1089,10 +1096,10 @@ over the design under 100 ps, which leaves 26 ps for the own registers' spread
 beyond the bank's and for the difference between the estimate and the
 extracted wires.
 
-``rst_n`` is synchronous and active low. The top registers it once and sends it
-to the miss path and to the banks, which register it again. The minimum reset
-length of 1,024 cycles comes from the fabric's round trip (see Reset in the
-interface document). The reset pipeline itself needs only three cycles.
+``rst_n`` is synchronous and active low. The top registers it once, in a copy
+for each bank and each unit of the miss path, and the banks register it again.
+The minimum reset length of 1,024 cycles comes from the fabric's round trip
+(see Reset in the interface document). The reset pipeline itself needs only three cycles.
 Every clock gate is held open while its reset is low, so that the registers
 behind it see the reset.
 

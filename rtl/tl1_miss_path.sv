@@ -4,7 +4,7 @@ module tl1_miss_path
   import tl1_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              core_rst_n,
+  input  logic [CORE_RESETS-1:0]            core_rst_n,
   input  logic                              port_rst_n,
   input  logic                              check_enable,
   input  logic                              scan_en,
@@ -39,6 +39,13 @@ module tl1_miss_path
 );
 
   localparam int KEY_W = 48;
+
+  // reset copies
+  localparam int TABLE_RESET = 0;
+  localparam int RECEIVER_RESET = 1;
+  localparam int SENDER_RESET = 2;
+  localparam int WALKER_RESET = 3;
+  localparam int SEQUENCER_RESET = 4;
 
   // resynchronization state
   logic                               synced;
@@ -101,7 +108,7 @@ module tl1_miss_path
 
   tl1_miss_table #(.KEY_W(KEY_W)) u_table (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (core_rst_n[TABLE_RESET]),
     .scan_en               (scan_en),
     .bank_miss_valid       (bank_miss_valid),
     .bank_miss_data        (bank_miss_data),
@@ -142,7 +149,7 @@ module tl1_miss_path
 
   tl1_fill_receiver u_receiver (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RECEIVER_RESET]),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
     .synced          (synced),
@@ -162,7 +169,7 @@ module tl1_miss_path
 
   tl1_miss_sender #(.KEY_W(KEY_W)) u_sender (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[SENDER_RESET]),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .miss_valid      (miss_valid),
@@ -198,7 +205,7 @@ module tl1_miss_path
 
   tl1_replay_walker u_walker (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[WALKER_RESET]),
     .check_enable      (check_enable),
     .scan_en           (scan_en),
     .list_write_enable (list_write_enable),
@@ -230,7 +237,7 @@ module tl1_miss_path
 
   tl1_install_sequencer u_sequencer (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (core_rst_n[SEQUENCER_RESET]),
     .scan_en               (scan_en),
     .entry_install_pending (entry_install_pending),
     .entry_bank            (entry_bank),

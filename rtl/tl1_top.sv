@@ -49,8 +49,9 @@ module tl1_top
 
   localparam int HEAD_W = BANK_REQ_W - 5;
 
-  logic                                 core_rst_n;
-  logic                                 front_rst_n;
+  logic [BANKS-1:0]                     bank_rst_n;
+  logic [CORE_RESETS-1:0]               core_rst_n;
+  logic [FRONT_RESETS-1:0]              front_rst_n;
   logic                                 port_enable;
 
   logic [3:0]                           req_valid;
@@ -138,6 +139,7 @@ module tl1_top
   tl1_reset_pipe u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
+    .bank_rst_n  (bank_rst_n),
     .core_rst_n  (core_rst_n),
     .front_rst_n (front_rst_n),
     .port_enable (port_enable)
@@ -147,7 +149,7 @@ module tl1_top
   for (genvar k = 0; k < 2; k++) begin : g_request
     tl1_request_pair u_buffer (
       .clk          (clk),
-      .rst_n        (front_rst_n),
+      .rst_n        (front_rst_n[0]),
       .port_enable  (port_enable),
       .scan_en      (scan_en),
       .req_valid    (req_valid[2*k+1:2*k]),
@@ -168,7 +170,7 @@ module tl1_top
   for (genvar p = 0; p < 4; p++) begin : g_credit
     tl1_credit_counter u_counter (
       .clk            (clk),
-      .rst_n          (front_rst_n),
+      .rst_n          (front_rst_n[1]),
       .check_enable   (port_enable),
       .credit_return  (rsp_credit[p]),
       .issue_unpaired (issue_unpaired[p]),
@@ -184,7 +186,7 @@ module tl1_top
   // crossbar
   tl1_crossbar u_crossbar (
     .clk              (clk),
-    .rst_n            (front_rst_n),
+    .rst_n            (front_rst_n[2]),
     .check_enable     (port_enable),
     .head_valid       (head_valid),
     .head_data        (head_data),
@@ -221,7 +223,7 @@ module tl1_top
       .PAIR (k)
     ) u_join (
       .clk            (clk),
-      .rst_n          (front_rst_n),
+      .rst_n          (front_rst_n[3+k]),
       .port_enable    (port_enable),
       .scan_en        (scan_en),
       .event_valid    (event_valid[k]),
@@ -284,7 +286,7 @@ module tl1_top
   // banks, column 0 holds banks 0 and 2
   tl1_bank u_bank0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[0]),
     .req_valid      (bank_req_valid[0]),
     .req_data       (bank_req_data[0]),
     .req_reissue    (bank_req_reissue[0]),
@@ -311,7 +313,7 @@ module tl1_top
   );
   tl1_bank u_bank1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[1]),
     .req_valid      (bank_req_valid[1]),
     .req_data       (bank_req_data[1]),
     .req_reissue    (bank_req_reissue[1]),
@@ -338,7 +340,7 @@ module tl1_top
   );
   tl1_bank u_bank2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[2]),
     .req_valid      (bank_req_valid[2]),
     .req_data       (bank_req_data[2]),
     .req_reissue    (bank_req_reissue[2]),
@@ -365,7 +367,7 @@ module tl1_top
   );
   tl1_bank u_bank3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[3]),
     .req_valid      (bank_req_valid[3]),
     .req_data       (bank_req_data[3]),
     .req_reissue    (bank_req_reissue[3]),
