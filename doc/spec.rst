@@ -932,6 +932,8 @@ first after reset, then a configuration answer ahead of any line read, and line
 reads round robin over the entries waiting to send. The read's pick is
 registered one cycle ahead of its load, with the arbiter's one-hot grant, and
 the held pick is left out of the next arbitration until it is loaded. The
+grant register is cleared in reset and holds zeros while no pick is held, so
+it masks the requests alone, without ``read_available``. The
 read's key is selected by the registered grant in the load cycle, and the
 table clears the entry's read wait by the same grant. With the round robin and
 the 24-to-1 key select in one cycle, the pick missed setup into the miss-link

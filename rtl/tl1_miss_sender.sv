@@ -52,8 +52,11 @@ module tl1_miss_sender
   // cycle by the registered one-hot pick. With the round robin and the 24-to-1 key
   // select in one cycle, the read pick missed setup into the message and spare
   // registers by 199.6 ps at global route (run top-timing-2). The held pick is left
-  // out of the request, because its entry still waits until the load.
-  assign read_request = entry_read_wait & ~(read_grant & {MISS_ENTRIES{read_available}});
+  // out of the request, because its entry still waits until the load. The grant
+  // register is cleared in reset and holds zeros whenever no pick is held, so it
+  // masks the request alone. Its AND with read_available missed setup into the
+  // arbiter by 228 ps on the routed top (run top-congestion-5).
+  assign read_request = entry_read_wait & ~read_grant;
   assign pick_load = !read_available || read_sent;
 
   tl1_round_robin #(.WIDTH(MISS_ENTRIES)) u_read_arbiter (
@@ -69,12 +72,13 @@ module tl1_miss_sender
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_available <= 1'b0;
+      read_grant <= '0;
     end else if (pick_load) begin
       read_available <= next_valid;
+      read_grant <= next_grant;
     end
     if (pick_load) begin
       read_entry <= next_entry;
-      read_grant <= next_grant;
     end
   end
 
