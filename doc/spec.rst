@@ -867,8 +867,12 @@ registered, and the entry's header is read from the table with the registered
 one-hot pick in the next cycle, because the arbiter and the 24-to-1 header
 select in one cycle missed setup by 680.4 ps (run top-signoff-2), and the
 select behind a decoded entry number missed by 142.1 ps (run top-timing-2). The
-table clears the pending install by the arbiter's one-hot grant. With *s* the
-pick cycle, an install runs as follows.
+table clears the pending install and marks the entry installing one cycle after
+the pick, by the registered one-hot pick, because the keys through the bank
+select and the arbiter into the entry's status missed setup by 170 ps on the
+routed top (run top-congestion-5). The picked entry is not picked again in that
+cycle, because its bank is not open.
+With *s* the pick cycle, an install runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -876,9 +880,10 @@ pick cycle, an install runs as follows.
    * - Cycle
      - Step
    * - *s*
-     - pick. The entry's pending install is cleared at the end of the cycle.
+     - pick
    * - *s* + 1
-     - header read from the table, staging half A (bytes 0 to 31) read
+     - header read from the table, staging half A (bytes 0 to 31) read. The
+       entry's pending install is cleared at the end of the cycle.
    * - *s* + 2
      - beat 0 on the bank's fill port
    * - *s* + 3

@@ -15,8 +15,8 @@ module tl1_install_sequencer
   input  logic                               block_installs,
   input  logic                               walk_read_enable,
   input  logic [MISS_TAG_W-1:0]              walk_read_entry,
-  output logic                               install_start,
-  output logic [MISS_ENTRIES-1:0]            install_grant,
+  output logic                               install_started,
+  output logic [MISS_ENTRIES-1:0]            started_grant,
   output logic                               install_close,
   output logic [MISS_TAG_W-1:0]              close_entry,
   output logic                               install_idle,
@@ -54,6 +54,7 @@ module tl1_install_sequencer
   logic [MISS_TAG_W-1:0]            pick_entry;
   logic [MISS_ENTRIES-1:0]          pick_grant;
   logic [MISS_ENTRIES-1:0]          start_grant;
+  logic                             install_start;
   logic [1:0]                       pick_bank;
   logic [37:0]                      start_header;
   logic [1:0]                       column_half_b;
@@ -84,9 +85,15 @@ module tl1_install_sequencer
     .grant_valid (pick_valid)
   );
 
-  // The table clears the pending install by the one-hot grant, not by the encoded entry.
   assign install_start = pick_valid && !block_installs;
-  assign install_grant = pick_grant;
+
+  // The table clears the pending install a cycle after the pick, by the registered
+  // one-hot grant. With the arbiter's grant, the keys missed setup through the bank
+  // select and the arbiter into the entry status by 170 ps on the routed top (run
+  // top-congestion-5). The picked entry cannot be picked again in that cycle,
+  // because its bank is not open.
+  assign install_started = stage_valid[1];
+  assign started_grant = start_grant;
 
   // select the picked entry's bank by the one-hot grant
   always_comb begin

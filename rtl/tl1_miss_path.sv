@@ -92,8 +92,8 @@ module tl1_miss_path
   logic                               answer_loaded;
 
   // installs and configuration
-  logic                               install_start;
-  logic [MISS_ENTRIES-1:0]            install_grant;
+  logic                               install_started;
+  logic [MISS_ENTRIES-1:0]            started_grant;
   logic                               install_close;
   logic [MISS_TAG_W-1:0]              close_entry;
   logic                               install_idle;
@@ -126,8 +126,8 @@ module tl1_miss_path
     .read_sent             (read_sent),
     .read_grant            (read_grant),
     .class_mask            (class_mask),
-    .install_start         (install_start),
-    .install_grant         (install_grant),
+    .install_started       (install_started),
+    .started_grant         (started_grant),
     .install_close         (install_close),
     .close_entry           (close_entry),
     .invalidate_mark       (invalidate_mark),
@@ -246,8 +246,8 @@ module tl1_miss_path
     .block_installs        (block_installs),
     .walk_read_enable      (walk_stage_enable),
     .walk_read_entry       (walk_stage_entry),
-    .install_start         (install_start),
-    .install_grant         (install_grant),
+    .install_started       (install_started),
+    .started_grant         (started_grant),
     .install_close         (install_close),
     .close_entry           (close_entry),
     .install_idle          (install_idle),

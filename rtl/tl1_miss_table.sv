@@ -36,8 +36,8 @@ module tl1_miss_table
   input  logic [3:0][3:0]                       class_mask,
 
   // bank installs
-  input  logic                                  install_start,
-  input  logic [MISS_ENTRIES-1:0]               install_grant,
+  input  logic                                  install_started,
+  input  logic [MISS_ENTRIES-1:0]               started_grant,
   input  logic                                  install_close,
   input  logic [MISS_TAG_W-1:0]                 close_entry,
 
@@ -364,7 +364,7 @@ module tl1_miss_table
         end
 
         // install started
-        if (install_start && install_grant[e]) begin
+        if (install_started && started_grant[e]) begin
           install_pending[e] <= 1'b0;
           installing[e] <= 1'b1;
         end
