@@ -94,6 +94,7 @@ module tl1_join
   logic                         arrival_partner_held;
   logic                         arrival_leave;
   logic                         arrival_store;
+  logic                         arrival_write;
   logic                         store_side;
   logic [1:0]                   arrival_lands;
 
@@ -269,9 +270,15 @@ module tl1_join
     end
   end
 
+  // Open the arriving slot's gate whether or not the quad hit, unless its partner is
+  // held there. Bank 0's quad_hit reached these gates' enables from the corner and
+  // missed setup by up to 161 ps on the routed top (run top-congestion-5). A slot
+  // written without a store holds no side, so its texels are never read.
+  assign arrival_write = first_event | both_event | (later_event & !arrival_partner_held);
+
   // store and read the slot texels
   for (genvar s = 0; s < JOIN_SLOTS; s++) begin : g_write
-    assign write_enable[s] = (arrival_store & (arrival_slot == 3'(s))) | (take_store & (replay_slot == 3'(s)));
+    assign write_enable[s] = (arrival_write & (arrival_slot == 3'(s))) | (take_store & (replay_slot == 3'(s)));
   end
 
   assign write_data = take_store ? replay_data : arrival_texels[store_side];
