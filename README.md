@@ -63,6 +63,10 @@ from a report, a review or a failing test, named in its commit message.
 | af193a5 | the miss port's select copies are set by the bank's reset | the four-state reset check failed on bank-route-7's netlist: `miss_valid` unknown through the reset behind the unreset select copies (bank-signoff-3) |
 | 14cb4ab | the miss table's M1 request register takes its bank's request by the registered offer alone, and the round robin's one-hot grant selects the miss sender's read key and the install pick's bank | at global route on top-route-7's build, the reset and a bank's `miss_valid` missed setup into the M1 request register by 182.0 and 103.7 ps, and the read pick into the miss sender's message by 247.0 ps (top-timing-1) |
 | 3c4080e | the miss sender registers its read pick one-hot a cycle ahead of the load, the arbiters move their boundary from the chosen request, the table clears read waits and pending installs and keeps its M2 target by one-hot selects, the fill header is read by a registered one-hot pick, the walk compares its forward address in W1 and takes its tail flag from the table's empty flags, and the fill line loads without a clock gate | at global route on top-route-8's build, the read pick missed setup into the miss-link registers by 199.6 ps, the walk's forward gate by 231.8 ps, its tail flag by 152.4 ps, the table keys into the pending installs by 151.3 ps, the table's tails by 139.1 ps, the fill headers by 142.1 ps and the fill line's gate by 135.4 ps (top-timing-2) |
+| eb25e72 | the registered reset is kept in copies, one for each bank, each unit of the miss path and each front unit group, all loaded in the same cycle and kept apart in synthesis | on top-congestion-5's routed timing (SS, extracted wires, before ECO), the reset register `core_rst_n` missed setup into the four banks' `rst_n` and the miss sender's spare clock-gate enable by up to 257 ps |
+| 2b6ee84 | the miss sender's held read pick masks the read arbiter's requests by the grant register alone, which reset clears | `read_available` into the read arbiter missed setup by 199 and 228 ps (top-congestion-5, routed) |
+| 95aa7d2 | the table clears a pending install and marks the entry installing one cycle after the pick, from the sequencer's registered one-hot pick | the miss table's keys into the `installing` logic missed setup by 170 ps (top-congestion-5, routed) |
+| 89baf31 | a join slot's texel gate opens on every arrival at the slot unless the partner is held there, whether or not the quad hit | bank 0's `quad_hit` into the join's slot registers and their clock-gate enables missed setup by 125 to 161 ps (top-congestion-5, routed) |
 
 ## Targets and results
 
