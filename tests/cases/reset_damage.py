@@ -6,7 +6,7 @@ from pathlib import Path
 root = Path(__file__).resolve().parents[2]
 folder = Path(sys.argv[1])
 source = root / "rtl/tl1_bank_queue.sv"
-term = "        entry_valid[i] <= 1'b0;\n"
+term = "      entry_valid <= '0;\n"
 
 # drop the reset of the queue's entry valid bits
 text = source.read_text()
