@@ -61,9 +61,34 @@ added about 100 ps to the estimate in top-route-5. The build was lost with the
 workplace's stop before it was routed, so no extracted figure stands for this
 tree.
 
-Not done
---------
+A second change
+---------------
 
-A second change, which splits every clock gate into gates of at most 12
-registers (not only those with a short enable) and gives a gate more than
-40 um from its leaf buffer a feed of its own, was written but not run.
+A second change split every clock gate into gates of at most 12 registers
+(not only those with a short enable) and gave a gate more than 40 um from its
+leaf buffer a feed of its own. It was tried in top-congestion-7 on a top
+placed with the bank's views from its clock-tree stage (103 gates split
+against 45, 5 far gates fed), from the same placed database as the stage
+without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - own registers at SS (mean)
+     - 475.6 to 622.5 ps (531.9 ps)
+     - 482.8 to 608.5 ps (532.6 ps)
+   * - hold buffers of the tree's repair
+     - 2,960
+     - 2,965
+   * - after legalising, setup SS WNS / TNS
+     - -122.1 ps / -106.5 ns
+     - -128.6 ps / -107.5 ns
+   * - after legalising, hold SS / FF
+     - +9.6 / +4.8 ps
+     - +9.5 / -1.5 ps
+
+It took 14 ps off the latest register but lost 6.5 ps of setup and left hold
+at FF failing, so it was not kept.

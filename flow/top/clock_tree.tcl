@@ -757,6 +757,7 @@ for {set round 0} {$round < 4} {incr round} {
 # Clock each gate whose enable misses setup later
 # A gate stands 90 to 170 ps ahead of its registers, by the depth of the tree that it drives, so an enable that comes from a port or a long select misses against that early edge (run top-timing-1).
 # Delay buffers ahead of the gate, at 38 ps each, move it and its registers later by the miss and 15 ps. The move is cut to what the registers' own paths leave: setup from their outputs, and hold at their data inputs at either corner, each less 10 ps.
+# It is also cut to 15 ps short of the insertion limit at the gate's latest register, and a buffer goes in only where the whole 38 ps fits, because 776 lag buffers took the latest registers 95 ps past the branches and to 622.5 ps (run top-congestion-7).
 set ::clock_tree_built 1
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 set_propagated_clock [all_clocks]
@@ -771,8 +772,13 @@ foreach inst [$block getInsts] {
   if {$slack >= 0} continue
   set output_room 1e6
   set hold_room 1e6
+  set latest_clock 0.0
   foreach pin [lindex [sinks_below [[$inst findITerm GCLK] getNet]] 0] {
     set register [file dirname $pin]
+    set clock_pin [get_pins -quiet $pin]
+    if {[llength $clock_pin]} {
+      set latest_clock [expr {max($latest_clock, [arrival_ps $clock_pin])}]
+    }
     foreach output [get_pins -quiet [list $register/Q $register/QN]] {
       set output_room [expr {min($output_room, [get_property $output slack_max] - 10.0)}]
     }
@@ -781,10 +787,11 @@ foreach inst [$block getInsts] {
       set hold_room [expr {min($hold_room, [get_property $data slack_min] - 10.0)}]
     }
   }
-  set lag [expr {min(15.0 - $slack, $output_room, $hold_room)}]
-  set count [expr {int($lag / 38.0 + 0.5)}]
-  puts [format "Lag: %s enable slack %.1f ps, room %.1f ps on the outputs and %.1f ps for hold, %d delay buffers" \
-    $gate $slack $output_room $hold_room [expr {max(0, $count)}]]
+  set insertion_room [expr {$insertion_limit - 15.0 - $latest_clock}]
+  set lag [expr {min(15.0 - $slack, $output_room, $hold_room, $insertion_room)}]
+  set count [expr {int($lag / 38.0)}]
+  puts [format "Lag: %s enable slack %.1f ps, room %.1f ps on the outputs, %.1f ps for hold and %.1f ps to the insertion limit, %d delay buffers" \
+    $gate $slack $output_room $hold_room $insertion_room [expr {max(0, $count)}]]
   if {$count < 1} continue
   set clock_pin [$inst findITerm CLK]
   lassign [$clock_pin getAvgXY] found x y
