@@ -616,7 +616,10 @@ the counter less that registered take. The counter also registers whether it hol
 test (one, two and three credits free). The rules therefore see the same count
 as if the take were subtracted at once, but the grant neither starts nor ends
 in an adder. In run top-route-1 the adder after the grant made the worst path
-of the top, at -771 ps after repair at placement.
+of the top, at -771 ps after repair at placement. Each threshold implies the
+ones below it, so the select is a single and-or gate. A two-level select with
+its buffer put about 200 ps ahead of the grant, which missed setup into the
+banks' ``req_reissue`` by 103.4 ps (run top-congestion-7 placement).
 
 .. list-table::
    :header-rows: 1

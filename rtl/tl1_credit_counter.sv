@@ -87,14 +87,12 @@ module tl1_credit_counter
   end
 
   // test the credits free for issue from registered thresholds
-  always_comb begin
-    if (take_two_q)
-      {has_three, has_two, has_one} = at_least_q[5:3];
-    else if (take_any_q)
-      {has_three, has_two, has_one} = at_least_q[4:2];
-    else
-      {has_three, has_two, has_one} = at_least_q[3:1];
-  end
+  // Each threshold implies the ones below it, so the take select is a single
+  // and-or gate on the flip-flops' outputs. The two-level select with its buffer
+  // put 200 ps ahead of the crossbar's grant (run top-congestion-7 placement).
+  assign {has_three, has_two, has_one} = at_least_q[5:3]
+                                       | ({3{!take_two_q}} & at_least_q[4:2])
+                                       | ({3{!take_any_q}} & at_least_q[3:1]);
 
   // check the credit bounds
   // The checks are held off by check_enable, which also takes the rst_n port,
@@ -103,6 +101,7 @@ module tl1_credit_counter
     if (check_enable) begin
       assert (count_q >= COUNT_W'(last_take));
       assert (count_q - COUNT_W'(last_take) <= COUNT_W'(RSP_CREDITS));
+      assert (((at_least_q >> 1) & ~at_least_q) == '0);
     end
   end
 
