@@ -572,7 +572,11 @@ pair, and its bank neither busy with a fill beat nor showing a re-issue offer.
 check. The offer must not be left out: the bank's offer can be for the partner
 port, whose re-issue would then wait on the claim while the claim waits on the
 bank. When both ports of a pair request a double, a turn bit of the pair
-decides and then toggles.
+decides and then toggles. A paired offer needs no credit, so the double claims,
+and the blocks that follow from them, read no credit flag. An offer's credit is
+selected by its registered port and joins the grant in its last gate, because
+the flags come from the counters' take select late in the cycle (run
+top-congestion-7 placement).
 
 The crossbar registers each bank's ``reissue_valid`` and ``reissue_info``, and
 every rule above that names a re-issue offer reads that register. An offer
@@ -582,7 +586,9 @@ already show its next offer. Because a bank holds its offer until the grant,
 the registered offer is still live when it is granted. The crossbar also keeps
 each offer's port decoded in registers of its own, so that the port tests start
 beside the crossbar and not at the copy of the info, which is placed near its
-bank (run top-synth-3). The bank's outputs
+bank (run top-synth-3). Two more copies hold the paired offers by port and
+whether a port has any offer, so that the double claims start at registers (run
+top-congestion-7 placement). The bank's outputs
 arrive late in the cycle, and through the grant to the credit counters they
 made the top's worst path (run top-route-1), so the copy keeps them off the
 grant. Of the bank's outputs only ``req_ready`` still enters the grant in the
@@ -598,7 +604,10 @@ partner.
 The front keeps a five-cycle record of each port's issues (bank, unpaired,
 port reserved) and of each pair's events (first, both, later, with side and
 slot). Five cycles after an issue, it uses the record, and not ``quad_info``,
-to select each port's bank result and the slot to update.
+to select each port's bank result and the slot to update. A later quad issues
+only on the port that wins its double claim, and a port with an offer sends no
+head, so the event's slot is selected by the wins and the offers ahead of the
+grant (run top-congestion-7 placement).
 
 Credits
 ~~~~~~~

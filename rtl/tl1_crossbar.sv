@@ -71,10 +71,18 @@ module tl1_crossbar
   logic [BANKS-1:0][QUAD_INFO_W-1:0] offer_info_q;
   logic [3:0][BANKS-1:0] offer_for;
   logic [3:0][BANKS-1:0] offer_for_q;
+  logic [3:0][BANKS-1:0] paired_for_q;
+  logic [3:0]            any_offer_q;
   logic [3:0]            any_offer;
   logic [BANKS-1:0]      offer_pair;
   logic [BANKS-1:0][2:0] offer_slot;
   logic [BANKS-1:0]      offer_eligible;
+  logic [BANKS-1:0]      paired_open;
+  logic [BANKS-1:0]      unpaired_open;
+  logic [BANKS-1:0]      offer_credit;
+  logic [BANKS-1:0]      offer_chosen;
+  logic [3:0][2:0]       picked_slot;
+  logic [3:0][2:0]       later_slot;
   logic [BANKS-1:0]      new_open;
   logic [3:0]            head_pair;
   logic [3:0]            head_unpaired;
@@ -83,6 +91,8 @@ module tl1_crossbar
   logic [3:0]            credit_spend;
   logic [3:0]            first_credit;
   logic [3:0]            head_ready;
+  logic [1:0]            pair_free;
+  logic [3:0]            claim;
   logic [3:0]            double_request;
   logic [3:0]            double_win;
   logic [3:0]            blocked;
@@ -93,10 +103,9 @@ module tl1_crossbar
   logic [BANKS-1:0][3:0] head_grant;
   logic [3:0][2:0]       slot_field;
   logic [3:0][BANKS-1:0] issue_bank_one_hot;
-  logic [3:0]            reissue_issue;
   logic [3:0]            reissue_unpaired;
-  logic [3:0]            reissue_later;
-  logic [3:0][2:0]       reissue_slot;
+  logic [3:0]            head_open;
+  logic [3:0]            paired_pick;
   logic [3:0]            first_issue;
   logic [3:0]            later_issue;
   logic [BANKS-1:0][3:0] bank_pointer_q;
@@ -116,16 +125,34 @@ module tl1_crossbar
 
   // Keep each offer's port decoded in registers as well, so that the port tests below
   // start from a register placed beside the crossbar, not from the copy of the bank's
-  // info, which stands near the bank (run top-synth-3).
+  // info, which stands near the bank (run top-synth-3). Two more copies keep the
+  // paired offers for the double claims and whether the port has any offer, so that
+  // the claims start at a register (run top-congestion-7 placement).
   for (genvar p = 0; p < 4; p++) begin : g_offer_port
+    logic [BANKS-1:0] offer_next;
+    logic [BANKS-1:0] paired_next;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign offer_next[b] = reissue_valid[b] & !reissue_grant[b] & (reissue_info[b][9:8] == 2'(p));
+      assign paired_next[b] = offer_next[b] & reissue_info[b][7];
+    end
+
     always_ff @(posedge clk) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (!rst_n)
-          offer_for_q[p][b] <= 1'b0;
-        else
-          offer_for_q[p][b] <= reissue_valid[b] & !reissue_grant[b] & (reissue_info[b][9:8] == 2'(p));
+      if (!rst_n) begin
+        offer_for_q[p] <= '0;
+        paired_for_q[p] <= '0;
+        any_offer_q[p] <= 1'b0;
+      end else begin
+        offer_for_q[p] <= offer_next;
+        paired_for_q[p] <= paired_next;
+        any_offer_q[p] <= |offer_next;
       end
     end
+  end
+
+  // find the pairs with no hold on either port
+  for (genvar k = 0; k < 2; k++) begin : g_pair_free
+    assign pair_free[k] = !hold[2*k] & !hold[2*k+1];
   end
 
   always_ff @(posedge clk) begin
@@ -139,21 +166,30 @@ module tl1_crossbar
     assign new_open[b] = bank_req_ready[b] & !bank_busy[b] & !offer_valid_q[b];
 
     // A paired re-issue needs its partner port, and an unpaired one needs a credit.
+    // Each offer names one port, so the credit is selected apart from the holds and
+    // joins them in the last gate. The paired test then needs no credit, which keeps
+    // the credit flags off the double claims and the blocks that follow them.
     always_comb begin
-      offer_eligible[b] = 1'b0;
+      paired_open[b] = 1'b0;
+      unpaired_open[b] = 1'b0;
+      offer_credit[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        offer_eligible[b] = offer_eligible[b]
-                          | (offer_for_q[p][b] & !hold[p] & (offer_pair[b] ? !hold[p ^ 1] : credit_one[p]));
+        paired_open[b] = paired_open[b] | (paired_for_q[p][b] & pair_free[p / 2]);
+        unpaired_open[b] = unpaired_open[b] | (offer_for_q[p][b] & !hold[p]);
+        offer_credit[b] = offer_credit[b] | (offer_for_q[p][b] & credit_one[p]);
       end
-      offer_eligible[b] = offer_eligible[b] & !bank_busy[b];
+      paired_open[b] = paired_open[b] & !bank_busy[b];
+      unpaired_open[b] = unpaired_open[b] & !offer_pair[b] & !bank_busy[b];
     end
+
+    assign offer_eligible[b] = paired_open[b] | (unpaired_open[b] & offer_credit[b]);
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_port_offer
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign offer_for[p][b] = offer_for_q[p][b];
     end
-    assign any_offer[p] = |offer_for[p];
+    assign any_offer[p] = any_offer_q[p];
   end
 
   // classify each head
@@ -182,9 +218,10 @@ module tl1_crossbar
     // whatever its bank's req_ready, so that the bank's late output stays off the
     // double check. It never claims while its bank shows a re-issue offer, which
     // may be the partner's and would then wait on the claim.
-    assign double_request[p] = (head_valid[p] & head_later[p] & !any_offer[p] & !hold[p] & !hold[Q]
-                              & |(head_bank[p] & ~bank_busy & ~offer_valid_q))
-                             | |(offer_for[p] & offer_eligible & offer_pair);
+    assign claim[p] = (head_valid[p] & head_later[p] & !any_offer[p]
+                       & |(head_bank[p] & ~bank_busy & ~offer_valid_q))
+                    | |(paired_for_q[p] & ~bank_busy);
+    assign double_request[p] = pair_free[K] & claim[p];
   end
 
   // settle doubles within each pair
@@ -192,8 +229,9 @@ module tl1_crossbar
     localparam int Q = p ^ 1;
     localparam int K = p / 2;
 
+    // Both ports of a pair see the same holds, so the block takes them once.
     assign double_win[p] = double_request[p] & (!double_request[Q] | (turn_q[K] == 1'(p % 2)));
-    assign blocked[p] = double_win[Q];
+    assign blocked[p] = pair_free[K] & claim[Q] & (!claim[p] | (turn_q[K] == 1'(Q % 2)));
   end
 
   // choose one re-issue per port
@@ -206,11 +244,13 @@ module tl1_crossbar
 
   for (genvar b = 0; b < BANKS; b++) begin : g_reissue_grant
     always_comb begin
-      reissue_grant[b] = 1'b0;
+      offer_chosen[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        reissue_grant[b] = reissue_grant[b] | (offer_pick[p][b] & offer_eligible[b] & !blocked[p]);
+        offer_chosen[b] = offer_chosen[b] | (offer_pick[p][b] & !blocked[p]);
       end
     end
+
+    assign reissue_grant[b] = offer_chosen[b] & offer_eligible[b];
   end
 
   // choose one new request per bank
@@ -249,32 +289,44 @@ module tl1_crossbar
     assign bank_req_reissue[b] = reissue_grant[b];
   end
 
+  // find the slot of each port's later quad
+  // A later quad issues only on the port whose double claim won, and a port with an
+  // offer sends no head, so the win and the offer select the slot ahead of the grant.
+  for (genvar p = 0; p < 4; p++) begin : g_later_slot
+    always_comb begin
+      picked_slot[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        picked_slot[p] = picked_slot[p] | ({3{offer_pick[p][b]}} & offer_slot[b]);
+      end
+    end
+
+    assign later_slot[p] = any_offer[p] ? picked_slot[p] : head_slot[p];
+  end
+
   // collect what each port sent
   for (genvar p = 0; p < 4; p++) begin : g_issue
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign issue_bank_one_hot[p][b] = head_grant[b][p] | (reissue_grant[b] & offer_for[p][b]);
     end
 
+    // find the open bank of the port's head and its open paired offer
     always_comb begin
-      head_issue[p] = 1'b0;
+      head_open[p] = 1'b0;
+      paired_pick[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        head_issue[p] = head_issue[p] | head_grant[b][p];
+        head_open[p] = head_open[p] | (head_pick[b][p] & new_open[b]);
+        paired_pick[p] = paired_pick[p] | (offer_pick[p][b] & paired_for_q[p][b] & !bank_busy[b]);
       end
     end
 
-    assign reissue_issue[p] = |(reissue_grant & offer_for[p]);
+    assign head_issue[p] = head_ready[p] & !blocked[p] & head_open[p];
     assign reissue_unpaired[p] = |(reissue_grant & offer_for[p] & ~offer_pair);
-    assign reissue_later[p] = |(reissue_grant & offer_for[p] & offer_pair);
 
-    always_comb begin
-      reissue_slot[p] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        reissue_slot[p] = reissue_slot[p] | ({3{reissue_grant[b] & offer_for[p][b]}} & offer_slot[b]);
-      end
-    end
-
+    // A later quad or a paired re-issue issues exactly when its port wins the double
+    // claim and its bank is open. Taken from the win, it skips the grant's credit and
+    // slot tests (run top-congestion-7 placement).
     assign first_issue[p] = head_issue[p] & head_first[p];
-    assign later_issue[p] = (head_issue[p] & head_later[p]) | reissue_later[p];
+    assign later_issue[p] = double_win[p] & (any_offer[p] ? paired_pick[p] : head_later[p] & head_open[p]);
     assign issue_unpaired[p] = (head_issue[p] & head_unpaired[p]) | reissue_unpaired[p];
     assign issue_bank[p] = encode(issue_bank_one_hot[p][3:1]);
     assign issue_reserve[p] = |issue_bank_one_hot[p] | later_issue[p ^ 1];
@@ -294,13 +346,14 @@ module tl1_crossbar
     assign event_kind[k] = both ? EVENT_BOTH : (first_any ? EVENT_FIRST : EVENT_LATER);
     assign event_side[k] = first_any ? (first_issue[2*k+1] & !both) : later_side;
 
+    // A first quad issues only while neither port of the pair wins a double claim.
     always_comb begin
-      if (first_any)
-        event_slot[k] = alloc_slot[k];
-      else if (later_issue[2*k+1])
-        event_slot[k] = (head_issue[2*k+1] ? head_slot[2*k+1] : reissue_slot[2*k+1]);
+      if (double_win[2*k+1])
+        event_slot[k] = later_slot[2*k+1];
+      else if (double_win[2*k])
+        event_slot[k] = later_slot[2*k];
       else
-        event_slot[k] = (head_issue[2*k] ? head_slot[2*k] : reissue_slot[2*k]);
+        event_slot[k] = alloc_slot[k];
     end
 
     assign mark_partner[2*k] = first_issue[2*k] & !both;
