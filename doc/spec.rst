@@ -607,7 +607,8 @@ slot). Five cycles after an issue, it uses the record, and not ``quad_info``,
 to select each port's bank result and the slot to update. A later quad issues
 only on the port that wins its double claim, and a port with an offer sends no
 head, so the event's slot is selected by the wins and the offers ahead of the
-grant (run top-congestion-7 placement).
+grant. The record's first stage also keeps the slot one-hot, so that the slot
+view reads it without a compare (run top-congestion-7 placement).
 
 Credits
 ~~~~~~~

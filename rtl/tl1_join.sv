@@ -72,7 +72,7 @@ module tl1_join
   logic                         issued_valid;
   logic [1:0]                   issued_kind;
   logic                         issued_side;
-  logic [2:0]                   issued_slot;
+  logic [JOIN_SLOTS-1:0]        issued_slot_one_hot;
   logic [1:0]                   issued_sides;
   logic [JOIN_SLOTS-1:0]        issued_busy;
   logic [JOIN_SLOTS-1:0][1:0]   issued_flight;
@@ -129,6 +129,14 @@ module tl1_join
     end
   end
 
+  // Keep the first stage's slot decoded as well, so that the slot view reads it
+  // straight from registers (run top-congestion-7 placement).
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < JOIN_SLOTS; s++) begin
+      issued_slot_one_hot[s] <= event_slot == 3'(s);
+    end
+  end
+
   always_ff @(posedge clk) begin
     port_bank_q <= {port_bank_q[LATENCY-2:0], issue_bank};
     event_kind_q <= {event_kind_q[LATENCY-2:0], event_kind};
@@ -150,12 +158,11 @@ module tl1_join
   assign issued_valid = event_valid_q[0];
   assign issued_kind = event_kind_q[0];
   assign issued_side = event_side_q[0];
-  assign issued_slot = event_slot_q[0];
   assign issued_sides = (issued_kind == EVENT_BOTH) ? 2'b11 : (2'b01 << issued_side);
 
   for (genvar s = 0; s < JOIN_SLOTS; s++) begin : g_issued
-    assign issued_busy[s] = issued_valid & (issued_kind != EVENT_LATER) & (issued_slot == 3'(s));
-    assign issued_flight[s] = {2{issued_valid & (issued_slot == 3'(s))}} & issued_sides;
+    assign issued_busy[s] = issued_valid & (issued_kind != EVENT_LATER) & issued_slot_one_hot[s];
+    assign issued_flight[s] = {2{issued_valid & issued_slot_one_hot[s]}} & issued_sides;
   end
 
   assign busy_seen = busy_q | issued_busy;
