@@ -56,7 +56,12 @@ module tl1_replay_walker
   logic [MISS_TAG_W-1:0]   walk_entry;
   logic                    pick_valid;
   logic [MISS_TAG_W-1:0]   pick_entry;
+  logic [MISS_ENTRIES-1:0] waiting;
   logic [MISS_ENTRIES-1:0] pending;
+  logic [MISS_ENTRIES-1:0] pick_above;
+  logic [MISS_ENTRIES-1:0] chosen_waiting;
+  logic [MISS_ENTRIES-1:0] chosen_pending;
+  logic [MISS_ENTRIES-1:0] pick_boundary;
   logic [MISS_TAG_W-1:0]   pick_next;
   logic                    pick_next_valid;
   logic                    use_pick;
@@ -245,28 +250,56 @@ module tl1_replay_walker
 
   // Entries with records to replay, other than the one being walked. A fill that
   // starts a walk needs no test, because it is accepted only for an entry not yet
-  // filled. The fill's acceptance therefore only releases the walked entry, and it
-  // comes last, because it is decoded from the table late in the cycle.
+  // filled. The fill's acceptance therefore only releases the walked entry.
   assign walk_continues = w1_record_ok || (active && !w1_valid);
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      pending[e] = entry_filled[e] && !entry_empty[e]
-                   && (line_accept
-                       || !(walk_continues ? walk_entry == e[MISS_TAG_W-1:0]
-                                           : pick_valid && pick_entry == e[MISS_TAG_W-1:0]));
+      waiting[e] = entry_filled[e] && !entry_empty[e];
+      pending[e] = waiting[e]
+                   && !(walk_continues ? walk_entry == e[MISS_TAG_W-1:0]
+                                       : pick_valid && pick_entry == e[MISS_TAG_W-1:0]);
     end
   end
 
-  tl1_round_robin #(.WIDTH(MISS_ENTRIES)) u_pick_arbiter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (pending),
-    .advance     (use_pick),
-    .grant_index (pick_next),
-    .grant       (),
-    .grant_valid (pick_next_valid)
-  );
+  // Pick from both request sets and let the fill's acceptance select the result.
+  // The acceptance is decoded from the table late in the cycle, and as a request term
+  // it put the whole 24-entry priority chain behind it (run top-congestion-7 placement).
+  // A cycle that accepts a fill never advances the boundary, so it needs no copy.
+  assign chosen_waiting = (|(waiting & pick_above)) ? waiting & pick_above : waiting;
+  assign chosen_pending = (|(pending & pick_above)) ? pending & pick_above : pending;
+
+  always_comb begin
+    logic [MISS_TAG_W-1:0] index_waiting;
+    logic [MISS_TAG_W-1:0] index_pending;
+    index_waiting = '0;
+    index_pending = '0;
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (chosen_waiting[e])
+        index_waiting = e[MISS_TAG_W-1:0];
+      if (chosen_pending[e])
+        index_pending = e[MISS_TAG_W-1:0];
+    end
+    pick_next = line_accept ? index_waiting : index_pending;
+    pick_next_valid = line_accept ? |waiting : |pending;
+  end
+
+  // move the boundary past the picked entry
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      pick_boundary[e] = lower;
+      lower = lower || chosen_pending[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_above <= '1;
+    else if (use_pick && |pending)
+      pick_above <= pick_boundary;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
