@@ -63,6 +63,10 @@ from a report, a review or a failing test, named in its commit message.
 | af193a5 | the miss port's select copies are set by the bank's reset | the four-state reset check failed on bank-route-7's netlist: `miss_valid` unknown through the reset behind the unreset select copies (bank-signoff-3) |
 | 14cb4ab | the miss table's M1 request register takes its bank's request by the registered offer alone, and the round robin's one-hot grant selects the miss sender's read key and the install pick's bank | at global route on top-route-7's build, the reset and a bank's `miss_valid` missed setup into the M1 request register by 182.0 and 103.7 ps, and the read pick into the miss sender's message by 247.0 ps (top-timing-1) |
 | 3c4080e | the miss sender registers its read pick one-hot a cycle ahead of the load, the arbiters move their boundary from the chosen request, the table clears read waits and pending installs and keeps its M2 target by one-hot selects, the fill header is read by a registered one-hot pick, the walk compares its forward address in W1 and takes its tail flag from the table's empty flags, and the fill line loads without a clock gate | at global route on top-route-8's build, the read pick missed setup into the miss-link registers by 199.6 ps, the walk's forward gate by 231.8 ps, its tail flag by 152.4 ps, the table keys into the pending installs by 151.3 ps, the table's tails by 139.1 ps, the fill headers by 142.1 ps and the fill line's gate by 135.4 ps (top-timing-2) |
+| e2d1bd7 | the credit flags are selected from the monotonic thresholds by the registered take in one gate | the take select was the start of the crossbar's worst paths, -103.4 ps into `u_bank3/req_reissue` and -51.6 ps into `take_any_q` (top-congestion-7 placement) |
+| 81845a1 | the crossbar's double claims read no credit and start at copies of the offer registers, a later quad's issue and the event slot follow the double win | the banks' `req_reissue` at -103.4 ps and `req_valid` at -81.9 ps, the join's first record stage at -98.7 ps and the credit take at -51.6 ps, all through the grant (top-congestion-7 placement) |
+| ca91b2c | the join's first record stage keeps the event slot one-hot for the slot view | the join's `issued_slot` at -98.7 ps and the grant through `slot_free` into `req_valid` (top-congestion-7 placement) |
+| 8bc64b4 | the replay walk picks from both request sets and the fill's acceptance selects the result | the walk's `u_pick_arbiter.above[*]` at -99.8 ps and `pick_entry[*]` at -79.9 ps, from `line_tag` through the acceptance and the 24-entry pick (top-congestion-7 placement) |
 
 ## Targets and results
 
