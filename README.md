@@ -75,6 +75,10 @@ from a report, a review or a failing test, named in its commit message.
 | 2b6ee84 | the miss sender's held read pick masks the read arbiter's requests by the grant register alone, which reset clears | `read_available` into the read arbiter missed setup by 199 and 228 ps (top-congestion-5, routed) |
 | 95aa7d2 | the table clears a pending install and marks the entry installing one cycle after the pick, from the sequencer's registered one-hot pick | the miss table's keys into the `installing` logic missed setup by 170 ps (top-congestion-5, routed) |
 | 89baf31 | a join slot's texel gate opens on every arrival at the slot unless the partner is held there, whether or not the quad hit | bank 0's `quad_hit` into the join's slot registers and their clock-gate enables missed setup by 125 to 161 ps (top-congestion-5, routed) |
+| e2d1bd7 | the credit flags are selected from the monotonic thresholds by the registered take in one gate | the take select was the start of the crossbar's worst paths, -103.4 ps into `u_bank3/req_reissue` and -51.6 ps into `take_any_q` (top-congestion-7 placement) |
+| 81845a1 | the crossbar's double claims read no credit and start at copies of the offer registers, a later quad's issue and the event slot follow the double win | the banks' `req_reissue` at -103.4 ps and `req_valid` at -81.9 ps, the join's first record stage at -98.7 ps and the credit take at -51.6 ps, all through the grant (top-congestion-7 placement) |
+| ca91b2c | the join's first record stage keeps the event slot one-hot for the slot view | the join's `issued_slot` at -98.7 ps and the grant through `slot_free` into `req_valid` (top-congestion-7 placement) |
+| 8bc64b4 | the replay walk picks from both request sets and the fill's acceptance selects the result | the walk's `u_pick_arbiter.above[*]` at -99.8 ps and `pick_entry[*]` at -79.9 ps, from `line_tag` through the acceptance and the 24-entry pick (top-congestion-7 placement) |
 
 ## Targets and results
 
