@@ -62,7 +62,10 @@ if {$cap_percent ne "none"} {
   set cap [create_blockage -region [list $arm_west $corridor_top $arm_east $arm_north] -max_density $cap_percent]
   puts [format "Place: south arm capped at %s%% from %.2f to %.2f um" $cap_percent $corridor_top $arm_north]
 }
-global_placement -density $target
+# Place by timing as well as wire length
+# Without timing the placer pulled the crossbar to the request ports and the credit counters to the response ports,
+# 175 um apart, and the front missed setup by 338 ps after repair; with it the worst is 91 ps (run top-congestion-7).
+global_placement -timing_driven -density $target
 if {$cap ne ""} { odb::dbBlockage_destroy $cap }
 estimate_parasitics -placement
 
