@@ -2,10 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/top
-# Threads for every stage, and for the detailed route on its own. Results repeat only at
-# one count, so keep these fixed for a run.
+# Threads for every stage, and for the detailed route on its own, which runs on twelve because
+# its first eleven passes took 110 minutes on eight (run top-congestion-6). Results repeat only
+# at one count, so keep these fixed for a run.
 TOP_THREADS ?= 4
-TOP_THREADS_detail_route ?= 8
+TOP_THREADS_detail_route ?= 12
 TOP_BANK_VIEWS ?= $(BANK_BUILD)
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 
