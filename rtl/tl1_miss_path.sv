@@ -2,6 +2,9 @@
 
 module tl1_miss_path
   import tl1_pkg::*;
+#(
+  parameter int CORE_RESETS = 5
+)
 (
   input  logic                              clk,
   input  logic [CORE_RESETS-1:0]            core_rst_n,

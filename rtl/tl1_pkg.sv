@@ -47,10 +47,6 @@ package tl1_pkg;
   // {slot, port, pair} returned with a quad or a re-issue offer
   localparam int QUAD_INFO_W = 3 + 2 + 8;
 
-  // registered reset copies, miss path units and front unit groups
-  localparam int CORE_RESETS = 5;
-  localparam int FRONT_RESETS = 5;
-
   // scan chains
   localparam int BANK_CHAINS = 6;
   localparam int TOP_CHAINS = 9;

@@ -2,6 +2,10 @@
 
 module tl1_reset_pipe
   import tl1_pkg::*;
+#(
+  parameter int CORE_RESETS = 5,
+  parameter int FRONT_RESETS = 5
+)
 (
   input  logic                    clk,
   input  logic                    rst_n,

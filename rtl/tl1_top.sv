@@ -49,6 +49,10 @@ module tl1_top
 
   localparam int HEAD_W = BANK_REQ_W - 5;
 
+  // registered reset copies, miss path units and front unit groups
+  localparam int CORE_RESETS = 5;
+  localparam int FRONT_RESETS = 5;
+
   logic [BANKS-1:0]                     bank_rst_n;
   logic [CORE_RESETS-1:0]               core_rst_n;
   logic [FRONT_RESETS-1:0]              front_rst_n;
@@ -136,7 +140,10 @@ module tl1_top
   assign rsp3_data = rsp_data[3];
 
   // reset
-  tl1_reset_pipe u_reset (
+  tl1_reset_pipe #(
+    .CORE_RESETS  (CORE_RESETS),
+    .FRONT_RESETS (FRONT_RESETS)
+  ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
     .bank_rst_n  (bank_rst_n),
@@ -255,7 +262,7 @@ module tl1_top
   assign replay_ready = |replay_take;
 
   // miss path
-  tl1_miss_path u_miss_path (
+  tl1_miss_path #(.CORE_RESETS(CORE_RESETS)) u_miss_path (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
     .port_rst_n       (rst_n),
