@@ -198,6 +198,10 @@ module tl1_tb;
   int  credit_release [4];
   longint credit_cycle [4];
 
+  // lines answered, in order, while a round traces them
+  bit          answer_trace_on;
+  logic [31:0] answer_trace [$];
+
   // ---------------------------------------------------------------------------
   // L2 fabric
 
@@ -648,6 +652,8 @@ module tl1_tb;
           fail($sformatf("port %0d response with pair ID %02h carries wrong texels", p, pair));
       end
       request = board.take(p, index);
+      if (answer_trace_on)
+        answer_trace.push_back(request.line);
       if (verbose)
         $display("[%0d] port %0d answered pair %02h line %08h, taken %0d", cycle, p, pair, request.line,
                  request.taken);
@@ -2162,6 +2168,143 @@ module tl1_tb;
     fabric_defaults();
   endtask
 
+  // One round of cut walks. The fills of first, second and cutter are sent in three
+  // consecutive cycles, so that each fill takes the list read from the walk before it
+  // (Fill and replay in the Amarante-TL1 specification). The cutter then walks all its
+  // records, and the two cut walks resume one after the other. The order in which they
+  // resumed is returned, as seen in the answers on port 0.
+  task automatic cut_walks(string what, logic [31:0] line_of_tag [int], int first, int second,
+                           int cutter, int records, output int resumed [2]);
+    int              tags [3];
+    int              tag_of_line [logic [31:0]];
+    longint unsigned keys [3];
+    longint          start;
+    int              last_cutter;
+    int              tail [$];
+    tags = '{first, second, cutter};
+    foreach (tags[i]) begin
+      tag_of_line[line_of_tag[tags[i]]] = tags[i];
+      keys[i] = miss_key(line_of_tag[tags[i]], texture_id(0), 0);
+    end
+    $display("[%0d] %s: fills of miss tags %0d, %0d and %0d in consecutive cycles", cycle, what, first,
+             second, cutter);
+
+    // send the three fills back to back
+    answer_trace.delete();
+    answer_trace_on = 1;
+    start = cycle;
+    foreach (tags[i]) begin
+      release_fill(line_of_tag[tags[i]], 0);
+      step(1);
+    end
+    while (answer_trace.size() < 3 * records) begin
+      if (cycle - start > 300)
+        fail($sformatf("%s: %0d of the %0d requests on tags %0d, %0d and %0d answered", what,
+                       answer_trace.size(), 3 * records, first, second, cutter));
+      step(1);
+    end
+    answer_trace_on = 0;
+    foreach (keys[i])
+      if (!last_fill.exists(keys[i]) || last_fill[keys[i]] != last_fill[keys[0]] + i)
+        fail($sformatf("bench: %s, the fill of miss tag %0d was not sent in its cycle", what, tags[i]));
+
+    // the cut walks resume after the cutter's last record
+    last_cutter = -1;
+    foreach (answer_trace[i]) begin
+      if (!tag_of_line.exists(answer_trace[i]))
+        fail($sformatf("%s: line %08h answered, which no entry of the round holds", what, answer_trace[i]));
+      if (tag_of_line[answer_trace[i]] == cutter)
+        last_cutter = i;
+    end
+    for (int i = last_cutter + 1; i < answer_trace.size(); i++)
+      tail.push_back(tag_of_line[answer_trace[i]]);
+    if (tail.size() == 0)
+      fail($sformatf("%s: no record of miss tag %0d or %0d was left after the walk of tag %0d", what,
+                     first, second, cutter));
+    resumed[0] = tail[0];
+    resumed[1] = -1;
+    foreach (tail[i])
+      if (tail[i] != resumed[0] && resumed[1] < 0)
+        resumed[1] = tail[i];
+      else if (tail[i] == resumed[0] && resumed[1] >= 0)
+        fail($sformatf("%s: the resumed walks of miss tags %0d and %0d were interleaved", what, resumed[0],
+                       resumed[1]));
+    if (resumed[1] < 0)
+      fail($sformatf("%s: the walk of miss tag %0d was not cut short, no record of it was left", what,
+                     (resumed[0] == first) ? second : first));
+    $display("[%0d] %s: tag %0d walked %0d records, then tag %0d resumed, then tag %0d", cycle, what, cutter,
+             records, resumed[0], resumed[1]);
+  endtask
+
+  // Walks that a fill cuts short resume round robin by miss tag. Every entry is taken,
+  // so that the case does not rest on which free entry an allocation takes, and tag 23
+  // is then filled and released, so that the table has room for merges. In round 1 a
+  // fill cuts the walks of tags 10 and 15, and whichever resumes last, the pick is then
+  // above tag 9 and below tag 22. In round 2 the walks of tags 5 and 22 are cut, and tag
+  // 22, the next above the last pick, must resume first.
+  task automatic walk_resume_order();
+    string       what;
+    logic [31:0] line_of_tag [int];
+    longint      reads_before;
+    longint      start;
+    longint      fill_cycle;
+    int          chosen [6];
+    int          resumed [2];
+    int          last_pick;
+    int          expected;
+    what = "walk resume order";
+    $display("[%0d] phase %s: walks cut short by fills", cycle, what);
+    hold_fills(reads_before);
+    start = cycle;
+
+    // take every entry from port 0
+    for (int i = 0; i < MISS_ENTRIES; i++)
+      send(0, fresh_line(i % 4), 0, 0);
+    wait_taken(500);
+    wait_reads(reads_before + MISS_ENTRIES, 500, what);
+    foreach (pending_fills[i])
+      line_of_tag[pending_fills[i].tag] = pending_fills[i].line;
+
+    // free tag 23
+    return_fill(line_of_tag[MISS_ENTRIES - 1], texture_id(0), 0, what, fill_cycle);
+    step(60);
+    if (board.total_outstanding() != MISS_ENTRIES - 1)
+      fail($sformatf("%s: the request on miss tag %0d was not answered", what, MISS_ENTRIES - 1));
+
+    // four records on each entry of the two rounds
+    chosen = '{10, 15, 0, 5, 22, 3};
+    for (int i = 0; i < 3; i++)
+      foreach (chosen[k])
+        send(0, line_of_tag[chosen[k]], 0, 0);
+    wait_taken(500);
+    step(150);
+    if (read_total != reads_before + MISS_ENTRIES)
+      fail($sformatf("%s: %0d line reads for %0d entries", what, read_total - reads_before, MISS_ENTRIES));
+
+    // round 1 leaves the pick on tag 10 or 15
+    cut_walks({what, ", round 1"}, line_of_tag, 10, 15, 0, 4, resumed);
+    step(100);
+
+    // round 2: the first of tags 5 and 22 above the last pick, else tag 5
+    last_pick = resumed[1];
+    expected = 5;
+    for (int t = MISS_ENTRIES - 1; t > last_pick; t--)
+      if (t == 5 || t == 22)
+        expected = t;
+    cut_walks({what, ", round 2"}, line_of_tag, 5, 22, 3, 4, resumed);
+    if (resumed[0] != expected)
+      fail($sformatf("%s: tag %0d resumed before tag %0d, which is the next above the last pick, tag %0d", what,
+                     resumed[0], expected, last_pick));
+    $display("[%0d] %s: %0d cycles from the first line read to the last resumed walk", cycle, what,
+             cycle - start);
+
+    // return the held fills
+    release_all();
+    fabric_hold = 0;
+    expect_reads(reads_before, MISS_ENTRIES, 4000, what, "line reads for as many entries");
+    fabric_defaults();
+  endtask
+
   task automatic run_misses();
     logic [31:0] lines [$];
     longint      reads_before;
@@ -2223,6 +2366,9 @@ module tl1_tb;
     // returned lines install while other entries wait on their fills
     for (int round = 0; round < 4; round++)
       installs_behind_held(round);
+
+    // cut walks resume round robin
+    walk_resume_order();
 
     // park 104 requests on four lines, so that every list record is used
     $display("[%0d] phase list capacity: 104 requests wait on four held fills", cycle);
