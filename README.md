@@ -79,15 +79,16 @@ from a report, a review or a failing test, named in its commit message.
 | 81845a1 | the crossbar's double claims read no credit and start at copies of the offer registers, a later quad's issue and the event slot follow the double win | the banks' `req_reissue` at -103.4 ps and `req_valid` at -81.9 ps, the join's first record stage at -98.7 ps and the credit take at -51.6 ps, all through the grant (top-congestion-7 placement) |
 | ca91b2c | the join's first record stage keeps the event slot one-hot for the slot view | the join's `issued_slot` at -98.7 ps and the grant through `slot_free` into `req_valid` (top-congestion-7 placement) |
 | 8bc64b4 | the replay walk picks from both request sets and the fill's acceptance selects the result | the walk's `u_pick_arbiter.above[*]` at -99.8 ps and `pick_entry[*]` at -79.9 ps, from `line_tag` through the acceptance and the 24-entry pick (top-congestion-7 placement) |
+| 9ebf0a9 | the reset copy counts are parameters of the reset pipe and the miss path, set at the top, in place of constants in the package | the package is read by the bank too, and the constants changed the bank's synthesis inputs without changing its logic (top-congestion-7) |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
-| Bench | every run passes | 11 of 11 pass | F2 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | F2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 at commit 0702fac (the install rounds of `+test=misses` catch survivor 8; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | `make function`, testbench guide |
+| Bench | every run passes | 11 of 11 pass (14 of 14 sign-off items) | F2, F5 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk rounds of `+test=misses` catch the walk's boundary mutant; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F5, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,823 routed with taps and hold buffers | bank-route-9, `make targets` script |
 | Cells at the top | about 41,000 after the size review (limit 34,000) | 51,646 routed, taps included (top-congestion-5's route) | top-congestion-5, `make targets` script |
 | Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps (output setup +16.4 ps) | bank-route-9 (sign-off) |
@@ -117,7 +118,7 @@ from a report, a review or a failing test, named in its commit message.
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
-69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29); the others are the records in `runs/`. The figures rest on
+69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29), F5 the same at commit 9a2f895 (all pass, no survivor); the others are the records in `runs/`. The figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
 
 ## Hand-off
