@@ -10,16 +10,16 @@ register files fill the cross between them.
 .. image:: images/tl1_top_route.png
    :width: 60%
 
-*The routed top of run top-congestion-5: the four banks (light blue), the cross's
+*The routed top of run top-congestion-7: the four banks (light blue), the cross's
 cells (grey), its nine register files in one column (dark blue), the H-tree
 from the root pin at the middle of the south edge to the four bank clock pins
 (red), and the top's own clock branches (orange). Made by* ``make
 top-route-picture``.
 
 The block is not signed off. Every figure below names the run that measured
-it. The picture is the top of run top-congestion-5, whose detailed route had
-four passes and still has 2,867 markers, so its routing and LVS checks fail
-(see Open items). Views and some figures below still come from top-route-5. The top's floorplan, grid,
+it. The picture is the top of run top-congestion-7, whose global route has no
+overflow and whose detailed route still has 878 markers at the banks' pin
+rows (see Open items). Views and some figures below still come from top-route-5. The top's floorplan, grid,
 clock tree and route, and the bank's timing repair, are being changed in
 closure runs now. Figures that those runs will change are marked *(closure)*.
 
@@ -325,24 +325,27 @@ first column is the key under which you find the figure there.
    * - Key
      - Miss
      - Run
-   * - ``top_floorplan``, ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - the top's route is a first one: global route overflow 1,653, four
-       detailed-route passes leave 2,867 markers, sign-off's routing check
-       2,986 violations and LVS 140 shorts; DRC not run on it *(closure)*
-     - top-congestion-5
+   * - ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
+     - the global route has no overflow, and seven detailed-route passes leave
+       878 markers, most of them on M6 and M7 at the banks' pin rows
+       (top-congestion-7); sign-off's routing check 2,986 violations and LVS
+       140 shorts on top-congestion-5's route; DRC not run *(closure)*
+     - top-congestion-7, top-congestion-5
    * - ``top_channels``, ``tl1_top:goals:die_area_um2``
      - channels 39.096 um wide against 12 um, die 98,247 um2 against
        82,100 um2
      - top-channels, top-congestion-5
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -349.8 ps and hold -56.8 ps at SS, hold -55.7 ps at FF, before
-       the ECO stage; flat timing -433.5 ps of setup at SS *(closure)*
-     - top-congestion-5
+     - setup -124.4 ps and hold -56.0 ps at SS, hold -39.5 ps at FF in the
+       final stage's report, before the ECO stage (top-congestion-7); flat
+       timing -433.5 ps of setup at SS on top-congestion-5's route *(closure)*
+     - top-congestion-7, top-congestion-5
    * - ``top_insertion``, ``tl1_top:clocks``
-     - insertion delay 749.1 ps flat against 595 ps; port registers up to
-       108.4 ps from the mean against 46.9 ps; the four taps spread by 2.9 ps,
-       within 10 ps *(closure)*
-     - top-congestion-5
+     - insertion delay 638.5 ps in the final stage's report against 595 ps,
+       and the four taps spread by 0.4 ps (top-congestion-7); 749.1 ps flat
+       and port registers up to 108.4 ps from the mean against 46.9 ps on
+       top-congestion-5's route *(closure)*
+     - top-congestion-7, top-congestion-5
    * - ``tl1_top:electrical``
      - 186 pins over the 0.32 ns slew limit at SS, before the ECO stage
        *(closure)*

@@ -469,3 +469,13 @@ detailed routing. Areas are standard cells only, without macros.
      -
      -
      - not read
+   * - :doc:`top-congestion-7`
+     - top
+     - 9ebf0a9
+     - bank rebuilt (SIGNOFF PASS); top with RTL fixes and timing-driven placement through detailed route (seven passes) and the final stage, no ECO
+     - -124.4 (routed, final stage); -98.1 (global route); -17.0 (placement)
+     - -42.7
+     - -56.0 (SS), -39.5 (FF) routed
+     - 0 (fifteen passes)
+     - 878 router markers
+     - 7,187

@@ -196,3 +196,98 @@ fifteen passes in top-congestion-6. The wire is 926,223 um against 999,929 um.
 *Overflow by gcell after fifteen passes, horizontal layers left and vertical
 layers right: none. The marks beside the staging macros are the wrapped M4
 gcells. Made by* ``make top-cuts`` *from this run's* ``top``.
+
+Detailed route
+--------------
+
+The detailed route ran on twelve threads (23.7 GB at its peak) and stopped
+after pass 6, when the markers no longer fell, in 92 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers, this run
+     - 25,783
+     - 4,197
+     - 3,003
+     - 947
+     - 891
+     - 884
+     - 878
+   * - markers, top-congestion-6
+     - 27,108
+     - 6,730
+     - 4,591
+     - 2,502
+     - 2,001
+     - 1,769
+     - not read
+
+From ``5_2_route.log`` after the last pass::
+
+   Viol/Layer          M3     V3     M4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      5      0      0      1      0     66      0
+   EOL                  1      0      6      0      0      0      0      0
+   Metal Spacing        4      0     32      0      0     51      0    144
+   Short                7      0     21      4      0    206      0    276
+   eolKeepOut           2      0     45      0      0      7      0      0
+
+Of the 878 markers in ``5_2_route_drc.rpt``, 723 lie on M6, V6 and M7 over the
+banks at the rows of the banks' own signal pins, at the corridor's bottom
+(8.6 to 9.0 um up in the bank, 482) and top (43.3 to 43.7 um, 241), beside the
+pins of ``quad_data``, ``quad_info`` and ``fill_line``. There the router
+reaches a pin on M6 against the bank's obstruction (190 shorts with
+``inst:u_bankN``) or steps up to M7 with a V6 cut, where the top's VSS straps
+and the neighbouring pins' jogs stand (113 M7 shorts and 144 M7 spacing
+markers with VSS, 163 M7 shorts between signals, 66 V6 cut-spacing
+markers). A further 103 lie on M3 and M4 at the die's west edge (x = 0.55 um),
+where the request ports' wires touch a VDD shape, and 15 on M6 at the east
+wall of the vertical channel against VSS. The global route's overflow, which
+set the markers of top-congestion-5 and -6, is gone: no marker lies in the
+south arm.
+
+Final stage
+-----------
+
+The final stage took the route without the ECO (``TOP_ECO=0``), filled and
+extracted it::
+
+   Timing: final SS setup WNS -124.4 ps TNS -42672.0 ps, hold WNS -56.0 ps TNS -157.4 ps
+   Timing: final FF setup WNS 114.9 ps TNS 0.0 ps, hold WNS -39.5 ps TNS -1066.4 ps
+   Tap: final SS spread 0.4 ps between the four taps
+   Insertion: final SS own registers and register files 7354 pins, 549.4 to 638.5 ps, mean 595.7 ps, banks' registers 612.5 to 612.9 ps
+   Cells: hold       4289 cells     312.7 um2
+
+against -349.8 ps (TNS -244.5 ns) of setup and -56.8 ps of hold at SS on
+top-congestion-5's route. The latest own branch came to 599.8 ps before
+balancing, and the branch delay buffers, rounded to whole buffers, took it to
+624.1 ps on the estimate and 638.5 ps on extracted wires.
+
+.. image:: ../doc/images/tl1_top_route.png
+
+*The routed top of this run, drawn by* ``make top-route-picture``.
+
+Not run
+-------
+
+The ECO stage, sign-off's checks on this route (routing, DRC, LVS, slack,
+clocks, electrical, IR), ``make flat-timing``, ``make scan-shift``,
+``make reset-x`` and ``make targets`` on the top were not run in this
+session. The placement's figures with early views rest on the bank's
+clock-tree database and are trials only.
+
+Next
+----
+
+Clear the pin rows: keep the top's M7 straps off the tracks above the banks'
+pin rows, or move the bank's pins a track inside its corridor (which rebuilds
+the bank), and move the request pins off the VDD shape at the west edge. Then
+run the ECO, which repairs the hold that the route leaves, and sign-off.

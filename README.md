@@ -12,7 +12,7 @@ the join.
 
 ![The routed top](doc/images/tl1_top_route.png)
 
-*The routed top (run top-congestion-5, four detailed-route passes with 2,867
+*The routed top (run top-congestion-7, seven detailed-route passes with 878
 markers left): four banks in a 2x2 grid, the cross with its
 cells and register files (the list macro against the north arm's west wall),
 the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
@@ -21,35 +21,25 @@ four banks' clock pins, and the top's own clock branches (orange). Drawn by
 
 **Status: not signed off.** The bank passes sign-off (SIGNOFF PASS, run
 bank-route-9): setup at SS by 9.3 ps, hold at FF by 10.1 ps, IR drop 0.94%,
-with no routing marker, DRC or LVS error. Rebuilt from the checkout by
-`make bank-gds` and judged by `make signoff-bank`, it passes again with the
-same figures (bank-signoff-4). It misses only the utilization target, by
-67 um2. The top is not signed off. The RTL was changed after freeze
-where the reports called for it (see RTL freeze below). Most of the top's
-global-route overflow came from the router's own model: it halves M6 and M7
-over a macro's blockage on the layer below, which left a bank's corridor about
-170 of its 426 free tracks. The route stage now holds the banks' M5 and M6
-blockages as the top's own, and with main's RTL and the signed-off bank's views
-the overflow fell from 21,744 to 1,653 after six passes, at -225.4 ps of setup
-(TNS -54.4 ns) at SS on global routes (top-congestion-5). A narrower channel of
-28.728 um, which the cut lines now allow, overflowed by 14,971 and was not
-kept. Four detailed-route passes on that global route left 2,867 markers,
-against 12,330 after as many in top-route-7, most of them M6 shorts where the
-global route's overflow stands beside the south arm. Sign-off's layout and
-timing checks, run alone on that route before any ECO, read setup -349.8 ps at
-SS and hold -56.8 ps at SS and -55.7 ps at FF, with 140 shorts at LVS.
-The cause of the rest of the overflow was the miss table, which the placer
-packed into the south arm until every vertical layer there was full. With the
-arm's density capped at 25% during global placement the overflow fell to 191
-after six passes and to 11 after fifteen (top-congestion-6), and the detailed
-route was down to 1,224 markers after ten passes when the workplace's stop
-ended it. The tree now hangs each own register on the nearest arm root, which
-brought the estimated insertion from 657.0 to 596.4 ps and the tree's hold
-buffers from 5,301 to 4,072 on that placement (top-clock-2). The top's last whole
-sign-off run (top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%),
-clock slew and the macros check, and its four taps spread by 3.5 ps on
-extracted wires. Its channels are 39.096 um against 12 um. Every miss stands
-in `signoff/pending`.
+with no routing marker, DRC or LVS error. Rebuilt from an empty build folder
+by `make bank-gds` and judged by `make signoff-bank`, it passes again with the
+same figures (bank-signoff-4 and top-congestion-7). It misses only the
+utilization target, by 67 um2. The top is not signed off. The RTL was changed
+after freeze where the reports called for it (see RTL freeze below). With the
+fixes of its placement's timing classes, timing-driven placement, the south
+arm's density cap (top-congestion-6) and the banks' blockages held at global
+route (top-congestion-5), the top's placement misses setup by 17.0 ps, and its
+global route ends with no overflow at 39.096 um channels for the first time,
+at -98.1 ps of setup (TNS -17.8 ns) and -56.3 ps of hold at SS on global routes
+(top-congestion-7). Its detailed route stops after seven passes at 878
+markers, 723 of them on M6 and M7 at the rows of the banks' own signal pins,
+where the top's wires meet the bank's obstruction and the top's VSS straps,
+and the final stage (no ECO) reads setup -124.4 ps and hold -56.0 ps at SS on
+extracted wires. The top's latest register is clocked 638.5 ps after the root
+pin against 595 ps. The top's last whole sign-off run
+(top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%), clock slew
+and the macros check. Its channels are 39.096 um against 12 um. Every miss
+stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -90,7 +80,7 @@ from a report, a review or a failing test, named in its commit message.
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F5 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk rounds of `+test=misses` catch the walk's boundary mutant; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F5, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,823 routed with taps and hold buffers | bank-route-9, `make targets` script |
-| Cells at the top | about 41,000 after the size review (limit 34,000) | 51,646 routed, taps included (top-congestion-5's route) | top-congestion-5, `make targets` script |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 52,157 routed, taps included; 39,891 synthesized | top-congestion-7, `make targets` script |
 | Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps (output setup +16.4 ps) | bank-route-9 (sign-off) |
 | Bank hold at SS and FF, routed and extracted | WNS 0 | +12.9 ps and +10.1 ps in both modes | bank-route-9 (sign-off) |
 | Bank detailed route | no marker | 0 before and after each ECO round; sign-off's routing check and deck pass | bank-route-8, bank-route-9 |
@@ -104,12 +94,12 @@ from a report, a review or a failing test, named in its commit message.
 | Four-state reset | no control output unknown | passes on the RTL of both levels and on bank-route-9's netlist | bank-route-9 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
-| Tap spread | 10 ps | 2.9 ps flat on extracted wires at SS (3.0 ps in the final stage's report) | top-congestion-5, `make flat-timing` script |
-| Top insertion delay | at most 595 ps | 749.1 ps flat over the flip-flops (own registers and register files 492.5 to 722.5 ps, banks' registers 573.2 to 576.2 ps) | top-congestion-5, `make flat-timing` script, final stage |
-| Top global route | no overflow | 11 after fifteen passes with the south arm capped at 25% (191 after six), at -270.9 ps of setup (TNS -240.1 ns); 1,653 after six passes without the cap (top-congestion-5) | top-congestion-6 |
-| Top detailed route | no marker | 1,224 after ten passes, stopped in the next by the workplace's stop (2,502 after four, against 2,867 in top-congestion-5) | top-congestion-6 |
-| Top setup and hold (global route) | WNS 0 | -225.4 ps (TNS -54.4 ns) at SS, hold -32.0 ps at SS and at FF | top-congestion-5 (`top`) |
-| Top hold buffers | under 10% of cell area | 2.92% (2,987 after the tree's repair) | top-congestion-5, `make targets` script |
+| Tap spread | 10 ps | 0.4 ps in the final stage's report on extracted wires; 2.9 ps flat in top-congestion-5 | top-congestion-7, top-congestion-5 (`make flat-timing` script) |
+| Top insertion delay | at most 595 ps | 638.5 ps in the final stage's report on extracted wires (own registers and register files 549.4 to 638.5 ps, banks' registers 612.5 to 612.9 ps); 749.1 ps flat in top-congestion-5 | top-congestion-7, final stage |
+| Top global route | no overflow | 0 after fifteen passes, with the RTL fixes, timing-driven placement and the south arm's cap (228 wrapped M4 gcells along the staging macros' pin edge, handed on); 11 in top-congestion-6, 1,653 in top-congestion-5 | top-congestion-7 |
+| Top detailed route | no marker | 878 after seven passes, 723 of them on M6, V6 and M7 at the banks' pin rows and 103 on M3 and M4 at the west edge's request pins (1,224 after ten passes in top-congestion-6, 2,867 after four in top-congestion-5) | top-congestion-7 |
+| Top setup and hold (global route) | WNS 0 | -98.1 ps (TNS -17.8 ns) at SS, hold -56.3 ps at SS and -37.8 ps at FF; after the placement's repair -17.0 ps (ideal clock) | top-congestion-7 |
+| Top hold buffers | under 10% of cell area | 4.35% (4,289 routed) | top-congestion-7, `make targets` script |
 | Flat timing | closes | function: setup -433.5 ps at SS and -20.1 ps at FF, hold -7.8 ps at SS and -45.6 ps at FF; skew 256.6 ps; shift sessions not run on this route | top-congestion-5 (no ECO), `make flat-timing` script |
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.41% on VSS | bank-route-9, top-signoff-3 |
 | Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
