@@ -275,11 +275,34 @@ balancing, and the branch delay buffers, rounded to whole buffers, took it to
 
 *The routed top of this run, drawn by* ``make top-route-picture``.
 
+Sign-off's checks
+-----------------
+
+Sign-off's layout and timing checks ran alone on this route
+(``signoff run signoff/tl1_top.toml --only placement,macros,grid,routing,antenna,lvs,corners,parasitics,slack,clocks,electrical``)::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        28 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       15 of 15 items passed
+   OPEN  lvs          6 of 7 items passed
+   OPEN  routing      3 of 22 items passed
+
+Setup misses by 124.4 ps at SS on 2,236 of 17,249 endpoints (TNS 42.4 ns),
+the miss sender's read grant into its message register the worst, and output
+setup by 6.3 ps on ``scan_out[21]``. Hold misses by 56.0 ps at SS on 8
+endpoints and by 39.5 ps at FF on 132. LVS finds 116 shorts, VDD to VSS among
+them, and the routing check 881 violations. 29 pins exceed the slew limit at
+SS. The clocks check had not ended when this record was written.
+
 Not run
 -------
 
-The ECO stage, sign-off's checks on this route (routing, DRC, LVS, slack,
-clocks, electrical, IR), ``make flat-timing``, ``make scan-shift``,
+The ECO stage, sign-off's DRC, IR and clocks checks on this route,
+``make flat-timing``, ``make scan-shift``,
 ``make reset-x`` and ``make targets`` on the top were not run in this
 session. The placement's figures with early views rest on the bank's
 clock-tree database and are trials only.
