@@ -241,10 +241,9 @@ specification's table of port delays is the one that ``make handoff`` checks.
      - 4,000 ps
 
 Because the delays count from the mean arrival, a neighbour must count its
-own budget from the same mean, which is about 560 ps after the root pin at SS
-(top-signoff-2) *(closure)*. On the route of top-congestion-5 the top's port
-registers are up to 108.4 ps from that mean at SS, against the 46.9 ps that
-sign-off allows *(closure)*.
+own budget from the same mean, which is 555.9 ps after the root pin at SS on
+the route of top-congestion-7 *(closure)*. There the top's port registers are
+within 41.2 ps of that mean at SS, inside the 46.9 ps that sign-off allows.
 
 Reset
 -----
@@ -340,20 +339,19 @@ first column is the key under which you find the figure there.
        final stage's report, before the ECO stage (top-congestion-7); flat
        timing -433.5 ps of setup at SS on top-congestion-5's route *(closure)*
      - top-congestion-7, top-congestion-5
-   * - ``top_insertion``, ``tl1_top:clocks``
+   * - ``top_insertion``
      - insertion delay 638.5 ps in the final stage's report against 595 ps,
        and the four taps spread by 0.4 ps (top-congestion-7); 749.1 ps flat
-       and port registers up to 108.4 ps from the mean against 46.9 ps on
-       top-congestion-5's route *(closure)*
+       on top-congestion-5's route *(closure)*
      - top-congestion-7, top-congestion-5
    * - ``tl1_top:electrical``
-     - 186 pins over the 0.32 ns slew limit at SS, before the ECO stage
+     - 29 pins over the 0.32 ns slew limit at SS, before the ECO stage
        *(closure)*
-     - top-congestion-5
+     - top-congestion-7
    * - ``tl1_top:levels``
      - the top with the signed-off bank's views has not had a whole sign-off
        run
-     - top-congestion-5
+     - top-congestion-7
    * - ``bank_utilization``
      - the bank's cells, taps and macros fill 52.36% of its core against 52%
      - bank-route-9

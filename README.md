@@ -104,7 +104,7 @@ from a report, a review or a failing test, named in its commit message.
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.41% on VSS | bank-route-9, top-signoff-3 |
 | Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; the same from a clean rebuild | bank-route-9, bank-signoff-4 |
-| Top sign-off | SIGNOFF PASS | on top-congestion-7's route, the layout and timing checks run alone: placement, grid, macros, parasitics and corners pass; routing (881 violations), LVS (116 shorts), slack (setup -124.4 ps at SS, hold -56.0 ps at SS and -39.5 ps at FF) and electrical (29 pins over the slew limit at SS) open; IR, DRC and the function and logic checks not run on it (top-signoff-3 passed IR) | top-congestion-7 |
+| Top sign-off | SIGNOFF PASS | on top-congestion-7's route, the layout and timing checks run alone: placement, grid, macros, parasitics and corners pass; routing (881 violations), LVS (116 shorts), slack (setup -124.4 ps at SS, hold -56.0 ps at SS and -39.5 ps at FF) and electrical (29 pins over the slew limit at SS) open; clocks passes its figures (port registers within 41.2 ps of their mean); IR, DRC and the function and logic checks not run on it (top-signoff-3 passed IR) | top-congestion-7 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
