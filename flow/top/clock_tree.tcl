@@ -390,9 +390,10 @@ foreach iterm $top_sinks {
   }
 }
 
-# Split each gate whose enable is short into gates of at most 12 registers, each driving its registers directly
+# Split each gate into gates of at most 12 registers, each driving its registers directly
 # A gate that drives a tree stands 90 to 170 ps ahead of its registers, and an enable from a port or a long select then misses against that early edge (run top-timing-1).
-# Without the tree the gate stands one gate delay ahead, so the branch balancing below clocks it later. An enable with 200 ps or less on an ideal clock counts as short.
+# Without the tree the gate stands one gate delay ahead, so the branch balancing below clocks it later.
+# Gates whose enable had more than 200 ps of slack on an ideal clock once kept their ICGx1 and a tree of two buffer levels below it. Those 48 gates (the miss table's keys and M1 and M2 requests, the fill headers) were the latest branches, 475 to 565 ps against at most 450 ps for every other branch, and the balancing below then delayed all other branches to them with 1,760 buffers (run top-congestion-7). So every gate is split.
 # The registers are halved along the longer side of their box until each group holds 12 or fewer, and every group gets an ICGx4 at its middle, with the gate's enable and test enable. An ICGx2 for 16 registers gave 150.6 ps of slew at their clock pins (run top-timing-1).
 set split_master [$db findMaster ICGx4_ASAP7_75t_R]
 set split_size 12
@@ -419,7 +420,6 @@ foreach iterm $top_sinks {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
-  if {$slack > 200.0} continue
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set loads {}

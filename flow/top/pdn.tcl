@@ -92,6 +92,94 @@ add_pdn_connect -grid register_file -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
 
+# Open the banks' pin rows on M7
+# A bank's signal pins are short M6 shapes in two rows, inside the bank's M6 obstruction, so the router reaches
+# each one from M7 above. Over a full-height M7 strap a pin has no such access, and in top-congestion-7 636 of
+# the 755 route markers over the banks stood within 0.6 um of one. The bank grid's M7 straps and their vias are
+# therefore cut in a band round each pin row. The band leaves out at most the bank's M6 supply pair beside the
+# row, which the bank's own grid feeds from its other rows.
+set pin_row_margin 1.5
+set bank_master [[ord::get_db] findMaster tl1_bank]
+set pin_rows {}
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "clk"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set low [expr {[ord::dbu_to_microns [$box yMin]] - $pin_row_margin}]
+      set high [expr {[ord::dbu_to_microns [$box yMax]] + $pin_row_margin}]
+      set merged 0
+      for {set i 0} {$i < [llength $pin_rows]} {incr i} {
+        lassign [lindex $pin_rows $i] row_low row_high
+        if {$low <= $row_high && $high >= $row_low} {
+          lset pin_rows $i [list [expr {min($low, $row_low)}] [expr {max($high, $row_high)}]]
+          set merged 1
+          break
+        }
+      }
+      if {!$merged} { lappend pin_rows [list $low $high] }
+    }
+  }
+}
+if {[llength $pin_rows] != 2} { stop_stage "expected the bank's pins in two rows, found [llength $pin_rows]: $pin_rows" }
+set m7 [[ord::get_db_tech] findLayer M7]
+set cut_straps 0
+set cut_vias 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} continue
+  if {[$inst getOrient] ne "R0"} { stop_stage "[$inst getName] is not in R0, which the pin-row bands assume" }
+  set box [$inst getBBox]
+  set bands {}
+  foreach row $pin_rows {
+    lassign $row low high
+    lappend bands [list [expr {[$box yMin] + [ord::microns_to_dbu $low]}] [expr {[$box yMin] + [ord::microns_to_dbu $high]}]]
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} { set via [$wire getTechVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {"M7" ni $layers} continue
+          lassign [$wire getViaXY] via_x via_y
+          foreach band $bands {
+            lassign $band low high
+            if {$via_y >= $low && $via_y <= $high} { odb::dbSBox_destroy $wire; incr cut_vias; break }
+          }
+          continue
+        }
+        if {[$wire getTechLayer] ne $m7} continue
+        set pieces [list [list [$wire yMin] [$wire yMax]]]
+        foreach band $bands {
+          lassign $band low high
+          set next {}
+          foreach piece $pieces {
+            lassign $piece start end
+            if {$end <= $low || $start >= $high} { lappend next $piece; continue }
+            if {$start < $low} { lappend next [list $start $low] }
+            if {$end > $high} { lappend next [list $high $end] }
+          }
+          set pieces $next
+        }
+        if {[llength $pieces] == 1} continue
+        set west [$wire xMin]
+        set east [$wire xMax]
+        set shape [$wire getWireShapeType]
+        odb::dbSBox_destroy $wire
+        foreach piece $pieces {
+          lassign $piece start end
+          odb::dbSBox_create $swire $m7 $west $start $east $end $shape
+        }
+        incr cut_straps
+      }
+    }
+  }
+}
+puts [format "Pin rows: bank-local %s um; %d M7 straps and %d M7 vias cut over the banks" \
+  [lmap row $pin_rows {format "%.3f-%.3f" {*}$row}] $cut_straps $cut_vias]
+if {!$cut_straps} { stop_stage "no M7 strap crossed a bank's pin row" }
+
 # Add the bumps as supply pins on M9
 # Each rail's bumps stand on a 50 um square lattice, the other rail's lattice offset by 25 um in x and y.
 # The lattices are centred on the die in y, and in x the register files' column lies halfway between a VDD and a VSS bump column.

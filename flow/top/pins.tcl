@@ -57,7 +57,16 @@ proc edge_obstacles {layer_name edge} {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+        # A via counts with its whole outline on both its layers, since its landing pads
+        # (the M3 and M4 pads of the rails' via stacks, for one) are shapes that a pin must clear.
+        # Left out, they put 103 of top-congestion-7's route markers on the west edge's pins.
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} { set via [$wire getTechVia] }
+          if {$layer_name ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        } elseif {[[$wire getTechLayer] getName] ne $layer_name} {
+          continue
+        }
         lappend boxes [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
       }
     }
