@@ -54,10 +54,6 @@ reason = "fill-link message bits that the message format leaves without a field"
 registers = ["u_miss_path.list_write_data[29]", "u_miss_path.list_write_data[30]", "u_miss_path.list_write_data[31]", "u_miss_path.list_write_data[39]", "u_miss_path.list_write_data[40]", "u_miss_path.list_write_data[41]", "u_miss_path.list_write_data[42]", "u_miss_path.list_write_data[43]", "u_miss_path.list_write_data[44]", "u_miss_path.list_write_data[45]", "u_miss_path.list_write_data[46]", "u_miss_path.list_write_data[47]", "u_miss_path.list_write_data[48]", "u_miss_path.list_write_data[49]", "u_miss_path.list_write_data[50]", "u_miss_path.list_write_data[51]", "u_miss_path.list_write_data[52]", "u_miss_path.list_write_data[53]", "u_miss_path.list_write_data[54]", "u_miss_path.list_write_data[55]", "u_miss_path.list_write_data[56]", "u_miss_path.list_write_data[57]", "u_miss_path.list_write_data[58]", "u_miss_path.list_write_data[59]", "u_miss_path.list_write_data[60]", "u_miss_path.list_write_data[61]", "u_miss_path.list_write_data[62]", "u_miss_path.list_write_data[63]"]
 reason = "bits [63:39] and [31:29] of the list record are always loaded with zero, so synthesis ties them off"
 
-[[retimed]]
-registers = ["g_credit[0].u_counter.first_q", "g_credit[0].u_counter.unpaired_q", "g_credit[2].u_counter.first_q", "g_credit[2].u_counter.unpaired_q", "g_join[0].u_join.port_unpaired_q[1]", "g_join[1].u_join.port_unpaired_q[1]"]
-reason = "synthesis merges each with a register that holds the same value, because the credit counters and the joins register the same issue flags"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
