@@ -1097,10 +1097,12 @@ registers, delay buffers ahead of the branch's driver delay the four taps
 alike. The tree script and its checks are described in the clock tree
 integration notes.
 
-A clock gate whose enable has 200 ps or less of setup slack on an ideal clock
-drives its registers directly, in groups of at most 12 with an ICGx4 each, so
-that it stands one gate delay ahead of its registers instead of the depth of a
-tree. A gate whose enable still misses setup after the branches are balanced
+Every clock gate drives its registers directly, in groups of at most 12 with
+an ICGx4 each, so that it stands one gate delay ahead of its registers instead
+of the depth of a tree. Until run top-congestion-8 only gates whose enable had
+200 ps or less of setup slack on an ideal clock were split; the other 48 kept
+an ICGx1 and a tree of two buffer levels, were the latest branches (475 to
+565 ps against at most 450 ps for the rest) and set the insertion delay. A gate whose enable still misses setup after the branches are balanced
 is clocked later by delay buffers ahead of it, as far as setup from its
 registers and hold at their inputs allow. Behind a tree of their own, the
 gates stood 90 to 170 ps ahead of their registers, and enables from
@@ -1264,7 +1266,8 @@ Grid
    * - M7
      - over each bank, in the bank's own frame
      - 0.544 um pairs every 10.8 um, one pair 0.9 um either side of the bank's
-       centre line
+       centre line, cut with their vias 1.5 um round each of the bank's two
+       pin rows
    * - M5, M6, M7
      - over each register file
      - M5 0.216 um pairs every 2.7 um, one pair on the file's centre line; M6
@@ -1279,7 +1282,11 @@ Sign-off's solver draws a macro's current from the middle of each of its
 supply pins. The M7 pair on each bank's centre line and the M5 pair on each
 register file's centre line meet that current where it enters, and the grid
 stage stops if either is missing. The 1.8 um between a bank's centre M7 straps
-is the clock's lane to the bank's clock pin.
+is the clock's lane to the bank's clock pin. The bank's signal pins are short
+M6 shapes inside its M6 obstruction, which the router reaches only from M7
+above, so the M7 straps stop short of the pin rows: a full-height strap stood
+over a fifth of each bank's pins, and in top-congestion-7 636 of the 755 route
+markers over the banks stood within 0.6 um of one.
 
 The grid costs routing tracks only over the register-file column, where M6
 carries every wire that crosses the column east to west. There the supply
@@ -1363,7 +1370,11 @@ lie on the bank's own M4. Miss, fill,
 reset, scan and clock pins are on the south edge at the mouth of the vertical
 channel, on M5 and M7 and then on M3, nearest to the clock pin first, and on M7
 beyond the mouth only when the mouth is full. A pin under a south bank must
-reach the vertical channel through that bank's corridor.
+reach the vertical channel through that bank's corridor. A pin stands on a
+track that keeps 0.1 um from every supply shape of its layer within its reach,
+vias' landing pads included: the M3 and M4 pads of the rails' via stacks at the
+first M5 pair (x = 0.54 um) met 103 of the west edge's pins in run
+top-congestion-7, and the west edge now holds 204 pins on M4 and 92 on M6.
 
 Capacity of the cross
 ~~~~~~~~~~~~~~~~~~~~~

@@ -223,6 +223,31 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Drop also the wires of the signal nets that the route stage's markers name, so that the
+# router routes them again from their guides rather than repairing round them. In
+# top-congestion-8 the route stage's last four passes left 138 markers as they were, 99 of
+# them M7 shorts between signal nets where the corridors' nets cross the banks' pin rows.
+set route_report $top_build/5_2_route_drc.rpt
+if {![file exists $route_report]} { stop_stage "missing input $route_report" }
+set handle [open $route_report]
+set marker_nets 0
+foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $handle]] {
+  foreach source [regexp -all -inline {\S+} $names] {
+    if {![string match net:* $source]} continue
+    # The report writes a net's name as the database holds it, brackets escaped where they are.
+    set name [string range $source 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { stop_stage "the route's marker report names $name, which is no net of the database" }
+    set name [$net getName]
+    if {$name in {VDD VSS} || [dict exists $tree_wires $name] || [dict exists $touched $name]} continue
+    dict set touched $name $net
+    incr marker_nets
+  }
+}
+close $handle
+puts "ECO: $marker_nets more nets from the route stage's markers"
+
 set dropped 0
 dict for {name net} $touched {
   if {[dict exists $tree_wires $name]} { stop_stage "the ECO touched the H-tree net $name" }

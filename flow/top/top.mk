@@ -7,6 +7,8 @@ TOP_BUILD ?= build/top
 # at one count, so keep these fixed for a run.
 TOP_THREADS ?= 4
 TOP_THREADS_detail_route ?= 12
+# The ECO stage ends in a detailed route of the whole top, which runs on the same twelve.
+TOP_THREADS_eco ?= 12
 TOP_BANK_VIEWS ?= $(BANK_BUILD)
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 
