@@ -10,15 +10,15 @@ register files fill the cross between them.
 .. image:: images/tl1_top_route.png
    :width: 60%
 
-*The routed top of run top-congestion-7: the four banks (light blue), the cross's
+*The routed top of run top-congestion-8: the four banks (light blue), the cross's
 cells (grey), its nine register files in one column (dark blue), the H-tree
 from the root pin at the middle of the south edge to the four bank clock pins
 (red), and the top's own clock branches (orange). Made by* ``make
 top-route-picture``.
 
 The block is not signed off. Every figure below names the run that measured
-it. The picture is the top of run top-congestion-7, whose global route has no
-overflow and whose detailed route still has 878 markers at the banks' pin
+it. The picture is the top of run top-congestion-8, whose global route has no
+overflow and whose detailed route still has 138 markers at the banks' pin
 rows (see Open items). Views and some figures below still come from top-route-5. The top's floorplan, grid,
 clock tree and route, and the bank's timing repair, are being changed in
 closure runs now. Figures that those runs will change are marked *(closure)*.
@@ -176,35 +176,40 @@ keep.
      - Run
    * - insertion delay, root pin to any register at SS
      - 595 ps
-     - 772.6 ps *(closure)*
-     - top-route-6 (``make flat-timing``)
+     - 715.5 ps flat; 560.4 ps in the final stage's report *(closure)*
+     - top-congestion-8 (``make flat-timing``, final stage)
    * - root pin to a bank clock pin at SS
      - 345 ps
-     - 400.4 to 403.8 ps *(closure)*
-     - top-route-6 (``make clock-tree``)
+     - 366.1 to 367.8 ps *(closure)*
+     - top-congestion-8 (final stage)
    * - spread of the four bank clock pins at SS
      - 10 ps
-     - 3.5 ps
-     - top-route-6 (``make flat-timing``)
+     - 1.8 ps
+     - top-congestion-8 (``make flat-timing``)
    * - skew over every flip-flop at SS
      - 100 ps
-     - 224.0 ps *(closure)*
-     - top-route-6 (``make flat-timing``)
+     - 255.3 ps *(closure)*
+     - top-congestion-8 (``make flat-timing``)
    * - insertion delay at FF
      -
-     - 449.4 ps
-     - top-route-6 (``make flat-timing``)
+     - 435.2 ps
+     - top-congestion-8 (``make flat-timing``)
 
 The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
 the mean clock arrival. The limit is split at the bank's clock pin as 345 ps
 for the top's tree and 250 ps inside the bank (see Budgets in the
-Amarante-TL1 specification). The H-tree is drawn with one geometry on every branch, so the taps agree
-within 3.5 ps on extracted wires. The top's own registers set the insertion
-delay: the latest branch, behind the fill receiver's clock gate of 256
-registers, arrives at 668.4 ps, and the tree stage delays the taps to about
-400 ps to balance the banks' registers to it. With the bank's own 242 ps on
-top, the latest bank flip-flop is clocked 772.6 ps after the root pin.
+Amarante-TL1 specification). The H-tree is drawn with one geometry on every
+branch, so the taps agree within 1.8 ps on extracted wires. The top's own
+registers set the taps' delay: the tree stage balances the own registers'
+branches to the latest of them and then delays the taps so that the banks'
+registers meet the own registers' mean. Since every clock gate drives its
+registers directly (top-congestion-8), the latest own branch comes to 506.6 ps
+on the stage's estimate, against 599.8 ps when 48 gates drove trees of their
+own. In flat timing the banks' flip-flops stand up to 342 ps behind their taps,
+against 174.3 ps in the middle of the bank's view and 209.7 ps at the latest
+in the bank's own run; that difference is open and sets the flat insertion
+delay.
 
 Port timing
 -----------
@@ -241,9 +246,9 @@ specification's table of port delays is the one that ``make handoff`` checks.
      - 4,000 ps
 
 Because the delays count from the mean arrival, a neighbour must count its
-own budget from the same mean, which is 555.9 ps after the root pin at SS on
-the route of top-congestion-7 *(closure)*. There the top's port registers are
-within 41.2 ps of that mean at SS, inside the 46.9 ps that sign-off allows.
+own budget from the same mean, which is 498.9 ps after the root pin at SS on
+the route of top-congestion-8 *(closure)*. There the top's port registers are
+within 42.4 ps of that mean at SS, inside the 46.9 ps that sign-off allows.
 
 Reset
 -----
@@ -325,33 +330,32 @@ first column is the key under which you find the figure there.
      - Miss
      - Run
    * - ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - the global route has no overflow, and seven detailed-route passes leave
-       878 markers, most of them on M6 and M7 at the banks' pin rows
-       (top-congestion-7); sign-off's routing check 2,986 violations and LVS
-       140 shorts on top-congestion-5's route; DRC not run *(closure)*
-     - top-congestion-7, top-congestion-5
+     - the global route has no overflow, and twelve detailed-route passes leave
+       138 markers, most of them M7 shorts between signal nets at the banks'
+       densest pin rows; sign-off's trace finds 115 shorts and LVS 89, the
+       deck 17 M6.AUX.3 where the channel's M6 straps meet the banks' M6
+       supply pins *(closure)*
+     - top-congestion-8
    * - ``top_channels``, ``tl1_top:goals:die_area_um2``
      - channels 39.096 um wide against 12 um, die 98,247 um2 against
        82,100 um2
-     - top-channels, top-congestion-5
+     - top-channels, top-congestion-5, top-congestion-8
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -124.4 ps and hold -56.0 ps at SS, hold -39.5 ps at FF in the
-       final stage's report, before the ECO stage (top-congestion-7); flat
-       timing -433.5 ps of setup at SS on top-congestion-5's route *(closure)*
-     - top-congestion-7, top-congestion-5
+     - setup -121.6 ps at SS, hold -8.4 ps at SS and -13.8 ps at FF on the
+       route without ECO; flat timing -287.4 ps of setup at SS and -45.1 ps of
+       hold at FF *(closure)*
+     - top-congestion-8
    * - ``top_insertion``
-     - insertion delay 638.5 ps in the final stage's report against 595 ps,
-       and the four taps spread by 0.4 ps (top-congestion-7); 749.1 ps flat
-       on top-congestion-5's route *(closure)*
-     - top-congestion-7, top-congestion-5
-   * - ``tl1_top:electrical``
-     - 29 pins over the 0.32 ns slew limit at SS, before the ECO stage
+     - the latest register 560.4 ps after the root pin in the final stage's
+       report, within 595 ps, and the taps within 1.7 ps; 715.5 ps flat, where
+       the banks' flip-flops stand up to 342 ps behind their taps against
+       174.3 ps in the bank's view *(closure)*
+     - top-congestion-8
+   * - ``tl1_top:electrical``, ``tl1_top:clocks``
+     - 33 pins over the 0.32 ns slew limit at SS without the ECO stage's repair;
+       clock slew 74.5 ps at TT on 13 fill-header registers against 60 ps
        *(closure)*
-     - top-congestion-7
-   * - ``tl1_top:levels``
-     - the top with the signed-off bank's views has not had a whole sign-off
-       run
-     - top-congestion-7
+     - top-congestion-8
    * - ``bank_utilization``
      - the bank's cells, taps and macros fill 52.36% of its core against 52%
      - bank-route-9

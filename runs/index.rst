@@ -479,3 +479,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0 (fifteen passes)
      - 878 router markers
      - 7,187
+   * - :doc:`top-congestion-8`
+     - top
+     - 96dec3d
+     - bank grid's M7 cut at the pin rows, edge pins off the via pads, every clock gate split; route of twelve passes (138 markers), ECO route failed (2,982 markers), final stage and whole sign-off without ECO
+     - -121.6 (routed, final stage); -64.2 (global route); -36.2 (placement)
+     - -39.5
+     - -8.4 (SS), -13.8 (FF) routed
+     - 0 (fifteen passes)
+     - 138 router markers
+     - 7,071

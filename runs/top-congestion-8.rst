@@ -169,3 +169,133 @@ were routed again although a swap between flavours keeps the footprint and
 the pins; that is the largest share of the dropped wires and the next change
 to the stage. The final stage and sign-off below therefore read the route
 stage's database (``TOP_ECO=0``), copied to ``build/top8n``.
+
+Final stage
+-----------
+
+``flow/top/final.tcl`` on the route stage's database (``TOP_FINAL_SOURCE=5_2_route``,
+two threads) and the GDS stage wrote ``build/top8n``. On extracted wires::
+
+   Timing: final SS setup WNS -121.6 ps TNS -39531.2 ps, hold WNS -8.4 ps TNS -18.8 ps
+   Timing: final FF setup WNS 101.8 ps TNS 0.0 ps, hold WNS -13.8 ps TNS -270.0 ps
+   Tap: final SS spread 1.7 ps between the four taps
+   Insertion: final SS own registers and register files 7354 pins, 460.3 to 560.4 ps, mean 504.8 ps, banks' registers 540.4 to 542.1 ps
+   Cells: 50959 cells, 7071.4 um2 without taps and fill, hold buffers 3.7% of that area
+   Cells: flavours RVT 48089 LVT 2870 SLVT 0, SLVT 0.0% of 50959 cells
+
+The latest register is clocked 560.4 ps after the root pin (638.5 ps in
+top-congestion-7). The own registers spread over 100 ps, and the tree stage's
+estimate put them at 486.0 to 573.8 ps: read on the routed database, the
+clock estimate that the stage uses (37.9 ohm/um, 0.208 fF/um) is 79 ps late
+on average against the extracted wires with a spread of 11 ps (sd) between
+registers, most of it on the H-tree, whose drawn wires lose their rule at the
+route. The worst setup path is a ``fill_data`` input into the miss receiver's
+line register, which the tree clocks about 100 ps before the mean arrival that
+the port budgets count from, behind three buffers and about 300 ps of wire.
+
+Sign-off
+--------
+
+``signoff run signoff/tl1_top.toml -D top=build/top8n -j 12`` (a whole run, 25
+minutes)::
+
+   SIGNOFF FAIL tl1_top (not signed off): 19 passed; failed: rtl, clocks, levels, record;
+     open: routing, drc, lvs, slack, electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, crossings, structure, design, equiv, placement, grid, bench,
+       parasitics, corners, coverage, macros, power, gatesim, exceptions,
+       constrained, sdc, mutants
+     - pass
+   * - ir
+     - pass: 1.64% on VDD, 1.32% on VSS
+   * - rtl
+     - error: the configuration listed the credit counters' ``first_q`` as merged
+       by synthesis, a register that the one-gate credit flags removed; the
+       entry is gone (commit 99f61ae) and the check passes 6 of 6
+   * - clocks
+     - fail: slew 74.5 ps at TT on 13 fill-header registers (limit 60 ps);
+       skew 94.4 ps and port-register skew 42.4 ps pass
+   * - routing
+     - open: 100 M7 and 34 M6 shorts, 3 V6 cut spacing, 2 M3 spacing, 2 V5 cut
+       shorts on the H-tree's ``clk_trunk_centre_out``; 115 shorts in the trace
+   * - drc
+     - open: 17 M6.AUX.3 at x = 176.26 um (the channel's M6 straps meeting the
+       banks' M6 supply pins), 2 V6.S.1-2-3 at bank 0's north pin row
+   * - lvs
+     - open: 89 shorts, VDD to VSS through signal wires among them
+   * - slack
+     - open: setup -121.6 ps at SS (1,737 endpoints, TNS 39.5 ns), output setup
+       -4.3 ps on ``scan_out[21]``; hold -8.4 ps at SS, -7.7 ps at TT and
+       -13.8 ps at FF
+   * - electrical
+     - open: 33 pins over the slew limit at SS, 6 at TT and FF
+   * - levels
+     - fail: nothing failed under the pending row ``tl1_top:levels``; the row is
+       gone
+   * - goals
+     - open: die area 98,247 um2
+   * - record
+     - fail: the recorded figures were those of an older run
+
+The pending list then took these figures. The run was made again from main with
+``--record`` (below).
+
+Project scripts
+---------------
+
+``make flat-timing`` (``VIEWS_TOP=build/top8n``, bank-signoff-4's bank):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Insertion / skew
+   * - function SS
+     - -287.4 ps (TNS -460.9 ns)
+     - -18.8 ps
+     - 715.5 / 255.3 ps
+   * - function FF
+     - +30.4 ps
+     - -45.1 ps
+     - 435.2 / 175.4 ps
+   * - shift SS
+     - +4,030.0 ps
+     - 
+     - 715.5 / 255.3 ps
+   * - shift FF
+     - +4,830.5 ps
+     - -45.1 ps
+     - 435.2 / 175.4 ps
+
+The taps agree within 1.8 ps. Flat timing clocks the banks' flip-flops up to
+342 ps behind their taps, where the bank's view places its registers 174.3 ps
+behind (the middle of its earliest and latest) and the bank's own run 209.7 ps
+at the latest; that difference is not yet explained and sets the flat
+insertion delay and most of the flat setup miss.
+
+``scripts/check_targets.tcl`` on ``build/top8n/final.odb``: hold buffers
+3.70% of cell area (passes), SLVT 0% (passes), the four channels 39.10 um
+against 12 um (miss).
+
+.. image:: ../doc/images/tl1_top_route.png
+
+*The routed top of this run, drawn by* ``make top-route-picture``.
+
+Next
+----
+
+- Count a VT swap in the ECO stage as no change of place or wire, so that its
+  route touches the hold buffers' and resized cells' nets only, and find why
+  its router rewires the drawn H-tree.
+- Bound each split gate's group by span as well as by count, for the fill
+  headers' clock slew.
+- Reconcile the bank's view latency with flat timing.
+- Calibrate the tree stage's clock estimate on this route's extracted clock
+  nets, and balance the receiver's line register to the mean arrival.

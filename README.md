@@ -12,7 +12,7 @@ the join.
 
 ![The routed top](doc/images/tl1_top_route.png)
 
-*The routed top (run top-congestion-7, seven detailed-route passes with 878
+*The routed top (run top-congestion-8, twelve detailed-route passes with 138
 markers left): four banks in a 2x2 grid, the cross with its
 cells and register files (the list macro against the north arm's west wall),
 the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
@@ -25,21 +25,21 @@ with no routing marker, DRC or LVS error. Rebuilt from an empty build folder
 by `make bank-gds` and judged by `make signoff-bank`, it passes again with the
 same figures (bank-signoff-4 and top-congestion-7). It misses only the
 utilization target, by 67 um2. The top is not signed off. The RTL was changed
-after freeze where the reports called for it (see RTL freeze below). With the
-fixes of its placement's timing classes, timing-driven placement, the south
-arm's density cap (top-congestion-6) and the banks' blockages held at global
-route (top-congestion-5), the top's placement misses setup by 17.0 ps, and its
-global route ends with no overflow at 39.096 um channels for the first time,
-at -98.1 ps of setup (TNS -17.8 ns) and -56.3 ps of hold at SS on global routes
-(top-congestion-7). Its detailed route stops after seven passes at 878
-markers, 723 of them on M6 and M7 at the rows of the banks' own signal pins,
-where the top's wires meet the bank's obstruction and the top's VSS straps,
-and the final stage (no ECO) reads setup -124.4 ps and hold -56.0 ps at SS on
-extracted wires. The top's latest register is clocked 638.5 ps after the root
-pin against 595 ps. The top's last whole sign-off run
-(top-signoff-3, on top-route-6) passes IR drop (1.64% and 1.41%), clock slew
-and the macros check. Its channels are 39.096 um against 12 um. Every miss
-stands in `signoff/pending`.
+after freeze where the reports called for it (see RTL freeze below). In
+top-congestion-8 the top's grid no longer covers the banks' pin rows with M7
+straps, the edge pins keep clear of the rails' via pads, and every clock gate
+drives its registers directly. Its global route has no overflow at 39.096 um
+channels, with setup -64.2 ps and hold -3.8 ps at SS on global routes; its
+detailed route ends at 138 markers after twelve passes (878 in
+top-congestion-7), most of them M7 shorts at the banks' densest pin rows; and
+the latest register is clocked 560.4 ps after the root pin in the final
+stage's report (638.5 ps before). Its whole sign-off run (no ECO) reads setup
+-121.6 ps and hold -13.8 ps at FF, 89 LVS shorts, and passes IR drop, power,
+the function checks (bench, coverage, mutants, gate simulation) and 19 checks
+in all. The ECO stage repaired hold and setup to -52.9 ps, but its route ended
+at 2,982 markers, so the final stage reads the route stage's database. Its
+channels are 39.096 um against 12 um. Every miss stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -80,7 +80,7 @@ from a report, a review or a failing test, named in its commit message.
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F5 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk rounds of `+test=misses` catch the walk's boundary mutant; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F5, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,823 routed with taps and hold buffers | bank-route-9, `make targets` script |
-| Cells at the top | about 41,000 after the size review (limit 34,000) | 52,157 routed, taps included; 39,891 synthesized | top-congestion-7, `make targets` script |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 50,959 routed, taps included; 39,878 synthesized | top-congestion-8, final stage, sign-off |
 | Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps (output setup +16.4 ps) | bank-route-9 (sign-off) |
 | Bank hold at SS and FF, routed and extracted | WNS 0 | +12.9 ps and +10.1 ps in both modes | bank-route-9 (sign-off) |
 | Bank detailed route | no marker | 0 before and after each ECO round; sign-off's routing check and deck pass | bank-route-8, bank-route-9 |
@@ -93,18 +93,18 @@ from a report, a review or a failing test, named in its commit message.
 | Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves (bank-route-9); top: 33 chains of at most 792, with the banks' chains (top-signoff-2); all pass | bank-route-9, top-signoff-2 |
 | Four-state reset | no control output unknown | passes on the RTL of both levels and on bank-route-9's netlist | bank-route-9 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
-| Top die area | at most 82,100 um2 | 98,247 um2 | top-signoff-3 |
-| Tap spread | 10 ps | 0.4 ps in the final stage's report on extracted wires; 2.9 ps flat in top-congestion-5 | top-congestion-7, top-congestion-5 (`make flat-timing` script) |
-| Top insertion delay | at most 595 ps | 638.5 ps in the final stage's report on extracted wires (own registers and register files 549.4 to 638.5 ps, banks' registers 612.5 to 612.9 ps); 749.1 ps flat in top-congestion-5 | top-congestion-7, final stage |
-| Top global route | no overflow | 0 after fifteen passes, with the RTL fixes, timing-driven placement and the south arm's cap (228 wrapped M4 gcells along the staging macros' pin edge, handed on); 11 in top-congestion-6, 1,653 in top-congestion-5 | top-congestion-7 |
-| Top detailed route | no marker | 878 after seven passes, 723 of them on M6, V6 and M7 at the banks' pin rows and 103 on M3 and M4 at the west edge's request pins (1,224 after ten passes in top-congestion-6, 2,867 after four in top-congestion-5) | top-congestion-7 |
-| Top setup and hold (global route) | WNS 0 | -98.1 ps (TNS -17.8 ns) at SS, hold -56.3 ps at SS and -37.8 ps at FF; after the placement's repair -17.0 ps (ideal clock) | top-congestion-7 |
-| Top hold buffers | under 10% of cell area | 4.35% (4,289 routed) | top-congestion-7, `make targets` script |
-| Flat timing | closes | function: setup -433.5 ps at SS and -20.1 ps at FF, hold -7.8 ps at SS and -45.6 ps at FF; skew 256.6 ps; shift sessions not run on this route | top-congestion-5 (no ECO), `make flat-timing` script |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.41% on VSS | bank-route-9, top-signoff-3 |
+| Top die area | at most 82,100 um2 | 98,247 um2 | top-congestion-8 (sign-off) |
+| Tap spread | 10 ps | 1.7 ps in the final stage's report on extracted wires; 1.8 ps flat | top-congestion-8, final stage and `make flat-timing` script |
+| Top insertion delay | at most 595 ps | 560.4 ps in the final stage's report on extracted wires (own registers and register files 460.3 to 560.4 ps, banks' registers 540.4 to 542.1 ps from the bank's view); 715.5 ps flat, where the banks' flip-flops stand up to 342 ps behind their taps | top-congestion-8, final stage and `make flat-timing` script |
+| Top global route | no overflow | 0 after fifteen passes (228 wrapped M4 gcells along the staging macros' pin edge, handed on); 11 in top-congestion-6, 1,653 in top-congestion-5 | top-congestion-8 |
+| Top detailed route | no marker | 138 after twelve passes, 99 of them M7 shorts between signal nets at the banks' densest pin rows (878 after seven passes in top-congestion-7, with the M7 straps over the pin rows) | top-congestion-8 |
+| Top setup and hold (global route) | WNS 0 | -64.2 ps (TNS -18.1 ns) at SS, hold -3.8 ps at SS and -11.5 ps at FF; after the placement's repair -36.2 ps (ideal clock) | top-congestion-8 |
+| Top hold buffers | under 10% of cell area | 3.70% (3,593 routed) | top-congestion-8, `make targets` script |
+| Flat timing | closes | function: setup -287.4 ps at SS and +30.4 ps at FF, hold -18.8 ps at SS and -45.1 ps at FF; shift: setup passes, hold -45.1 ps at FF; skew 255.3 ps over the flip-flops | top-congestion-8 (no ECO), `make flat-timing` script |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.32% on VSS | bank-route-9, top-congestion-8 (sign-off) |
 | Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; the same from a clean rebuild | bank-route-9, bank-signoff-4 |
-| Top sign-off | SIGNOFF PASS | on top-congestion-7's route, the layout and timing checks run alone: placement, grid, macros, parasitics and corners pass; routing (881 violations), LVS (116 shorts), slack (setup -124.4 ps at SS, hold -56.0 ps at SS and -39.5 ps at FF) and electrical (29 pins over the slew limit at SS) open; clocks passes its figures (port registers within 41.2 ps of their mean); IR, DRC and the function and logic checks not run on it (top-signoff-3 passed IR) | top-congestion-7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-congestion-8's route (whole run, no ECO): 19 checks pass, IR, power, grid, macros, the function checks (bench, coverage, mutants, gate simulation) and equivalence among them; open: routing (138 markers, 115 shorts in the trace), DRC (M6.AUX.3 at the banks' edges, V6 spacing), LVS (89 shorts), slack (setup -121.6 ps at SS, hold -8.4 ps at SS and -13.8 ps at FF), electrical (33 pins over the slew limit at SS) and the die-area goal; failed: clocks (slew 74.5 ps at TT on 13 fill-header registers; skew 94.4 ps and port skew 42.4 ps pass) | top-congestion-8 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
