@@ -18,22 +18,22 @@ tl1_bank,setup_slack_ns,0.0093
 tl1_bank,synth_cells,21061
 tl1_bank,timed_endpoints,18520
 tl1_bank,wire_length_um,268371
-tl1_top,bench_cycles,10072
+tl1_top,bench_cycles,10195
 tl1_top,bench_hit_quads_per_kcycle,4000
-tl1_top,bench_r2_5_pair_quads_per_kcycle_0_waiting,1580
+tl1_top,bench_r2_5_pair_quads_per_kcycle_0_waiting,1573
 tl1_top,bench_r2_5_pair_quads_per_kcycle_2_waiting,1593
-tl1_top,bench_r2_5_pair_quads_per_kcycle_4_waiting,1250
+tl1_top,bench_r2_5_pair_quads_per_kcycle_4_waiting,1226
 tl1_top,bench_r2_5_pair_quads_per_kcycle_6_waiting,633
 tl1_top,bench_r2_5_pair_quads_per_kcycle_8_waiting,0
-tl1_top,cell_area_um2,7412.38
+tl1_top,cell_area_um2,7071.42
 tl1_top,core_area_um2,98246.5
 tl1_top,die_area_um2,98246.5
 tl1_top,excepted_endpoints,0
 tl1_top,exceptions,1
-tl1_top,hold_slack_ns,-0.097513
+tl1_top,hold_slack_ns,-0.013826
 tl1_top,period_ns,0.937
-tl1_top,power_mw,265.14
-tl1_top,setup_slack_ns,-0.424479
-tl1_top,synth_cells,40876
-tl1_top,timed_endpoints,34670
-tl1_top,wire_length_um,874715
+tl1_top,power_mw,263.25
+tl1_top,setup_slack_ns,-0.121622
+tl1_top,synth_cells,39878
+tl1_top,timed_endpoints,36276
+tl1_top,wire_length_um,822242

@@ -242,8 +242,15 @@ minutes)::
    * - record
      - fail: the recorded figures were those of an older run
 
-The pending list then took these figures. The run was made again from main with
-``--record`` (below).
+The pending list then took these figures, and the run was made again from main
+at commit 2abca3c with ``--record`` (``-D top=build/top8n``, 26 minutes), which
+wrote this run's figures to ``runs/signoff.csv``::
+
+   SIGNOFF OPEN tl1_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+     electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss now stands under a pending row; rtl and levels pass, and the
+figures of each open check are those of the first run.
 
 Project scripts
 ---------------
@@ -279,6 +286,11 @@ The taps agree within 1.8 ps. Flat timing clocks the banks' flip-flops up to
 behind (the middle of its earliest and latest) and the bank's own run 209.7 ps
 at the latest; that difference is not yet explained and sets the flat
 insertion delay and most of the flat setup miss.
+
+``make scan-shift reset-x`` on ``build/top8n`` and bank-signoff-4's bank: the
+top's 33 chains shift (23,945 flip-flops, the longest 817, 1,698 cycles); the
+four-state reset check passes on the RTL and the netlists of both levels, and
+fails on the damaged RTL as it must.
 
 ``scripts/check_targets.tcl`` on ``build/top8n/final.odb``: hold buffers
 3.70% of cell area (passes), SLVT 0% (passes), the four channels 39.10 um

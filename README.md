@@ -35,8 +35,8 @@ top-congestion-7), most of them M7 shorts at the banks' densest pin rows; and
 the latest register is clocked 560.4 ps after the root pin in the final
 stage's report (638.5 ps before). Its whole sign-off run (no ECO) reads setup
 -121.6 ps and hold -13.8 ps at FF, 89 LVS shorts, and passes IR drop, power,
-the function checks (bench, coverage, mutants, gate simulation) and 19 checks
-in all. The ECO stage repaired hold and setup to -52.9 ps, but its route ended
+the function checks (bench, coverage, mutants, gate simulation) and 22 checks
+in all (SIGNOFF OPEN: every miss is a pending row). The ECO stage repaired hold and setup to -52.9 ps, but its route ended
 at 2,982 markers, so the final stage reads the route stage's database. Its
 channels are 39.096 um against 12 um. Every miss stands in
 `signoff/pending`.
@@ -90,8 +90,8 @@ from a report, a review or a failing test, named in its commit message.
 | Bank hold buffers | under 10% of cell area | 5.21% (top: 5.1%) | bank-route-9, top-signoff-2, `make targets` script |
 | SLVT share | at most 32% | 0% in the bank and at the top | `make targets` on bank-route-5 and top-route-5 |
 | Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 209.7 ps and 23.3 ps; port-register skew 30.7 ps (limit 46.9 ps) | bank-route-9, `make targets` script, sign-off |
-| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves (bank-route-9); top: 33 chains of at most 792, with the banks' chains (top-signoff-2); all pass | bank-route-9, top-signoff-2 |
-| Four-state reset | no control output unknown | passes on the RTL of both levels and on bank-route-9's netlist | bank-route-9 |
+| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves (bank-route-9); top: 33 chains of at most 817, with the banks' chains (top-congestion-8); all pass | bank-route-9, top-congestion-8 |
+| Four-state reset | no control output unknown | passes on the RTL of both levels and on the netlists of bank-route-9 and top-congestion-8 | bank-route-9, top-congestion-8 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
 | Top die area | at most 82,100 um2 | 98,247 um2 | top-congestion-8 (sign-off) |
 | Tap spread | 10 ps | 1.7 ps in the final stage's report on extracted wires; 1.8 ps flat | top-congestion-8, final stage and `make flat-timing` script |
@@ -104,7 +104,7 @@ from a report, a review or a failing test, named in its commit message.
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.64% on VDD and 1.32% on VSS | bank-route-9, top-congestion-8 (sign-off) |
 | Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; the same from a clean rebuild | bank-route-9, bank-signoff-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-congestion-8's route (whole run, no ECO): 19 checks pass, IR, power, grid, macros, the function checks (bench, coverage, mutants, gate simulation) and equivalence among them; open: routing (138 markers, 115 shorts in the trace), DRC (M6.AUX.3 at the banks' edges, V6 spacing), LVS (89 shorts), slack (setup -121.6 ps at SS, hold -8.4 ps at SS and -13.8 ps at FF), electrical (33 pins over the slew limit at SS) and the die-area goal; failed: clocks (slew 74.5 ps at TT on 13 fill-header registers; skew 94.4 ps and port skew 42.4 ps pass) | top-congestion-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on top-congestion-8's route (whole run, no ECO, recorded): 22 checks pass, IR, power, grid, macros, rtl, levels, the function checks (bench, coverage, mutants, gate simulation) and equivalence among them; open: routing (138 markers, 115 shorts in the trace), DRC (M6.AUX.3 at the banks' edges, V6 spacing), LVS (89 shorts), slack (setup -121.6 ps at SS, hold -8.4 ps at SS and -13.8 ps at FF), clocks (slew 74.5 ps at TT on 13 fill-header registers; skew 94.4 ps and port skew 42.4 ps pass), electrical (33 pins over the slew limit at SS) and the die-area goal | top-congestion-8 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
