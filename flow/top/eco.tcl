@@ -62,11 +62,22 @@ report_electrical routed
 
 # Find the drawn H-tree's wires and note each one
 # The tree stage draws them FIXED. A change to any of them after the route stops the stage.
+# A wire's signature is its whole encoding, each entry's opcode and data. The signature once
+# held the result of getLength, which the Tcl binding returns as a new pointer at every call,
+# so that every wire read as changed (the stage stopped so in top-congestion-8); the encoding
+# of all eight H-tree nets is the same in that run's tree, global-route and route databases.
+proc wire_signature {wire} {
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend entries "[$wire getOpcode $i]/[$wire getData $i]"
+  }
+  return [join $entries ,]
+}
 set tree_wires [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getWireType] eq "FIXED"} {
-    dict set tree_wires [$net getName] [list [$wire length] [$wire getLength]]
+    dict set tree_wires [$net getName] [wire_signature $wire]
   }
 }
 if {![dict size $tree_wires]} { stop_stage "no FIXED H-tree wire in $routed" }
@@ -97,6 +108,15 @@ puts "ECO: [llength $clock_cells] clock tree cells kept as they are, $clock_gate
 proc master_name {inst} {
   set name [[$inst getMaster] getName]
   return [expr {$name eq "tl1_bank_route" ? "tl1_bank" : $name}]
+}
+
+# Return a master's name without its threshold-voltage flavour
+# A swap between flavours keeps the cell's footprint and pins, so the swapped cell stays where
+# it is and keeps its wires. In top-congestion-8, 829 of the 954 resized cells were such swaps,
+# and counting them as changed moved them and routed their nets again.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|R|L)$} $master {_ASAP7_75t} name
+  return $name
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -172,7 +192,7 @@ set locked {}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [master_name $inst]} {
+  if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq [footprint [master_name $inst]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -208,8 +228,8 @@ stage_step {check_supplies}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [master_name $inst] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set now [list [footprint [master_name $inst]] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [list [footprint [lindex [dict get $before $name] 0]] {*}[lrange [dict get $before $name] 1 end]] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -312,7 +332,7 @@ puts "Route: $markers DRC markers after the ECO route"
 set changed {}
 dict for {name signature} $tree_wires {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [list [$wire length] [$wire getLength]] ne $signature} { lappend changed $name }
+  if {$wire eq "NULL" || [wire_signature $wire] ne $signature} { lappend changed $name }
 }
 if {[llength $changed]} { stop_stage "the ECO route changed the H-tree nets $changed" }
 puts "ECO: [dict size $tree_wires] H-tree wires unchanged"
