@@ -285,7 +285,15 @@ The taps agree within 1.8 ps. Flat timing clocks the banks' flip-flops up to
 342 ps behind their taps, where the bank's view places its registers 174.3 ps
 behind (the middle of its earliest and latest) and the bank's own run 209.7 ps
 at the latest; that difference is not yet explained and sets the flat
-insertion delay and most of the flat setup miss.
+insertion delay and most of the flat setup miss. A flat session of the same
+inputs that lists the latest clock pins (a copy of the script's loading part)
+finds bank 3's ``u_queue.g_entry[5].payload`` flip-flops latest at 715.5 ps
+and bank 0's flip-flops between 633.4 and 712.7 ps. On the launch clock of one
+such path, the tap buffer's output stands at 358.4 ps, the bank's root buffer
+``clkbuf_regs_0_clk`` at 424.0 ps, and four BUFx12 and BUFx8 levels of 53 to
+83 ps each take the register to 685.5 ps: 327 ps from the tap's output to the
+register. The next step is to time the bank alone on the same netlist and
+SPEF and compare it stage by stage.
 
 ``make scan-shift reset-x`` on ``build/top8n`` and bank-signoff-4's bank: the
 top's 33 chains shift (23,945 flip-flops, the longest 817, 1,698 cycles); the
