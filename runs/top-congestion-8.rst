@@ -170,6 +170,23 @@ the pins; that is the largest share of the dropped wires and the next change
 to the stage. The final stage and sign-off below therefore read the route
 stage's database (``TOP_ECO=0``), copied to ``build/top8n``.
 
+The stage was then changed (commit 882b0f8): a VT swap keeps its cell and
+wires, and the H-tree check compares each wire's whole encoding, since the old
+signature held a pointer that the Tcl binding makes anew at each call, so that
+every H-tree wire read as changed. The eight H-tree nets encode the same in this
+run's tree, global-route and route databases. Run again on the same route
+(``build/top8e``, twelve threads, 52 minutes), the stage repaired to the same
+slacks (setup -52.9 ps at SS, hold +14.3 and +6.0 ps), locked 50,861 cells,
+legalized 233 and dropped the wires of 635 nets (2,008 before). Its route
+stopped twice on the same two ``DRT-1231`` pins as before, and the third
+attempt ran twelve passes (7,284, 2,216, 2,063, 1,909, then 1,890 to 1,873),
+found the H-tree unchanged and wrote ``5_3_eco.odb`` with 1,873 markers, most
+of them M2 to M5 shorts and end-of-line keep-outs (536 on M2, 375 on M3) and
+M7 shorts. The new and moved cells land under wires of nets that stay, which
+the router must then take up. That database is not used. The next change is to
+drop, after the ECO's legalization, every signal wire but the H-tree's, keep
+the incremental global route's guides, and route the whole top again.
+
 Final stage
 -----------
 
@@ -311,9 +328,8 @@ against 12 um (miss).
 Next
 ----
 
-- Count a VT swap in the ECO stage as no change of place or wire, so that its
-  route touches the hold buffers' and resized cells' nets only, and find why
-  its router rewires the drawn H-tree.
+- In the ECO stage, drop every signal wire but the H-tree's after legalization
+  and route the whole top again from the incremental guides.
 - Bound each split gate's group by span as well as by count, for the fill
   headers' clock slew.
 - Reconcile the bank's view latency with flat timing.

@@ -37,7 +37,8 @@ stage's report (638.5 ps before). Its whole sign-off run (no ECO) reads setup
 -121.6 ps and hold -13.8 ps at FF, 89 LVS shorts, and passes IR drop, power,
 the function checks (bench, coverage, mutants, gate simulation) and 22 checks
 in all (SIGNOFF OPEN: every miss is a pending row). The ECO stage repaired hold and setup to -52.9 ps, but its route ended
-at 2,982 markers, so the final stage reads the route stage's database. Its
+at 1,873 markers (2,982 before VT swaps kept their wires), so the final stage
+reads the route stage's database. Its
 channels are 39.096 um against 12 um. Every miss stands in
 `signoff/pending`.
 
