@@ -174,7 +174,7 @@ IDs that name one line address and one level name the same 64 bytes, and the
 cache holds that line once. The texture ID selects the way class and keys the
 miss table.
 
-Without contention, a request that hits leaves 7 cycles after it is taken (at
+Without contention, a request that hits leaves 8 cycles after it is taken (at
 most 10), and a pair whose last quad waits on a fill leaves at most 8 cycles
 after the fill that completes it arrives. When the four ports each send
 requests that hit in four different banks, and the filter returns a credit in

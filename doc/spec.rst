@@ -519,7 +519,13 @@ cycles, and the banks' outputs are still random there, so a check enabled by it
 alone failed every gate-level run of the bank's netlist (run bank-route-2).
 
 Each port has a two-entry buffer, a head and a next entry that shift, with
-clock-gated data. One ready register serves each port pair, and it is set when
+clock-gated data. The gates open from registers and the request port alone. The
+head's gate opens whenever the next entry is valid or a request is taken, and
+the issue selects between loading and holding. The next entry's gate opens with
+every request taken, because a request is taken only while the next entry is
+empty. With the issue in the gates' enables, the banks' ``req_ready`` through the
+crossbar missed setup into the gates by up to 141.6 ps at SS on the routed top
+(run top-congestion-9). One ready register serves each port pair, and it is set when
 both buffers of the pair will have a free entry in the next cycle. A request
 taken in cycle *a* is at the head of its buffer in *a* + 1 and can issue in
 that cycle.
@@ -608,10 +614,11 @@ has no slot yet, and the partner carries it to its bank. Pairs enter both
 buffers in one cycle and keep their order, so that entry is always the
 partner.
 
-The front keeps a five-cycle record of each port's issues (bank, unpaired,
+The front keeps a six-cycle record of each port's issues (bank, unpaired,
 port reserved) and of each pair's events (first, both, later, with side and
 slot). Five cycles after an issue, it uses the record, and not ``quad_info``,
-to select each port's bank result and the slot to update. A later quad issues
+to select each port's bank result into the join's arrival register, and six
+cycles after the issue to select the slot to update. A later quad issues
 only on the port that wins its double claim, and a port with an offer sends no
 head, so the event's slot is selected by the wins and the offers ahead of the
 grant. The record's first stage also keeps the slot one-hot, so that the slot
@@ -650,7 +657,7 @@ banks' ``req_reissue`` by 103.4 ps (run top-congestion-7 placement).
    * - a first quad issues (or both quads of a pair in one cycle)
      - -1 on each port of the pair
    * - an unpaired request or re-issue lands from its bank as a miss
-     - +1 on its port at the end of the landing cycle, five cycles after the
+     - +1 on its port at the end of the landing cycle, six cycles after the
        issue
    * - an unpaired replay is taken
      - -1 on its port
@@ -660,6 +667,14 @@ competes with the issue in the same cycle, which can take up to two.
 
 Join slots
 ~~~~~~~~~~
+
+A quad lands in the join in the cycle after its bank shows it, six cycles
+after its issue. The join registers the result of each port's bank, selected by
+the issue record, and every decision on a landing quad starts from that
+register. With the bank outputs read straight into the slot logic, the banks'
+``quad_valid`` missed setup into the response data gates by 167.8 ps and into
+the slot registers by 125.4 ps at SS on the routed top (run
+top-congestion-9).
 
 Each port pair has 8 join slots. A slot has a busy bit, and for each side
 (port 2k and port 2k+1) an in-flight bit and a held bit, and at most one side
@@ -685,7 +700,7 @@ is held. A held side has its 128 texel bits in the slot.
        Otherwise the replayed quad is held.
 
 The busy and in-flight bits take an issue one cycle late, from the first stage
-of the five-cycle record, because the crossbar's grant arrives late in the
+of the six-cycle record, because the crossbar's grant arrives late in the
 cycle. The lowest free slot and the replay's in-flight test add that stage's
 issue to the bits, so they see every issue up to the previous cycle, as before.
 No slot that the stage names can land, leave or be freed in that cycle, so the
@@ -803,9 +818,11 @@ request uses one write and one record. A record is freed when it is replayed.
 Fill and replay
 ~~~~~~~~~~~~~~~
 
-The fill register's line loads in every cycle and its tag with every fill-link
-message, and only a line fill marks it fresh, so that the link's data meets its
-registers through no logic after the 516 ps of input delay. The line has no
+The fill register's line and tag load in every cycle, and only a line fill
+marks them fresh, so that the link's data meets its registers through no logic
+after the 516 ps of input delay. Every reader of the tag waits for the fresh
+mark. With ``fill_valid`` as the tag's load enable, the port missed setup into
+the tag by 122.0 ps at SS on the routed top (run top-congestion-9). The line has no
 clock gate, because a gate enabled by ``fill_valid`` stood ahead of its
 registers and missed setup by 135.4 ps at global route (run top-timing-2). A fresh line is accepted only when its entry is live,
 its line read has been sent and the entry is not yet filled. Otherwise it is
@@ -1519,9 +1536,9 @@ the table of port delays below.
      - Budget
      - Derivation
    * - hit latency
-     - 7 cycles, at most 10
-     - input buffer, crossbar, B0 to B3, bank output register, response
-       register. The join's late slot write and the crossbar's pick from
+     - 8 cycles, at most 10
+     - input buffer, crossbar, B0 to B3, bank output register, the join's
+       arrival register, response register. The join's late slot write and the crossbar's pick from
        registers add no cycle (run top-synth-3).
    * - a pair's last fill to its quads
      - 5 cycles for the entry's first record, at most 8

@@ -58,18 +58,18 @@ module tl1_fill_receiver
     end
   end
 
-  // The fill register loads with every message, because only line_fresh says whether
-  // it holds a line. The fill link's data then meets its registers through no logic
-  // (run top-signoff-2).
+  // The fill register loads in every cycle, because only line_fresh says whether it
+  // holds a line, and every reader of the tag waits for line_fresh. The fill link's data
+  // then meets its registers through no logic (run top-signoff-2). With fill_valid as
+  // the tag's load enable, the port missed setup into the tag by 122.0 ps at SS on the
+  // routed top (run top-congestion-9).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_fresh <= 1'b0;
     end else begin
       line_fresh <= take_line;
     end
-    if (fill_valid) begin
-      line_tag <= fill_data[573:569];
-    end
+    line_tag <= fill_data[573:569];
   end
 
   // The line register loads in every cycle, because the line is read only in the cycle

@@ -46,9 +46,12 @@ module tl1_join
   output logic [1:0][RSP_W-1:0]             rsp_data
 );
 
-  // A quad issued in cycle t passes B0 to B3 and shows on the bank outputs
-  // in cycle t+5.
-  localparam int LATENCY = 5;
+  // A quad issued in cycle t passes B0 to B3 and shows on the bank outputs in cycle
+  // t+5. The join registers the result of each port's bank and uses it in cycle t+6.
+  // The banks' outputs reached the join's gates and slot registers through the crossbar
+  // select and missed setup by up to 167.8 ps at SS on the routed top (run
+  // top-congestion-9).
+  localparam int LATENCY = 6;
 
   localparam logic [1:0] EVENT_FIRST = 2'd0;
   localparam logic [1:0] EVENT_BOTH = 2'd1;
@@ -77,6 +80,13 @@ module tl1_join
   logic [JOIN_SLOTS-1:0]        issued_busy;
   logic [JOIN_SLOTS-1:0][1:0]   issued_flight;
   logic [JOIN_SLOTS-1:0]        busy_seen;
+
+  logic [1:0]                   bank_reserve;
+  logic [1:0][1:0]              bank_select;
+  logic [1:0]                   bank_hit;
+  logic [1:0][135:0]            bank_word;
+  logic [1:0]                   arrival_hit_q;
+  logic [1:0][135:0]            arrival_word_q;
 
   logic [1:0]                   arrival_unpaired;
   logic [1:0]                   arrival_reserve;
@@ -168,11 +178,35 @@ module tl1_join
 
   assign busy_seen = busy_q | issued_busy;
 
-  // select each port's bank from the issue record
+  // select each port's bank from the issue record at the bank outputs
+  assign bank_reserve = port_reserve_q[LATENCY-2];
+  assign bank_select = port_bank_q[LATENCY-2];
+
   for (genvar side = 0; side < 2; side++) begin : g_arrival
-    assign arrival_hit[side] = quad_valid[arrival_bank[side]] & quad_hit[arrival_bank[side]];
-    assign arrival_texels[side] = quad_data[arrival_bank[side]];
-    assign arrival_pair_id[side] = quad_info[arrival_bank[side]][7:0];
+    assign bank_hit[side] = quad_valid[bank_select[side]] & quad_hit[bank_select[side]];
+    assign bank_word[side] = {quad_info[bank_select[side]][7:0], quad_data[bank_select[side]]};
+
+    // register the port's result, the word only when a quad lands on the port
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrival_hit_q[side] <= 1'b0;
+      end else begin
+        arrival_hit_q[side] <= bank_hit[side];
+      end
+    end
+
+    tl1_gated_register #(.WIDTH(136)) u_word (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (bank_reserve[side]),
+      .d       (bank_word[side]),
+      .q       (arrival_word_q[side])
+    );
+
+    assign arrival_hit[side] = arrival_hit_q[side];
+    assign arrival_texels[side] = arrival_word_q[side][127:0];
+    assign arrival_pair_id[side] = arrival_word_q[side][135:128];
   end
 
   // decide where arriving pair quads go
@@ -359,7 +393,7 @@ module tl1_join
     for (genvar side = 0; side < 2; side++) begin : g_side
       always_ff @(posedge clk) begin
         if (port_enable && quad_valid[b] && quad_info[b][9:8] == 2'(2 * PAIR + side)) begin
-          assert (arrival_reserve[side] && arrival_bank[side] == 2'(b));
+          assert (bank_reserve[side] && bank_select[side] == 2'(b));
         end
       end
     end

@@ -67,28 +67,33 @@ module tl1_request_pair
     assign mark_head = mark_partner[1 - side] & partner_at_head;
     assign mark_next = mark_partner[1 - side] & !partner_at_head;
 
-    // gate the entry data
+    // Open the entry gates from registers and the port alone, and let the late issue
+    // select the head's word. With the issue in the gates' enables, the banks' req_ready
+    // through the crossbar missed setup into the gates by up to 141.6 ps at SS on the
+    // routed top (run top-congestion-9), since a gate checks its enable ahead of the
+    // registers behind it.
     tl1_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (load_head_from_next | load_head_from_port | !rst_n),
+      .enable      (next_valid_q | enqueue | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
+    // A request is taken only while the next entry is empty, so the next entry loads
+    // with every request taken, and holds nothing that is lost when the request goes
+    // to the head instead.
     tl1_clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (load_next_from_port | !rst_n),
+      .enable      (enqueue | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
     );
 
-    // Whenever the head loads with a valid next entry, it loads from that entry, so the
-    // next entry's valid bit selects the word and the late issue only opens the gate.
     always_ff @(posedge head_clk) begin
-      if (next_valid_q) begin
+      if (load_head_from_next) begin
         head_data_q <= next_data_q;
         head_bank_q <= next_bank_q;
-      end else begin
+      end else if (load_head_from_port) begin
         head_data_q <= port_data;
         head_bank_q <= port_bank;
       end
@@ -144,6 +149,13 @@ module tl1_request_pair
 
     // leave room for one more request next cycle
     assign ready_next[side] = head_issue[side] ? !(next_valid_q & enqueue) : !(next_valid_q | (head_valid[side] & enqueue));
+
+    // check that no request is taken over a waiting next entry
+    always_ff @(posedge clk) begin
+      if (port_enable && enqueue) begin
+        assert (!next_valid_q);
+      end
+    end
   end
 
   // Both ports of the pair share one ready, so that a pair is taken whole.
