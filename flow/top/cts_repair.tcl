@@ -34,7 +34,12 @@ puts "Repair: [llength $clock_cells] clock tree cells kept as they are"
 # Repair setup at SS, then hold at both corners
 # Setup repair takes only the worst 5% of the failing endpoints, because the crossbar's credit paths stall it for hours otherwise.
 # The hold margin leaves room for the flat timing, which reads hold across the bank boundary a few ps worse than the views, and hold buffers stop at the specification's 10% share.
+# Setup repair keeps to LVT cells, as synthesis does, and hold repair may take RVT buffers,
+# which need fewer cells for the same delay.
+set_dont_use {*_ASAP7_75t_R}
 repair_timing -setup -setup_margin 10 -repair_tns 5 -max_iterations 300 -verbose
+unset_dont_use {*_ASAP7_75t_R}
+set_asap7_dont_use
 if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -verbose} message]} {
   puts "WARNING: hold repair stopped: $message"
 }

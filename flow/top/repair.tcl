@@ -5,6 +5,9 @@ read_top_slow
 read_db $top_build/3_place.odb
 set_top_rc
 set_asap7_dont_use
+
+# Keep repair on LVT cells, as synthesis is
+set_dont_use {*_ASAP7_75t_R}
 stage_step {read_sdc_strict constraints/tl1_top_func.sdc}
 
 # Free scan_en, so that repair buffers its net to every scan flip-flop

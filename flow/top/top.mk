@@ -18,6 +18,8 @@ TOP_CHANNEL ?= 39.096
 # DFFHQx4 has no scan twin, and the platform sets its own list, so the list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+include flow/top/synth.mk
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) \
   WORK_HOME=$(abspath $(TOP_SYNTH_DIR)) \
@@ -27,7 +29,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(abspath $(TOP_SYNTH_DIR))/objects \
   BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) \
   NUM_CORES=$(TOP_THREADS) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  ASAP7_USE_VT="$(TOP_SYNTH_VT)" \
+  DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)"
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_CHANNEL=$(TOP_CHANNEL) FLOW_HOME=$(FLOW_HOME)
 TOP_OPENROAD = openroad -no_init -exit
@@ -47,7 +50,7 @@ TOP_VIEWS = $(TOP_BANK_VIEWS)/tl1_bank.lef $(foreach corner,SS TT FF,$(TOP_BANK_
 # changes, so that a fresh checkout with new dates redoes nothing.
 TOP_STAMPS = $(TOP_BUILD)/stamps
 # The bank's RTL is left out, because the top reads the bank as a black box.
-TOP_INPUTS_synth = design.json flow/top/config.mk \
+TOP_INPUTS_synth = design.json flow/top/config.mk flow/top/synth.mk \
   $(filter-out rtl/tl1_bank%.sv rtl/tl1_sram_tag.sv rtl/tl1_sram_data.sv,$(sort $(wildcard rtl/*.sv))) \
   constraints/tl1_top.sdc constraints/tl1_top_func.sdc
 TOP_INPUTS_floorplan = flow/top/floorplan.tcl $(TOP_COMMON)
