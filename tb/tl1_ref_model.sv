@@ -13,6 +13,7 @@ package tl1_ref_model;
     longint       taken;
     int unsigned  min_version;
     int           latency_limit;
+    int           exact_latency;
     int           fill_limit;
     bit           counted;
   } request_t;

@@ -103,6 +103,7 @@ module tl1_tb;
   int       change_percent;
   int       pair_same_bank;
   int       latency_probe;
+  int       exact_probe;
 
   bit       pair_busy [2][128];
   int       fresh_counter;
@@ -149,6 +150,7 @@ module tl1_tb;
     request.taken = 0;
     request.min_version = 0;
     request.latency_limit = latency_probe;
+    request.exact_latency = exact_probe;
     request.fill_limit = 0;
     request.counted = 0;
     return request;
@@ -667,6 +669,9 @@ module tl1_tb;
       if (request.latency_limit > 0 && cycle - request.taken > request.latency_limit)
         fail($sformatf("port %0d hit left %0d cycles after it was taken (limit %0d)", p,
                        cycle - request.taken, request.latency_limit));
+      if (request.exact_latency > 0 && cycle - request.taken != request.exact_latency)
+        fail($sformatf("port %0d uncontended hit left %0d cycles after it was taken, expected exactly %0d", p,
+                       cycle - request.taken, request.exact_latency));
       if (request.fill_limit > 0) begin
         longint unsigned key;
         key = miss_key(request.line, request.texture, request.mip);
@@ -1223,6 +1228,7 @@ module tl1_tb;
     change_percent = 5;
     pair_same_bank = 0;
     latency_probe = 0;
+    exact_probe = 0;
     credit_percent = 70;
     credit_every_cycle = 0;
   endfunction
@@ -1276,6 +1282,55 @@ module tl1_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Uncontended hits
+
+  // Without contention a hit leaves exactly 8 cycles after it is taken (Response port in
+  // the Amarante-TL1 interface document). Each probe goes out alone, with every credit
+  // free and no fill, install, re-issue or replay under way.
+  localparam int HIT_LATENCY = 8;
+
+  task automatic uncontended_hits();
+    longint reads_before;
+    int     probes;
+    traffic_defaults();
+    credit_every_cycle = 1;
+    wait_quiet(2000, "uncontended hits");
+
+    // let the warm-up's installs finish
+    step(200);
+    reads_before = read_total;
+    probes = 0;
+
+    // injected fault: the check expects one cycle less than the interface
+    exact_probe = (inject == "hit_latency") ? HIT_LATENCY - 1 : HIT_LATENCY;
+    $display("[%0d] phase uncontended hits: one at a time, each must leave %0d cycles after it is taken", cycle,
+             exact_probe);
+
+    // one unpaired hit from every port to every bank
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++) begin
+        send(p, hot_line(b, 8 * p + 2 * b), random_below(6), 4'(random_below(2)));
+        wait_quiet(100, "uncontended hits");
+        probes++;
+      end
+
+    // one pair from every port pair, its quads in two banks
+    for (int k = 0; k < 2; k++)
+      for (int b = 0; b < 4; b++) begin
+        send_pair(k, hot_line(b, 8 * k + 2 * b + 1), hot_line((b + 1) % 4, 8 * k + 2 * b + 17), random_below(6),
+                  0, 0, 0);
+        wait_quiet(100, "uncontended hits");
+        probes += 2;
+      end
+    exact_probe = 0;
+    if (read_total != reads_before)
+      fail("uncontended hits: warmed lines missed");
+    $display("[%0d] phase uncontended hits: %0d quads, each left exactly %0d cycles after it was taken", cycle,
+             probes, HIT_LATENCY);
+    traffic_defaults();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Workload: sustained hits, then mixed misses for power activity
 
   task automatic run_workload();
@@ -1289,6 +1344,7 @@ module tl1_tb;
     $display("[%0d] phase warm-up", cycle);
     fill_latency(10, 40);
     warm_hot_lines();
+    uncontended_hits();
 
     $display("[%0d] phase hit: four ports, each on its own bank", cycle);
     credit_every_cycle = 1;
@@ -1663,7 +1719,7 @@ module tl1_tb;
   // response then bounds the fine quad's landing from below. A paired replay is not taken while
   // its partner is in flight, so a coarse replay that comes after the fine quad may have
   // issued holds the pair until 3 cycles after the port 1 response.
-  localparam int PARTNER_LEAD = 7;
+  localparam int PARTNER_LEAD = 8;
   localparam int PARTNER_WAIT = 3;
   int partner_rounds;
 
