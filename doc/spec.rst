@@ -1129,13 +1129,14 @@ gates stood 90 to 170 ps ahead of their registers, and enables from
 (run top-timing-1).
 
 The insertion budget follows from the bank. The routed bank, timed with its
-extracted parasitics, clocks its registers 268.1 to 347.5 ps behind its clock
-pin at SS (bank-route-9; ``make targets`` since commit d47c142), and its view
-gives a clock tree path of 224.8 to 310.3 ps. A bank register therefore stands
-up to 347.5 ps behind its tap, and the taps may arrive at most 247 ps after
+extracted parasitics, clocks its registers 200.5 to 280.8 ps behind its clock
+pin at SS (bank-route-10, whose tree is built of LVT buffers; 268.1 to
+347.5 ps with RVT buffers in bank-route-9, ``make targets``), and its view
+gives a clock tree path of 167.3 to 250.4 ps. A bank register therefore stands
+up to 280.8 ps behind its tap, and the taps may arrive at most 314 ps after
 the root pin. The top's own registers must stand in the same window as the
-banks' registers, 79 ps wide at SS, to keep the skew over the design under
-100 ps, which leaves 21 ps for the own registers' spread beyond the bank's and
+banks' registers, 80 ps wide at SS, to keep the skew over the design under
+100 ps, which leaves 20 ps for the own registers' spread beyond the bank's and
 for the difference between the estimate and the extracted wires. Until commit
 d47c142 the bank's views and the targets script timed the bank without wire
 parasitics (147.5 to 221.0 ps in bank-route-5's view, 174.1 to 241.7 ps in
@@ -1159,8 +1160,9 @@ chain within its own flip-flops so that neighbours share a leaf of the tree,
 because a hop between two leaves sees their skew at hold and needed most of the
 bank's hold buffers on scan inputs (bank-route-8). Each bank has six chains of its own (4,150
 scan flip-flops) of at most 800 flip-flops, brought out through the top as
-their own ports. The top has nine chains of at most 840, for its 7,295
-flip-flops (synthesis at commit 3c4080e, run top-timing-2). At 100 MHz a chain of 840 shifts in 8.4 us against 8.0 us for 800,
+their own ports. The top has nine chains of at most 880, for its 7,915
+flip-flops (synthesis at commit 4cb15ab, run top-lvt-1), which include the
+joins' 548 arrival registers. At 100 MHz a chain of 880 shifts in 8.8 us against 8.0 us for 800,
 and a tenth chain would need another scan port pair at the south edge. Clock gates use the kit's ICG cell with its test enable tied
 to ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
 
@@ -1352,8 +1354,13 @@ The bank's signal pins are therefore placed inside the bank, on M6, along a
 routing corridor 36 um tall across its full width, from 8.64 um to 44.64 um
 above the bank's south edge. In the corridor the bank routes no signals on M6
 (its M6 straps continue), so the top can route across the banks there. The pins
-stand in rows along the corridor's two edges, two rows at each edge, so that
-the corridor's middle stays free for the top's wires. Request pins are at the
+stand in rows along the corridor's two edges, up to three rows at each edge, so
+that the corridor's middle stays free for the top's wires. Each row at an edge
+is shifted by three M7 tracks (0.192 um) against the row outside it, so that no
+two pins share an M7 track, and a stretch takes another row when its columns
+stand too close for the shift. With the rows stacked at one x, the top's router
+reached two or three pins from one column of M7 tracks, and 91 of the 137
+markers of top-congestion-9's route were M7 shorts there. Request pins are at the
 corridor's west end, quad pins at its east end, and miss, fill and
 configuration pins between. The bank's clock pin is on M6 at the bank's
 centre, where the top reaches it from M7.
@@ -1665,12 +1672,14 @@ macro clock pin is split at the bank's clock pin. The bank's tree runs from
 the pin at its centre over a 137.16 um square. The split of 250 ps to the bank
 and 345 ps to the top's H-tree was taken from bank-signoff-2's figure of
 241.7 ps, which the targets script measured without wire parasitics. With the
-bank's SPEF, its latest register is clocked 347.5 ps after the pin at SS with
-79.4 ps of skew (bank-route-9), so the bank overruns its share by 97.5 ps and
-the H-tree has 247.5 ps left for about 330 um of wire from the root pin to
-each tap (157 um north, 88 um across the bank and 88 um up or down over it)
-and four buffer stages. The tree stage of top-congestion-9 estimates the taps
-at 235.0 to 235.3 ps. The top's own registers are
+bank's SPEF and a tree of RVT buffers, its latest register was clocked 347.5 ps
+after the pin at SS with 79.4 ps of skew (bank-route-9), 97.5 ps over its
+share. With a tree of LVT buffers it is clocked 280.8 ps after the pin with
+80.3 ps of skew (bank-route-10), 30.8 ps over the share, and the H-tree has
+314.2 ps left for about 330 um of wire from the root pin to each tap (157 um
+north, 88 um across the bank and 88 um up or down over it) and four buffer
+stages. The tree stage of top-congestion-10 estimates the taps at 234.8 to
+235.1 ps. The top's own registers are
 balanced to the banks' registers, so they aim at the tap arrival plus the
 middle of the bank's insertion delay and stay within the whole 595 ps.
 
@@ -1691,18 +1700,19 @@ middle of the bank's insertion delay and stay within the whole 595 ps.
      - top-signoff-2 (``make flat-timing``)
    * - bank clock pin to a bank register
      - 250 ps
-     - 268.1 to 347.5 ps (174.1 to 241.7 ps in bank-signoff-2, timed without
-       wire parasitics)
-     - bank-route-9 (``make targets`` at commit d47c142)
+     - 200.5 to 280.8 ps (268.1 to 347.5 ps in bank-route-9 with RVT clock
+       buffers, 174.1 to 241.7 ps in bank-signoff-2, timed without wire
+       parasitics)
+     - bank-route-10 (``make targets``' script at commit e2c6868)
    * - root pin to a top register or register file
      - 595 ps
      - 497.5 to 692.7 ps
      - top-signoff-2 (``make flat-timing``)
 
 The bank's timing view carries its own insertion delay as the minimum and
-maximum clock tree path of ``clk``. The views written from bank-route-9's
-routed bank with its SPEF (commit d47c142) give 224.8 and 310.3 ps at SS and
-155.8 ps in the middle at FF; the views before that commit were written
+maximum clock tree path of ``clk``. The views written from bank-route-10's
+routed bank with its SPEF give 167.3 and 250.4 ps at SS and 97.5 and 167.8 ps
+at FF (224.8 and 310.3 ps at SS from bank-route-9); the views before that commit were written
 without wire parasitics (147.5 and 221.0 ps at SS in bank-signoff-2, 158.1
 and 190.5 ps in bank-signoff-4's rebuild).
 

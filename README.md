@@ -78,6 +78,7 @@ from a report, a review or a failing test, named in its commit message.
 | ca91b2c | the join's first record stage keeps the event slot one-hot for the slot view | the join's `issued_slot` at -98.7 ps and the grant through `slot_free` into `req_valid` (top-congestion-7 placement) |
 | 8bc64b4 | the replay walk picks from both request sets and the fill's acceptance selects the result | the walk's `u_pick_arbiter.above[*]` at -99.8 ps and `pick_entry[*]` at -79.9 ps, from `line_tag` through the acceptance and the 24-entry pick (top-congestion-7 placement) |
 | 9ebf0a9 | the reset copy counts are parameters of the reset pipe and the miss path, set at the top, in place of constants in the package | the package is read by the bank too, and the constants changed the bank's synthesis inputs without changing its logic (top-congestion-7) |
+| 4cb15ab | the join registers each port's bank result before its slot logic (hit latency 8 cycles), the request buffers' gates open from registers and the port alone, and the fill tag loads in every cycle | on top-congestion-9's routed top at SS, `quad_valid` missed setup into the joins' response data gates by 167.8 ps and into the slot registers by 125.4 ps, `req_ready` into the head gates by 141.6 ps, and `fill_valid` into the fill tag by 122.0 ps |
 
 ## Targets and results
 
