@@ -49,9 +49,9 @@ export BANK_ROUTE_END_ITER ?= 16
 # Threads for every OpenROAD stage, and for the detailed route and the ECO on their own.
 # Results repeat only at one count, so keep these fixed for a run. At eight threads the
 # router took 14.8 GB (run bank-route-5).
-BANK_THREADS ?= 4
-BANK_THREADS_detail_route ?= 6
-BANK_THREADS_eco ?= 6
+BANK_THREADS ?= 8
+BANK_THREADS_detail_route ?= 10
+BANK_THREADS_eco ?= 10
 
 # Run one OpenROAD stage with its log, and show the log's end when it fails.
 define bank_stage

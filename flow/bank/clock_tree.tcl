@@ -16,8 +16,8 @@ set_wire_rc -clock -layer M5
 # along the data columns, so an entry's leaves span up to 37 um at a 60 um cluster limit,
 # and the far pins of such a leaf read 70 ps of slew at TT behind a 15 ps driver (the leaf's
 # own wire; bank-signoff-3, ECO round 3). Leaves of at most 30 um bound that wire.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -103,8 +103,9 @@ foreach inst [$block getInsts] {
 
 # Give each group of moved pins a buffer of its own on the net that reaches it closest to
 # its target less the buffer's delay, weighing 1 ps for each um between them. A macro's
-# clock pin loads 25 fF, so every macro gets its own buffer.
-set buffer_delay 70.0
+# clock pin loads 25 fF, so every macro gets its own buffer. The tree is built of LVT
+# buffers, whose stages take about 17% less than RVT ones at SS (70 ps for an RVT buffer).
+set buffer_delay 58.0
 set groups [dict create]
 foreach move $moves {
   lassign $move inst iterm target
@@ -147,7 +148,7 @@ dict for {key members} $groups {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [get_nets $net_name] -load_pins $pins \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
     -location [list $x $y] -buffer_name clkbalance_$index -net_name clkbalance_net_$index
   incr index
 }
@@ -333,7 +334,7 @@ proc lag_gates {ports_only} {
     disconnect_pin [get_full_name [$clock_pin net]] $clock_pin
     connect_pin [$net getName] $clock_pin
     estimate_parasitics -placement
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $clock_pin -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pin -location [list $x $y] \
       -buffer_name clkbalance_$index -net_name clkbalance_net_$index
     incr index
     incr lagged

@@ -78,6 +78,7 @@ while {$low <= $high} {
 # Pins run along M6, 0.256 um long, on the M7 track grid, at least 0.448 um apart in a row.
 set pin_length 0.256
 set column_pitch 0.448
+set row_stagger 0.192
 
 # Group the ports in data-flow order: requests at the west end, quads at the east end,
 # misses and fills between. The clock pin stands apart at the bank's centre, where the
@@ -166,12 +167,28 @@ foreach group $groups span $spans {
   if {$rows_needed > [llength $edge_rows]} {
     error "pins: $count pins do not fit between $left and $right um"
   }
-  set columns [expr {int(ceil(double($count) / $rows_needed))}]
+
+  # Shift each row at one edge of the corridor by three M7 tracks against the row outside it,
+  # so that no two pins at that edge lie under the same M7 track. Rows stacked at one x left
+  # the top's router a single column of tracks for two or three pins, and 91 of the top's 137
+  # route markers were M7 shorts there (run top-congestion-9). Add rows until the columns
+  # stand far enough apart for the shifts.
+  while 1 {
+    set columns [expr {int(ceil(double($count) / $rows_needed))}]
+    set edge_depth [expr {($rows_needed + 1) / 2}]
+    set shifted [expr {$usable - ($edge_depth - 1) * $row_stagger}]
+    if {$columns <= 1 || $shifted / ($columns - 1) >= $edge_depth * $row_stagger - 0.001} break
+    incr rows_needed
+    if {$rows_needed > [llength $edge_rows]} {
+      error "pins: $count pins do not fit in shifted rows between $left and $right um"
+    }
+  }
   set index 0
   for {set row 0} {$row < $rows_needed} {incr row} {
     set y [lindex $edge_rows $row]
     for {set column 0} {$column < $columns && $index < $count} {incr column} {
-      set x [on_m7 [expr {$left + $column_pitch / 2 + ($columns > 1 ? $usable * $column / ($columns - 1) : $usable / 2)}]]
+      set x [on_m7 [expr {$left + $column_pitch / 2 + ($columns > 1 ? $shifted * $column / ($columns - 1) : $shifted / 2)}]]
+      set x [format %.3f [expr {$x + ($row / 2) * $row_stagger}]]
       set name [lindex $ports $index]
       place_port $name $x $y $pin_length
       lappend placed [list $name $x $y $pin_length]
@@ -179,7 +196,26 @@ foreach group $groups span $spans {
     }
   }
   incr pin_count [llength [group_ports $group]]
-  puts [format "pins: %4d pins between %7.3f and %7.3f um: %s" [llength [group_ports $group]] $left $right $group]
+  puts [format "pins: %4d pins between %7.3f and %7.3f um in %d rows: %s" [llength [group_ports $group]] $left $right $rows_needed $group]
+}
+
+# Check that no two pins of one corridor row group share an M7 track.
+# A pin gives access on the tracks within 0.064 um of its centre, so centres in different
+# rows must stand at least three tracks apart.
+set shared 0
+foreach first $placed {
+  lassign $first name_a x_a y_a
+  foreach second $placed {
+    lassign $second name_b x_b y_b
+    if {[string compare $name_a $name_b] >= 0 || abs($y_a - $y_b) > 1.0 || $y_a == $y_b} continue
+    if {abs($x_a - $x_b) < $row_stagger - 0.001} {
+      puts "pins: $name_a at ($x_a, $y_a) and $name_b at ($x_b, $y_b) share M7 tracks"
+      incr shared
+    }
+  }
+}
+if {$shared} {
+  error "pins: $shared pairs of pins share M7 tracks"
 }
 
 # Every signal port must have a place.
