@@ -6,18 +6,18 @@ tl1_bank,bench_r2_5_pair_quads_per_kcycle_2_waiting,1593
 tl1_bank,bench_r2_5_pair_quads_per_kcycle_4_waiting,1226
 tl1_bank,bench_r2_5_pair_quads_per_kcycle_6_waiting,633
 tl1_bank,bench_r2_5_pair_quads_per_kcycle_8_waiting,0
-tl1_bank,cell_area_um2,3725.44
+tl1_bank,cell_area_um2,3678.67
 tl1_bank,core_area_um2,18738.8
 tl1_bank,die_area_um2,18812.9
 tl1_bank,excepted_endpoints,0
 tl1_bank,exceptions,2
-tl1_bank,hold_slack_ns,0.010064
+tl1_bank,hold_slack_ns,0.009029
 tl1_bank,period_ns,0.937
-tl1_bank,power_mw,44.7868
-tl1_bank,setup_slack_ns,0.0093
+tl1_bank,power_mw,44.9738
+tl1_bank,setup_slack_ns,0.008723
 tl1_bank,synth_cells,21061
 tl1_bank,timed_endpoints,18520
-tl1_bank,wire_length_um,268371
+tl1_bank,wire_length_um,261883
 tl1_top,bench_cycles,10195
 tl1_top,bench_hit_quads_per_kcycle,4000
 tl1_top,bench_r2_5_pair_quads_per_kcycle_0_waiting,1573
