@@ -499,3 +499,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 0 (fifteen passes); 7,201 with the registers beside the pins
      - 137 router markers
      - 7,054
+   * - :doc:`bank-route-10`
+     - bank
+     - e2c6868
+     - rebuilt from the pin stage with staggered pin rows, LVT output paths and an LVT tree, two ECO rounds; SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 3,679
+   * - :doc:`top-lvt-1`
+     - top
+     - d7bb409
+     - RTL timing fixes and LVT synthesis on bank-route-9's views, through global route
+     - -207.5 (global route); -92.5 (after the tree's repair); -31.6 (placement)
+     - -41.3
+     - -11.6 (SS), -24.2 (FF) at global route
+     - not read
+     -
+     - not read
