@@ -178,34 +178,35 @@ keep.
      - Run
    * - insertion delay, root pin to any register at SS
      - 595 ps
-     - 614.3 ps flat; 577.7 ps for the own registers in the final stage's
-       report *(closure)*
-     - top-congestion-9 (``make flat-timing``, final stage)
+     - 551.0 ps flat; 551.0 ps for the own registers in the final stage's
+       report
+     - top-congestion-10 (``make flat-timing``, final stage)
    * - root pin to a bank clock pin at SS
      - 345 ps
-     - 268.5 to 270.4 ps
-     - top-congestion-9 (final stage)
+     - 267.0 to 267.5 ps
+     - top-congestion-10 (final stage)
    * - spread of the four bank clock pins at SS
      - 10 ps
-     - 1.9 ps
-     - top-congestion-9 (``make flat-timing``)
+     - 0.5 ps
+     - top-congestion-10 (``make flat-timing``)
    * - skew over every flip-flop at SS
      - 100 ps
-     - 161.1 ps *(closure)*
-     - top-congestion-9 (``make flat-timing``)
+     - 126.0 ps *(closure)*
+     - top-congestion-10 (``make flat-timing``)
    * - insertion delay at FF
      -
-     - 384.0 ps
-     - top-congestion-9 (``make flat-timing``)
+     - 349.6 ps
+     - top-congestion-10 (``make flat-timing``)
 
 The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
 the mean clock arrival. The limit is split at the bank's clock pin as 345 ps
 for the top's tree and 250 ps inside the bank (see Budgets in the
 Amarante-TL1 specification); the bank overruns its share, since its latest
-register is clocked 347.5 ps after its clock pin at SS with its extracted
-parasitics (bank-route-9). The H-tree is drawn with one geometry on every
-branch, so the taps agree within 1.8 ps on extracted wires. The top's own
+register is clocked 280.8 ps after its clock pin at SS with its extracted
+parasitics and its tree of LVT buffers (bank-route-10; 347.5 ps with RVT
+buffers in bank-route-9). The H-tree is drawn with one geometry on every
+branch, so the taps agree within 0.5 ps on extracted wires. The top's own
 registers set the taps' delay: the tree stage balances the own registers'
 branches to the latest of them and then delays the taps so that the banks'
 registers meet the own registers' mean. Since every clock gate drives its
@@ -216,10 +217,10 @@ own. In flat timing of top-congestion-8 the banks' flip-flops stood up to
 the bank's timing views were written without wire parasitics until commit
 d47c142, so every top run up to top-congestion-8 was balanced to a bank that
 clocked its registers about 90 ps early and answered about 140 ps early at SS.
-The views are now written with the bank's SPEF; they place the bank's
-registers 224.8 to 310.3 ps behind the clock pin at SS, and the tree stage of
-top-congestion-9 needs no delay ahead of the taps (235.0 ps at the clock pins
-on its estimate, against 336.7 ps before).
+The views are now written with the bank's SPEF; bank-route-10's place the
+bank's registers 167.3 to 250.4 ps behind the clock pin at SS, and the tree
+stage of top-congestion-10 needs no delay ahead of the taps (234.8 ps at the
+clock pins on its estimate).
 
 Port timing
 -----------
@@ -299,17 +300,17 @@ output only.
      - Run
    * - the top's own, 9
      - ``scan_in[8:0]``, ``scan_out[8:0]``
-     - 791 to 792
-     - top-route-5
+     - 879 to 880
+     - top-congestion-10
    * - bank *b*, 6 each
      - ``scan_in[9+6b+5:9+6b]``, ``scan_out[9+6b+5:9+6b]``
-     - 671 to 672
-     - bank-route-5
+     - 691 to 692
+     - bank-route-10
 
-``make scan-shift`` shifted every chain of both routed netlists in top-signoff-2.
-Clock gates have their test enable tied to ``scan_en``, so every register
-shifts. Hold in shift misses by 44.8 ps at FF in flat timing (top-signoff-2)
-*(closure)*.
+``make scan-shift`` shifted every chain of both routed netlists in
+top-congestion-10, 1,824 shift cycles in all. Clock gates have their test
+enable tied to ``scan_en``, so every register shifts. Hold in shift misses by
+18.0 ps at FF in flat timing (top-congestion-10) *(closure)*.
 
 Estimates
 ---------
@@ -341,35 +342,30 @@ first column is the key under which you find the figure there.
      - Miss
      - Run
    * - ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - the global route has no overflow, and twelve detailed-route passes leave
-       137 markers, most of them M7 shorts where two or three bank pins share
-       a column of M7 tracks, and M6 jogs across the banks' east and west
-       edges; sign-off's trace finds 113 shorts and LVS 82, the deck 17
-       M6.AUX.3 at those jogs *(closure)*
-     - top-congestion-9
+     - the global route leaves 3 overflows, and twelve detailed-route passes
+       leave 95 markers: M6 jogs inside the banks' east and west edges, and a
+       cluster in the horizontal channel at x = 130 um; sign-off's trace finds
+       34 shorts and LVS 6, the deck 8 M6.AUX.3 at those jogs and M4, M7, V4
+       and V6 spacing in the cluster *(closure)*
+     - top-congestion-10
    * - ``top_channels``, ``tl1_top:goals:die_area_um2``
      - channels 39.096 um wide against 12 um, die 98,247 um2 against
        82,100 um2
-     - top-channels, top-congestion-5, top-congestion-9
+     - top-channels, top-congestion-5, top-congestion-10
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -167.8 ps at SS, hold -42.7 ps at SS and -34.9 ps at FF on the
-       route without ECO, the banks' quad outputs into the joins the worst;
-       flat timing -187.0 ps of setup at SS and -13.9 ps of hold at FF
-       *(closure)*
-     - top-congestion-9
-   * - ``top_insertion``
-     - 614.3 ps flat, where the banks' flip-flops stand up to 342 ps behind
-       their taps, since the bank's own tree takes 268.1 to 347.5 ps against
-       the 250 ps of its share; the taps within 1.9 ps *(closure)*
-     - top-congestion-9
+     - setup -123.9 ps at SS on the route without ECO, the join store's slot
+       gates the worst; hold -59.6 ps at SS and -32.0 ps at FF at the input
+       ports; flat timing -170.1 ps of setup at SS, -15.3 ps of hold at FF and
+       126.0 ps of skew *(closure)*
+     - top-congestion-10
    * - ``tl1_top:electrical``, ``tl1_top:clocks``
-     - 58 pins over the 0.32 ns slew limit at SS without the ECO stage's repair;
-       port-register skew 48.5 ps against 46.9 ps; clock slew passes
-       *(closure)*
-     - top-congestion-9
+     - 119 pins over the 0.32 ns slew limit at SS without the ECO stage's
+       repair, and ``scan_in[1]`` without an input buffer; port-register skew
+       52.8 ps against 46.9 ps; clock slew passes *(closure)*
+     - top-congestion-10
    * - ``bank_utilization``
-     - the bank's cells, taps and macros fill 52.36% of its core against 52%
-     - bank-route-9
+     - the bank's cells, taps and macros fill 52.11% of its core against 52%
+     - bank-route-10
    * - ``review_r2_5``
      - a pair that waits on a miss holds a join slot and two credits, so it
        slows trilinear hits on its port pair

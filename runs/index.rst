@@ -519,3 +519,13 @@ detailed routing. Areas are standard cells only, without macros.
      - not read
      -
      - not read
+   * - :doc:`top-congestion-10`
+     - top
+     - d7bb409
+     - rebuilt from synthesis on bank-route-10 with the RTL timing fixes and LVT logic; route of twelve passes (95 markers), final stage and whole sign-off without ECO; ECO on a copy
+     - -123.9 (routed, final stage); -190.0 (global route); -87.8 (after the tree's repair); -27.8 (placement)
+     - -18.5
+     - -59.6 (SS), -32.0 (FF) routed; +16.9 (SS), +6.0 (FF) after the ECO's repair
+     - 3 (fifteen passes)
+     - 95 router markers
+     - 7,187

@@ -12,7 +12,7 @@ the join.
 
 ![The routed top](doc/images/tl1_top_route.png)
 
-*The routed top (run top-congestion-9, twelve detailed-route passes with 137
+*The routed top (run top-congestion-10, twelve detailed-route passes with 95
 markers left): four banks in a 2x2 grid, the cross with its
 cells and register files (the list macro against the north arm's west wall),
 the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
@@ -20,34 +20,31 @@ four banks' clock pins, and the top's own clock branches (orange). Drawn by
 `make top-route-picture`.*
 
 **Status: not signed off.** The bank passes sign-off (SIGNOFF PASS, run
-bank-route-9): setup at SS by 9.3 ps, hold at FF by 10.1 ps, IR drop 0.94%,
-with no routing marker, DRC or LVS error. Rebuilt from an empty build folder
-by `make bank-gds` and judged by `make signoff-bank`, it passes again with the
-same figures (bank-signoff-4). It misses only the utilization target, by
-67 um2. The top is not signed off.
+bank-route-10): setup at SS by 8.7 ps, hold at FF by 9.0 ps, IR drop 0.94%,
+with no routing marker, DRC or LVS error. It misses only the utilization
+target, by 21 um2. The top is not signed off.
 
-The bank's timing views, which the top's flow and the top's sign-off read,
-were written without wire parasitics until commit d47c142: the session's own
-extraction never reached the timer. The views placed the bank's registers
-about 90 ps and its outputs about 140 ps early at SS, so every top run up to
-top-congestion-8 was balanced and timed against a bank faster than the routed
-one. With the views written from the bank's SPEF, sign-off reads
-top-congestion-8's route at -269.0 ps of setup (-121.6 ps before) and
--46.3 ps of hold at FF (-13.8 ps), in line with flat timing's -287.4 ps
-(runs top-congestion-9, top-congestion-8). The same fault made
-`make targets` report the bank's insertion delay as 209.7 ps; it is 347.5 ps.
+Run bank-route-10 rebuilt the bank from its pin stage. Its pin rows at each
+edge of the corridor are shifted three M7 tracks apart, because the top's
+router reached two or three stacked pins from one column of M7 tracks (91 of
+top-congestion-9's 137 route markers). Each output's register, inverter and
+port buffer are LVT, and its clock tree is built of LVT buffers, so that its
+registers stand 200.5 to 280.8 ps behind the clock pin at SS (268.1 to
+347.5 ps before). A clean rebuild of the bank with the current flow has not
+been run; bank-signoff-4 rebuilt the previous one.
 
-Run top-congestion-9 rebuilt the top from its floorplan on the corrected
-views. Its tree needs no delay ahead of the taps (268.5 to 270.4 ps on
-extracted wires, within 1.9 ps), the fill link's registers stand within 90 um
-of the L2 pins, and its global route has no overflow. Its detailed route ends
-at 137 markers, most of them M7 shorts where two or three bank pins share a
-column of M7 tracks, and the rest M6 jogs across the banks' east and west
-edges. Setup at SS misses by 167.8 ps on the final stage's extracted wires,
-most of it from the banks' quad outputs through the crossbar into the joins,
-and flat timing agrees within 20 ps (-187.0 ps). Its whole sign-off run is
-recorded below. Channels are 39.096 um against 12 um. Every miss stands in
-`signoff/pending`.
+Run top-congestion-10 rebuilt the top on that bank, with three RTL timing
+fixes (commit 4cb15ab, the hit latency now 8 cycles) and its logic and
+flip-flops in LVT. On the routed and extracted top, setup at SS misses by
+123.9 ps on 991 endpoints (TNS 18.5 ns), against 167.8 ps on 2,765 endpoints
+(TNS 175.8 ns) in top-congestion-9. The worst paths now run from the join's
+arrival record into its slot gates, from the install sequencer's bank busy
+flag into the crossbar, and from the request heads into the banks. The route
+ends at 95 markers (137 before), LVS finds 6 shorts (82 before), and the
+insertion delay passes flat at 551.0 ps (614.3 ps before). Hold misses by
+59.6 ps at SS at the input ports before the ECO stage. Channels are 39.096 um
+against 12 um. Its whole sign-off run is recorded below, and every miss
+stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -85,39 +82,39 @@ from a report, a review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
-| Bench | every run passes | 11 of 11 pass (14 of 14 sign-off items) | F2, F5 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk rounds of `+test=misses` catch the walk's boundary mutant; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F5, testbench guide |
-| Cells per bank | about 22,000 (limit 44,000) | 25,823 routed with taps and hold buffers | bank-route-9, `make targets` script |
-| Cells at the top | about 41,000 after the size review (limit 34,000) | 50,124 routed, taps included; 39,878 synthesized | top-congestion-9, final stage, sign-off |
-| Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps (output setup +16.4 ps) | bank-route-9 (sign-off) |
-| Bank hold at SS and FF, routed and extracted | WNS 0 | +12.9 ps and +10.1 ps in both modes | bank-route-9 (sign-off) |
-| Bank detailed route | no marker | 0 before and after each ECO round; sign-off's routing check and deck pass | bank-route-8, bank-route-9 |
-| Bank LVS | clean | clean | bank-route-9 (sign-off) |
-| Bank global route | no overflow | 0 | bank-route-8 |
-| Bank utilization | 52% | 52.36% routed (a miss of 67 um2) | bank-route-9, `make targets` script |
-| Bank hold buffers | under 10% of cell area | 5.21% (top: 5.1%) | bank-route-9, top-signoff-2, `make targets` script |
-| SLVT share | at most 32% | 0% in the bank and at the top | `make targets` on bank-route-5 and top-route-5 |
-| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps | 347.5 ps and 79.4 ps with the bank's SPEF (209.7 and 23.3 ps before commit d47c142, when the script timed the bank without parasitics); port-register skew 30.7 ps (limit 46.9 ps) | bank-route-9, `make targets` script (top-congestion-9), sign-off |
-| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves (bank-route-9); top: 33 chains of at most 817, with the banks' chains (top-congestion-9); all pass | bank-route-9, top-congestion-9 |
-| Four-state reset | no control output unknown | passes on the RTL of both levels and on the netlists of bank-route-9 and top-congestion-9 | bank-route-9, top-congestion-9 |
+| Bench | every run passes | 11 of 11 pass (14 of 14 sign-off items); an uncontended hit leaves exactly 8 cycles after it is taken | F6 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 99.72% of branches | F6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk rounds of `+test=misses` catch the walk's boundary mutant; mutant 107 is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F6, testbench guide |
+| Cells per bank | about 22,000 (limit 44,000) | 25,088 routed with hold buffers, taps left out | bank-route-10, `make targets` script |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 50,201 routed with hold buffers, taps left out; 41,672 synthesized (37,977 without buffers and ties in sign-off's count, limit 51,000) | top-congestion-10, `make targets` script, sign-off |
+| Bank setup at SS, routed and extracted | WNS 0 | +8.7 ps (output setup +24.7 ps) | bank-route-10 (sign-off) |
+| Bank hold at SS and FF, routed and extracted | WNS 0 | +23.9 ps and +9.0 ps in both modes | bank-route-10 (sign-off) |
+| Bank detailed route | no marker | 0 after eight passes and after each ECO round; sign-off's routing check and deck pass | bank-route-10 |
+| Bank LVS | clean | clean | bank-route-10 (sign-off) |
+| Bank global route | no overflow | 0 | bank-route-10 |
+| Bank utilization | 52% | 52.11% routed (a miss of 21 um2) | bank-route-10, `make targets` script |
+| Bank hold buffers | under 10% of cell area | 3.69% (1,862 buffers) | bank-route-10, `make targets` script |
+| SLVT share | at most 32% | 0% in the bank and at the top (the top's logic and flip-flops are LVT, the bank's output paths and tree LVT) | bank-route-10, top-congestion-10, `make targets` script |
+| Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps; the specification gives the bank 250 ps of the insertion | 280.8 ps and 80.3 ps with an LVT tree (347.5 and 79.4 ps with RVT buffers in bank-route-9); port-register skew 19.9 ps (limit 46.9 ps) | bank-route-10, `make targets` script, sign-off |
+| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves; top: 33 chains of at most 880, with the banks' chains; all pass | bank-route-10, top-congestion-10 |
+| Four-state reset | no control output unknown | passes on the RTL of both levels and on the netlists of bank-route-10 and top-congestion-10; the damaged RTL fails | bank-route-10, top-congestion-10 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
-| Top die area | at most 82,100 um2 | 98,247 um2 | top-congestion-9 (sign-off) |
-| Tap spread | 10 ps | 1.9 ps in the final stage's report on extracted wires and flat | top-congestion-9, final stage and `make flat-timing` script |
-| Top insertion delay | at most 595 ps | 614.3 ps flat, where the banks' flip-flops stand up to 342 ps behind their taps (268.5 to 270.4 ps); the final stage's report, which reads the bank through its view, gives 443.6 to 577.7 ps for the own registers | top-congestion-9, `make flat-timing` script and final stage |
-| Top global route | no overflow | 0 after fifteen passes (228 wrapped M4 gcells along the staging macros' pin edge, handed on); 7,201 with the fill link's registers beside the pins | top-congestion-9 |
-| Top detailed route | no marker | 137 after twelve passes, 91 of them M7 shorts where two or three bank pins share a column of M7 tracks, 40 M6 jogs across the banks' east and west edges (138 in top-congestion-8) | top-congestion-9 |
-| Top setup and hold (global route) | WNS 0 | -121.1 ps (TNS -43.5 ns) at SS, hold +4.0 ps at SS and -0.2 ps at FF, with the corrected bank views | top-congestion-9 |
-| Top hold buffers | under 10% of cell area | 1.82% (1,757 routed) | top-congestion-9, `make targets` script |
-| Flat timing | closes | function: setup -187.0 ps at SS and +110.7 ps at FF, hold -18.8 ps at SS and -13.9 ps at FF; shift: setup passes, hold -18.8 ps at SS and -13.4 ps at FF; skew 161.1 ps over the flip-flops (top-congestion-8: -287.4 ps, 255.3 ps) | top-congestion-9 (no ECO), `make flat-timing` script |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.73% on VDD and 1.62% on VSS | bank-route-9, top-congestion-9 (sign-off) |
-| Bank power (workload) | | 44.8 mW (estimate: macro powers from the specification) | bank-route-9 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; the same from a clean rebuild | bank-route-9, bank-signoff-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on top-congestion-9's route (whole run, no ECO, recorded): 22 checks pass, IR, power, grid, macros, rtl, levels, the function checks (bench, coverage, mutants, gate simulation) and equivalence among them; open: routing (137 markers, 113 shorts in the trace), DRC (M6.AUX.3 at bank 1's west edge, M7 and V6 spacing), LVS (82 shorts), slack (setup -167.8 ps at SS, hold -42.7 ps at SS and -34.9 ps at FF), clocks (port-register skew 48.5 ps against 46.9 ps; clock slew passes), electrical (58 pins over the slew limit at SS) and the die-area goal | top-congestion-9 |
+| Top die area | at most 82,100 um2 | 98,247 um2 | top-congestion-10 (sign-off) |
+| Tap spread | 10 ps | 0.5 ps on extracted wires, in the final stage's report and flat | top-congestion-10, final stage and `make flat-timing` script |
+| Top insertion delay | at most 595 ps | 551.0 ps flat (taps 268.3 to 268.8 ps, the banks' LVT trees behind them); 614.3 ps in top-congestion-9 with the banks' RVT trees | top-congestion-10, `make flat-timing` script |
+| Top global route | no overflow | 3 after fifteen passes, near bank 0's north-east corner (228 wrapped M4 gcells along the staging macros' pin edge, handed on); 0 in top-congestion-9 | top-congestion-10 |
+| Top detailed route | no marker | 95 after twelve passes: 36 M6 jogs inside the banks' east and west edges and a cluster of 57 in the horizontal channel at the global route's overflow; the 91 M7 shorts at the banks' pin rows of top-congestion-9 are gone with the staggered rows | top-congestion-10 |
+| Top setup and hold (global route) | WNS 0 | -190.0 ps (TNS -28.1 ns) at SS, hold -35.1 ps at SS and -37.9 ps at FF; after the tree's repair -87.8 ps (TNS -3.7 ns) | top-congestion-10 |
+| Top hold buffers | under 10% of cell area | 2.38% (2,347 routed) | top-congestion-10, `make targets` script |
+| Flat timing | closes | function: setup -170.1 ps at SS and +159.0 ps at FF, hold -51.0 ps at SS and -15.3 ps at FF; shift: setup passes, hold -54.8 ps at SS and -18.0 ps at FF; insertion 551.0 ps passes, skew 126.0 ps over the flip-flops (top-congestion-9: -187.0 ps, 161.1 ps) | top-congestion-10 (no ECO), `make flat-timing` script |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.77% on VDD and 1.92% on VSS | bank-route-10, top-congestion-10 (sign-off) |
+| Bank power (workload) | | 45.0 mW (estimate: macro powers from the specification) | bank-route-10 (sign-off) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (bank-route-9's bank passed too, and again from a clean rebuild in bank-signoff-4) | bank-route-10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-congestion-10's route (whole run, no ECO, recorded): 21 checks pass, IR, power, grid, macros, rtl, the function checks (bench, coverage, mutants, gate simulation) and equivalence among them; failed: levels, because the bank's report predated the RTL change (it passes with `--only lock,levels` once the bank was signed off again on the current RTL); open: routing (95 markers, 34 shorts in the trace), DRC (M6.AUX.3 at the banks' edges, M4, M7, V4 and V6 spacing in the horizontal channel), LVS (6 shorts), slack (setup -123.9 ps at SS, hold -59.6 ps at SS and -32.0 ps at FF), clocks (port-register skew 52.8 ps against 46.9 ps; clock slew passes), electrical (119 pins over the slew limit at SS, `scan_in[1]` without a buffer) and the die-area goal | top-congestion-10 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
-69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29), F5 the same at commit 9a2f895 (all pass, no survivor); the others are the records in `runs/`. The figures rest on
+69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29), F5 the same at commit 9a2f895 (all pass, no survivor), F6 the same on the tree of commit 843200b, after the join's arrival register (all pass, no survivor); the others are the records in `runs/`. The figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
 
 ## Hand-off
@@ -131,7 +128,7 @@ view with its hash, database, run and commit in `build/handoff/MANIFEST`.
 `make handoff-damage` shows that it fails on a missing database, a changed
 budget and a changed clock period. The integration notes (`doc/integration.rst`)
 describe the block for the engineer who places it. Nothing built is committed.
-No release has been made, because neither level is signed off.
+No release has been made, because the top is not signed off.
 
 ## Test command
 
