@@ -2,7 +2,6 @@
 
 source flow/top/load.tcl
 source flow/top/route_banks.tcl
-source flow/top/edge_tracks.tcl
 
 # Check the inputs before anything is read
 # The SPEF's header must name this design, so that a stale or foreign file stops the stage before the long read.
@@ -321,7 +320,6 @@ if {$reroute_all} {
 # messages in this stage's log, and the route starts again.
 set end_iter [expr {[info exists ::env(TOP_ECO_ROUTE_END_ITER)] ? $::env(TOP_ECO_ROUTE_END_ITER) : 20}]
 set report $top_build/reports/5_3_eco_drc.rpt
-block_bank_edge_tracks
 set log_file $top_build/5_3_eco.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter $end_iter -output_drc $report -verbose 1} message]} break
@@ -352,7 +350,6 @@ set file [open $report]
 set markers [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "Route: $markers DRC markers after the ECO route"
-release_bank_edge_tracks
 
 # Check that the router left the H-tree's wires as they were drawn
 set changed {}

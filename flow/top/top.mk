@@ -63,7 +63,7 @@ TOP_INPUTS_cts_repair = flow/top/cts_repair.tcl $(TOP_COMMON)
 TOP_INPUTS_global_route = flow/top/global_route.tcl flow/top/route_banks.tcl $(TOP_COMMON)
 TOP_INPUTS_detail_route = flow/top/detail_route.tcl $(TOP_COMMON)
 TOP_INPUTS_extract = flow/top/extract.tcl $(TOP_COMMON)
-TOP_INPUTS_eco = flow/top/eco.tcl flow/top/route_banks.tcl flow/top/edge_tracks.tcl $(TOP_COMMON) constraints/tl1_top_hold.sdc
+TOP_INPUTS_eco = flow/top/eco.tcl flow/top/route_banks.tcl $(TOP_COMMON) constraints/tl1_top_hold.sdc
 TOP_INPUTS_final = flow/top/final.tcl $(TOP_COMMON)
 
 $(TOP_STAMPS)/%.sha: FORCE
