@@ -186,9 +186,42 @@ buffers, before its route::
    Timing: eco FF setup WNS 168.9 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
 
 It then blocked M7 in a 0.5 um strip inside each bank edge at the vertical
-channel and routed every signal net again from its guides. The route's first
-pass ended at 42,211 markers and its second at 12,686 (24,956 and 3,087 in the
-route stage).
+channel, to keep the router off the M7 tracks from which it had jogged on M6
+into the banks, and routed every signal net again from its guides. The route
+did not converge, and it was stopped after its sixth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - route stage, markers
+     - 24,956
+     - 3,087
+     - 1,991
+     - 445
+     - 293
+     - 190
+   * - ECO with the strips, markers
+     - 42,211
+     - 12,686
+     - 7,504
+     - 5,708
+     - 5,298
+     - 5,064
+
+After the sixth pass 1,368 of the ECO's markers were M6 shorts and 218 V6 cut
+spacing. The strips push the M7 tracks that the router takes over a bank
+further in, so that its M6 jogs from the channel cross deeper into the bank's
+M6 blockage instead of going away. The strips were taken out of the ECO stage
+again (commit 50b8210). Its database was not written, and the repair's hold
+and slew figures above were not routed or signed off. In top-congestion-9 the
+same ECO without the strips had ended its first pass at 25,731 markers.
 
 The bank's report was then written again on the current RTL, by ``make
 signoff-bank`` on bank-route-10's database (SIGNOFF PASS, 28 checks, the same
