@@ -1560,7 +1560,7 @@ the table of port delays below.
        between are answered from staging.
    * - cells
      - below 22,000 per bank (18,358 after synthesis at 24 entries), about
-       42,600 at the top (42,573 after synthesis, run top-synth-3)
+       42,600 at the top (41,672 after synthesis in LVT with the joins' arrival registers, run top-lvt-1; 42,573 in top-synth-3)
      - the queue depth moves the bank's count most and is already at the top
        of its range, so the estimate is corrected and no logic is added to
        reach it. At the top the first estimate of 17,000 counted the
