@@ -134,7 +134,8 @@ taken.
 
 A trilinear pair is two requests with bit 7 of the pair ID high and equal pair
 IDs, presented in the same cycle on ports 2k (the finer level) and 2k+1 (the
-coarser level). ``req2k_ready`` and ``req2k+1_ready`` are always equal, so the
+coarser level). The block does not depend on which quad of a pair holds which
+level. ``req2k_ready`` and ``req2k+1_ready`` are always equal, so the
 two quads of a pair are taken together or not at all. A request with bit 7
 high must always have its partner on the other port of its port pair in the
 same cycle, and no two pairs that are in flight together on one port pair may
@@ -149,7 +150,8 @@ filter always takes it. The block sends a response only while it holds a
 credit for that port. It holds ``RSP_CREDITS`` (16) credits for each port after
 reset, uses one for each response, and gets one back in every cycle in which
 ``rspN_credit`` is high. The filter must never return more credits than it has
-received responses since reset.
+received responses since reset. A credit may be returned in the cycle of its
+response.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -174,9 +176,12 @@ IDs that name one line address and one level name the same 64 bytes, and the
 cache holds that line once. The texture ID selects the way class and keys the
 miss table.
 
-Without contention, a request that hits leaves 8 cycles after it is taken (at
-most 10), and a pair whose last quad waits on a fill leaves at most 8 cycles
-after the fill that completes it arrives. When the four ports each send
+Without contention, a request that hits leaves 8 cycles after it is taken. A
+pair whose two quads are in one bank leaves 9 cycles after it is taken, and no
+hit takes more than 10. A request or pair that waits on a fill leaves at most
+8 cycles after the fill that completes it arrives. That bound is for the first
+record of the fill's miss entry, and each request merged ahead of a quad on
+the same line adds one cycle. When the four ports each send
 requests that hit in four different banks, and the filter returns a credit in
 every cycle, the block sends four quads in every cycle.
 
@@ -259,8 +264,12 @@ The fabric returns exactly one line fill for each line read, with its miss tag.
 Fills may return in any order among themselves, but every fill for a line read
 sent before a resynchronization message arrives before that message's answer.
 The block sends no line read between a resynchronization message and its
-answer, so no fill can overtake the answer. A line fill whose miss tag has no
-line read outstanding is ignored.
+answer, so no fill can overtake the answer. A line read is outstanding from the
+cycle in which it transfers on the miss link until its fill arrives. A line
+fill whose miss tag has no line read outstanding is ignored, including one that
+arrives while the read for its tag is still offered on the miss link. Bits that
+a message's kind does not use, and ``fill_data`` while ``fill_valid`` is low,
+are ignored.
 
 Configuration
 -------------
@@ -268,7 +277,9 @@ Configuration
 The fabric sends a configuration packet on the fill link and sends the next one
 only after the block has answered it on the miss link. The answer is sent once
 the packet has taken effect. A packet that arrives before the previous one has
-been answered is dropped and gets no answer.
+been answered is dropped and gets no answer. A packet counts as answered once
+its answer is loaded for the miss link, so a packet that arrives while that
+answer waits for ``miss_ready`` is taken and answered after it.
 
 .. list-table:: Configuration state
    :header-rows: 1
@@ -292,7 +303,8 @@ An invalidate packet removes every line from the cache. Lines whose reads are
 in flight when it arrives are not installed when their fills arrive, and
 installs that are already writing a bank finish before the lines are removed,
 so that no line from before the answer is left valid. A request taken after
-the answer's transfer returns data that the fabric sent after the packet.
+the answer's transfer returns data of a line read that the fabric took after
+it sent the packet.
 A request taken before it may return older data.
 
 Reset
@@ -374,7 +386,9 @@ Requests that meet
      - the request merges and is answered from the staging copy
    * - a request for a line that a bank is writing
      - it misses and is answered from the fill, or it is re-issued as a hit
-       once the write has finished. Either way it gets the fill's data.
+       once the write has finished. Either way it gets the fill's data. No
+       second line read is sent for it unless the line leaves the bank before
+       the re-issue.
    * - both quads of a pair in one bank
      - they issue in two cycles and still leave in one cycle
    * - a pair with one quad hitting and one missing
@@ -388,6 +402,11 @@ Requests that meet
      - see Configuration
    * - reset in mid-traffic
      - see Reset
+   * - fills that keep arriving while other filled entries wait
+     - every request waiting on a fill leaves within 2,900 cycles of that
+       fill, however long the traffic lasts, while the filter returns credits
+       and no hit holds the replay's port. The filled entries are served round
+       robin, and no fill cuts short the replay of another entry.
    * - several responses ready for one port in a cycle
      - hits and joined pairs leave at once, because their ports are reserved
        when they issue, and a replay waits for a free port. A replay that has

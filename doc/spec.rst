@@ -825,8 +825,12 @@ mark. With ``fill_valid`` as the tag's load enable, the port missed setup into
 the tag by 122.0 ps at SS on the routed top (run top-congestion-9). The line has no
 clock gate, because a gate enabled by ``fill_valid`` stood ahead of its
 registers and missed setup by 135.4 ps at global route (run top-timing-2). A fresh line is accepted only when its entry is live,
-its line read has been sent and the entry is not yet filled. Otherwise it is
-ignored. A fill on the link in cycle *f* goes through these steps.
+its line read has transferred on the miss link and the entry is not yet
+filled. Otherwise it is ignored. A read that is loaded into the miss link's
+output register or spare entry has not transferred yet. The sender registers
+each read's transfer and its tag, and the table clears the entry's link mark
+one cycle later, which is in time because a fill reaches the table two cycles
+after the transfer at the earliest. A fill on the link in cycle *f* goes through these steps.
 
 .. list-table::
    :header-rows: 1
@@ -837,8 +841,8 @@ ignored. A fill on the link in cycle *f* goes through these steps.
      - line fill on ``fill_*``
    * - *f* + 1
      - fill register. The line is written to its staging line at the end of
-       the cycle, and the walk reads the entry's head record from the list
-       (W0).
+       the cycle. When no walk is in progress and no other entry waits, the
+       walk reads the entry's head record from the list (W0).
    * - *f* + 2
      - the record is out of the list, and the walk reads the entry's staging
        line and replays the record (W1). The entry's install can be picked.
@@ -855,10 +859,27 @@ the record again. In W2 it selects the four texels from the staging outputs
 with the offsets registered at the end of W1. The list read port in W0 goes, in
 this order, to:
 
-1. a fill in its fill-register cycle
-2. the next record of the walk in progress
-3. a record that was read but not replayed
-4. the head of another filled entry with waiting records, chosen round robin
+1. the next record of the walk in progress
+2. a record that was read but not replayed, or the head again after the
+   replay output was full
+3. the head of another filled entry with waiting records, chosen round robin
+   from the entry above the last one that the pick started
+4. a fill in its fill-register cycle
+
+A walk is never cut short, so it ends only when it reads its entry's tail. A
+fill that arrives during a walk, or while another entry waits, waits for the
+round-robin pick, which is registered and holds the first waiting entry above
+the last entry that it started. A filled entry is therefore walked after at most one
+walk of each of the other 23 entries. A walk replays at most the 104 records
+that the list holds for requests, plus the requests that merge into its entry
+during the walk. Its entry's install can be picked during the walk, so the
+entry closes within 11 cycles, which limits those merges to 11. Each walk
+costs its records, one cycle for the tail and at most two cycles in which the
+walk reads a record again because an install picked at the previous walk's
+end reads a staging half. While the front takes a replay in every cycle, the
+last record of an entry is therefore replayed at most 24 × (115 + 3) = 2,832
+cycles after the fill register, and it leaves at most 8 cycles after that. The
+interface rounds this to 2,900 cycles from the fill.
 
 The staging read trails the list read by one cycle, so that the texel select
 starts from registered offsets. With the select driven straight from the list
@@ -887,7 +908,9 @@ An entry needs an install when its fill is accepted, unless its class mask is
 0000 or it is closed. One install is picked per cycle, chosen round robin among
 the entries that need one and whose bank is open. None is picked while an
 invalidate blocks installs, and none for another entry while the replay walk
-reads a staging line in W1. A bank is not open in the cycle after an install to
+reads a staging line in W1. The walk reads no staging line in the cycle in
+which it reads its tail, so installs for other entries are picked at least
+once in every walk, and round robin among them. A bank is not open in the cycle after an install to
 it is picked, nor two cycles after an install to either bank of its column is
 picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
 therefore takes a new pick three cycles after its last one. The invalidate's
@@ -934,7 +957,13 @@ With *s* the pick cycle, an install runs as follows.
 select for each column, with no top register between. ``bank_busy`` is the
 ``bank_fill_valid`` register. A request that reaches the table after its entry
 has closed allocates a new entry, which costs a second line read and never
-loses the request.
+loses the request. Only these requests reach the table so:
+
+* a request for a line that left its bank again before the request's lookup,
+  because a later fill took its way or an invalidate cleared the bank
+* a request for a line whose class mask was 0000 when its read was loaded,
+  since that fill closes its entry and is not installed
+* a request for a line whose entry an invalidate closed
 
 Release
 ~~~~~~~

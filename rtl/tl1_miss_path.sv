@@ -86,6 +86,8 @@ module tl1_miss_path
 
   // miss link
   logic                               read_sent;
+  logic                               read_transferred;
+  logic [MISS_TAG_W-1:0]              read_transferred_entry;
   logic [MISS_ENTRIES-1:0]            read_grant;
   logic [3:0][3:0]                    class_mask;
   logic                               answer_request;
@@ -129,6 +131,8 @@ module tl1_miss_path
     .read_sent             (read_sent),
     .read_grant            (read_grant),
     .class_mask            (class_mask),
+    .read_transferred       (read_transferred),
+    .read_transferred_entry (read_transferred_entry),
     .install_started       (install_started),
     .started_grant         (started_grant),
     .install_close         (install_close),
@@ -188,6 +192,8 @@ module tl1_miss_path
     .entry_key       (entry_key),
     .read_sent       (read_sent),
     .read_grant      (read_grant),
+    .read_transferred       (read_transferred),
+    .read_transferred_entry (read_transferred_entry),
     .class_mask      (class_mask)
   );
 

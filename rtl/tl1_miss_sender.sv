@@ -28,6 +28,8 @@ module tl1_miss_sender
   input  logic [MISS_ENTRIES-1:0][KEY_W-1:0] entry_key,
   output logic                               read_sent,
   output logic [MISS_ENTRIES-1:0]            read_grant,
+  output logic                               read_transferred,
+  output logic [MISS_TAG_W-1:0]              read_transferred_entry,
   output logic [3:0][3:0]                    class_mask
 );
 
@@ -155,6 +157,17 @@ module tl1_miss_sender
     .d       (spare_valid ? spare_data : message),
     .q       (miss_data)
   );
+
+  // A line read is outstanding from its transfer. Register the transfer and its tag,
+  // because a fill reaches the table two cycles after the transfer at the earliest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_transferred <= 1'b0;
+    end else begin
+      read_transferred <= offer && miss_ready && miss_data[MISS_W-1 -: 2] == MISS_KIND_READ;
+    end
+    read_transferred_entry <= miss_data[MISS_W-3 -: MISS_TAG_W];
+  end
 
   // A partition takes effect in the cycle its answer is loaded. Reads loaded before it
   // leave before the answer and keep the old masks.

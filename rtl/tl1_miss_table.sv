@@ -34,6 +34,8 @@ module tl1_miss_table
   input  logic                                  read_sent,
   input  logic [MISS_ENTRIES-1:0]               read_grant,
   input  logic [3:0][3:0]                       class_mask,
+  input  logic                                  read_transferred,
+  input  logic [MISS_TAG_W-1:0]                 read_transferred_entry,
 
   // bank installs
   input  logic                                  install_started,
@@ -62,6 +64,7 @@ module tl1_miss_table
   logic [N-1:0] live;
   logic [N-1:0] filled;
   logic [N-1:0] read_wait;
+  logic [N-1:0] read_link;
   logic [N-1:0] install_pending;
   logic [N-1:0] installing;
   logic [N-1:0] closed;
@@ -298,8 +301,9 @@ module tl1_miss_table
     assign entry_key_q[k] = key;
   end
 
-  // accept a fill only for an entry whose read is out
-  assign fill_accept = fill_arrive && live[fill_entry] && !read_wait[fill_entry] && !filled[fill_entry];
+  // accept a fill only for an entry whose read has transferred
+  assign fill_accept = fill_arrive && live[fill_entry] && !read_wait[fill_entry] && !read_link[fill_entry]
+                       && !filled[fill_entry];
 
   // release one finished entry per cycle
   always_comb begin
@@ -322,6 +326,7 @@ module tl1_miss_table
       live <= '0;
       filled <= '0;
       read_wait <= '0;
+      read_link <= '0;
       install_pending <= '0;
       installing <= '0;
       closed <= '0;
@@ -347,9 +352,13 @@ module tl1_miss_table
           head[e] <= consume_next;
         end
 
-        // read sent
+        // read loaded on the miss link, then transferred
         if (read_sent && read_grant[e]) begin
           read_wait[e] <= 1'b0;
+          read_link[e] <= 1'b1;
+        end
+        if (read_transferred && read_transferred_entry == e[MISS_TAG_W-1:0]) begin
+          read_link[e] <= 1'b0;
         end
 
         // Mark a fill whose class may take no way as closed, so that its entry drains

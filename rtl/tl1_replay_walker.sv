@@ -59,7 +59,6 @@ module tl1_replay_walker
   logic [MISS_ENTRIES-1:0] waiting;
   logic [MISS_ENTRIES-1:0] pending;
   logic [MISS_ENTRIES-1:0] pick_above;
-  logic [MISS_ENTRIES-1:0] chosen_waiting;
   logic [MISS_ENTRIES-1:0] chosen_pending;
   logic [MISS_ENTRIES-1:0] pick_boundary;
   logic [MISS_TAG_W-1:0]   pick_next;
@@ -165,8 +164,10 @@ module tl1_replay_walker
   assign resume_entry = (active && !w1_valid) ? walk_entry : pick_entry;
   assign resume_head = entry_head[resume_entry];
 
-  // W0: choose the next read. A new fill goes first, then the walk in progress, then
-  // another entry with waiting records.
+  // W0: choose the next read. The walk in progress goes first, then another entry with
+  // waiting records in round-robin order, and a new fill only when neither is there.
+  // A fill that arrives during a walk waits for the pick, so no walk is abandoned and
+  // every filled entry is walked within one turn of the others.
   // A read of an entry's head finds its tail when the entry is empty, so only the next
   // record of a walk needs a compare. Comparing every read address with its entry's tail
   // missed setup into w1_is_tail by 152.4 ps at global route (run top-timing-2).
@@ -177,13 +178,7 @@ module tl1_replay_walker
     issue_tail = entry_empty[resume_entry];
     active_next = active;
     use_pick = 1'b0;
-    if (line_accept) begin
-      issue = 1'b1;
-      issue_entry = line_tag;
-      issue_addr = entry_head[line_tag];
-      issue_tail = entry_empty[line_tag];
-      active_next = 1'b1;
-    end else if (w1_valid && consume) begin
+    if (w1_valid && consume) begin
       issue = 1'b1;
       issue_addr = consume_next;
       issue_tail = consume_next == entry_tail[walk_entry];
@@ -200,6 +195,12 @@ module tl1_replay_walker
       issue_addr = resume_head;
       active_next = 1'b1;
       use_pick = 1'b1;
+    end else if (line_accept) begin
+      issue = 1'b1;
+      issue_entry = line_tag;
+      issue_addr = entry_head[line_tag];
+      issue_tail = entry_empty[line_tag];
+      active_next = 1'b1;
     end else begin
       active_next = 1'b0;
     end
@@ -248,9 +249,9 @@ module tl1_replay_walker
     .q       (w1_forward_data)
   );
 
-  // Entries with records to replay, other than the one being walked. A fill that
-  // starts a walk needs no test, because it is accepted only for an entry not yet
-  // filled. The fill's acceptance therefore only releases the walked entry.
+  // Entries with records to replay, other than the one being walked or picked. A fill
+  // starts a walk only when no walk continues and no pick is held, so its entry needs no
+  // test here.
   assign walk_continues = w1_record_ok || (active && !w1_valid);
 
   always_comb begin
@@ -262,42 +263,29 @@ module tl1_replay_walker
     end
   end
 
-  // Pick from both request sets and let the fill's acceptance select the result.
-  // The acceptance is decoded from the table late in the cycle, and as a request term
-  // it put the whole 24-entry priority chain behind it (run top-congestion-7 placement).
-  // A cycle that accepts a fill never advances the boundary, so it needs no copy.
-  assign chosen_waiting = (|(waiting & pick_above)) ? waiting & pick_above : waiting;
+  // pick the first pending entry above the boundary, else the first one
   assign chosen_pending = (|(pending & pick_above)) ? pending & pick_above : pending;
 
   always_comb begin
-    logic [MISS_TAG_W-1:0] index_waiting;
-    logic [MISS_TAG_W-1:0] index_pending;
-    index_waiting = '0;
-    index_pending = '0;
+    pick_next = '0;
     for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
-      if (chosen_waiting[e])
-        index_waiting = e[MISS_TAG_W-1:0];
       if (chosen_pending[e])
-        index_pending = e[MISS_TAG_W-1:0];
+        pick_next = e[MISS_TAG_W-1:0];
     end
-    pick_next = line_accept ? index_waiting : index_pending;
-    pick_next_valid = line_accept ? |waiting : |pending;
+    pick_next_valid = |pending;
   end
 
-  // move the boundary past the picked entry
+  // move the boundary past the entry whose walk starts
   always_comb begin
-    logic lower;
-    lower = 1'b0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      pick_boundary[e] = lower;
-      lower = lower || chosen_pending[e];
+      pick_boundary[e] = e[MISS_TAG_W-1:0] > pick_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pick_above <= '1;
-    else if (use_pick && |pending)
+    else if (use_pick)
       pick_above <= pick_boundary;
   end
 
