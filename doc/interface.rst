@@ -466,6 +466,6 @@ Scan
 ``scan_en`` high selects scan shift. ``scan_in[8:0]`` and ``scan_out[8:0]`` are
 the top's own chains, and ``scan_in[9+6b+5:9+6b]`` and
 ``scan_out[9+6b+5:9+6b]`` are the chains of bank *b*. Each of the top's own
-chains has at most 880 flip-flops and each bank chain at most 800, and every
+chains has at most 890 flip-flops and each bank chain at most 800, and every
 chain inverts its data, because the scan flip-flop has only an inverted
 output. Shift runs at 100 MHz.

@@ -874,11 +874,12 @@ walk of each of the other 23 entries. A walk replays at most the 104 records
 that the list holds for requests, plus the requests that merge into its entry
 during the walk. Its entry's install can be picked during the walk, so the
 entry closes within 11 cycles, which limits those merges to 11. Each walk
-costs its records, one cycle for the tail and at most two cycles in which the
-walk reads a record again because an install picked at the previous walk's
-end reads a staging half. While the front takes a replay in every cycle, the
-last record of an entry is therefore replayed at most 24 × (115 + 3) = 2,832
-cycles after the fill register, and it leaves at most 8 cycles after that. The
+costs its records, one cycle for the tail and at most three cycles in which
+the walk reads a record again because the install picked in the previous
+walk's tail cycle, or the previous entry's own install, reads a staging half.
+While the front takes a replay in every cycle, the last record of an entry is
+therefore replayed at most 24 × (115 + 4) = 2,856 cycles after the fill
+register, and it leaves at most 8 cycles after that. The
 interface rounds this to 2,900 cycles from the fill.
 
 The staging read trails the list read by one cycle, so that the texel select
@@ -1189,10 +1190,11 @@ chain within its own flip-flops so that neighbours share a leaf of the tree,
 because a hop between two leaves sees their skew at hold and needed most of the
 bank's hold buffers on scan inputs (bank-route-8). Each bank has six chains of its own (4,150
 scan flip-flops) of at most 800 flip-flops, brought out through the top as
-their own ports. The top has nine chains of at most 880, for its 7,915
-flip-flops (synthesis at commit 4cb15ab, run top-lvt-1), which include the
-joins' 548 arrival registers. At 100 MHz a chain of 880 shifts in 8.8 us against 8.0 us for 800,
-and a tenth chain would need another scan port pair at the south edge. Clock gates use the kit's ICG cell with its test enable tied
+their own ports. The top has nine chains of at most 890, for its 7,945
+flip-flops (synthesis at commit 074cbe0, run top-replay-1), which include the
+joins' 548 arrival registers and the miss table's 24 link marks. At 100 MHz a
+chain of 890 shifts in 8.9 us against 8.0 us for 800, and a tenth chain would
+need another scan port pair at the south edge. Clock gates use the kit's ICG cell with its test enable tied
 to ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
 
 The top's tree stage restitches its own nine chains in the same way once the

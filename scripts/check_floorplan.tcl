@@ -40,7 +40,7 @@ if {$level eq "bank"} {
   set halo_y 0.27
   set macro_orients {R0 MY}
   set chains 9
-  set max_chain 880
+  set max_chain 890
   set top_layer M7
   set flow_scripts [glob flow/top/*.tcl]
 } else {

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist_sim as sim  # noqa: E402
 
-MAX_CHAIN = {"bank": 800, "top": 880}
+MAX_CHAIN = {"bank": 800, "top": 890}
 TAG = "scan-shift"
 
 

@@ -118,8 +118,8 @@ puts "Place: $moved_registers fill link registers pulled to 90 um from their pin
 estimate_parasitics -placement
 
 # Stitch the top's own scan chains
-# Nine chains of at most 880 hold the top's own flip-flops.
-scan_stitch 9 880 scan_in scan_out BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R $top_build/3_scan_chains.tsv
+# Nine chains of at most 890 hold the top's own flip-flops.
+scan_stitch 9 890 scan_in scan_out BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R $top_build/3_scan_chains.tsv
 global_connect
 
 # Legalise
