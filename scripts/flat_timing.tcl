@@ -8,6 +8,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set bank_netlist $::env(FLAT_BANK_NETLIST)
 set bank_spef $::env(FLAT_BANK_SPEF)
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/tl1_top_$mode.sdc"}]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set misses 0
 
@@ -26,10 +27,10 @@ proc judge {name figure limit relation} {
   }
 }
 
-if {$mode ni {func shift} || $corner ni {SS FF}} {
-  stop "mode $mode or corner $corner is not one of func, shift and SS, FF"
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+  stop "mode $mode or corner $corner is not one of func, shift and SS, TT, FF"
 }
-foreach file [list $top_netlist $top_spef $bank_netlist $bank_spef constraints/tl1_top_$mode.sdc] {
+foreach file [list $top_netlist $top_spef $bank_netlist $bank_spef $sdc] {
   if {![file readable $file]} {
     stop "missing input $file"
   }
@@ -120,7 +121,7 @@ puts "flat: every loaded net annotated"
 
 # Read the top's constraints with the tree built
 set ::clock_tree_built 1
-if {[catch {read_sdc_strict constraints/tl1_top_$mode.sdc} message]} {
+if {[catch {read_sdc_strict $sdc} message]} {
   stop $message
 }
 set_propagated_clock [all_clocks]
@@ -143,7 +144,7 @@ if {$mode eq "shift"} {
 # derate here, as in the bank's own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeram_256x128}]
-puts "flat: constraints/tl1_top_$mode.sdc read, clocks propagated"
+puts "flat: $sdc read, clocks propagated"
 
 # Report slack
 set setup_wns [worst_slack -max]
@@ -176,9 +177,11 @@ set tap_spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {
 # Measure every flip-flop and macro clock pin, banks and top alike
 set flops {}
 set macro_times {}
+set register_arrival {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set instance [get_cells -of_objects $pin]
+  set cell [get_property $instance ref_name]
   if {[string match ICG* $cell]} continue
   set time [clock_arrival $pin]
   if {$time eq ""} {
@@ -188,6 +191,7 @@ foreach pin [all_registers -clock_pins] {
     }
     continue
   }
+  dict set register_arrival [get_full_name $instance] $time
   if {$cell in $macros} {
     lappend macro_times $time
   } else {
@@ -202,7 +206,7 @@ foreach {kind times} [list flip-flops $flops macros $macro_times] {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 set insertion [tcl::mathfunc::max {*}$flops {*}$macro_times]
-set skew [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
+set skew [expr {[tcl::mathfunc::max {*}$flops {*}$macro_times] - [tcl::mathfunc::min {*}$flops {*}$macro_times]}]
 
 # Report the worst endpoints
 report_checks -path_delay max -group_path_count 10 -format end
@@ -229,15 +233,59 @@ foreach {direction pins} [list "into the banks" $into_banks "out of the banks" $
   report_checks -path_delay $check -through $pins -fields {slew cap fanout} -digits 1
 }
 
-# Judge setup and the tree at the slow corner, hold at the fast one
+# Find the registers on the two sides of each bank boundary pin. A port with no register
+# behind it on one side, such as a bank input driven from a top port, is left out.
+proc side_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    set instance [get_cells -quiet -of_objects $pin]
+    if {![llength $instance]} continue
+    set name [get_full_name $instance]
+    if {[dict exists $::register_arrival $name]} {
+      lappend times [dict get $::register_arrival $name]
+    }
+  }
+  return $times
+}
+
+set window 0.0
+set window_pin ""
+set window_pairs 0
+foreach pin [concat $into_banks $out_of_banks] {
+  set launch [side_arrivals [all_fanin -flat -startpoints_only -to $pin]]
+  set capture [side_arrivals [all_fanout -flat -endpoints_only -from $pin]]
+  if {![llength $launch] || ![llength $capture]} continue
+  incr window_pairs
+  set launch_min [tcl::mathfunc::min {*}$launch]
+  set launch_max [tcl::mathfunc::max {*}$launch]
+  set capture_min [tcl::mathfunc::min {*}$capture]
+  set capture_max [tcl::mathfunc::max {*}$capture]
+  set gap [expr {max($launch_max - $capture_min, $capture_max - $launch_min)}]
+  if {$gap > $window} {
+    set window $gap
+    set window_pin [format "%s (launch %.1f to %.1f ps, capture %.1f to %.1f ps)" [get_full_name $pin] \
+      $launch_min $launch_max $capture_min $capture_max]
+  }
+}
+if {!$window_pairs} {
+  stop "no bank boundary pin has registers on both sides"
+}
+puts [format "flat: boundary window %.1f ps over %d bank pins, widest at %s" $window $window_pairs $window_pin]
+
+# Judge setup and the tree at the slow corner, hold at the slow and fast ones, and the
+# boundary window at every corner
+judge "boundary window ($corner)" $window 30.0 <=
+if {$corner in {SS FF}} {
+  judge "hold WNS ($mode $corner)" $hold_wns 0.0 >=
+}
 if {$corner eq "SS"} {
   judge "setup WNS ($mode)" $setup_wns 0.0 >=
   judge "tap spread" $tap_spread 10.0 <=
   judge "insertion delay" $insertion 595.0 <=
-  judge "skew over the flip-flops" $skew 100.0 <=
+  judge "skew over registers and macros" $skew 100.0 <=
 } else {
-  judge "hold WNS ($mode)" $hold_wns 0.0 >=
-  puts [format "flat: tap spread %.1f ps, insertion %.1f ps, skew %.1f ps at FF (not judged)" $tap_spread $insertion $skew]
+  puts [format "flat: tap spread %.1f ps, insertion %.1f ps, skew %.1f ps at %s (not judged)" $tap_spread $insertion \
+    $skew $corner]
 }
 if {$misses} {
   puts "flat: $mode $corner missed $misses targets"

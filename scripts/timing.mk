@@ -9,7 +9,7 @@ VIEWS_TOP ?= $(TOP_BUILD)
 
 # Flat timing, one session for each mode and corner
 # Each level's final stage writes final.v and final.spef beside final.odb.
-FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
+FLAT_SESSIONS = func_SS func_TT func_FF shift_SS shift_TT shift_FF
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(VIEWS_TOP)/final.v FLAT_TOP_SPEF=$(VIEWS_TOP)/final.spef \
   FLAT_BANK_NETLIST=$(VIEWS_BANK)/final.v FLAT_BANK_SPEF=$(VIEWS_BANK)/final.spef FLAT_THREADS=$(STA_THREADS)
 FLAT_TIMING = sta -no_init -no_splash -exit scripts/flat_timing.tcl
@@ -21,11 +21,12 @@ flat-timing: $(VIEWS_BANK)/final.odb $(VIEWS_TOP)/final.odb
 	  echo "flat: session $$session"; \
 	  $(FLAT_INPUTS) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} $(FLAT_TIMING) \
 	    > $(STA_BUILD)/flat/$$session.log 2>&1 || status=1; \
-	  grep "^flat: \(target\|tap\|flip\|macros\|func\|shift\|ERROR\|no \)" $(STA_BUILD)/flat/$$session.log; \
+	  grep "^flat: \(target\|tap\|flip\|macros\|boundary\|func\|shift\|ERROR\|no \)" $(STA_BUILD)/flat/$$session.log; \
 	done; \
 	exit $$status
 
-# Flat timing on a missing file and on top parasitics twenty times too heavy, which must both fail
+# Flat timing on a missing file, on top parasitics twenty times too heavy, and at SS with
+# 300 ps of hold uncertainty, each of which must fail
 flat-timing-damage: $(VIEWS_BANK)/final.odb $(VIEWS_TOP)/final.odb
 	@mkdir -p $(STA_BUILD)/flat
 	@$(FLAT_INPUTS) FLAT_TOP_SPEF=$(STA_BUILD)/flat/missing.spef FLAT_MODE=func FLAT_CORNER=SS $(FLAT_TIMING) \
@@ -40,6 +41,13 @@ flat-timing-damage: $(VIEWS_BANK)/final.odb $(VIEWS_TOP)/final.odb
 	  if [ $$status -eq 0 ]; then echo "flat: the damaged parasitics passed"; exit 1; fi; \
 	  grep -q "target insertion delay .* MISS" $(STA_BUILD)/flat/damaged.log \
 	    || { echo "flat: the damaged parasitics failed for another reason"; exit 1; }
+	@{ cat constraints/tl1_top_func.sdc; echo "set_clock_uncertainty -hold 300 [all_clocks]"; } > $(STA_BUILD)/flat/hold_damaged.sdc
+	@$(FLAT_INPUTS) FLAT_SDC=$(STA_BUILD)/flat/hold_damaged.sdc FLAT_MODE=func FLAT_CORNER=SS $(FLAT_TIMING) \
+	  > $(STA_BUILD)/flat/hold_damaged.log 2>&1; \
+	  status=$$?; grep "^flat: target hold" $(STA_BUILD)/flat/hold_damaged.log; \
+	  if [ $$status -eq 0 ]; then echo "flat: the damaged hold constraint passed"; exit 1; fi; \
+	  grep -q "target hold WNS (func SS) .* MISS" $(STA_BUILD)/flat/hold_damaged.log \
+	    || { echo "flat: the damaged hold constraint failed for another reason"; exit 1; }
 	@echo "flat: the damaged inputs failed as expected"
 
 # Targets of each level, on the routed databases
