@@ -265,7 +265,7 @@ Fills may return in any order among themselves, but every fill for a line read
 sent before a resynchronization message arrives before that message's answer.
 The block sends no line read between a resynchronization message and its
 answer, so no fill can overtake the answer. A line read is outstanding from the
-cycle in which it transfers on the miss link until its fill arrives. A line
+cycle after its transfer on the miss link until its fill arrives. A line
 fill whose miss tag has no line read outstanding is ignored, including one that
 arrives while the read for its tag is still offered on the miss link. Bits that
 a message's kind does not use, and ``fill_data`` while ``fill_valid`` is low,

@@ -195,6 +195,7 @@ module tl1_tb;
   int  owed [4];
   int  credit_percent;
   bit  credit_every_cycle;
+  bit  credit_with_response;
   longint quads_sent [4];
   bit  credit_held [4];
   int  credit_release [4];
@@ -203,6 +204,13 @@ module tl1_tb;
   // lines answered, in order, while a round traces them
   bit          answer_trace_on;
   logic [31:0] answer_trace [$];
+
+  // waits from the completing fill, while the miss stream runs
+  bit              stream_check_on;
+  longint          stream_worst_wait;
+  logic [31:0]     stream_worst_line;
+  longint          stream_answers;
+  longint unsigned stream_partner [longint unsigned];
 
   // ---------------------------------------------------------------------------
   // L2 fabric
@@ -272,6 +280,14 @@ module tl1_tb;
   // fill-link message of this cycle
   int            fill_kind_sent;
   pending_fill_t fill_entry_sent;
+
+  // line fill with no line read outstanding
+  bit            stray_armed;
+  bit            stray_due;
+  int            stray_tag;
+  logic [31:0]   stray_line;
+  logic [3:0]    stray_mip;
+  longint        stray_cycle;
 
   // miss-link history
   bit            previous_miss_valid;
@@ -398,7 +414,16 @@ module tl1_tb;
   function automatic void drive_credits();
     for (int p = 0; p < 4; p++) begin
       rsp_credit[p] = 0;
-      if (!reset_level || owed[p] == 0)
+      if (!reset_level)
+        continue;
+
+      // Return the credit of a response in its own cycle, from the port as it stands at the
+      // falling edge. The interface allows a credit in the cycle of its response.
+      if (credit_with_response) begin
+        rsp_credit[p] = rsp_valid[p] === 1'b1;
+        continue;
+      end
+      if (owed[p] == 0)
         continue;
 
       // a held port returns only the credits released one by one
@@ -426,6 +451,16 @@ module tl1_tb;
     return word;
   endfunction
 
+  // the stray fill carries the line inverted, which matches no version of it
+  function automatic logic [FILL_W-1:0] stray_fill_word();
+    logic [FILL_W-1:0] word;
+    word = '0;
+    word[575:574] = FILL_KIND_LINE;
+    word[573:569] = 5'(stray_tag);
+    word[511:0] = ~line_data(stray_line, stray_mip, memory.version);
+    return word;
+  endfunction
+
   function automatic bit fill_eligible(pending_fill_t entry);
     if (entry.epoch > answered_epoch)
       return 0;
@@ -447,6 +482,17 @@ module tl1_tb;
     fill_data = {18{random32()}};
     fill_kind_sent = 0;
     chosen = -1;
+
+    // stray line fill, ahead of everything else
+    if (stray_due) begin
+      stray_due = 0;
+      stray_cycle = now;
+      fill_valid = 1;
+      fill_data = stray_fill_word();
+      fill_kind_sent = 5;
+      $display("[%0d] fabric: stray line fill with miss tag %0d", now, stray_tag);
+      return;
+    end
 
     // fills close to the round-trip bound go first
     foreach (pending_fills[i])
@@ -638,6 +684,12 @@ module tl1_tb;
       if (index < 0) begin
         int candidates;
         candidates = board.with_pair(p, pair);
+        if (stray_armed)
+          foreach (board.pending[p][i])
+            if (board.pending[p][i].pair == pair && board.pending[p][i].line == stray_line &&
+                ~quad_texels(stray_line, stray_mip, memory.version, board.pending[p][i].offsets) == texels)
+              fail($sformatf("stray fill: port %0d answered line %08h from the stray line fill of miss tag %0d, sent in cycle %0d",
+                             p, stray_line, stray_tag, stray_cycle));
         $display("[%0d] port %0d response pair %02h texels %032h: %0d requests with that pair ID outstanding",
                  cycle, p, pair, texels, candidates);
         foreach (board.pending[p][i])
@@ -656,6 +708,8 @@ module tl1_tb;
       request = board.take(p, index);
       if (answer_trace_on)
         answer_trace.push_back(request.line);
+      if (stream_check_on)
+        check_stream_answer(p, request);
       if (verbose)
         $display("[%0d] port %0d answered pair %02h line %08h, taken %0d", cycle, p, pair, request.line,
                  request.taken);
@@ -1231,6 +1285,7 @@ module tl1_tb;
     exact_probe = 0;
     credit_percent = 70;
     credit_every_cycle = 0;
+    credit_with_response = 0;
   endfunction
 
   // hits only, with a credit in every cycle
@@ -2224,28 +2279,49 @@ module tl1_tb;
     fabric_defaults();
   endtask
 
-  // One round of cut walks. The fills of first, second and cutter are sent in three
-  // consecutive cycles, so that each fill takes the list read from the walk before it
-  // (Fill and replay in the Amarante-TL1 specification). The cutter then walks all its
-  // records, and the two cut walks resume one after the other. The order in which they
-  // resumed is returned, as seen in the answers on port 0.
-  task automatic cut_walks(string what, logic [31:0] line_of_tag [int], int first, int second,
-                           int cutter, int records, output int resumed [2]);
-    int              tags [3];
-    int              tag_of_line [logic [31:0]];
-    longint unsigned keys [3];
-    longint          start;
-    int              last_cutter;
-    int              tail [$];
-    tags = '{first, second, cutter};
-    foreach (tags[i]) begin
-      tag_of_line[line_of_tag[tags[i]]] = tags[i];
-      keys[i] = miss_key(line_of_tag[tags[i]], texture_id(0), 0);
-    end
-    $display("[%0d] %s: fills of miss tags %0d, %0d and %0d in consecutive cycles", cycle, what, first,
-             second, cutter);
+  // miss tags as a list for progress lines
+  function automatic string tag_list(int tags [$]);
+    string text;
+    text = "";
+    foreach (tags[i])
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", tags[i])};
+    return text;
+  endfunction
 
-    // send the three fills back to back
+  // first waiting entry above a tag, wrapping from tag 23 to tag 0
+  function automatic int next_above(int tag, bit waiting [int]);
+    for (int i = 1; i <= MISS_ENTRIES; i++)
+      if (waiting.exists((tag + i) % MISS_ENTRIES))
+        return (tag + i) % MISS_ENTRIES;
+    return -1;
+  endfunction
+
+  // One walk round. The fill of first starts a walk at once, and the fills of the waiting
+  // entries follow in consecutive cycles while it runs. The walk must run to its tail, and
+  // the waiting entries then follow one whole walk at a time, each the first waiting entry
+  // above the last one that the pick started (Fill and replay in the Amarante-TL1
+  // specification). The walk of first is started by its fill and not by the pick. The
+  // order of the waiting entries is returned, as seen in the answers on port 0, and
+  // last_pick is -1 while the last pick is not known.
+  task automatic walk_round(string what, logic [31:0] line_of_tag [int], int first, int waiting [$],
+                            int first_records, int waiting_records, int last_pick, output int walked [$]);
+    int              tags [$];
+    int              tag_of_line [logic [31:0]];
+    bit              left [int];
+    bit              done [int];
+    longint unsigned key;
+    longint          first_fill;
+    longint          start;
+    int              total;
+    int              index;
+    tags = {first, waiting};
+    foreach (tags[i])
+      tag_of_line[line_of_tag[tags[i]]] = tags[i];
+    total = first_records + waiting.size() * waiting_records;
+    $display("[%0d] %s: fill of miss tag %0d, then of tags %s in consecutive cycles", cycle, what, first,
+             tag_list(waiting));
+
+    // send the fills back to back
     answer_trace.delete();
     answer_trace_on = 1;
     start = cycle;
@@ -2253,63 +2329,82 @@ module tl1_tb;
       release_fill(line_of_tag[tags[i]], 0);
       step(1);
     end
-    while (answer_trace.size() < 3 * records) begin
+    while (answer_trace.size() < total) begin
       if (cycle - start > 300)
-        fail($sformatf("%s: %0d of the %0d requests on tags %0d, %0d and %0d answered", what,
-                       answer_trace.size(), 3 * records, first, second, cutter));
+        fail($sformatf("%s: %0d of the %0d requests on miss tags %0d, %s answered", what, answer_trace.size(),
+                       total, first, tag_list(waiting)));
       step(1);
     end
     answer_trace_on = 0;
-    foreach (keys[i])
-      if (!last_fill.exists(keys[i]) || last_fill[keys[i]] != last_fill[keys[0]] + i)
+    first_fill = last_fill[miss_key(line_of_tag[first], texture_id(0), 0)];
+    foreach (tags[i]) begin
+      key = miss_key(line_of_tag[tags[i]], texture_id(0), 0);
+      if (!last_fill.exists(key) || last_fill[key] != first_fill + i)
         fail($sformatf("bench: %s, the fill of miss tag %0d was not sent in its cycle", what, tags[i]));
-
-    // the cut walks resume after the cutter's last record
-    last_cutter = -1;
-    foreach (answer_trace[i]) begin
+    end
+    foreach (answer_trace[i])
       if (!tag_of_line.exists(answer_trace[i]))
         fail($sformatf("%s: line %08h answered, which no entry of the round holds", what, answer_trace[i]));
-      if (tag_of_line[answer_trace[i]] == cutter)
-        last_cutter = i;
+
+    // the walk in progress runs to its tail
+    for (int i = 0; i < first_records; i++)
+      if (tag_of_line[answer_trace[i]] != first)
+        fail($sformatf("%s: a record of miss tag %0d left after %0d of the %0d records of miss tag %0d, so a later fill cut the walk short",
+                       what, tag_of_line[answer_trace[i]], i, first_records, first));
+
+    // then one whole walk for each waiting entry
+    walked.delete();
+    done[first] = 1;
+    for (index = first_records; index < total; index += waiting_records) begin
+      int tag;
+      tag = tag_of_line[answer_trace[index]];
+      if (done.exists(tag))
+        fail($sformatf("%s: miss tag %0d was walked again after miss tag %0d, so two walks were interleaved", what,
+                       tag, walked.size() > 0 ? walked[$] : first));
+      for (int i = 1; i < waiting_records; i++)
+        if (tag_of_line[answer_trace[index + i]] != tag)
+          fail($sformatf("%s: a record of miss tag %0d left after %0d of the %0d records of miss tag %0d, so the walk was cut short",
+                         what, tag_of_line[answer_trace[index + i]], i, waiting_records, tag));
+      done[tag] = 1;
+      walked.push_back(tag);
     end
-    for (int i = last_cutter + 1; i < answer_trace.size(); i++)
-      tail.push_back(tag_of_line[answer_trace[i]]);
-    if (tail.size() == 0)
-      fail($sformatf("%s: no record of miss tag %0d or %0d was left after the walk of tag %0d", what,
-                     first, second, cutter));
-    resumed[0] = tail[0];
-    resumed[1] = -1;
-    foreach (tail[i])
-      if (tail[i] != resumed[0] && resumed[1] < 0)
-        resumed[1] = tail[i];
-      else if (tail[i] == resumed[0] && resumed[1] >= 0)
-        fail($sformatf("%s: the resumed walks of miss tags %0d and %0d were interleaved", what, resumed[0],
-                       resumed[1]));
-    if (resumed[1] < 0)
-      fail($sformatf("%s: the walk of miss tag %0d was not cut short, no record of it was left", what,
-                     (resumed[0] == first) ? second : first));
-    $display("[%0d] %s: tag %0d walked %0d records, then tag %0d resumed, then tag %0d", cycle, what, cutter,
-             records, resumed[0], resumed[1]);
+
+    // round robin by miss tag from the last pick
+    foreach (waiting[i])
+      left[waiting[i]] = 1;
+    foreach (walked[i]) begin
+      int previous;
+      int expected;
+      previous = (i == 0) ? last_pick : walked[i - 1];
+      expected = next_above(previous, left);
+      if (previous >= 0 && walked[i] != expected)
+        fail($sformatf("%s: miss tag %0d was walked before miss tag %0d, the first waiting entry above miss tag %0d, the last that the pick started",
+                       what, walked[i], expected, previous));
+      left.delete(walked[i]);
+    end
+    if (!finished)
+      $display("[%0d] %s: tag %0d walked its %0d records, then tags %s, %0d records each", cycle, what, first,
+               first_records, tag_list(walked), waiting_records);
   endtask
 
-  // Walks that a fill cuts short resume round robin by miss tag. Every entry is taken,
-  // so that the case does not rest on which free entry an allocation takes, and tag 23
-  // is then filled and released, so that the table has room for merges. In round 1 a
-  // fill cuts the walks of tags 10 and 15, and whichever resumes last, the pick is then
-  // above tag 9 and below tag 22. In round 2 the walks of tags 5 and 22 are cut, and tag
-  // 22, the next above the last pick, must resume first.
-  task automatic walk_resume_order();
+  // Fills that arrive during a walk wait for the round-robin pick. Every entry is taken,
+  // so that the case does not rest on which free entry an allocation takes, and tag 23 is
+  // then filled and released, so that the table has room for merges. Round 1 finds where
+  // the pick stands. In round 2 the first pick is never the lowest tag, the first fill or
+  // the first entry above the walk that the fill started, and round 3 wraps from tag 22
+  // to tag 1.
+  task automatic walk_order();
     string       what;
     logic [31:0] line_of_tag [int];
     longint      reads_before;
     longint      start;
     longint      fill_cycle;
-    int          chosen [6];
-    int          resumed [2];
+    int          firsts [3];
+    int          waiting [3][$];
+    int          walked [$];
     int          last_pick;
-    int          expected;
-    what = "walk resume order";
-    $display("[%0d] phase %s: walks cut short by fills", cycle, what);
+    what = "walk order";
+    $display("[%0d] phase %s: fills arrive while a walk runs", cycle, what);
     hold_fills(reads_before);
     start = cycle;
 
@@ -2327,37 +2422,342 @@ module tl1_tb;
     if (board.total_outstanding() != MISS_ENTRIES - 1)
       fail($sformatf("%s: the request on miss tag %0d was not answered", what, MISS_ENTRIES - 1));
 
-    // four records on each entry of the two rounds
-    chosen = '{10, 15, 0, 5, 22, 3};
-    for (int i = 0; i < 3; i++)
-      foreach (chosen[k])
-        send(0, line_of_tag[chosen[k]], 0, 0);
-    wait_taken(500);
+    // eight records on each first entry, two on each waiting one
+    firsts = '{10, 0, 7};
+    waiting[0] = {19, 4, 15};
+    waiting[1] = {2, 21, 12, 17};
+    waiting[2] = {22, 1, 9};
+    for (int i = 0; i < 7; i++)
+      foreach (firsts[r])
+        send(0, line_of_tag[firsts[r]], 0, 0);
+    foreach (waiting[r])
+      foreach (waiting[r][i])
+        send(0, line_of_tag[waiting[r][i]], 0, 0);
+    wait_taken(1000);
     step(150);
     if (read_total != reads_before + MISS_ENTRIES)
       fail($sformatf("%s: %0d line reads for %0d entries", what, read_total - reads_before, MISS_ENTRIES));
 
-    // round 1 leaves the pick on tag 10 or 15
-    cut_walks({what, ", round 1"}, line_of_tag, 10, 15, 0, 4, resumed);
-    step(100);
-
-    // round 2: the first of tags 5 and 22 above the last pick, else tag 5
-    last_pick = resumed[1];
-    expected = 5;
-    for (int t = MISS_ENTRIES - 1; t > last_pick; t--)
-      if (t == 5 || t == 22)
-        expected = t;
-    cut_walks({what, ", round 2"}, line_of_tag, 5, 22, 3, 4, resumed);
-    if (resumed[0] != expected)
-      fail($sformatf("%s: tag %0d resumed before tag %0d, which is the next above the last pick, tag %0d", what,
-                     resumed[0], expected, last_pick));
-    $display("[%0d] %s: %0d cycles from the first line read to the last resumed walk", cycle, what,
-             cycle - start);
+    // three rounds, the last pick known from round 2 on
+    last_pick = -1;
+    foreach (firsts[r]) begin
+      walk_round($sformatf("%s, round %0d", what, r + 1), line_of_tag, firsts[r], waiting[r], 8, 2, last_pick,
+                 walked);
+      last_pick = walked[$];
+      step(100);
+    end
+    $display("[%0d] %s: %0d cycles from the first line read to the last walk", cycle, what, cycle - start);
 
     // return the held fills
     release_all();
     fabric_hold = 0;
     expect_reads(reads_before, MISS_ENTRIES, 4000, what, "line reads for as many entries");
+    fabric_defaults();
+  endtask
+
+  // One stray-fill round on the only free entry. With miss_ready low, a new miss gets its
+  // line read offered, a line fill with the read's tag and inverted data follows, the read
+  // transfers some cycles later, and then the real fill comes. The request must leave
+  // within 8 cycles of the real fill, with its data.
+  task automatic stray_round(string what, int tag, int offered_gap, int ready_gap, int fill_gap);
+    int          port;
+    logic [31:0] line;
+    logic [3:0]  mip;
+    longint      reads_before;
+    longint      offered;
+    longint      transfer;
+    longint      fill_cycle;
+    longint      start;
+    port = (tag + 1) % 4;
+    line = fresh_line(tag % 4);
+    mip = 4'(1 + tag % 15);
+    miss_ready_percent = 0;
+    reads_before = read_total;
+    send_probe(port, line, tag % 6, mip, 0, 8);
+
+    // the line read waits on the miss link
+    start = cycle;
+    while (!(previous_miss_valid && previous_miss_data[63:62] == MISS_KIND_READ &&
+             previous_miss_data[56:25] == line)) begin
+      if (cycle - start > 200)
+        fail($sformatf("%s: no line read offered for line %08h", what, line));
+      step(1);
+    end
+    offered = cycle;
+    stray_tag = int'(previous_miss_data[61:57]);
+    stray_line = line;
+    stray_mip = mip;
+    stray_armed = 1;
+    if (stray_tag != tag)
+      fail($sformatf("%s: line read for line %08h with miss tag %0d, while only tag %0d was free", what, line,
+                     stray_tag, tag));
+
+    // stray fill, then the transfer
+    step(offered_gap - 1);
+    stray_due = 1;
+    step(ready_gap);
+    miss_ready_percent = 100;
+    wait_reads(reads_before + 1, 10, what);
+    transfer = cycle;
+    if (stray_cycle <= offered || transfer != stray_cycle + ready_gap || last_read_line != line)
+      fail($sformatf("bench: %s, read offered in cycle %0d, stray fill in %0d, transfer in %0d", what, offered,
+                     stray_cycle, transfer));
+
+    // the stray fill must not have answered the request
+    step(fill_gap - 1);
+    if (waiting_on(port, line) != 1)
+      fail($sformatf("%s: the request for line %08h left before its real fill", what, line));
+
+    // real fill
+    return_fill(line, texture_id(tag % 6), mip, what, fill_cycle);
+    if (fill_cycle != transfer + fill_gap)
+      fail($sformatf("bench: %s, real fill in cycle %0d, expected %0d", what, fill_cycle, transfer + fill_gap));
+    start = cycle;
+    while (waiting_on(port, line) > 0) begin
+      if (cycle - start > 20)
+        fail($sformatf("%s: the request for line %08h not answered after its real fill", what, line));
+      step(1);
+    end
+    stray_armed = 0;
+    $display("[%0d] %s: read offered in cycle %0d, stray fill in %0d, transfer in %0d, real fill in %0d, answered",
+             cycle, what, offered, stray_cycle, transfer, fill_cycle);
+  endtask
+
+  // Stray line fills. A line fill whose miss tag has no line read outstanding is ignored,
+  // also while the read for that tag still waits on the miss link (Fill link in the
+  // Amarante-TL1 interface document). Every entry is taken with its fill held, and then
+  // one entry at a time is freed, so that the round's miss must take it and every miss tag
+  // gets a stray fill. A new miss with a held fill then takes the entry again. Half of the
+  // rounds return the real fill in the cycle after the transfer, the first in which the
+  // table may accept it.
+  task automatic stray_fills();
+    string       what;
+    logic [31:0] line_of_tag [int];
+    int          offered_gap [4];
+    int          ready_gap [4];
+    int          fill_gap [4];
+    longint      reads_before;
+    longint      fill_cycle;
+    what = "stray fill";
+    offered_gap = '{1, 2, 1, 5};
+    ready_gap = '{1, 2, 4, 6};
+    fill_gap = '{1, 12, 1, 12};
+    $display("[%0d] phase %s: a line fill for every miss tag while its read still waits on the miss link", cycle,
+             what);
+    wait_quiet(2000, what);
+
+    // Each pass covers half of the tags, so that the fabric's forced fills, 940 cycles
+    // after a read, never free a second entry.
+    for (int pass = 0; pass < 2; pass++) begin
+      hold_fills(reads_before);
+
+      // take every entry
+      for (int i = 0; i < MISS_ENTRIES; i++)
+        send(i % 4, fresh_line(i % 4), 0, 0);
+      wait_taken(500);
+      wait_reads(reads_before + MISS_ENTRIES, 500, what);
+      foreach (pending_fills[i])
+        line_of_tag[pending_fills[i].tag] = pending_fills[i].line;
+
+      // free one entry for its stray-fill round, then take it again with a held fill
+      for (int tag = pass * MISS_ENTRIES / 2; tag < (pass + 1) * MISS_ENTRIES / 2; tag++) begin
+        return_fill(line_of_tag[tag], texture_id(0), 0, what, fill_cycle);
+        stray_round($sformatf("%s, miss tag %0d", what, tag), tag, offered_gap[tag % 4], ready_gap[tag % 4],
+                    fill_gap[tag % 4]);
+        park_miss((tag + 2) % 4, fresh_line(tag % 4), 0, 0, 300, what);
+      end
+
+      // return the held fills
+      release_all();
+      fabric_hold = 0;
+      expect_reads(reads_before, 2 * MISS_ENTRIES, 4000, what, "line reads for as many lines");
+    end
+    $display("[%0d] %s: %0d stray fills ignored", cycle, what, MISS_ENTRIES);
+    fabric_defaults();
+    traffic_defaults();
+  endtask
+
+  // Every request waiting on a fill leaves within 2,900 cycles of that fill (Requests that
+  // meet in the Amarante-TL1 interface document).
+  localparam int FILL_RESPONSE_BOUND = 2900;
+  localparam int STREAM_CYCLES = 4000;
+  localparam int STREAM_PAIR_PERCENT = 20;
+
+  int stream_counter;
+  int stream_pairs;
+
+  // a line of bank 1 that no request asked for before
+  function automatic logic [31:0] stream_line();
+    stream_counter++;
+    return {24'h580000 + 24'(stream_counter), 6'(random_below(64)), 2'd1};
+  endfunction
+
+  // requests of a port offered or queued and not yet taken
+  function automatic int untaken(int port);
+    int count;
+    count = directed_single[port].size() + directed_pair[port / 2].size() / 2;
+    if (offer_valid[port] && !offer_taken[port])
+      count++;
+    return count;
+  endfunction
+
+  // a new request for every port with fewer than two untaken
+  function automatic void stream_offers();
+    for (int k = 0; k < 2; k++) begin
+      int id;
+      id = -1;
+      if (untaken(2 * k) < 2 && untaken(2 * k + 1) < 2 && roll(STREAM_PAIR_PERCENT))
+        id = free_pair_id(k);
+      if (id >= 0) begin
+        request_t    fine;
+        request_t    coarse;
+        logic [11:0] texture;
+        logic [3:0]  mip;
+        texture = texture_id(random_below(6));
+        mip = 4'(random_below(15));
+        fine = new_request(2 * k, stream_line(), texture, mip, {1'b1, 7'(id)});
+        coarse = new_request(2 * k + 1, stream_line(), texture, mip + 4'd1, {1'b1, 7'(id)});
+        stream_partner[miss_key(fine.line, fine.texture, fine.mip)] = miss_key(coarse.line, coarse.texture, coarse.mip);
+        stream_partner[miss_key(coarse.line, coarse.texture, coarse.mip)] = miss_key(fine.line, fine.texture, fine.mip);
+        pair_busy[k][id] = 1;
+        directed_pair[k].push_back(fine);
+        directed_pair[k].push_back(coarse);
+        stream_pairs++;
+      end else begin
+        for (int p = 2 * k; p <= 2 * k + 1; p++)
+          if (untaken(p) < 2)
+            directed_single[p].push_back(new_request(p, stream_line(), texture_id(random_below(6)),
+                                                     4'(random_below(16)), next_unpaired_id()));
+      end
+    end
+  endfunction
+
+  // cycle of the fill that completes a request, the later of a pair's two, or -1 before it
+  function automatic longint completing_fill(request_t request);
+    longint unsigned key;
+    longint          fill;
+    key = miss_key(request.line, request.texture, request.mip);
+    if (!last_fill.exists(key))
+      return -1;
+    fill = last_fill[key];
+    if (stream_partner.exists(key)) begin
+      if (!last_fill.exists(stream_partner[key]))
+        return -1;
+      if (last_fill[stream_partner[key]] > fill)
+        fill = last_fill[stream_partner[key]];
+    end
+    return fill;
+  endfunction
+
+  function automatic void check_stream_answer(int port, request_t request);
+    longint fill;
+    longint wait_cycles;
+    fill = completing_fill(request);
+    if (fill < 0)
+      fail($sformatf("miss stream: port %0d answered line %08h before the fill that completes it", port,
+                     request.line));
+    wait_cycles = cycle - fill;
+    if (wait_cycles > FILL_RESPONSE_BOUND)
+      fail($sformatf("miss stream: port %0d answered line %08h %0d cycles after its fill in cycle %0d (bound %0d)",
+                     port, request.line, wait_cycles, fill, FILL_RESPONSE_BOUND));
+    if (wait_cycles > stream_worst_wait) begin
+      stream_worst_wait = wait_cycles;
+      stream_worst_line = request.line;
+    end
+    stream_answers++;
+  endfunction
+
+  // requests still waiting past the bound fail at once
+  function automatic void check_stream_waits();
+    for (int p = 0; p < 4; p++)
+      foreach (board.pending[p][i]) begin
+        longint fill;
+        fill = completing_fill(board.pending[p][i]);
+        if (fill >= 0 && cycle - fill > FILL_RESPONSE_BOUND) begin
+          show_outstanding();
+          fail($sformatf("miss stream: port %0d request for line %08h, taken in cycle %0d, still waits %0d cycles after its fill in cycle %0d (bound %0d)",
+                         p, board.pending[p][i].line, board.pending[p][i].taken, cycle - fill, fill,
+                         FILL_RESPONSE_BOUND));
+        end
+      end
+  endfunction
+
+  // every fill two cycles after its read
+  function automatic void check_stream_fill();
+    if (fill_kind_sent == 1 && cycle - fill_entry_sent.taken != 2)
+      fail($sformatf("bench: miss stream, fill of miss tag %0d sent %0d cycles after its read", fill_entry_sent.tag,
+                     cycle - fill_entry_sent.taken));
+  endfunction
+
+  // Sustained miss stream. After a reset and its resynchronization answer, every port
+  // offers a new line of bank 1 whenever fewer than two of its requests wait to be taken,
+  // and a port pair sends a trilinear pair instead about one time in five. The fabric
+  // takes every message and returns each fill two cycles after its read, and the filter
+  // returns every credit in the cycle of its response. Every request is held to the
+  // interface's bound from the fill that completes it, the later fill for a pair.
+  task automatic miss_stream();
+    string  what;
+    longint start;
+    longint reads_before;
+    longint answered_before;
+    what = "miss stream";
+    $display("[%0d] phase %s: a new line of bank 1 on every port while it can take one, for %0d cycles", cycle,
+             what, STREAM_CYCLES);
+    wait_quiet(4000, what);
+    traffic_defaults();
+    fabric_defaults();
+    hold_reset();
+    start = cycle;
+    while (!fill_link_open) begin
+      if (cycle - start > 200)
+        fail("bench: resynchronization answer not sent");
+      step(1);
+    end
+
+    // stream
+    credit_with_response = 1;
+    fill_latency(2, 2);
+    stream_partner.delete();
+    stream_worst_wait = 0;
+    stream_answers = 0;
+    stream_pairs = 0;
+    stream_check_on = 1;
+    reads_before = read_total;
+    answered_before = answered_total();
+    start = cycle;
+    while (cycle - start < STREAM_CYCLES) begin
+      stream_offers();
+      step(1);
+      check_stream_fill();
+      check_stream_waits();
+      if ((cycle - start) % 1000 == 0)
+        $display("[%0d] %s: %0d requests taken, %0d answered, worst wait %0d cycles from the fill", cycle, what,
+                 answered_total() - answered_before + board.total_outstanding(), stream_answers,
+                 stream_worst_wait);
+    end
+
+    // drain
+    start = cycle;
+    while (!offers_idle() || board.total_outstanding() > 0) begin
+      if (cycle - start > 4000) begin
+        show_outstanding();
+        fail($sformatf("%s: not drained after 4000 cycles, %0d requests outstanding", what,
+                       board.total_outstanding()));
+      end
+      step(1);
+      check_stream_fill();
+      check_stream_waits();
+    end
+    stream_check_on = 0;
+    $display("[%0d] %s: %0d requests answered, %0d of them in pairs, %0d line reads", cycle, what, stream_answers,
+             2 * stream_pairs, read_total - reads_before);
+    $display("[%0d] %s: worst wait %0d cycles from the fill (line %08h), bound %0d", cycle, what, stream_worst_wait,
+             stream_worst_line, FILL_RESPONSE_BOUND);
+    $display("FIGURE miss_stream_worst_fill_wait %0d", stream_worst_wait);
+    if (stream_answers != read_total - reads_before)
+      fail($sformatf("%s: %0d line reads for %0d requests on as many lines", what, read_total - reads_before,
+                     stream_answers));
+    traffic_defaults();
     fabric_defaults();
   endtask
 
@@ -2423,8 +2823,8 @@ module tl1_tb;
     for (int round = 0; round < 4; round++)
       installs_behind_held(round);
 
-    // cut walks resume round robin
-    walk_resume_order();
+    // fills during a walk wait for the round-robin pick
+    walk_order();
 
     // park 104 requests on four lines, so that every list record is used
     $display("[%0d] phase list capacity: 104 requests wait on four held fills", cycle);
@@ -2621,6 +3021,12 @@ module tl1_tb;
       expect_reads(reads_before, 0, 2000, "DR-5", "the set did not hold the aliased line and three others at once");
     end
     $display("[%0d] phase DR-5: done", cycle);
+
+    // a line fill ahead of its read's transfer is ignored
+    stray_fills();
+
+    // fills under a sustained stream of misses
+    miss_stream();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3409,6 +3815,9 @@ module tl1_tb;
     previous_miss_taken = 0;
     previous_miss_data = '0;
     junk_in_reset = 1;
+    stray_armed = 0;
+    stray_due = 0;
+    stream_check_on = 0;
     miss_ready = 0;
     fill_valid = 0;
     fill_data = '0;
