@@ -252,8 +252,8 @@ set window 0.0
 set window_pin ""
 set window_pairs 0
 foreach pin [concat $into_banks $out_of_banks] {
-  set launch [side_arrivals [all_fanin -flat -startpoints_only -to $pin]]
-  set capture [side_arrivals [all_fanout -flat -endpoints_only -from $pin]]
+  set launch [side_arrivals [get_fanin -flat -startpoints_only -to $pin]]
+  set capture [side_arrivals [get_fanout -flat -endpoints_only -from $pin]]
   if {![llength $launch] || ![llength $capture]} continue
   incr window_pairs
   set launch_min [tcl::mathfunc::min {*}$launch]
