@@ -233,13 +233,16 @@ foreach {direction pins} [list "into the banks" $into_banks "out of the banks" $
   report_checks -path_delay $check -through $pins -fields {slew cap fanout} -digits 1
 }
 
-# Find the registers on the two sides of each bank boundary pin. A port with no register
-# behind it on one side, such as a bank input driven from a top port, is left out.
+# Find the registers on the two sides of each bank boundary pin. The top's ports count as
+# no register, and a bank pin with no register on one side is left out.
 proc side_arrivals {pins} {
   set times {}
   foreach pin $pins {
+    if {[string first / [get_full_name $pin]] < 0} continue
     set instance [get_cells -quiet -of_objects $pin]
-    if {![llength $instance]} continue
+    if {[llength $instance] != 1} {
+      stop "[get_full_name $pin] belongs to [llength $instance] instances"
+    }
     set name [get_full_name $instance]
     if {[dict exists $::register_arrival $name]} {
       lappend times [dict get $::register_arrival $name]
