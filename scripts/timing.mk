@@ -41,7 +41,8 @@ flat-timing-damage: $(VIEWS_BANK)/final.odb $(VIEWS_TOP)/final.odb
 	  if [ $$status -eq 0 ]; then echo "flat: the damaged parasitics passed"; exit 1; fi; \
 	  grep -q "target insertion delay .* MISS" $(STA_BUILD)/flat/damaged.log \
 	    || { echo "flat: the damaged parasitics failed for another reason"; exit 1; }
-	@{ cat constraints/tl1_top_func.sdc; echo "set_clock_uncertainty -hold 300 [all_clocks]"; } > $(STA_BUILD)/flat/hold_damaged.sdc
+	@{ echo "source $(abspath constraints/tl1_top_func.sdc)"; echo "set_clock_uncertainty -hold 300 [all_clocks]"; } \
+	  > $(STA_BUILD)/flat/hold_damaged.sdc
 	@$(FLAT_INPUTS) FLAT_SDC=$(STA_BUILD)/flat/hold_damaged.sdc FLAT_MODE=func FLAT_CORNER=SS $(FLAT_TIMING) \
 	  > $(STA_BUILD)/flat/hold_damaged.log 2>&1; \
 	  status=$$?; grep "^flat: target hold" $(STA_BUILD)/flat/hold_damaged.log; \
