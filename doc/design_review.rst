@@ -184,10 +184,10 @@ Second review
        that the floorplan has not confirmed. The hit-phase throughput goal is
        not affected.
      - ``+test=pairs`` measures hit quads on ports 0 and 1 while pairs wait
-       on misses on that port pair: 1,586, 1,506, 1,093, 546 and 0 quads per
+       on misses on that port pair: 1,573, 1,490, 1,076, 550 and 0 quads per
        1,000 cycles with 0, 2, 4, 6 and 8 pairs waiting (``FIGURE`` lines of
-       ``make function`` at commit 4cb15ab, where a quad lands in the join a
-       cycle later; 1,580, 1,593, 1,250, 633 and 0 at commit db6b046). Open,
+       ``make function`` on the tree of commit 04e3d0b, after the walk order
+       change; 1,586, 1,506, 1,093, 546 and 0 at commit 4cb15ab). Open,
        listed in the pending list as review_r2_5.
    * - R2-6
      - A configuration packet lost in reset is never answered, so the fabric

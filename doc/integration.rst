@@ -178,25 +178,29 @@ keep.
      - Run
    * - insertion delay, root pin to any register at SS
      - 595 ps
-     - 551.0 ps flat; 551.0 ps for the own registers in the final stage's
+     - 575.6 ps flat; 547.9 ps for the own registers in the final stage's
        report
-     - top-congestion-10 (``make flat-timing``, final stage)
+     - top-replay-1 (``make flat-timing``, final stage)
    * - root pin to a bank clock pin at SS
      - 345 ps
-     - 267.0 to 267.5 ps
-     - top-congestion-10 (final stage)
+     - 297.3 to 299.6 ps
+     - top-replay-1 (final stage)
    * - spread of the four bank clock pins at SS
      - 10 ps
-     - 0.5 ps
-     - top-congestion-10 (``make flat-timing``)
-   * - skew over every flip-flop at SS
+     - 2.2 ps
+     - top-replay-1 (``make flat-timing``)
+   * - skew over every flip-flop and macro clock pin at SS
      - 100 ps
-     - 126.0 ps *(closure)*
-     - top-congestion-10 (``make flat-timing``)
+     - 152.9 ps *(closure)*
+     - top-replay-1 (``make flat-timing``)
+   * - registers on the two sides of a bank boundary at SS, TT and FF
+     - 30 ps
+     - 84.5, 73.6 and 65.6 ps *(closure)*
+     - top-replay-1 (``make flat-timing``)
    * - insertion delay at FF
      -
-     - 349.6 ps
-     - top-congestion-10 (``make flat-timing``)
+     - 365.8 ps
+     - top-replay-1 (``make flat-timing``)
 
 The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
@@ -206,7 +210,7 @@ Amarante-TL1 specification); the bank overruns its share, since its latest
 register is clocked 280.8 ps after its clock pin at SS with its extracted
 parasitics and its tree of LVT buffers (bank-route-10; 347.5 ps with RVT
 buffers in bank-route-9). The H-tree is drawn with one geometry on every
-branch, so the taps agree within 0.5 ps on extracted wires. The top's own
+branch, so the taps agree within 2.2 ps on extracted wires. The top's own
 registers set the taps' delay: the tree stage balances the own registers'
 branches to the latest of them and then delays the taps so that the banks'
 registers meet the own registers' mean. Since every clock gate drives its
@@ -300,17 +304,17 @@ output only.
      - Run
    * - the top's own, 9
      - ``scan_in[8:0]``, ``scan_out[8:0]``
-     - 879 to 880
-     - top-congestion-10
+     - 882 to 883
+     - top-replay-1
    * - bank *b*, 6 each
      - ``scan_in[9+6b+5:9+6b]``, ``scan_out[9+6b+5:9+6b]``
      - 691 to 692
-     - bank-route-10
+     - bank-rebuild-1
 
 ``make scan-shift`` shifted every chain of both routed netlists in
-top-congestion-10, 1,824 shift cycles in all. Clock gates have their test
+top-replay-1, 1,830 shift cycles in all. Clock gates have their test
 enable tied to ``scan_en``, so every register shifts. Hold in shift misses by
-18.0 ps at FF in flat timing (top-congestion-10) *(closure)*.
+8.0 ps at FF in flat timing (top-replay-1) *(closure)*.
 
 Estimates
 ---------
@@ -327,7 +331,8 @@ estimates:
 * the static IR drop of both levels, which rests on that power
 
 The bank draws 46.0 mW in the workload, 39.1 mW of it in its macros
-(bank-signoff-2). The whole block draws 264.8 mW at SS (top-signoff-2).
+(bank-signoff-2). The whole block draws 265.7 mW in top-replay-1's sign-off
+run.
 
 Open items
 ----------
@@ -342,30 +347,28 @@ first column is the key under which you find the figure there.
      - Miss
      - Run
    * - ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - the global route leaves 3 overflows, and twelve detailed-route passes
-       leave 95 markers: M6 jogs inside the banks' east and west edges, and a
-       cluster in the horizontal channel at x = 130 um; sign-off's trace finds
-       34 shorts and LVS 6, the deck 8 M6.AUX.3 at those jogs and M4, M7, V4
-       and V6 spacing in the cluster *(closure)*
-     - top-congestion-10
+     - twelve detailed-route passes leave 25 markers, 21 of them M6 jogs
+       inside bank 1's west and bank 0's east edges; sign-off's trace finds
+       10 shorts and LVS 2, the deck 4 M6.AUX.3 at those jogs *(closure)*
+     - top-replay-1
    * - ``top_channels``, ``tl1_top:goals:die_area_um2``
      - channels 39.096 um wide against 12 um, die 98,247 um2 against
        82,100 um2
-     - top-channels, top-congestion-5, top-congestion-10
+     - top-channels, top-congestion-5, top-replay-1
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -123.9 ps at SS on the route without ECO, the join store's slot
-       gates the worst; hold -59.6 ps at SS and -32.0 ps at FF at the input
-       ports; flat timing -170.1 ps of setup at SS, -15.3 ps of hold at FF and
-       126.0 ps of skew *(closure)*
-     - top-congestion-10
-   * - ``tl1_top:electrical``, ``tl1_top:clocks``
-     - 119 pins over the 0.32 ns slew limit at SS without the ECO stage's
-       repair, and ``scan_in[1]`` without an input buffer; port-register skew
-       52.8 ps against 46.9 ps; clock slew passes *(closure)*
-     - top-congestion-10
+     - setup -115.8 ps at SS on the route without ECO, the request heads into
+       the banks the worst; hold passes at SS and misses by 17.4 ps at FF at
+       the request ports; flat timing -156.5 ps of setup at SS, -8.0 ps of
+       hold at FF, 152.9 ps of skew and a bank-boundary window of 84.5 ps at
+       SS *(closure)*
+     - top-replay-1
+   * - ``tl1_top:electrical``
+     - 59 pins over the 0.32 ns slew limit at SS without the ECO stage's
+       repair *(closure)*
+     - top-replay-1
    * - ``bank_utilization``
      - the bank's cells, taps and macros fill 52.11% of its core against 52%
-     - bank-route-10
+     - bank-route-10, bank-rebuild-1
    * - ``review_r2_5``
      - a pair that waits on a miss holds a join slot and two credits, so it
        slows trilinear hits on its port pair

@@ -529,3 +529,23 @@ detailed routing. Areas are standard cells only, without macros.
      - 3 (fifteen passes)
      - 95 router markers
      - 7,187
+   * - :doc:`bank-rebuild-1`
+     - bank
+     - 074cbe0
+     - rebuilt from an empty build folder with bank-route-10's flow, two ECO rounds; every figure repeats; SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 3,679
+   * - :doc:`top-replay-1`
+     - top
+     - 80b702e
+     - rebuilt from synthesis on bank-rebuild-1 with the walk order and the read's transfer (074cbe0) and chains of 890; route of twelve passes (25 markers), final stage and whole sign-off without ECO
+     - -115.8 (routed, final stage); -156.4 (global route); -72.3 (after the tree's repair); -31.9 (placement)
+     - -9.9
+     - +7.4 (SS), -17.4 (FF) routed
+     - 0 (fifteen passes)
+     - 25 router markers
+     - 7,297
