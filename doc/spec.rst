@@ -910,8 +910,9 @@ An entry needs an install when its fill is accepted, unless its class mask is
 the entries that need one and whose bank is open. None is picked while an
 invalidate blocks installs, and none for another entry while the replay walk
 reads a staging line in W1. The walk reads no staging line in the cycle in
-which it reads its tail, so installs for other entries are picked at least
-once in every walk, and round robin among them. A bank is not open in the cycle after an install to
+which it reads its tail, so every walk leaves a cycle in which an install for
+another entry can be picked, round robin among those whose bank is open. An
+entry's own install can be picked in every cycle of its walk. A bank is not open in the cycle after an install to
 it is picked, nor two cycles after an install to either bank of its column is
 picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
 therefore takes a new pick three cycles after its last one. The invalidate's
