@@ -872,8 +872,10 @@ round-robin pick, which is registered and holds the first waiting entry above
 the last entry that it started. A filled entry is therefore walked after at most one
 walk of each of the other 23 entries. A walk replays at most the 104 records
 that the list holds for requests, plus the requests that merge into its entry
-during the walk. Its entry's install can be picked during the walk, so the
-entry closes within 11 cycles, which limits those merges to 11. Each walk
+during the walk. Its entry's install can be picked in every cycle of the
+walk, so an entry whose walk lasts until its bank is open closes within 11
+cycles, which limits those merges to 11, and a walk that ends sooner takes
+fewer (Install scheduling). Each walk
 costs its records, one cycle for the tail and at most three cycles in which
 the walk reads a record again because the install picked in the previous
 walk's tail cycle, or the previous entry's own install, reads a staging half.
@@ -912,7 +914,11 @@ invalidate blocks installs, and none for another entry while the replay walk
 reads a staging line in W1. The walk reads no staging line in the cycle in
 which it reads its tail, so every walk leaves a cycle in which an install for
 another entry can be picked, round robin among those whose bank is open. An
-entry's own install can be picked in every cycle of its walk. A bank is not open in the cycle after an install to
+entry's own install can be picked in every cycle of its walk. An entry whose
+walk ends before its bank is open waits for a tail cycle of another walk in
+which its bank is open, or for a walk of its own, so a steady stream of misses
+to its bank can keep it live, holding its table entry and staging line, for as
+long as the stream lasts. A bank is not open in the cycle after an install to
 it is picked, nor two cycles after an install to either bank of its column is
 picked, whose beat 1 would meet the new beat 0 on the column bus. A bank
 therefore takes a new pick three cycles after its last one. The invalidate's
