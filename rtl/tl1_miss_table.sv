@@ -68,6 +68,7 @@ module tl1_miss_table
   logic [N-1:0] install_pending;
   logic [N-1:0] installing;
   logic [N-1:0] closed;
+  logic         fill_named;
   logic [N-1:0][6:0] head;
   logic [N-1:0][6:0] tail;
   logic [N-1:0][3:0] mask;
@@ -301,9 +302,12 @@ module tl1_miss_table
     assign entry_key_q[k] = key;
   end
 
-  // accept a fill only for an entry whose read has transferred
-  assign fill_accept = fill_arrive && live[fill_entry] && !read_wait[fill_entry] && !read_link[fill_entry]
-                       && !filled[fill_entry];
+  // Accept a fill only for a tag that names an entry, and only once that entry's read
+  // has transferred. The tag's range is checked first, since the status vectors hold
+  // N entries and a 5-bit tag reaches past them.
+  assign fill_named = fill_entry < MISS_TAG_W'(N);
+  assign fill_accept = fill_arrive && fill_named && live[fill_entry] && !read_wait[fill_entry]
+                       && !read_link[fill_entry] && !filled[fill_entry];
 
   // release one finished entry per cycle
   always_comb begin
