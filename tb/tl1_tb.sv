@@ -288,6 +288,7 @@ module tl1_tb;
   logic [31:0]   stray_line;
   logic [3:0]    stray_mip;
   longint        stray_cycle;
+  bit            stray_tags_armed;
 
   // miss-link history
   bit            previous_miss_valid;
@@ -690,6 +691,9 @@ module tl1_tb;
                 ~quad_texels(stray_line, stray_mip, memory.version, board.pending[p][i].offsets) == texels)
               fail($sformatf("stray fill: port %0d answered line %08h from the stray line fill of miss tag %0d, sent in cycle %0d",
                              p, stray_line, stray_tag, stray_cycle));
+        if (stray_tags_armed)
+          fail($sformatf("stray tags: port %0d response with pair ID %02h matches no request waiting with those texels, after stray line fills with miss tags %0d to 31 (the latest in cycle %0d)",
+                         p, pair, MISS_ENTRIES, stray_cycle));
         $display("[%0d] port %0d response pair %02h texels %032h: %0d requests with that pair ID outstanding",
                  cycle, p, pair, texels, candidates);
         foreach (board.pending[p][i])
@@ -2577,6 +2581,74 @@ module tl1_tb;
     traffic_defaults();
   endtask
 
+  // send a stray line fill with each miss tag from 24 to 31, one a cycle
+  task automatic send_stray_tags(string what);
+    stray_line = fresh_line(0);
+    stray_mip = 0;
+    for (int tag = MISS_ENTRIES; tag < 32; tag++) begin
+      stray_tag = tag;
+      stray_due = 1;
+      step(1);
+      if (stray_due)
+        fail($sformatf("bench: %s, stray fill with miss tag %0d not sent", what, tag));
+    end
+  endtask
+
+  // Line fills whose miss tags name no entry of the table are ignored too. Tags 24 to 31
+  // go out one a cycle on an idle block after a reset and its resynchronization answer,
+  // and then while every entry waits on its held fill, so that no walk runs when they come.
+  task automatic stray_tags();
+    string  what;
+    longint start;
+    longint reads_before;
+    longint quads_before;
+    what = "stray tags";
+    $display("[%0d] phase %s: line fills with miss tags %0d to 31, on an idle block and with reads outstanding",
+             cycle, what, MISS_ENTRIES);
+    wait_quiet(2000, what);
+    traffic_defaults();
+    fabric_defaults();
+    hold_reset();
+    start = cycle;
+    while (!fill_link_open) begin
+      if (cycle - start > 200)
+        fail("bench: resynchronization answer not sent");
+      step(1);
+    end
+    stray_tags_armed = 1;
+
+    // idle block, no request taken since the reset
+    step(20);
+    quads_before = quads_total();
+    send_stray_tags(what);
+    step(30);
+    if (quads_total() != quads_before)
+      fail($sformatf("%s: the idle block sent %0d responses after the stray fills", what,
+                     quads_total() - quads_before));
+    $display("[%0d] %s: idle block, no response in 30 cycles after the last stray fill", cycle, what);
+
+    // every entry waiting on its fill
+    hold_fills(reads_before);
+    for (int i = 0; i < MISS_ENTRIES; i++)
+      send(i % 4, fresh_line(i % 4), 0, 0);
+    wait_taken(500);
+    wait_reads(reads_before + MISS_ENTRIES, 500, what);
+    step(2);
+    send_stray_tags(what);
+    step(30);
+    if (board.total_outstanding() != MISS_ENTRIES)
+      fail($sformatf("%s: %0d of %0d requests left before their fills", what,
+                     MISS_ENTRIES - board.total_outstanding(), MISS_ENTRIES));
+    release_all();
+    fabric_hold = 0;
+    expect_reads(reads_before, MISS_ENTRIES, 4000, what, "line reads for as many entries");
+    stray_tags_armed = 0;
+    $display("[%0d] %s: %0d entries waiting, every request answered from its own fill", cycle, what,
+             MISS_ENTRIES);
+    fabric_defaults();
+    traffic_defaults();
+  endtask
+
   // Every request waiting on a fill leaves within 2,900 cycles of that fill (Requests that
   // meet in the Amarante-TL1 interface document).
   localparam int FILL_RESPONSE_BOUND = 2900;
@@ -3022,8 +3094,9 @@ module tl1_tb;
     end
     $display("[%0d] phase DR-5: done", cycle);
 
-    // a line fill ahead of its read's transfer is ignored
+    // a line fill ahead of its read's transfer is ignored, and so is one with no entry
     stray_fills();
+    stray_tags();
 
     // fills under a sustained stream of misses
     miss_stream();
@@ -3817,6 +3890,7 @@ module tl1_tb;
     junk_in_reset = 1;
     stray_armed = 0;
     stray_due = 0;
+    stray_tags_armed = 0;
     stream_check_on = 0;
     miss_ready = 0;
     fill_valid = 0;

@@ -12,6 +12,21 @@ module tl1_top_reset_tb;
 
   `include "tl1_reset_bench.svh"
 
+  // Stray line fills carry the miss tags above the table's 24 entries, which no line read
+  // can have. Eight go out one a cycle on the idle block, from 200 cycles after reset, and
+  // eight more during traffic, one every 80 cycles while a line read is outstanding. Line
+  // fills are held for 32 cycles before each stray fill in traffic, so that the replay walk
+  // is mostly idle when it arrives. A busy walk would hide the stray fill's accept. The
+  // stray fill's line is unknown, so that a stray fill taken for some entry shows as
+  // unknown response data.
+  localparam int MISS_ENTRIES = 24;
+  localparam int STRAYS = 32 - MISS_ENTRIES;
+  localparam int STRAY_IDLE_START = RESET_CYCLES + 200;
+  localparam int STRAY_TRAFFIC_START = RESET_CYCLES + IDLE_CYCLES + 100;
+  localparam int STRAY_TRAFFIC_SPACING = 80;
+  localparam int STRAY_HOLD = 32;
+  localparam int LAST_CYCLE = RESET_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES + DRAIN_CYCLES - 1;
+
   logic [3:0]        req_valid = '0;
   logic [3:0][71:0]  req_data = '0;
   wire  [3:0]        req_ready;
@@ -38,6 +53,12 @@ module tl1_top_reset_tb;
   int packets = 0;
   int pair_id = 0;
   int unreturned [4] = '{0, 0, 0, 0};
+  int taken [4] = '{0, 0, 0, 0};
+  int answered [4] = '{0, 0, 0, 0};
+  int resync_answers = 0;
+  int idle_strays = 0;
+  int traffic_strays = 0;
+  int hold_start = -1;
   logic packet_open = 1'b0;
 
   initial begin
@@ -68,6 +89,25 @@ module tl1_top_reset_tb;
     faults++;
   endtask
 
+  // miss tag of the stray line fill due in this cycle, or -1
+  function automatic int stray_tag();
+    if (phase_name() == "idle" && cycle >= STRAY_IDLE_START && resync_answers > 0 && idle_strays < STRAYS)
+      return MISS_ENTRIES + idle_strays;
+    if (hold_start >= 0 && cycle >= hold_start + STRAY_HOLD)
+      return MISS_ENTRIES + traffic_strays;
+    return -1;
+  endfunction
+
+  task automatic check_answered();
+    for (int p = 0; p < 4; p++) begin
+      if (answered[p] != taken[p]) begin
+        $display("error: cycle %0d (%s): port %0d answered %0d of the %0d requests that it took", cycle,
+                 phase_name(), p, answered[p], taken[p]);
+        faults++;
+      end
+    end
+  endtask
+
   task automatic check_outputs();
     for (int p = 0; p < 4; p++) begin
       expect_known($sformatf("req%0d_ready", p), req_ready[p], 1);
@@ -80,19 +120,35 @@ module tl1_top_reset_tb;
 
   task automatic drive_inputs();
     int next;
+    int outstanding;
+    int tag;
     logic [511:0] line;
 
-    // the filter returns one credit a cycle for what it has received
+    // count responses, each against a request taken on its port
     for (int p = 0; p < 4; p++) begin
       if (rsp_valid[p] === 1'b1) begin
         responses++;
         unreturned[p]++;
+        answered[p]++;
+        if (answered[p] > taken[p]) begin
+          faults++;
+          if (faults <= 20) begin
+            $display("error: cycle %0d (%s): rsp%0d_valid with no request waiting on port %0d (%0d taken)", cycle,
+                     phase_name(), p, p, taken[p]);
+          end
+        end
       end
     end
+
+    // the filter returns one credit a cycle for what it has received
     for (int p = 0; p < 4; p++) begin
       rsp_credit[p] = unreturned[p] > 0 && $urandom_range(3, 0) != 0;
       if (rsp_credit[p]) unreturned[p]--;
     end
+
+    // Take the reads outstanding before this cycle's transfer, since a read is outstanding
+    // only from the cycle after it.
+    outstanding = reads - fills;
 
     // the fabric answers every message that it takes
     miss_ready = phase_name() != "reset" && $urandom_range(3, 0) != 0;
@@ -119,17 +175,40 @@ module tl1_top_reset_tb;
       else owe(cycle, {2'd2, 30'd0, 16'h3cf7, 6'd0, 2'd0, 8'(packets), 512'd0});
     end
 
+    // hold the line fills ahead of a stray fill in traffic
+    if (phase_name() == "traffic" && hold_start < 0 && traffic_strays < STRAYS && outstanding > 0 &&
+        cycle >= STRAY_TRAFFIC_START + STRAY_TRAFFIC_SPACING * traffic_strays)
+      hold_start = cycle;
+
     // the fill link carries the earliest message that is due
     fill_valid = 1'b0;
     next = -1;
     for (int i = 0; i < MESSAGES; i++) begin
-      if (owed[i] && owed_due[i] <= cycle && (next < 0 || owed_due[i] < owed_due[next])) next = i;
+      if (owed[i] && owed_due[i] <= cycle && (next < 0 || owed_due[i] < owed_due[next]) &&
+          !(hold_start >= 0 && owed_data[i][575:574] == 2'd0))
+        next = i;
     end
     if (next >= 0) begin
       owed[next] = 1'b0;
       fill_valid = 1'b1;
       fill_data = owed_data[next];
       if (owed_data[next][575:574] == 2'd0) fills++;
+      if (owed_data[next][575:574] == 2'd1) resync_answers++;
+    end
+
+    // a stray line fill in a cycle that the fabric leaves free
+    tag = stray_tag();
+    if (next < 0 && tag >= 0) begin
+      fill_valid = 1'b1;
+      fill_data = {2'd0, 5'(tag), 57'd0, 512'bx};
+      $display("progress: cycle %0d (%s), stray line fill with miss tag %0d, %0d line reads outstanding", cycle,
+               phase_name(), tag, outstanding);
+      if (hold_start >= 0) begin
+        traffic_strays++;
+        hold_start = -1;
+      end else begin
+        idle_strays++;
+      end
     end
 
     // requests on every port, and pairs on each port pair
@@ -150,9 +229,15 @@ module tl1_top_reset_tb;
         end
       end
       for (int p = 0; p < 4; p++) begin
-        if (req_valid[p] && req_ready[p] === 1'b1) requests++;
+        if (req_valid[p] && req_ready[p] === 1'b1) begin
+          requests++;
+          taken[p]++;
+        end
       end
     end
+
+    // every request answered by the end of the drain
+    if (cycle == LAST_CYCLE) check_answered();
   endtask
 
   function automatic string progress_counts();
@@ -160,15 +245,16 @@ module tl1_top_reset_tb;
   endfunction
 
   function automatic string missed_paths();
-    if (requests == 0 || pairs == 0 || responses == 0 || reads == 0 || fills == 0 || answers == 0)
-      return $sformatf("%0d requests, %0d pairs, %0d responses, %0d line reads, %0d fills, %0d answers", requests, pairs,
-                       responses, reads, fills, answers);
+    if (requests == 0 || pairs == 0 || responses == 0 || reads == 0 || fills == 0 || answers == 0 ||
+        idle_strays < STRAYS || traffic_strays < STRAYS)
+      return $sformatf("%0d requests, %0d pairs, %0d responses, %0d line reads, %0d fills, %0d answers, %0d idle and %0d busy stray fills of %0d each",
+                       requests, pairs, responses, reads, fills, answers, idle_strays, traffic_strays, STRAYS);
     return "";
   endfunction
 
   function automatic string result_counts();
-    return $sformatf("%0d requests (%0d pairs), %0d responses, %0d line reads, %0d fills, %0d of %0d packets answered",
-                     requests, pairs, responses, reads, fills, answers, packets);
+    return $sformatf("%0d requests (%0d pairs), %0d responses, %0d line reads, %0d fills, %0d of %0d packets answered, %0d stray fills",
+                     requests, pairs, responses, reads, fills, answers, packets, idle_strays + traffic_strays);
   endfunction
 
 endmodule
