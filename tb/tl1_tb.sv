@@ -2594,18 +2594,10 @@ module tl1_tb;
     end
   endtask
 
-  // Line fills whose miss tags name no entry of the table are ignored too. Tags 24 to 31
-  // go out one a cycle on an idle block after a reset and its resynchronization answer,
-  // and then while every entry waits on its held fill, so that no walk runs when they come.
-  task automatic stray_tags();
-    string  what;
+  // wait for quiet, reset with the peers' defaults, and wait for the resynchronization answer
+  task automatic restart(string what, int quiet_cycles);
     longint start;
-    longint reads_before;
-    longint quads_before;
-    what = "stray tags";
-    $display("[%0d] phase %s: line fills with miss tags %0d to 31, on an idle block and with reads outstanding",
-             cycle, what, MISS_ENTRIES);
-    wait_quiet(2000, what);
+    wait_quiet(quiet_cycles, what);
     traffic_defaults();
     fabric_defaults();
     hold_reset();
@@ -2615,6 +2607,19 @@ module tl1_tb;
         fail("bench: resynchronization answer not sent");
       step(1);
     end
+  endtask
+
+  // Line fills whose miss tags name no entry of the table are ignored too. Tags 24 to 31
+  // go out one a cycle on an idle block after a reset and its resynchronization answer,
+  // and then while every entry waits on its held fill, so that no walk runs when they come.
+  task automatic stray_tags();
+    string  what;
+    longint reads_before;
+    longint quads_before;
+    what = "stray tags";
+    $display("[%0d] phase %s: line fills with miss tags %0d to 31, on an idle block and with reads outstanding",
+             cycle, what, MISS_ENTRIES);
+    restart(what, 2000);
     stray_tags_armed = 1;
 
     // idle block, no request taken since the reset
@@ -2775,16 +2780,7 @@ module tl1_tb;
     what = "miss stream";
     $display("[%0d] phase %s: a new line of bank 1 on every port while it can take one, for %0d cycles", cycle,
              what, STREAM_CYCLES);
-    wait_quiet(4000, what);
-    traffic_defaults();
-    fabric_defaults();
-    hold_reset();
-    start = cycle;
-    while (!fill_link_open) begin
-      if (cycle - start > 200)
-        fail("bench: resynchronization answer not sent");
-      step(1);
-    end
+    restart(what, 4000);
 
     // stream
     credit_with_response = 1;
