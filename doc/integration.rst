@@ -178,29 +178,29 @@ keep.
      - Run
    * - insertion delay, root pin to any register at SS
      - 595 ps
-     - 575.6 ps flat; 547.9 ps for the own registers in the final stage's
-       report
-     - top-replay-1 (``make flat-timing``, final stage)
+     - 615.6 ps flat *(closure)*; 586.3 ps for the own registers in the
+       final stage's report
+     - top-replay-2 (``make flat-timing``, final stage)
    * - root pin to a bank clock pin at SS
      - 345 ps
-     - 297.3 to 299.6 ps
-     - top-replay-1 (final stage)
+     - 337.4 to 339.5 ps
+     - top-replay-2 (final stage)
    * - spread of the four bank clock pins at SS
      - 10 ps
-     - 2.2 ps
-     - top-replay-1 (``make flat-timing``)
+     - 2.0 ps
+     - top-replay-2 (``make flat-timing``)
    * - skew over every flip-flop and macro clock pin at SS
      - 100 ps
-     - 152.9 ps *(closure)*
-     - top-replay-1 (``make flat-timing``)
+     - 150.8 ps *(closure)*
+     - top-replay-2 (``make flat-timing``)
    * - registers on the two sides of a bank boundary at SS, TT and FF
      - 30 ps
-     - 84.5, 73.6 and 65.6 ps *(closure)*
-     - top-replay-1 (``make flat-timing``)
+     - 89.8, 69.3 and 59.1 ps *(closure)*
+     - top-replay-2 (``make flat-timing``)
    * - insertion delay at FF
      -
-     - 365.8 ps
-     - top-replay-1 (``make flat-timing``)
+     - 387.5 ps
+     - top-replay-2 (``make flat-timing``)
 
 The insertion delay is capped because the neighbouring blocks of the chip
 have a fixed insertion delay of their own, and every port budget counts from
@@ -210,7 +210,10 @@ Amarante-TL1 specification); the bank overruns its share, since its latest
 register is clocked 280.8 ps after its clock pin at SS with its extracted
 parasitics and its tree of LVT buffers (bank-route-10; 347.5 ps with RVT
 buffers in bank-route-9). The H-tree is drawn with one geometry on every
-branch, so the taps agree within 2.2 ps on extracted wires. The top's own
+branch, so the taps agree within 2.0 ps on extracted wires (top-replay-2).
+In that run the taps arrive 35 to 37 ps later on extracted wires than on the
+tree stage's estimate of 303.8 ps, which takes the flat insertion delay past
+its limit. The cause has not been traced. The top's own
 registers set the taps' delay: the tree stage balances the own registers'
 branches to the latest of them and then delays the taps so that the banks'
 registers meet the own registers' mean. Since every clock gate drives its
@@ -305,16 +308,17 @@ output only.
    * - the top's own, 9
      - ``scan_in[8:0]``, ``scan_out[8:0]``
      - 882 to 883
-     - top-replay-1
+     - top-replay-2
    * - bank *b*, 6 each
      - ``scan_in[9+6b+5:9+6b]``, ``scan_out[9+6b+5:9+6b]``
      - 691 to 692
      - bank-rebuild-1
 
 ``make scan-shift`` shifted every chain of both routed netlists in
-top-replay-1, 1,830 shift cycles in all. Clock gates have their test
+top-replay-2, 1,830 shift cycles in all. Clock gates have their test
 enable tied to ``scan_en``, so every register shifts. Hold in shift misses by
-8.0 ps at FF in flat timing (top-replay-1) *(closure)*.
+37.4 ps at SS and 17.4 ps at FF in flat timing (top-replay-2), from one
+miss-table key register into the scan input of the next *(closure)*.
 
 Estimates
 ---------
@@ -331,7 +335,7 @@ estimates:
 * the static IR drop of both levels, which rests on that power
 
 The bank draws 46.0 mW in the workload, 39.1 mW of it in its macros
-(bank-signoff-2). The whole block draws 265.7 mW in top-replay-1's sign-off
+(bank-signoff-2). The whole block draws 267.2 mW in top-replay-2's sign-off
 run.
 
 Open items
@@ -347,25 +351,26 @@ first column is the key under which you find the figure there.
      - Miss
      - Run
    * - ``tl1_top:routing``, ``tl1_top:drc``, ``tl1_top:lvs``
-     - twelve detailed-route passes leave 25 markers, 21 of them M6 jogs
+     - twelve detailed-route passes leave 36 markers, 29 of them M6 jogs
        inside bank 1's west and bank 0's east edges; sign-off's trace finds
-       10 shorts and LVS 2, the deck 4 M6.AUX.3 at those jogs *(closure)*
-     - top-replay-1
+       16 shorts and LVS 3, the deck 6 M6.AUX.3 at those jogs and 2 M4.S.1
+       in the cross *(closure)*
+     - top-replay-2
    * - ``top_channels``, ``tl1_top:goals:die_area_um2``
      - channels 39.096 um wide against 12 um, die 98,247 um2 against
        82,100 um2
-     - top-channels, top-congestion-5, top-replay-1
+     - top-channels, top-congestion-5, top-replay-2
    * - ``tl1_top:slack``, ``flat_timing``
-     - setup -115.8 ps at SS on the route without ECO, the request heads into
-       the banks the worst; hold passes at SS and misses by 17.4 ps at FF at
-       the request ports; flat timing -156.5 ps of setup at SS, -8.0 ps of
-       hold at FF, 152.9 ps of skew and a bank-boundary window of 84.5 ps at
-       SS *(closure)*
-     - top-replay-1
+     - setup -123.6 ps at SS on the route without ECO, the joins into the
+       credit counters the worst; hold misses by 37.4 ps at SS and 17.4 ps
+       at FF on scan inputs in the miss table; flat timing -176.9 ps of setup
+       at SS, 150.8 ps of skew, a bank-boundary window of 89.8 ps at SS and
+       an insertion delay of 615.6 ps *(closure)*
+     - top-replay-2
    * - ``tl1_top:electrical``
-     - 59 pins over the 0.32 ns slew limit at SS without the ECO stage's
+     - 73 pins over the 0.32 ns slew limit at SS without the ECO stage's
        repair *(closure)*
-     - top-replay-1
+     - top-replay-2
    * - ``bank_utilization``
      - the bank's cells, taps and macros fill 52.11% of its core against 52%
      - bank-route-10, bank-rebuild-1

@@ -549,3 +549,13 @@ detailed routing. Areas are standard cells only, without macros.
      - 0 (fifteen passes)
      - 25 router markers
      - 7,297
+   * - :doc:`top-replay-2`
+     - top
+     - 050bc1f
+     - rebuilt from synthesis on bank-rebuild-1 with the fill tag's range check, top-replay-1's flow; route of twelve passes (36 markers), final stage without ECO; whole sign-off on the tree of 994163b, with the stray-tag tests
+     - -123.6 (routed, sign-off); -154.4 (global route); -70.2 (after the tree's repair); -37.3 (placement)
+     - -34.0
+     - -37.4 (SS), -17.4 (FF) routed
+     - 0 (fifteen passes)
+     - 36 router markers
+     - 7,423

@@ -27,15 +27,15 @@ tl1_top,bench_r2_5_pair_quads_per_kcycle_2_waiting,1490
 tl1_top,bench_r2_5_pair_quads_per_kcycle_4_waiting,1076
 tl1_top,bench_r2_5_pair_quads_per_kcycle_6_waiting,550
 tl1_top,bench_r2_5_pair_quads_per_kcycle_8_waiting,0
-tl1_top,cell_area_um2,7297.17
+tl1_top,cell_area_um2,7422.53
 tl1_top,core_area_um2,98246.5
 tl1_top,die_area_um2,98246.5
 tl1_top,excepted_endpoints,0
 tl1_top,exceptions,1
-tl1_top,hold_slack_ns,-0.017394
+tl1_top,hold_slack_ns,-0.037446
 tl1_top,period_ns,0.937
-tl1_top,power_mw,265.651
-tl1_top,setup_slack_ns,-0.115834
-tl1_top,synth_cells,41748
-tl1_top,timed_endpoints,38834
-tl1_top,wire_length_um,844920
+tl1_top,power_mw,267.214
+tl1_top,setup_slack_ns,-0.123581
+tl1_top,synth_cells,41650
+tl1_top,timed_endpoints,38824
+tl1_top,wire_length_um,850202

@@ -12,7 +12,7 @@ the join.
 
 ![The routed top](doc/images/tl1_top_route.png)
 
-*The routed top (run top-replay-1, twelve detailed-route passes with 25
+*The routed top (run top-replay-2, twelve detailed-route passes with 36
 markers left): four banks in a 2x2 grid, the cross with its
 cells and register files (the list macro against the north arm's west wall),
 the H-tree (red) drawn by the tree stage from the root pin at mid-south to the
@@ -25,19 +25,23 @@ and repeated its every figure): setup at SS by 8.7 ps, hold at FF by 9.0 ps,
 IR drop 0.94%, with no routing marker, DRC or LVS error. It misses only the
 utilization target, by 21 um2. The top is not signed off.
 
-Run top-replay-1 rebuilt the top from synthesis on that bank with the miss
-path's two fixes of commit 074cbe0: a fill no longer cuts a replay walk short,
-so every filled entry is replayed within the interface's bound of 2,900
-cycles under any miss stream, and a line fill is taken only after its read has
-transferred on the miss link. On the routed and extracted top, setup at SS
-misses by 115.8 ps on 397 endpoints (TNS 9.9 ns), against 123.9 ps on 991
-endpoints in top-congestion-10. The worst paths run from the request heads
-into the banks and from bank 1's outputs into the request buffers. Hold passes
-at SS and misses by 17.4 ps at FF at the request ports. The global route has
-no overflow, the detailed route ends at 25 markers (95 before), at the banks'
-east and west edges, and LVS finds 2 shorts (6 before). Port-register skew now
-passes. Channels are 39.096 um against 12 um. Its whole sign-off run is
-recorded below, and every miss stands in `signoff/pending`.
+Run top-replay-2 rebuilt the top from synthesis on that bank, with the flow
+and settings of top-replay-1, after commit 050bc1f: the miss table takes a
+line fill only when its miss tag names one of its 24 entries, so a fill with
+tag 24 to 31 is ignored as the interface's fill link requires. The top's
+four-state reset check now sends such fills, and it passes on the RTL and on
+this run's routed netlist. On the routed and extracted top, setup at SS misses
+by 123.6 ps on 1,256 endpoints (TNS 34.0 ns), against 115.8 ps on 397
+endpoints in top-replay-1. The worst paths run from the joins into the credit
+counters, from the fill tag into the list macro and from bank 1's outputs and
+the request heads across the crossbar. Hold misses by 37.4 ps at SS and
+17.4 ps at FF, from one miss-table key register into the scan input of the
+next. The global route has no overflow, the detailed route ends at 36 markers
+(25 before), most at the banks' east and west edges, and LVS finds 3 shorts
+(2 before). The flat insertion delay is 615.6 ps against 595 ps, because the
+bank taps arrive about 40 ps later on extracted wires than in top-replay-1.
+Channels are 39.096 um against 12 um. Its whole sign-off run is recorded
+below, and every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -70,17 +74,18 @@ from a report, a review or a failing test, named in its commit message.
 | 9ebf0a9 | the reset copy counts are parameters of the reset pipe and the miss path, set at the top, in place of constants in the package | the package is read by the bank too, and the constants changed the bank's synthesis inputs without changing its logic (top-congestion-7) |
 | 4cb15ab | the join registers each port's bank result before its slot logic (hit latency 8 cycles), the request buffers' gates open from registers and the port alone, and the fill tag loads in every cycle | on top-congestion-9's routed top at SS, `quad_valid` missed setup into the joins' response data gates by 167.8 ps and into the slot registers by 125.4 ps, `req_ready` into the head gates by 141.6 ps, and `fill_valid` into the fill tag by 122.0 ps |
 | 074cbe0 | the replay walk runs each walk to its tail and serves a fill only when no walk continues and no other entry waits, the pick moves round robin from the entry that it started, and the table accepts a line fill only after its read has transferred on the miss link | under a steady miss stream, ten of the first 17 filled entries were never walked until the stream stopped (a request waited 2,901 cycles after its fill in the bench's miss stream at b0f024a), and a line fill sent while its tag's read still waited for `miss_ready` was taken as that read's fill |
+| 050bc1f | the miss table accepts a line fill only when its miss tag names an entry (0 to 23) | a stray line fill with miss tag 24 read the 24-entry status out of range: in four-state simulation the line accept and then every response valid went unknown, and in two-state simulation such a fill was answered on port 3 with no request taken |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 3,980 quads per 1,000 cycles | 4,000 | `+test=workload` in F2 |
-| Bench | every run passes | 11 of 11 pass (14 of 14 sign-off items); an uncontended hit leaves exactly 8 cycles after it is taken; in the miss stream every request leaves within 37 cycles of its fill (bound 2,900) | F7 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F7 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk order rounds of `+test=misses` catch the walk's boundary mutant; one control mutant is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F7, testbench guide |
+| Bench | every run passes | 11 of 11 pass (14 of 14 sign-off items); an uncontended hit leaves exactly 8 cycles after it is taken; in the miss stream every request leaves within 37 cycles of its fill (bound 2,900) | F8 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 99.71% of branches | F8 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 30 of 30 and 20 of 20 (the walk order rounds of `+test=misses` catch the walk's boundary mutant; one control mutant is equivalent, argued in the testbench guide); bank: survivors argued in the testbench guide | F8, testbench guide |
 | Cells per bank | about 22,000 (limit 44,000) | 25,088 routed with hold buffers, taps left out | bank-route-10, `make targets` script |
-| Cells at the top | about 41,000 after the size review (limit 34,000) | 51,202 routed with hold buffers, taps left out; 41,761 synthesized (41,748 in sign-off's count, limit 51,000) | top-replay-1, `make targets` script, sign-off |
+| Cells at the top | about 41,000 after the size review (limit 34,000) | 52,598 routed with hold buffers, taps left out; 41,663 synthesized (41,650 in sign-off's count, limit 51,000) | top-replay-2, `make targets` script, sign-off |
 | Bank setup at SS, routed and extracted | WNS 0 | +8.7 ps (output setup +24.7 ps) | bank-route-10 (sign-off) |
 | Bank hold at SS and FF, routed and extracted | WNS 0 | +23.9 ps and +9.0 ps in both modes | bank-route-10 (sign-off) |
 | Bank detailed route | no marker | 0 after eight passes and after each ECO round; sign-off's routing check and deck pass | bank-route-10 |
@@ -88,27 +93,27 @@ from a report, a review or a failing test, named in its commit message.
 | Bank global route | no overflow | 0 | bank-route-10 |
 | Bank utilization | 52% | 52.11% routed (a miss of 21 um2) | bank-route-10, `make targets` script |
 | Bank hold buffers | under 10% of cell area | 3.69% (1,862 buffers) | bank-route-10, `make targets` script |
-| SLVT share | at most 32% | 0% in the bank and at the top (the top's logic and flip-flops are LVT, the bank's output paths and tree LVT) | bank-rebuild-1, top-replay-1, `make targets` script |
+| SLVT share | at most 32% | 0% in the bank and at the top (the top's logic and flip-flops are LVT, the bank's output paths and tree LVT) | bank-rebuild-1, top-replay-2, `make targets` script |
 | Bank insertion delay and skew (SS, extracted) | at most 595 ps and 100 ps; the specification gives the bank 250 ps of the insertion | 280.8 ps and 80.3 ps with an LVT tree (347.5 and 79.4 ps with RVT buffers in bank-route-9); port-register skew 19.9 ps (limit 46.9 ps) | bank-route-10, `make targets` script, sign-off |
-| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves; top: 33 chains, its own 9 of at most 883 (limit 890), with the banks' chains; all pass, and the damaged bank netlist fails | bank-rebuild-1, top-replay-1 |
-| Four-state reset | no control output unknown | passes on the RTL of both levels and on the netlists of bank-rebuild-1 and top-replay-1; the damaged RTL fails | bank-rebuild-1, top-replay-1 |
+| Scan shift | every chain shifts | bank: 6 chains of at most 692, restitched along the tree's leaves; top: 33 chains, its own 9 of at most 883 (limit 890), with the banks' chains; all pass, and the damaged bank netlist fails | bank-rebuild-1, top-replay-2 |
+| Four-state reset | no control output unknown | passes on the RTL of both levels and on the netlists of bank-rebuild-1 and top-replay-2, with stray line fills of miss tags 24 to 31 at the top; the damaged RTL fails | bank-rebuild-1, top-replay-2 |
 | Top channels | at most 12 um | 39.096 um after four attempts (12, 21.816, 35.64 and 28.728 um) | top-channels, top-congestion-5 |
-| Top die area | at most 82,100 um2 | 98,247 um2 | top-replay-1 (sign-off) |
-| Tap spread | 10 ps | 2.2 ps flat at SS, 1.9 ps at FF | top-replay-1, `make flat-timing` script |
-| Top insertion delay | at most 595 ps | 575.6 ps flat at SS (taps 298.6 to 300.8 ps); 551.0 ps in top-congestion-10 | top-replay-1, `make flat-timing` script |
-| Top global route | no overflow | 0 (3 in top-congestion-10) | top-replay-1 |
-| Top detailed route | no marker | 25 after twelve passes: 21 at M6 jogs inside bank 1's west and bank 0's east edges, one M3 and one M7 short; the horizontal channel's cluster of top-congestion-10 (57 of its 95) is gone with the overflow | top-replay-1 |
-| Top setup and hold (global route) | WNS 0 | -156.4 ps (TNS -7.3 ns) at SS, hold +3.8 ps at SS and -19.1 ps at FF; after the tree's repair -72.3 ps (TNS -1.8 ns) | top-replay-1 |
-| Top hold buffers | under 10% of cell area | 3.03% (3,036 routed) | top-replay-1, `make targets` script |
-| Flat timing | closes | function: setup -156.5 ps at SS and +116.3 ps at FF, hold +7.4 ps at SS and -8.0 ps at FF; shift: setup passes, hold +7.4 ps at SS and -8.0 ps at FF; bank-boundary window 84.5, 73.6 and 65.6 ps at SS, TT and FF against 30 ps; insertion 575.6 ps passes, skew 152.9 ps over flip-flops and macros | top-replay-1 (no ECO), `make flat-timing` script |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.91% on the worse rail | bank-route-10, top-replay-1 (sign-off) |
+| Top die area | at most 82,100 um2 | 98,247 um2 | top-replay-2 (sign-off) |
+| Tap spread | 10 ps | 2.0 ps flat at SS, 1.8 ps at FF | top-replay-2, `make flat-timing` script |
+| Top insertion delay | at most 595 ps | 615.6 ps flat at SS (taps 338.7 to 340.7 ps), a miss; 575.6 ps in top-replay-1 (taps 298.6 to 300.8 ps) | top-replay-2, `make flat-timing` script |
+| Top global route | no overflow | 0 (3 in top-congestion-10) | top-replay-2 |
+| Top detailed route | no marker | 36 after twelve passes: 29 at M6 jogs inside bank 1's west and bank 0's east edges, 7 in the cross and at the banks' north edges (25 in top-replay-1) | top-replay-2 |
+| Top setup and hold (global route) | WNS 0 | -154.4 ps (TNS -31.9 ns) at SS, hold -23.3 ps at SS and -15.5 ps at FF; after the tree's repair -70.2 ps (TNS -5.3 ns) | top-replay-2 |
+| Top hold buffers | under 10% of cell area | 3.63% (3,694 routed) | top-replay-2, `make targets` script |
+| Flat timing | closes | function: setup -176.9 ps at SS and +108.4 ps at FF, hold -37.4 ps at SS, -22.7 ps at TT and -17.4 ps at FF; shift: setup passes, hold as in function; bank-boundary window 89.8, 69.3 and 59.1 ps at SS, TT and FF against 30 ps; insertion 615.6 ps (a miss), skew 150.8 ps over flip-flops and macros | top-replay-2 (no ECO), `make flat-timing` script |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.87% on VDD and 0.94% on VSS; top 1.80% on the worse rail | bank-route-10, top-replay-2 (sign-off) |
 | Bank power (workload) | | 45.0 mW (estimate: macro powers from the specification) | bank-route-10 (sign-off) |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (bank-route-9's bank passed too, and again from a clean rebuild in bank-signoff-4) | bank-route-10 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-replay-1's route (whole run, no ECO, recorded): 22 checks pass, among them IR, power, grid, macros, rtl, levels, the function checks (bench, coverage, mutants, gate simulation) and equivalence; failed: clocks, only because its pending row had nothing left to cover (port-register skew 34.7 ps against 46.9 ps; the row is gone and `--only lock,clocks` passes); open: routing (25 markers, 10 shorts in the trace), DRC (4 M6.AUX.3 at bank 1's west edge), LVS (2 shorts), slack (setup -115.8 ps at SS, hold -17.4 ps at FF), electrical (59 pins over the slew limit at SS) and the die-area goal | top-replay-1 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (bank-route-9's bank passed too, and again from a clean rebuild in bank-signoff-4); bank-rebuild-1's bank passes again on the tree of commit fb74f62, whose bench and top RTL the bank's bench reads | bank-route-10, bank-rebuild-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-replay-2's route (whole run on the tree of commit 994163b, no ECO, recorded): 22 checks pass, among them IR, power, grid, macros, rtl, clocks, the function checks (bench, coverage, mutants, gate simulation) and equivalence; failed: levels, only because the bank's sign-off report predated the miss-table change, which the bank's bench reads (the bank was signed off again on the tree of commit fb74f62, SIGNOFF PASS, and `--only lock,levels` then passes); open: routing (36 markers, 16 shorts in the trace), DRC (6 M6.AUX.3 at bank 1's west edge, 2 M4.S.1 in the cross), LVS (3 shorts), slack (setup -123.6 ps at SS, hold -37.4 ps at SS and -17.4 ps at FF), electrical (73 pins over the slew limit at SS) and the die-area goal | top-replay-2 |
 
 Figures name their run. F2 is `make function` (`signoff run
 signoff/tl1_top.toml --only lock,design,bench,coverage,mutants`) at commit
-69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29), F5 the same at commit 9a2f895 (all pass, no survivor), F6 the same on the tree of commit 843200b, after the join's arrival register (all pass, no survivor), F7 the same on the tree of commit 04e3d0b, after the walk order and the read's transfer (all pass, no survivor); the others are the records in `runs/`. The figures rest on
+69bb132, F3 the same at commit 5000c24 (all pass, survivors 9 and 29), F4 the same at commit 5b5bdc1 (all pass, survivor 29), F5 the same at commit 9a2f895 (all pass, no survivor), F6 the same on the tree of commit 843200b, after the join's arrival register (all pass, no survivor), F7 the same on the tree of commit 04e3d0b, after the walk order and the read's transfer (all pass, no survivor); F8 the same on the tree of commit fb74f62, after the fill tag's range check and the stray-tag rounds (all pass, no survivor); the others are the records in `runs/`. The figures rest on
 typical-only SRAM views and are estimates where a path touches a macro.
 
 ## Hand-off
